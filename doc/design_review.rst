@@ -1,0 +1,180 @@
+Mistletoe-DSC design review
+===========================
+
+The plan was reviewed by engineers who had no part in it and got only the
+requirements and the plan. They worked concrete cases through it by hand and
+recomputed its budgets. Nothing was simulated or laid out. Rows R1 to R16 come
+from the first review and rows S1 to S5 from a second review of the revised plan.
+Every fix below is part of *Mistletoe-DSC specification*, and no requirement was
+eased.
+
+The runs in the last column are runs of the testbench (``+test=NAME``). The
+checks marked planned run at sign-off on the final netlist and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Two events hit the low and high halves of one counter word so that one
+       reads the word at the edge where the other writes it. The SRAM returns
+       undefined data, and the behavioural model hides it.
+     - serious
+     - The bypass matches word address and tag and forwards the whole merged
+       word. A read that meets a write of the same word is suppressed.
+     - counter_hits for the counts. The rule that no read meets a write of
+       the same word at one edge was checked only in the lane's unit
+       simulations, since the testbench sees the ports alone.
+   * - R2
+     - Two hits on one pixel segment, four ticks apart, merged into one count.
+     - serious
+     - A partner must lie in a neighbouring pixel segment, never the same one,
+       in both compares.
+     - counter_hits
+   * - R3
+     - With a marker between the last event of one frame and the first of the
+       next, the new event still used the old bank, and the bypass forwarded
+       across frames.
+     - serious
+     - Each event carries a bank tag that selects read bank, write bank and
+       bypass. A marker flips the tag.
+     - bank_swap
+   * - R4
+     - With the window stopped by an undrained bank, a third marker was
+       accepted without a queue slot and lost. A marker at a full FIFO aliased
+       its 9-bit position.
+     - serious
+     - ``west_ready`` falls early for FIFO space and for marker-queue space.
+       Positions are 10-bit counts.
+     - backpressure
+   * - R5
+     - A reset just before a table write's clock edge moved the SRAM enables
+       inside their setup and hold window and corrupted a table word that no
+       reset clears.
+     - serious
+     - SRAM address and data registers have no reset. Enable registers reset on
+       a ``clk_core`` edge, so a started write completes.
+     - core_reset (core side), ahb_reset (``hclk`` side)
+   * - R6
+     - The 48-cycle bound had no origin when the marker came idle cycles after
+       the frame's last event.
+     - moderate
+     - The origin is the later of the last lane's last event write and its
+       marker reaching the counter.
+     - min_frame, and measured in every run
+   * - R7
+     - In a double scatter, the second hit merged into the first and the third
+       found no partner, so the photon counted twice.
+     - moderate
+     - A combined event can absorb a later partner (extended by S4).
+     - scatter
+   * - R8
+     - A single frame bit aliased across an empty frame, so an event matched a
+       partner two frames back.
+     - moderate
+     - A marker entering the window sets a closed bit in every entry, and only
+       open entries match.
+     - bank_swap
+   * - R9
+     - The last dead-time interval had no 65th point and read the next
+       segment's first word.
+     - moderate
+     - Each table word holds a factor and the slope to the next point.
+     - tables
+   * - R10
+     - In shift mode, reset synchronisers on the chains could reset other
+       chain registers, and a ``test_mode`` change could pass a runt clock
+       pulse while the SRAMs were enabled.
+     - moderate
+     - In ``test_mode`` the synchroniser outputs are replaced by the reset
+       pins, cross-domain reset terms are blocked and the SRAMs are disabled.
+       Both resets are asserted across ``test_mode`` changes.
+     - scan shift simulation through every chain on the final netlist
+       (planned)
+   * - R11
+     - A stale ready level could start the next frame on a lane that had not
+       closed it.
+     - moderate
+     - The level is replaced by a toggle per lane and a seen bit in the
+       sequencer (see S2).
+     - stale_frame
+   * - R12
+     - The FIFO-full ``west_ready`` fell one word late.
+     - moderate
+     - Covered by the thresholds of R4.
+     - backpressure
+   * - R13
+     - A FIFO skew of 512 cycles between lanes makes the shortest stall-free
+       frame about 2,570 cycles, not 2,100, and a stall breaks both latency
+       bounds.
+     - moderate
+     - The shortest frame is derived from the built design, 2,070 cycles plus
+       the spread of the lanes' closes (2,582 for 512), and both bounds are
+       specified for frames at least that long with ``east_ready`` high.
+     - min_frame
+   * - R14
+     - An SRAM clock 0.6 to 0.9 ns early left SRAM input hold short by up to
+       0.5 ns at the slow corner, and a buffered offset halves at the fast
+       corner.
+     - moderate
+     - Offset of about 1.0 to 1.1 ns at slow, checked at both corners, with
+       delay cells budgeted for what still misses.
+     - offset table and sign-off hold at both corners (planned)
+   * - R15
+     - The turned tables' Metal4 supply pins run parallel to Metal5, so a
+       Metal5 macro grid would leave them unconnected.
+     - moderate
+     - TopMetal1 stripes with stacked vias join the turned tables.
+     - sign-off grid check at the top (planned)
+   * - R16
+     - East output and west input hold budgets, taken against the clock at the
+       top port, failed by up to 1.3 ns.
+     - none
+     - No design change. Port budgets count from the registers' mean clock
+       arrival, as sign-off measures them, and the west inputs have a
+       hold-delay budget.
+     - sign-off port budgets (planned)
+   * - S1
+     - A core reset near a marker loses lane 0's marker N while lane 3 accepts
+       its marker N after the reset. The lanes stay a frame apart and every
+       later frame is silently mixed.
+     - serious
+     - Markers carry a frame number. The sequencer drains and discards lanes
+       behind the newest number, so the lanes realign within one frame.
+     - core_reset
+   * - S2
+     - With ``east_ready`` low during a drain, the lane's ready level fell and
+       rose again before the sequencer received ``drain_last``, and the
+       sequencer waited for a low that never came.
+     - serious
+     - Each lane flips ``frame_toggle`` at a bank close, and the sequencer
+       compares it with its own bit, flipped at ``drain_start``.
+     - backpressure
+   * - S3
+     - The delayed compare accepted lags on both sides, twice the prompt
+       width, and at a large offset looked beyond the window's history and
+       counted nothing.
+     - serious
+     - The delayed compare is one-sided, lag in [D, D+W], and a WINDOW value
+       beyond the history limit or with D not above W is refused.
+     - accidental, tables
+   * - S4
+     - A double scatter along three adjacent strips counted twice, because the
+       absorbed middle hit was no longer stored.
+     - moderate
+     - An absorbed hit stays in the window as a non-counting entry with the
+       offset of its survivor, which takes the later partner.
+     - scatter
+   * - S5
+     - ``hresetn`` cleared ``clk_core`` handshake state asynchronously, inside
+       the setup window of an SRAM enable register and the configuration clock
+       gate.
+     - serious
+     - ``hresetn`` is synchronised into ``clk_core`` on both edges and applied
+       as a synchronous reset after any started access has finished.
+     - ahb_reset

@@ -1,0 +1,1070 @@
+Mistletoe-DSC specification
+===========================
+
+The Mistletoe-DSC is the depth-segment combiner of the photon-counting CT module
+processor. It takes four lanes of detector event words from the readout
+aggregator, merges Compton-scatter partners, and counts the surviving events per
+pixel segment and energy bin. At the end of each frame it turns the counts into
+dead-time corrected, weighted pixel words and sends them east. Beside the counts
+it estimates accidental coincidences per segment with a delayed compare, for the
+downstream randoms correction (the method of *Développement d'un système
+d'acquisition pour le scanner TEP animal de l'Université de Sherbrooke*,
+section 2.1).
+
+The block is built in IHP SG13G2 for a ``clk_core`` of 115.2 MHz (8.68 ns) and is
+hardened at two levels. The lane partition ``dsc_lane`` is placed four times
+(``u_lane0`` at the north to ``u_lane3`` at the south), and each copy serves one
+lane and 32 strips. The top ``dsc_top`` holds the four lanes, the AHB-Lite slave,
+the frame sequencer and the pixel datapath. All 14 memories are the two-port
+macro ``RM_IHPSG13_2P_512x32_c2_bm_bist``, three in each lane and two in the
+top, each used through the wrapper ``dsc_sram_512x32``.
+
+The ports and registers are specified in *Mistletoe-DSC ports and registers*.
+The chip integrator's notes are in *Mistletoe-DSC integration notes*.
+
+
+Data flow
+---------
+
+The aggregator offers one 40-bit word per lane per cycle over valid/ready. Lane
+k takes strips 32k to 32k+31. Inside a lane the words pass five units from west
+to east:
+
+#. ``dsc_lane_input`` registers the word, checks its kind and strip, and drops
+   what does not belong to the lane.
+#. ``dsc_event_fifo`` absorbs bursts in a 512-word SRAM and keeps frame markers
+   in a small queue beside it.
+#. ``dsc_window`` holds the items of the last ``WINDOW_DEPTH`` cycles in flops,
+   merges scatter partners and finds delayed matches. ``dsc_accidental`` counts
+   those matches per segment.
+#. ``dsc_counter`` increments the bin counters of each event that leaves the
+   window, in one of two SRAM banks that swap at each frame marker.
+#. ``dsc_drain`` streams the closed bank to the top and clears it behind
+   itself.
+
+In the top, ``dsc_ahb_slave`` and ``dsc_core_access`` carry AHB-Lite accesses
+from ``hclk`` to the ``clk_core`` side, where ``dsc_config`` holds the
+configuration. ``dsc_sequencer`` waits until all four lanes have closed the same
+frame and drains them in turn. ``dsc_pixel_path`` applies the dead-time and
+weight tables, sums the eight segments, and ``dsc_pixel_output`` sends one
+64-bit word per strip, 128 per frame.
+
+
+Formats
+-------
+
+Lane word
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bits
+     - field
+     - meaning
+   * - [39:38]
+     - kind
+     - 0 event, 1 frame marker, 2 and 3 reserved (dropped and counted)
+   * - [37:32]
+     - reserved
+     - ignored
+   * - [31:25]
+     - strip
+     - global strip, 0 to 127
+   * - [24:22]
+     - segment
+     - depth segment, 0 to 7
+   * - [21:20]
+     - bin
+     - energy bin, 0 to 3
+   * - [19:0]
+     - timestamp
+     - in ticks of 1/16 of a ``clk_core`` period (0.5425 ns), modulo 2^20
+
+The in-lane strip is ``strip[4:0]``. Words within one lane arrive in timestamp
+order. The aggregator guarantees this, and the compares in the window rely on
+it. Timestamps wrap after 2^20 ticks (568.9 us), and every lag below is taken
+modulo 2^20 as an unsigned number.
+
+A frame marker (kind 1) carries in bits [7:0] the number, modulo 256, of the
+frame that it closes. Its other bits are ignored, and a marker is never dropped
+because of its strip field.
+
+FIFO word
+~~~~~~~~~
+
+A FIFO word is bits [31:0] of an event's lane word. Markers are not written to
+the FIFO SRAM.
+
+Counter word
+~~~~~~~~~~~~
+
+Each bank holds 512 words of two 16-bit bin counters. The word address is
+``{strip[4:0], segment[2:0], bin[1]}`` and ``bin[0]`` selects the half. Bins 0
+and 2 are in bits [15:0] and bins 1 and 3 in bits [31:16]. A counter saturates at
+65535. A drain sends the words in address order, 16 words per strip.
+
+Pixel word
+~~~~~~~~~~
+
+A pixel word carries four 16-bit pixel counts, ``P_0`` in bits [15:0], ``P_1``
+in [31:16], ``P_2`` in [47:32] and ``P_3`` in [63:48]. A frame has 128 words in
+global strip order 0 to 127, with lane 0's strips first, and ``east_last``
+marks the 128th.
+
+
+Lane partition
+--------------
+
+Input
+~~~~~
+
+``west_data`` and ``west_valid`` are registered, and a word transfers when
+``west_valid`` and ``west_ready`` are both high at a clock edge. Events for the
+lane's strips and all markers go on to the FIFO. A word of a reserved kind or an
+event for another lane's strip is dropped and counted in ``status_dropped``,
+which saturates at 65535.
+
+``west_ready`` is registered and therefore falls early by the words already in
+flight. The value loaded at edge k+1 is high only when all of these hold:
+
+* ``cfg_enable`` is 1, and the lane is out of reset and past the 512-cycle bank
+  clear,
+* at most 509 events are in the FIFO SRAM, because up to three more can still
+  be written (the word in the input register and the words accepted at edges k
+  and k+1),
+* the marker queue count after edge k, plus 1 if ``west_ready`` was high at k,
+  is at most 1. The queue then has room for the two markers that can still
+  arrive.
+
+A marker that goes straight to the window, with the queue empty and every
+earlier event already in the window, takes no queue entry. In normal streaming
+with the FIFO empty, ``west_ready`` therefore never falls. Apart from a core
+reset, no accepted word is lost.
+
+Event FIFO and marker queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events are written on port A of the FIFO SRAM and read on port B. Four
+prefetch slots and an output stage of flops give one word per cycle despite the
+one-cycle read, and a bypass carries a word straight to the output stage when
+the FIFO is empty. With the FIFO empty, a word accepted at edge t is loaded into
+window entry 0 at edge t+2.
+
+Markers wait in a two-entry flop queue that keeps, for each marker, the 10-bit
+write count at which it arrived and its frame number. A marker leaves in order
+when the 10-bit read count reaches its write count, which keeps its place among
+the events. The output stage offers one item per cycle to the window (an event,
+a marker or nothing), and it stops when the window stops.
+
+Each event carries a bank tag, the parity of the markers released before it.
+
+Window
+~~~~~~
+
+The window is a shift register of ``WINDOW_DEPTH`` entries, entry 0 the newest.
+It advances every cycle unless a stall stops it (see Bank close, stall and
+drain), and the item at the FIFO output enters at entry 0. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - field
+     - meaning
+   * - kind
+     - bubble, event, absorbed or marker
+   * - strip, segment
+     - in-lane strip (5 bits) and segment (3 bits)
+   * - bin
+     - for an event that has absorbed partners, the highest bin of its chain
+   * - timestamp
+     - 20 bits, a marker keeps its frame number here
+   * - tag
+     - bank tag
+   * - closed
+     - set by any later marker
+   * - offset
+     - for an absorbed entry, the distance to its survivor, or 31 once the
+       survivor has left
+
+The rules below use the offset as a 5-bit distance with 31 for a survivor that
+has gone. The RTL may hold the same information in another form, for example
+as a one-hot vector of distances.
+
+Two entries are neighbours when their in-lane strips and their segments each
+differ by at most one, and not both by zero. Two hits on one pixel segment are
+therefore never merged, and a partner in another lane is not seen.
+
+When an event E with timestamp t enters, the window applies these rules in the
+same cycle:
+
+#. **Prompt compare.** A partner of E is an entry X that is an event or absorbed
+   entry, is not closed, is a neighbour of E, and has a lag
+   ``(t - t_X) mod 2^20`` of at most W (``cfg_window``). The compare is
+   one-sided because entries are never newer than E.
+#. **Oldest partner.** Of several partners the oldest (highest index) is taken,
+   P. If P is an event, P is the survivor S. If P is absorbed, its survivor is
+   at index P + P.offset, since both have shifted together since P entered. If
+   that index is ``WINDOW_DEPTH`` or more, or P.offset is 31, the survivor has
+   left the window and there is none.
+#. **Absorption.** The survivor S, if there is one, takes the higher of its
+   bin and E's bin. E enters entry 0 as an absorbed
+   entry with its own strip, segment and timestamp, and with offset S's index
+   plus one (its index after the shift), saturated to 31. Without a survivor the
+   offset is 31. An absorbed entry never counts, but a later hit next to it is
+   absorbed too.
+#. **No partner.** E enters as an event.
+#. **Delayed compare.** E is compared with every entry X that is an event or
+   absorbed entry, is not closed and is a neighbour, for a lag in [D, D+W],
+   that is ``((t - D) - t_X) mod 2^20 <= W`` with D = ``cfg_delay``. Any match
+   adds one, and at most one per E, to the accidental counter of E's segment.
+   This is done for every entering event, absorbed or not.
+
+A chain of hits, each a neighbour within the window of an earlier one, thus
+counts once, at the highest bin seen while its first event is still in the
+window. A later member whose survivor has already left is absorbed without a
+survivor, because the chain has already been counted.
+
+A marker entering the window sets the closed bit of every entry, so no event
+matches across a frame boundary, however many markers are in the window. A
+marker and an event never enter in the same cycle.
+
+The window holds the items of the last ``WINDOW_DEPTH`` cycles. With delivery at
+the real-time rate of 16 ticks a cycle it reaches lags up to
+16 x (``WINDOW_DEPTH`` - 1) ticks, which gives the history limit for the
+configuration:
+
+* W + D <= 16 x (``WINDOW_DEPTH`` - 1), which is 240 ticks (130 ns) for a depth
+  of 16,
+* D > W, so that the delayed interval does not overlap the prompt one.
+
+The AHB slave refuses a WINDOW write that breaks either rule.
+
+An item leaving entry ``WINDOW_DEPTH`` - 1 goes to the counter. An event,
+whether it has absorbed partners or not, counts with its bin and tag. Absorbed entries and bubbles do
+not count, and a marker passes on as a marker.
+
+Accidental counters
+~~~~~~~~~~~~~~~~~~~
+
+``dsc_accidental`` has eight 24-bit counters, one per segment, which saturate at
+2^24 - 1. When a marker enters the window the eight counts are copied to eight
+snapshot registers and the counters restart from zero. The snapshot readable
+over AHB is thus the accidental count of the most recent frame whose marker has
+entered the window. The snapshot registers load at the edge after the marker
+enters the window. ``acc_count`` shows the snapshot selected by ``acc_sel``, two
+cycles after ``acc_sel`` changes. The counters stop while the window is
+stalled. A reset clears counters and snapshots.
+
+Counter
+~~~~~~~
+
+The event's tag selects the bank. The tagged bank is read on port A and written
+on port B, in a read-modify-write that turns around in one cycle:
+
+#. The read address is presented on port A at edge r.
+#. The read data is registered at edge r+1.
+#. Between r+1 and r+2 the registered word passes a bypass from the two writes
+   still in flight to the same word address and tag, newest first, and the half
+   selected by ``bin[0]`` is incremented with saturation.
+#. The whole merged 32-bit word is written on port B at edge r+2.
+
+The bypass matches on the word address and tag, not on the half, because the
+SRAM gives undefined read data for a word written at the same edge, whichever
+half changes. For the same reason a port-A read that would meet a port-B write
+of the same word in the same bank at the same edge is suppressed (``REN`` low),
+and the bypass supplies the word. A hit on the same counter in the next cycle
+still counts.
+
+After reset both banks are cleared by port-B writes of zero, 512 cycles, before
+``west_ready`` rises.
+
+Bank close, stall and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A marker flips the active tag when it enters the counter's input register. The
+bank of the old tag closes three edges later, at the edge of the last counter
+write that the old tag can still have in flight. At that edge ``frame_toggle``
+flips and ``frame_number`` takes the marker's number, which stays valid until
+the next close. The toggle therefore never flips before the frame's last write.
+
+A marker in the last window entry waits while the other bank has not been
+drained since it closed, because closing it would lose a frame. The window, the
+FIFO output stage and the accidental counters stop, and the counter finishes the
+events ahead of the marker. The FIFO keeps accepting words, up to 512 in the
+SRAM, four in the prefetch slots and one in the output stage, until
+``west_ready`` falls. No word or count is lost. After a stall the backlog
+leaves at one item per cycle, so it shrinks only when the aggregator leaves idle
+cycles.
+
+``drain_start`` is a one-cycle pulse from the top and is registered in the lane.
+The drain then reads the closed bank on port A in address order 0 to 511, sends
+each word on ``drain_data`` with ``drain_valid`` (``drain_last`` with word 511),
+and writes zero behind itself on port B one edge after each word's read. A word
+transfers when ``drain_valid`` and ``drain_ready`` are both high at an edge, and
+the data holds while valid is high and ready is low. Four words are buffered,
+so ``drain_ready`` may fall at any time. The drain has completed at the edge at
+which word 511 transfers, since that word has already been cleared. The bank is
+then free, and a marker waiting at the window exit passes at the next edge. A
+frame without events drains like any other, with words of zero. A
+``drain_start`` is ignored unless a closed bank waits and no drain is running.
+
+The counter and the drain always use different banks and never use the same
+port of one bank in the same cycle. Each bank's ports are switched between
+them by the bank state.
+
+
+Top
+---
+
+Configuration and access
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave works on ``hclk`` and passes every mapped access to the
+``clk_core`` side through a four-phase request and acknowledge handshake. The
+request and acknowledge each cross through a two-flop ``dsc_sync``. Address,
+write flag and write data are held in ``hclk`` registers, and read data in
+``clk_core`` registers, none of them reset. The handshake qualifies the
+crossing. The ``hclk`` side raises a request only while the synchronised
+acknowledge is low. The configuration registers live on the ``clk_core`` side
+behind a clock gate and are reset by the core reset only. Their map, access
+rules and ERROR cases are in *Mistletoe-DSC ports and registers*, section
+Address map.
+
+Both tables are written and read over AHB on port B and read by the datapath on
+port A. An AHB access to the word that port A reads in the same cycle is held
+one cycle, and the datapath sees either the old or the new word.
+
+Frame sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer keeps a seen bit per lane. Lane k has a closed frame waiting when
+its ``frame_toggle`` differs from seen[k], and the sequencer flips seen[k] when it
+issues ``drain_start`` to lane k. No level has to be observed low, and no close
+can be missed whatever the timing of the east port.
+
+When all four lanes have a closed frame waiting, the sequencer compares their
+frame numbers:
+
+* If the four are equal, it drains lanes 0, 1, 2 and 3 in turn. Each lane's
+  ``drain_start`` follows the receipt of the previous lane's ``drain_last``. The
+  words go to the pixel path, 128 pixel words leave, and FRAMES_SENT is
+  incremented.
+* If they differ, the target is the newest number N, the one that every other
+  number is behind (modulo 256, by the sign of the 8-bit difference). Each lane
+  whose number is not N is drained with its words discarded, one lane at a time
+  in lane order, and FRAMES_DISCARDED is incremented at each such lane's
+  ``drain_last``. Lanes at N keep waiting, and the sequencer then waits again
+  for all four. If no number is ahead of or level with all the others, which
+  takes numbers half the range apart, every waiting lane frame is discarded.
+
+A sent frame starts only when the previous sent frame's last word has left east,
+so each frame number stays with its words. With frames of the shortest
+stall-free length or longer and ``east_ready`` high, this never delays a frame.
+
+Lanes that have fallen a frame apart, for example after a core reset near a
+marker, realign within one frame, and a frame mixed from two frame numbers is
+never sent. The numbers of waiting lanes can differ by far less than 128, since
+a lane can hold only one closed frame (see the stall rule).
+
+Pixel datapath
+~~~~~~~~~~~~~~
+
+The dead-time table holds 64 words per segment, word ``s*64 + i`` for segment s
+and point i. Bits [15:0] hold the factor ``F_i`` and bits [31:16] the slope
+``S_i`` to the next point, both unsigned Q2.14 (1.0 is 0x4000). The slope is the
+rise of the factor over one interval of 4096 counts, so the last interval needs
+no 65th point. Because the slope is unsigned, the factors of a segment must not
+fall from point to point.
+
+The weight table holds a word per in-lane strip, segment and bin pair, at index
+``{strip[4:0], segment[2:0], binpair}``. Bits [15:0] weigh bin 2 x binpair and
+bits [31:16] bin 2 x binpair + 1, unsigned Q2.14. All four lanes share the
+weights of an in-lane strip.
+
+For each segment s of a strip, the two counter words give the bin counts n0 to n3
+(word binpair 0 gives n0 in [15:0] and n1 in [31:16], word binpair 1 gives n2 and
+n3). The datapath computes, exactly and with the widths given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - step
+     - bits
+     - note
+   * - ``T = n0 + n1 + n2 + n3``
+     - 18
+     - segment total
+   * - ``idx = T[17:12]``, ``frac = T[11:0]``
+     - 6, 12
+     -
+   * - ``F``, ``S`` from dead-time word ``s*64 + idx``
+     - 16, 16
+     -
+   * - ``f = F + ((S * frac) >> 12)``
+     - 17
+     - no saturation
+   * - ``c_b = (n_b * f) >> 14``
+     - 19
+     - for b = 0 to 3
+   * - ``W_b`` from weight word ``{strip, s, b[1]}``, half ``b[0]``
+     - 16
+     -
+   * - ``v_b = (c_b * W_b) >> 14``
+     - 21
+     -
+   * - ``P_b = min(65535, sum of v_b over the 8 segments)``
+     - 16
+     - pixel count of bin b
+
+The datapath takes one counter word per cycle. Both words of a segment are
+needed for its total before the dead-time read, and the first word is buffered.
+Each table is read on its own port A. The multiplies are pipelined for 8.68 ns
+at the slow corner.
+
+The datapath never stalls. The output holds three pixel words, the east
+register and a two-word queue, and holds ``east_data`` while ``east_valid`` is
+high and ``east_ready`` is low. A credit is taken when a strip's first drain word
+transfers and returned when its pixel word leaves east. In a sent drain
+``drain_ready`` falls at a strip boundary when no credit is left, so no word is
+lost while ``east_ready`` is low. In a discard drain it stays high.
+
+The top has its own ``WINDOW_DEPTH`` parameter for PARAMS and the WINDOW rules.
+The lanes are placed without a parameter override, so the top's value must equal
+the lane's default.
+
+
+Special cases
+-------------
+
+Resets
+~~~~~~
+
+Both resets are active low and asserted asynchronously. The top synchronises
+each one once with ``dsc_reset_sync``, which asserts at once and releases on the
+second clock edge. The lanes take the synchronised core reset on their
+``core_rst_n`` pin as an ordinary ``clk_core`` input and register it once, so
+lane logic enters and leaves reset on a clock edge, one cycle after the top's
+core logic, and all four lanes leave reset in the same cycle.
+
+A core reset alone (``core_rst_n`` asserted, ``hresetn`` high) has these effects:
+
+* Every ``clk_core`` register with a reset is cleared. This includes the lanes'
+  FIFOs, windows, marker queues and accidental counters, the sequencer, the
+  pixel path and the configuration registers. The counter banks are cleared
+  after the reset, and the tables are never cleared.
+* The counts of the frame in progress and of a closed frame not yet drained
+  are lost, with every word accepted on the west port up to the edge at which
+  the lane enters reset. After that edge ``west_ready`` stays low until the bank
+  clear has finished.
+* ``east_valid`` falls with the reset. A frame being sent is cut short and
+  has no ``east_last``.
+* On the ``hclk`` side, an AHB access that arrives while the core side is in
+  reset ends in ERROR and is not started. The ``hclk`` side sees the top's
+  synchronised core reset through its own ``dsc_reset_sync``, which asserts at
+  once and releases on the second ``hclk`` edge after it.
+* Event counting restarts after the reset. The first frame of each lane holds
+  only the words accepted after the reset, and its number is the one carried by
+  the first marker after the reset.
+
+An ``hresetn`` alone resets the AHB slave and, on the ``clk_core`` side, the
+handshake state only. The core side sees ``hresetn`` through a two-flop
+``dsc_sync`` in ``clk_core`` with no asynchronous path, and applies it as a
+synchronous reset once any access that it has started has finished. The
+configuration registers, the lanes, the sequencer and the tables keep working,
+and frames go on leaving east.
+
+No port accepts a transfer while the logic behind it is in reset. The west port
+holds ``west_ready`` low, the east port holds ``east_valid`` low, and the AHB
+slave answers as described in *Mistletoe-DSC ports and registers*, section
+Requests that meet.
+
+No SRAM input may change inside its setup or hold window because of a reset.
+The registers that drive SRAM address and data have no reset, and the registers
+that drive the memory, write and read enables take a synchronous reset from a
+registered reset signal. The handshake reset also waits while a table enable or
+a configuration write is launched. A table or register write that the core side
+has started when either reset arrives therefore completes and may have taken
+effect, although the master sees ERROR (core reset) or nothing (``hresetn``).
+
+Short frames and stalls
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A drain of all four lanes takes 2,048 words at one word per cycle. Lanes can
+close a frame up to Δ = 512 cycles apart, when one lane's FIFO is full and
+another's empty, and the sequencer starts only when the last lane has closed.
+Lane 3 is drained last. In the worst case it closed Δ cycles before the last
+lane, and its next marker, with an empty FIFO, reaches the counter one frame
+length after its previous one. Counting from the last lane's ``frame_toggle``
+flip at edge T, the drains run as follows:
+
+* lane 0 samples ``drain_start`` at T+3,
+* each lane drain takes 516 edges from ``drain_start`` sampled to the next
+  lane's ``drain_start`` sampled (4 start-up edges and 512 words),
+* lane 3's bank is free at T+2,066, and its waiting marker can pass at T+2,067.
+
+Lane 3's marker reached the counter three edges before its own toggle, so no
+stall occurs when::
+
+  frame length >= Δ + 3 + 3 + 4 x 516 = Δ + 2,070
+
+The shortest frame without stalls is therefore 2,582 cycles (22.4 us) for
+Δ = 512. Of the 22 cycles above the 2,560 of drain and skew, 3 are the bank
+close, 3 the sequencer and ``drain_start``, and 16 the start-up of the four
+drains. A full FIFO path holds up to 517 items (SRAM, prefetch slots and output
+stage), and Δ, with the bound, can be up to 5 cycles larger.
+
+A shorter frame can stall a lane for up to its shortfall. The stall stops the
+window and the FIFO output, ``west_ready`` falls when the FIFO is full, and no
+count is lost. Neither latency bound holds for a frame during which a lane
+stalls.
+
+Bursts and the window's reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compares see only the ``WINDOW_DEPTH`` - 1 items before E. When a lane
+delivers events faster than one per 16 ticks, as it does while its FIFO empties
+after a burst, the window spans fewer ticks than the history limit, and a
+partner further back than ``WINDOW_DEPTH`` - 1 items is not seen by either
+compare.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``cfg_*`` inputs of the lanes must be static while the lanes are enabled,
+which is why a WINDOW write is refused while CTRL.enable is 1. The lane derives
+the compare bounds from W and D one cycle ahead of the window, so events still
+in the lane when WINDOW is written may be compared with the old or the new
+values.
+
+A frame drained while a table is written may mix old and new table entries.
+
+
+Latency budgets
+---------------
+
+Two latencies are bounded because the packetizer stamps gantry angle by cycle
+count.
+Both hold for frames of at least the shortest stall-free length and with
+``east_ready`` high. The as-built figures come from the RTL and were measured in
+unit simulations at a depth of 16.
+
+Event to counter write, with the FIFO empty, from the acceptance edge t to the
+counter write edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 16 20
+
+   * - step
+     - register loaded at
+     - plan, cycles
+     - as built
+   * - west input register and FIFO output stage
+     - t, t+1
+     - 2
+     - 2
+   * - window entries 0 to ``WINDOW_DEPTH`` - 1
+     - t+2 to t+1+WD
+     - ``WINDOW_DEPTH``
+     - ``WINDOW_DEPTH``
+   * - counter input register, port-A read registers, SRAM read, read-data
+       register, counter write
+     - t+2+WD to t+6+WD
+     - 4
+     - 4
+   * - margin
+     -
+     - 3
+     - 3
+   * - bound
+     -
+     - 9 + ``WINDOW_DEPTH``
+     - 9 + ``WINDOW_DEPTH``
+
+WD stands for ``WINDOW_DEPTH``. The event latency is 6 + WD, 22 cycles at a
+depth of 16.
+
+A frame's last counter write is the later of the last lane's last event write
+and that lane's marker reaching the counter's input register. This is the
+origin of the 48-cycle bound. For a lane whose last event is accepted at t_e and
+whose marker is accepted at t_m, with the FIFO empty::
+
+  origin = max(t_e + 6 + WD, t_m + 2 + WD)
+  frame_toggle flip = t_m + 5 + WD = origin + min(3, t_m - t_e - 1)
+
+A marker sent right after the last event (t_m = t_e + 1) gives a toggle at the
+origin itself. With idle cycles before the marker the lane spends up to 3
+cycles of the bound before the toggle.
+
+Frame's last counter write to the first pixel word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - budget, cycles
+     - as built
+   * - origin to the last lane's ``frame_toggle`` flip (edge T)
+     - 3
+     - 0 to 3
+   * - toggle input register, sequencer, ``drain_start`` register
+     - 3
+     - 2
+   * - ``drain_start`` to lane 0's first word transfer
+     - 5
+     - 5
+   * - 15 more words of the first strip
+     - 15
+     - 15
+   * - segment total, dead-time read and interpolation, multiplies, sums,
+       east register
+     - 14
+     - 13
+   * - margin
+     - 8
+     - 10
+   * - bound
+     - 48
+     - 48
+
+The first pixel word raises ``east_valid`` at T+35, 38 cycles after the origin
+at most. In the pixel path, with bin pair 0 of a segment entering the top's input
+register at edge e, the segment total is registered at e+2, the dead-time word
+at e+4, the factor f at e+6, c at e+8, v at e+10 and the segment sums at e+11
+(e+12 for bin pair 1). The pixel word is formed at e+13 and ``east_valid`` rises
+at e+14.
+
+The testbench sees only the ports and deduces internal events from these
+relations, which hold with the FIFO empty and no stall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - relation
+     - edge
+   * - event or marker accepted at t, loaded into window entry 0
+     - t+2
+   * - event accepted at t, its counter write
+     - t+6+WD
+   * - marker accepted at t, enters the counter's input register
+     - t+2+WD
+   * - marker accepted at t, ``frame_toggle`` flips and ``frame_number`` loads
+     - t+5+WD
+   * - marker accepted at t, accidental snapshot loads
+     - t+3, shown on ``acc_count`` from t+4
+   * - ``acc_sel`` sampled at s, ``acc_count`` follows
+     - s+1
+   * - dropped word accepted at t, counted in ``status_dropped``
+     - t+1
+   * - ``drain_start`` sampled by the lane at d, ``drain_valid`` rises with
+       word 0
+     - d+3
+   * - word k transfers, ``drain_ready`` held high
+     - d+4+k (word 511 with ``drain_last`` at d+515)
+   * - last lane's ``frame_toggle`` flip at T, ``drain_start`` sampled by
+       lane 0
+     - T+3
+   * - last lane's ``frame_toggle`` flip at T, first ``east_valid``
+     - T+35
+   * - lane first samples its ``core_rst_n`` high at R, bank clear writes
+     - R+2 to R+513
+   * - ``west_ready`` rises after reset, first word accepted
+     - R+513, R+514
+   * - ``core_rst_n`` pin released before edge E1, lane's R
+     - E1+2
+
+
+Clocks, skew and scan
+---------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - clock
+     - period
+     - use
+   * - ``clk_core``
+     - 8.680 ns
+     - lanes, sequencer, pixel path, configuration
+   * - ``hclk``
+     - 20.0 ns
+     - AHB-Lite slave, asynchronous to ``clk_core``
+   * - ``clk_scan``
+     - 40.0 ns
+     - scan shift only
+
+In the top, ``dsc_clock_mux`` selects ``clk_scan`` under ``test_mode`` for the
+``clk_core`` tree and for the ``hclk`` tree. A partition has one clock pin,
+``clk_core``, and its shift constraints create ``clk_scan`` on that pin.
+
+The ``clk_core`` tree starts at the top's mux near the east-centre port and runs
+a trunk to each partition's clock pin (east edge, mid-height) and to the top's
+registers. It is balanced flat, and partition registers and top registers meet
+within the 0.7 ns skew limit. We budget 2.3 ns of insertion delay from the top
+port to a partition pin and 2.3 ns inside the partition, 4.6 ns against the
+5.1 ns limit. The partition's timing views carry its internal latency and the
+top's tree allows for it.
+
+Scheduled SRAM clock offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro's read data arrives 6.56 ns after its clock at the slow corner. Its
+data, address and mask inputs need up to 1.09 ns of hold at the slow corner and
+0.40 ns at the fast one, which a plain register output does not give. The clock
+pins of all 14 macros are therefore fed from a point of the tree that arrives
+early by an offset δ against the register mean. The offset acts on three kinds of
+path:
+
+* Hold into the macro. A hold need h becomes h - δ. With δ between 1.0 and
+  1.1 ns at the slow corner, the 1.09 ns need drops to at most 0.09 ns, which a
+  register's own clock-to-output delay covers with the 0.05 ns hold uncertainty.
+* Read data. The path from the macro's clock to a register gains δ, so it has
+  8.68 - 0.26 - 6.56 + δ, about 2.9 ns at δ = 1.05 ns, for wire, register setup
+  and any logic before the read-data register.
+* Paths into the macro. They lose δ, which the macro's negative data setup
+  (about -0.3 ns at slow) and about 3 ns of logic in the counter loop leave room
+  for.
+
+A buffered offset shrinks to about half at the fast corner, where the hold need
+shrinks to 0.40 ns, so offsets and hold are checked at both corners. Macro
+inputs that still miss hold take delay cells, budgeted at about 1.5% of cell
+area. The offset stays within the 1.2 ns limit. Each offset goes into the offset
+table with the path it serves and its slack before and after, at both corners.
+Any other offset (window match, counter loop) is added only where placed timing
+shows the need.
+
+The west inputs have a 0 ns minimum delay and a short path from the die edge,
+so they take hold delay as well, about 0.5% of area. All hold buffers together
+are budgeted at 3% against the 10% limit.
+
+Scan
+~~~~
+
+The design has full scan with 20 chains. Each partition has four, on
+``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for lane k, and the top has four
+on ``scan_in[19:16]`` and ``scan_out[19:16]``, of which chain 19 holds the
+``hclk`` registers. In the RTL the scan inputs are unused and the scan outputs are tied
+to 0, and the flow stitches the chains. No chain crosses a clock domain or a
+partition edge, and none ends on the first stage of a synchroniser. Chains are
+ordered by placement. The macros are not in a chain, and no chain crosses the
+scheduled offset. If a register offset is added later, its registers go to a
+chain's end behind a lockup latch.
+
+Clock gates (``dsc_clock_gate`` around ``sg13g2_slgcp_1``) cover the top
+datapath, the lanes' snapshot registers and the configuration registers. Their
+test enable is ``scan_en``.
+
+In ``test_mode``:
+
+* every SRAM wrapper holds its memory, write and read enables low,
+* every reset synchroniser output, and the lane's registered reset, is replaced
+  by its reset pin,
+* the cross-domain reset terms of the AHB handshake are blocked,
+* both clock trees run from ``clk_scan``.
+
+Shifting therefore never resets a register or writes a memory. Both resets must
+be asserted while ``test_mode`` changes, because the clock muxes are plain muxes
+and can pass a runt pulse at the change.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is a rectangle at 1.6:1 with its long side east-west, at a
+starting utilisation of 52%. Utilisation is (standard-cell area + macro area) /
+core area, the definition that sign-off also uses. The three macros measure
+685.49 x 219.77 um, 451,950 um² together, so::
+
+  core area   = (A_cells + 451,950 um2) / 0.52
+  core width  = sqrt(1.6 x core area)
+  core height = core width / 1.6
+
+where the standard-cell area A_cells is set by the first synthesis (see Sizing).
+The size is fixed at RTL freeze.
+
+* The FIFO sits at the west end of the south edge, mirrored (MX) so that its
+  pins face north.
+* Bank 0 sits at the east end of the north edge, unturned (R0) so that its pins
+  face south. Bank 1 sits at the east end of the south edge, mirrored with its
+  pins facing north. The counter logic lies between the two pin rows.
+* The window fills the west-centre between the FIFO and the north edge.
+* The lane pins are on the west edge above the FIFO, all other pins on the east
+  edge, with ``clk_core`` at mid-height.
+* Macro halos are at least 40 um on the pin side.
+
+The south edge holds the FIFO and bank 1 side by side, so the core must be at
+least 1,371 um wide plus the gap between them. At 1.6:1 and 52% this needs at
+least about 159,000 um² of standard cells with no gap, and about 8,900 um² more
+for every 10 um of gap. The trial synthesis in the sizing table gives these
+cores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``WINDOW_DEPTH``
+     - cell area, um²
+     - core, um
+     - south gap, um
+     - between bank pin rows, um
+   * - 12
+     - 150,000
+     - 1,361 x 851
+     - does not fit
+     - 331
+   * - 16
+     - 175,000
+     - 1,389 x 868
+     - 18
+     - 348
+   * - 20
+     - 199,000
+     - 1,416 x 885
+     - 45
+     - 365
+   * - 24
+     - 224,000
+     - 1,442 x 901
+     - 71
+     - 382
+
+The last column is the core height less both macro rows and their 40 um halos.
+At a depth of 16 the south edge keeps only about 18 um between the FIFO and
+bank 1, so the floorplan must be sized on the netlist that the flow places, and
+the gap checked before the size is frozen.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 stripes, which cross the
+macros' north-south Metal4 supply pins, and TopMetal1 stripes, which also carry
+the partition's supply pins.
+
+Top level
+~~~~~~~~~
+
+The four partitions stack north to south against the west edge, lane 0 at the
+north, with plain channels of at most 30 um between them. The top region lies
+east of them, so::
+
+  top height = 4 x partition height + 3 x channel
+  top width  = partition width + channel + top region width
+
+The top region holds about 12,000 cells. Its width is set by the datapath
+column, the 40 um halo and the turned tables (219.77 um wide), and our first
+estimate is 600 um.
+
+* The two tables sit at mid-height, turned a quarter turn (R270) so that their
+  pins face west to the datapath, which lies between them and the partitions and
+  keeps the four drain paths alike in length.
+* The AHB slave sits at the north end by its pins, and the pixel output register
+  by the east pins.
+* The west lane pins of the top face the west pins of their partition, the AHB
+  pins are on the north edge, the pixel port on the east edge, and the clock,
+  reset and scan pins at the east centre.
+
+With the trial partition core of about 1,389 x 868 um, 30 um channels and the
+600 um region, the top core comes to about 2,020 um wide and 3,560 um high, plus
+the partitions' own margins.
+
+The top routes signals on Metal1 to Metal5. Its TopMetal2 stripes join the
+partitions' TopMetal1 supply pins. Turned, the tables' Metal4 supply pins run
+east-west, parallel to Metal5, so the top's macro grid joins them with TopMetal1
+stripes and stacked vias.
+
+Static IR drop is shared between the levels because their drops add. The top
+gets 1.5% and the partition 1.5%, 18 mV each at 1.20 V, for 3% per rail in all.
+
+
+Partition port budgets
+----------------------
+
+Port budgets count from the mean clock arrival at the registers, as sign-off
+measures them. The top's registers and the partition's are taken to be
+clocked at the same mean arrival. Every partition output is driven by a register
+and every partition input goes to a register through at most an enable mux. The
+period less the setup uncertainty leaves 8.68 - 0.26 = 8.42 ns for a path. Minimum
+input and output delays are 0 ns.
+
+The lane's west ports sit behind the top's 3.5 ns west budget and a short wire
+from the die edge, for which the top keeps 0.3 ns. Every other partition port
+joins a register in the lane to a register in the top, and we split the 8.42 ns
+as 4.2 ns outside the partition and 4.22 ns inside. In shift mode the top gives
+its scan ports 10.0 ns of the 40 ns period and keeps 0.5 ns for its wires, so
+every lane port takes 10.5 ns outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 20 15
+
+   * - partition ports
+     - outside (input or output delay)
+     - inside
+     - mode
+   * - ``west_data``, ``west_valid`` (in), ``west_ready`` (out)
+     - 3.8 ns
+     - 4.62 ns
+     - func
+   * - ``drain_start``, ``drain_ready``, ``acc_sel``, ``core_rst_n`` (in)
+     - 4.2 ns
+     - 4.22 ns
+     - func
+   * - ``cfg_enable``, ``cfg_window``, ``cfg_delay``, ``cfg_lane`` (in)
+     - 4.2 ns
+     - 4.22 ns
+     - func
+   * - ``drain_data``, ``drain_valid``, ``drain_last``, ``frame_toggle``,
+       ``frame_number``, ``acc_count``, ``status_dropped`` (out)
+     - 4.2 ns
+     - 4.22 ns
+     - func
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 4.2 ns
+     - 4.22 ns
+     - func
+   * - every data and scan port
+     - 10.5 ns
+     - 29.24 ns
+     - shift
+
+The ``cfg_*`` inputs are static while the lane is enabled, but they keep the
+full budget and need no timing exception. In functional mode ``scan_en`` and
+``test_mode`` are held at 0.
+
+
+Sizing
+------
+
+``WINDOW_DEPTH`` is 16 as planned and may be set from 12 to 24. The window's
+entries and their compares move the partition's size most. The trial synthesis
+below ran at 8.68 ns with 0.26 ns uncertainty, before scan and hold buffers, and
+met the clock by the synthesis layout estimate at every depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 16 16 16
+
+   * - level
+     - ``WINDOW_DEPTH``
+     - estimate, cells
+     - trial, cells
+     - trial, registers
+     - measured
+   * - ``dsc_lane`` (each of 4)
+     - 12
+     -
+     - 8,347
+     - 1,772
+     -
+   * - ``dsc_lane`` (each of 4)
+     - 16
+     - 16,000
+     - 10,073
+     - 1,976
+     - to be measured
+   * - ``dsc_lane`` (each of 4)
+     - 20
+     -
+     - 11,661
+     - 2,190
+     -
+   * - ``dsc_lane`` (each of 4)
+     - 24
+     -
+     - 13,351
+     - 2,420
+     -
+   * - ``dsc_top`` (own logic)
+     - 16
+     - 12,000
+     - 11,185
+     - 1,709
+     - to be measured
+   * - whole block
+     - 16
+     - 76,000
+     - 51,477
+     - 9,613
+     - to be measured
+
+The lane stays below its estimate of 16,000 cells even at a depth of 24, so the
+estimate is corrected to the measured figure after the first synthesis with
+scan. Until that synthesis sets it, the depth stays at 16. A depth of 12 would
+not fit the south macro row at 52% (see Floorplan).
+
+The block has 14 macros, three in each lane and two in the top.
+
+
+Verification plan
+-----------------
+
+The self-checking testbench drives the top's ports only and checks every pixel
+word, accidental snapshot and register against the reference model. It has the
+runs below, each chosen with ``+test=NAME``. Every run also measures both
+latency bounds, and the workload run prints ``FIGURE events_per_cycle`` (goal at
+least 4.0), ``FIGURE pixel_latency_cycles`` (goal at most 48) and
+``FIGURE event_latency_margin_cycles`` (goal at least 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - run
+     - what it drives and checks
+     - review findings
+   * - workload
+     - every lane offers an event every cycle, frames of about 10,500 cycles,
+       ``east_ready`` high, throughput and latencies measured
+     - throughput and latency goals
+   * - counter_hits
+     - both halves of one counter word hit 0, 1 and 2 cycles apart, and hits on
+       one pixel segment inside the window
+     - R1, R2
+   * - bank_swap
+     - a marker between two hits on one counter with no idle cycle, and two
+       markers back to back inside the window with partners on either side
+     - R3, R8
+   * - backpressure
+     - ``east_ready`` held low across four markers with the FIFO near full and
+       filling on data alone
+     - R4, R12, S2
+   * - core_reset
+     - the core reset alone in mid-traffic, near a marker and during a table
+       write, then realignment and an access in the first cycle after it
+     - R5 (core side), S1
+   * - ahb_reset
+     - ``hresetn`` alone in mid-traffic and during a table write, then table
+       read-back and an access in the first cycle after it
+     - R5 (``hclk`` side), S5
+   * - scatter
+     - pairs, chains along three strips and chains whose survivor has left
+     - R7, S4
+   * - accidental
+     - delayed matches at both ends of [D, D+W] and just outside, at the
+       history limit, and snapshots against frame close
+     - S3
+   * - tables
+     - table load and read-back, interval 63 of segments 0 and 7, ERROR cases
+       and WINDOW rules
+     - R9
+   * - stale_frame
+     - all lanes close a frame again before the first drain ends
+     - R11
+   * - min_frame
+     - frames at the shortest stall-free length with one lane's FIFO full and
+       another empty, markers with and without idle cycles before them
+     - R13, R6
+
+The findings are listed in *Mistletoe-DSC design review*. Scan shift through
+every chain on the final netlist, the offset table, hold at both corners, the
+grid check and the port budgets are checked at sign-off and are planned.
