@@ -236,12 +236,12 @@ package dsc_model;
       entry_t leaving;
       leaving = ring[slot(depth - 1)];
 
-      // Compares against the entries before the shift
+      // Compares against the entries before the shift, the leaving one included
       if (item.kind == EVENT)
         compare(item);
       if (item.kind == MARKER) begin
         snapshot taken;
-        for (int i = 0; i < depth - 1; i++)
+        for (int i = 0; i < depth; i++)
           ring[slot(i)].closed = 1;
         taken = new;
         taken.edge_taken = edge_now;
@@ -263,7 +263,7 @@ package dsc_model;
       bit delayed_match;
       partner = -1;
       delayed_match = 0;
-      for (int i = depth - 2; i >= 0; i--) begin
+      for (int i = depth - 1; i >= 0; i--) begin
         entry_t other;
         other = ring[slot(i)];
         if ((other.kind == EVENT || other.kind == ABSORBED) && !other.closed &&

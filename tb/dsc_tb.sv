@@ -1,0 +1,1875 @@
+// Self-checking top-level testbench of dsc_top, scored by the reference model in dsc_model.
+`timescale 1ns/1ps
+
+module dsc_tb;
+  import dsc_model::*;
+
+  // CYCLE RELATIONS OF THE DESIGN
+  // Fixed relations with the FIFO empty and no stall, in clk_core edges, from the specification's
+  // latency tables; the parts that scale with WINDOW_DEPTH are added where they are used.
+  localparam int ENTRY_LATENCY = 2;                // acceptance edge to window entry edge
+  localparam int EVENT_WRITE_EXTRA = 6;            // acceptance to counter write, less WINDOW_DEPTH
+  localparam int MARKER_COUNTER_EXTRA = 2;         // acceptance to the marker reaching the counter, less WINDOW_DEPTH
+  localparam int COUNTER_TO_TOGGLE = 3;            // marker reaching the counter to frame_toggle flip
+  localparam int TOGGLE_TO_VALID = 35;             // last lane's frame_toggle flip to first east_valid
+  localparam int DRAIN_END_TO_PIXEL = 13;          // drain completion of lane k to the pixel word of strip 32k+31
+  localparam int DRAIN_END_TO_RESUME = 1;          // drain completion to the next step of a stalled window
+  localparam int RELEASE_TO_READY = 516;           // core reset released just after an edge to west_ready high
+  localparam int HRESETN_FIRST_EDGE = 3;           // first hclk edge after hresetn rises that serves an access
+  localparam int CORE_RESET_FIRST_EDGE = 4;        // the same after core_rst_n rises
+  localparam int CORE_RESET_ERROR_EDGES = 2;       // hclk edges after core_rst_n rises that refuse an access
+  localparam int PIXEL_BOUND = 48;
+  localparam int MINIMUM_FRAME = 2570;
+
+  // ADDRESS MAP
+  localparam logic [15:0] DEADTIME_BASE = 16'h0000;
+  localparam logic [15:0] WEIGHT_BASE = 16'h0800;
+  localparam logic [15:0] CTRL = 16'h1000;
+  localparam logic [15:0] WINDOW = 16'h1004;
+  localparam logic [15:0] STATUS = 16'h1008;
+  localparam logic [15:0] FRAMES_SENT = 16'h100C;
+  localparam logic [15:0] FRAMES_DISCARDED = 16'h1010;
+  localparam logic [15:0] PARAMS = 16'h1014;
+  localparam logic [15:0] DROPPED_BASE = 16'h1020;
+  localparam logic [15:0] LANE_FRAME_BASE = 16'h1030;
+  localparam logic [15:0] ACCIDENTAL_BASE = 16'h1100;
+
+  // PORTS
+  // The clocks start at 0 by declaration, so that time 0 shows no falling edge in four states
+  logic clk_core = 1'b0;
+  logic hclk = 1'b0;
+  logic clk_scan = 1'b0;
+  logic core_rst_n;
+  logic hresetn;
+  logic [159:0] west_data;
+  logic [3:0] west_valid;
+  wire [3:0] west_ready;
+  wire [63:0] east_data;
+  wire east_valid;
+  logic east_ready;
+  wire east_last;
+  logic ahb_sel;
+  logic [15:0] ahb_addr;
+  logic [1:0] ahb_trans;
+  logic ahb_write;
+  logic [2:0] ahb_size;
+  logic [31:0] ahb_wdata;
+  logic ahb_ready;
+  wire ahb_readyout;
+  wire [31:0] ahb_rdata;
+  wire ahb_resp;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  wire [19:0] scan_out;
+
+  dsc_top dut (
+    .clk_core     (clk_core),
+    .core_rst_n   (core_rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .clk_scan     (clk_scan),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .west_data    (west_data),
+    .west_valid   (west_valid),
+    .west_ready   (west_ready),
+    .east_data    (east_data),
+    .east_valid   (east_valid),
+    .east_ready   (east_ready),
+    .east_last    (east_last),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_readyout (ahb_readyout),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_resp     (ahb_resp)
+  );
+
+  // RUN STATE
+  string test_name;
+  int seed;
+  real period_ns;
+  int failures;
+  int edge_count;                                  // index of the coming clk_core edge from each falling edge on
+  int watchdog_edges;
+  bit [31:0] random_state;
+  top_model model;
+  int depth;
+  int stamp_base;
+  int first_number;
+
+  // DRIVER STATE
+  typedef struct {
+    logic [39:0] word;
+    int earliest;
+  } offer_t;
+
+  offer_t offers [4][$];
+  offer_t current [4];
+  bit offering [4];
+  bit ignore_accepts;
+  int lane_reset_edge;
+  int release_edge;
+  int ready_edge;                                  // first edge with all west_ready high after a release
+  int count_from;
+  int count_to;
+  int counted_events;
+  int refused [4];                                 // offered words refused by west_ready, after the bank clear
+  int first_accept [4];                            // first transfer after a core reset release
+  logic [3:0] ready_seen;                          // west_ready and east_valid as sampled on the last falling edge
+  logic east_valid_seen;
+
+  typedef enum int {EAST_HIGH, EAST_LOW, EAST_RANDOM} east_mode_t;
+  east_mode_t east_mode;
+  int east_percent;
+  bit east_previous_valid;
+  bit east_previous_ready;
+  logic [63:0] east_previous_data;
+  logic east_previous_last;
+  int shown_edge;
+
+  // SCOREBOARD STATE
+  typedef struct {
+    bit [63:0] data;
+    int shown;
+  } received_t;
+
+  received_t received [$];
+  int receive_index;
+  int frames_received;
+  int compare_index;
+  int frames_checked;
+  bit latency_checked;
+  int worst_pixel_latency;
+  int worst_event_latency;
+  int latency_frames;
+
+  // TABLE CONTENTS
+  int unsigned deadtime_content [512];
+  int unsigned weight_content [512];
+
+  typedef enum int {RESPONSE_OKAY, RESPONSE_ERROR, RESPONSE_ABORTED} response_t;
+  response_t response_sink;
+  int access_start_edge;
+  int access_end_edge;
+  int address_holds;                               // cycles the last address phase waited for HREADY
+
+  logic [15:0] unmapped [14] = '{16'h1018, 16'h101C, 16'h1040, 16'h104C, 16'h1050, 16'h10FC,
+                                 16'h1180, 16'h11FC, 16'h1200, 16'h2000, 16'h4000, 16'h8000,
+                                 16'hF000, 16'hFFFC};
+
+  // HELPERS
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL edge %0d: %s", edge_count, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic int random_below(int limit);
+    bit [31:0] modulus;
+    modulus = limit;
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % modulus);
+  endfunction
+
+  function automatic int stamp(int edge_at, int fine);
+    return (16 * edge_at + fine + stamp_base) & TIMESTAMP_MASK;
+  endfunction
+
+  function automatic void offer(int lane, logic [39:0] word, int earliest);
+    offer_t item;
+    item.word = word;
+    item.earliest = earliest;
+    offers[lane].push_back(item);
+  endfunction
+
+  function automatic void offer_event(int lane, int strip, int segment, int bin, int timestamp, int earliest);
+    offer(lane, event_word(32 * lane + strip, segment, bin, timestamp), earliest);
+  endfunction
+
+  function automatic void offer_marker(int lane, int number, int earliest);
+    offer(lane, marker_word(number), earliest);
+  endfunction
+
+  function automatic void offer_markers(int number, int earliest);
+    for (int k = 0; k < 4; k++)
+      offer_marker(k, number, earliest);
+  endfunction
+
+  // Random events on one lane; pair_percent of them are scatter partners of the one before
+  function automatic void random_traffic(int lane, int from, int to, int density, int pair_percent, int drop_percent);
+    int strip;
+    int segment;
+    int bin;
+    int fine;
+    int previous_strip;
+    int previous_segment;
+    previous_strip = -1;
+    previous_segment = 0;
+    for (int e = from; e < to; e++) begin
+      if (random_below(100) >= density)
+        continue;
+      if (random_below(1000) < drop_percent * 10) begin
+        logic [39:0] word;
+        int owner;
+        if (random_below(2) == 1)
+          owner = (lane + 1 + random_below(3)) % 4;
+        else
+          owner = lane;
+        strip = random_below(32);
+        segment = random_below(8);
+        word = event_word(32 * owner + strip, segment, random_below(4), stamp(e, 0));
+        if (owner == lane)
+          word[39:38] = 2 + random_below(2);
+        offer(lane, word, e);
+        continue;
+      end
+      if (previous_strip >= 0 && random_below(100) < pair_percent) begin
+        int strip_step;
+        int segment_step;
+        do begin
+          strip_step = random_below(3) - 1;
+          segment_step = random_below(3) - 1;
+        end while (strip_step == 0 && segment_step == 0);
+        strip = previous_strip + strip_step;
+        segment = previous_segment + segment_step;
+        if (strip < 0 || strip > 31)
+          strip = previous_strip - strip_step;
+        if (segment < 0 || segment > 7)
+          segment = previous_segment - segment_step;
+      end else begin
+        strip = random_below(32);
+        segment = random_below(8);
+      end
+      bin = random_below(4);
+      fine = random_below(16);
+      offer_event(lane, strip, segment, bin, stamp(e, fine), e);
+      previous_strip = strip;
+      previous_segment = segment;
+    end
+  endfunction
+
+  // Events whose timestamps lie 200 ticks apart, so that no compare ever matches
+  function automatic int isolated_traffic(int lane, int from, int to, int density, int timestamp);
+    int strip;
+    int segment;
+    for (int e = from; e < to; e++) begin
+      if (random_below(100) >= density)
+        continue;
+      timestamp = (timestamp + 200) & TIMESTAMP_MASK;
+      strip = random_below(32);
+      segment = random_below(8);
+      offer_event(lane, strip, segment, random_below(4), timestamp, e);
+    end
+    return timestamp;
+  endfunction
+
+  function automatic bit offers_done();
+    for (int k = 0; k < 4; k++)
+      if (offers[k].size() > 0 || offering[k])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_edge(int target);
+    while (edge_count < target)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ready();
+    while (ready_seen !== 4'hF)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_offers_done();
+    while (!offers_done())
+      @(posedge clk_core);
+  endtask
+
+  // CLOCK EDGE WORK
+  // Every input changes on a falling clk_core edge, and every output is sampled there, so the
+  // transfer decided for the coming rising edge is known exactly.
+  always @(negedge clk_core) begin
+    edge_count++;
+    drive_west();
+    drive_east();
+    if (model != null) begin
+      model.advance(edge_count);
+      compare_frames();
+    end
+  end
+
+  // The slave shows ready while the bus reset is asserted
+  always @(negedge hclk)
+    if (hresetn === 1'b0 && ahb_readyout !== 1'b1)
+      fail("ahb_readyout is not high while hresetn is low");
+
+  always @(posedge clk_core)
+    if (edge_count > watchdog_edges) begin
+      $display("BENCH FAIL edge %0d: watchdog expired in run %s", edge_count, test_name);
+      $finish;
+    end
+
+  function automatic void drive_west();
+    bit ready;
+    for (int k = 0; k < 4; k++) begin
+      if (!offering[k] && offers[k].size() > 0 && offers[k][0].earliest <= edge_count) begin
+        current[k] = offers[k].pop_front();
+        offering[k] = 1;
+      end
+      west_valid[k] = offering[k];
+      west_data[40 * k +: 40] = offering[k] ? current[k].word : 40'd0;
+      ready = west_ready[k] === 1'b1;
+      ready_seen[k] = west_ready[k];
+
+      if (core_rst_n === 1'b0 && edge_count > lane_reset_edge && west_ready[k] !== 1'b0)
+        fail($sformatf("west_ready[%0d] is not low while the lane is in reset", k));
+      if (core_rst_n === 1'b1 && edge_count <= release_edge + 512 && ready)
+        fail($sformatf("west_ready[%0d] rose %0d edges after the reset release, inside the bank clear",
+                       k, edge_count - release_edge));
+      if (core_rst_n === 1'b1 && edge_count > release_edge + 2 && west_ready[k] !== 1'b0 && !ready)
+        fail($sformatf("west_ready[%0d] is unknown", k));
+
+      if (offering[k] && !ready && ready_edge > 0)
+        refused[k]++;
+      if (offering[k] && ready) begin
+        if (!ignore_accepts) begin
+          if (model == null)
+            fail("a word was accepted before the bench was ready");
+          else
+            model.lanes[k].accept(edge_count, current[k].word);
+          if (current[k].word[39:38] == 2'd0 && edge_count >= count_from && edge_count < count_to)
+            counted_events++;
+          if (first_accept[k] == 0)
+            first_accept[k] = edge_count;
+        end
+        offering[k] = 0;
+      end
+    end
+    if (ready_edge == 0 && core_rst_n === 1'b1 && west_ready === 4'hF) begin
+      ready_edge = edge_count - 1;
+      $display("west_ready high %0d edges after the core reset release", ready_edge - release_edge);
+      if (RELEASE_TO_READY > 0 && ready_edge - release_edge != RELEASE_TO_READY)
+        fail($sformatf("west_ready rose %0d edges after the release, the specification gives %0d",
+                       ready_edge - release_edge, RELEASE_TO_READY));
+    end
+  endfunction
+
+  function automatic void drive_east();
+    bit valid;
+    case (east_mode)
+      EAST_HIGH: east_ready = 1'b1;
+      EAST_LOW: east_ready = 1'b0;
+      default: east_ready = random_below(100) < east_percent;
+    endcase
+    valid = east_valid === 1'b1;
+    east_valid_seen = east_valid;
+
+    if (core_rst_n === 1'b0) begin
+      if (edge_count > lane_reset_edge && east_valid !== 1'b0)
+        fail("east_valid is not low during the core reset");
+      east_previous_valid = 0;
+      return;
+    end
+    if (edge_count > release_edge + 2 && east_valid !== 1'b0 && !valid)
+      fail("east_valid is unknown");
+
+    if (east_previous_valid && !east_previous_ready) begin
+      if (!valid)
+        fail("east_valid fell before its word transferred");
+      else if (east_data !== east_previous_data || east_last !== east_previous_last)
+        fail("east_data changed while east_ready was low");
+    end
+    if (valid && (!east_previous_valid || east_previous_ready))
+      shown_edge = edge_count - 1;
+    if (valid && east_ready)
+      receive_word(east_data, east_last === 1'b1, shown_edge);
+    east_previous_valid = valid;
+    east_previous_ready = east_ready;
+    east_previous_data = east_data;
+    east_previous_last = east_last;
+  endfunction
+
+  // SCOREBOARD
+  function automatic void receive_word(logic [63:0] data, bit last, int shown);
+    received_t item;
+    if (^data === 1'bx)
+      fail($sformatf("pixel word %0d of output frame %0d is unknown", receive_index, frames_received));
+    if (receive_index == 127 && !last)
+      fail($sformatf("no east_last on the 128th word of output frame %0d", frames_received));
+    if (receive_index != 127 && last)
+      fail($sformatf("east_last on word %0d of output frame %0d", receive_index, frames_received));
+    item.data = data;
+    item.shown = shown;
+    received.push_back(item);
+    if (model != null && receive_index % 32 == 31)
+      model.note_drain_end(frames_received, receive_index / 32, shown - DRAIN_END_TO_PIXEL);
+    receive_index++;
+    if (receive_index == 128) begin
+      receive_index = 0;
+      frames_received++;
+    end
+  endfunction
+
+  function automatic void compare_frames();
+    while (received.size() > 0 && model.expected.size() > 0) begin
+      pixel_frame frame;
+      received_t item;
+      bit match;
+      frame = model.expected[0];
+      item = received.pop_front();
+      match = 0;
+      for (int option = 0; option < frame.option_count; option++)
+        if (frame.options[option][compare_index] == item.data)
+          match = 1;
+      if (!match)
+        fail($sformatf("frame %0d strip %0d: expected pixel %h %h %h %h, seen %h %h %h %h",
+                       frame.number, compare_index,
+                       frame.options[0][compare_index][63:48], frame.options[0][compare_index][47:32],
+                       frame.options[0][compare_index][31:16], frame.options[0][compare_index][15:0],
+                       item.data[63:48], item.data[47:32], item.data[31:16], item.data[15:0]));
+      if (compare_index == 0)
+        measure_latency(frame, item.shown);
+      compare_index++;
+      if (compare_index == 128) begin
+        compare_index = 0;
+        frames_checked++;
+        void'(model.expected.pop_front());
+      end
+    end
+  endfunction
+
+  // Origin of the pixel bound: the later of the last lane's last event write and its marker reaching the counter
+  function automatic void measure_latency(pixel_frame frame, int first_valid);
+    int origin;
+    int origin_lane;
+    int marker_latest;
+    int marker_lane;
+    int latency;
+    int stalls;
+    origin = -1000000;
+    origin_lane = 0;
+    marker_latest = -1000000;
+    marker_lane = 0;
+    stalls = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane_frame part;
+      int marker_reach;
+      int event_write;
+      part = frame.part[k];
+      marker_reach = part.marker_leave + MARKER_COUNTER_EXTRA - ENTRY_LATENCY;
+      event_write = part.last_event_leave == UNKNOWN ? -1000000 :
+                    part.last_event_leave + EVENT_WRITE_EXTRA - ENTRY_LATENCY;
+      if (marker_reach > origin) begin
+        origin = marker_reach;
+        origin_lane = k;
+      end
+      if (event_write > origin) begin
+        origin = event_write;
+        origin_lane = k;
+      end
+      if (marker_reach > marker_latest) begin
+        marker_latest = marker_reach;
+        marker_lane = k;
+      end
+      stalls += part.stall_cycles;
+    end
+    latency = first_valid - origin;
+    if (stalls > 0)
+      $display("frame %0d: first pixel word %0d cycles after its last counter write (lane %0d), after a stall",
+               frame.number, latency, origin_lane);
+    else
+      $display("frame %0d: first pixel word %0d cycles after its last counter write (lane %0d)",
+               frame.number, latency, origin_lane);
+    if (stalls > 0 || east_mode != EAST_HIGH || !latency_checked)
+      return;
+    latency_frames++;
+    if (latency > worst_pixel_latency)
+      worst_pixel_latency = latency;
+    if (latency > PIXEL_BOUND)
+      fail($sformatf("frame %0d: first pixel word %0d cycles after the last counter write, bound %0d",
+                     frame.number, latency, PIXEL_BOUND));
+
+    // The marker follows the last event through the same stages, so the documented event latency
+    // is corrected by how far the marker-to-pixel time seen at the ports departs from its own
+    // documented value.
+    if (frame.part[marker_lane].marker_leave - frame.part[marker_lane].marker_accept == ENTRY_LATENCY + depth) begin
+      int marker_to_valid;
+      int event_latency;
+      marker_to_valid = first_valid - frame.part[marker_lane].marker_accept;
+      event_latency = depth + EVENT_WRITE_EXTRA +
+                      (marker_to_valid - (depth + MARKER_COUNTER_EXTRA + COUNTER_TO_TOGGLE + TOGGLE_TO_VALID));
+      if (event_latency > worst_event_latency)
+        worst_event_latency = event_latency;
+    end
+  endfunction
+
+  function automatic void scoreboard_reset();
+    received.delete();
+    receive_index = 0;
+    frames_received = 0;
+    compare_index = 0;
+    east_previous_valid = 0;
+  endfunction
+
+  // AHB-LITE MASTER
+  // One transfer at a time. HREADY follows the slave's readyout, so an address phase is held
+  // while readyout is low, as it is just after hresetn.
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input bit positioned,
+                              output logic [31:0] read_data, output response_t response);
+    int waited;
+    bit error_first;
+    if (!positioned)
+      @(negedge hclk);
+    ahb_sel = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_addr = address;
+    ahb_write = write;
+    ahb_size = size;
+    access_start_edge = edge_count;
+    address_holds = 0;
+    forever begin
+      if (hresetn === 1'b1 && ahb_readyout !== 1'b0 && ahb_readyout !== 1'b1)
+        fail($sformatf("ahb_readyout unknown in the address phase at 0x%04h", address));
+      ahb_ready = ahb_readyout !== 1'b0;
+      @(negedge hclk);
+      if (ahb_ready || hresetn !== 1'b1)
+        break;
+      address_holds++;
+      if (address_holds > 200) begin
+        fail($sformatf("address phase at 0x%04h held for over 200 cycles", address));
+        break;
+      end
+    end
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_wdata = data;
+    waited = 0;
+    error_first = 0;
+    read_data = 32'd0;
+    response = RESPONSE_ABORTED;
+    forever begin
+      if (hresetn !== 1'b1) begin
+        ahb_ready = 1'b1;
+        response = RESPONSE_ABORTED;
+        break;
+      end
+      if (ahb_readyout === 1'b1) begin
+        ahb_ready = 1'b1;
+        if (ahb_resp === 1'b1) begin
+          if (!error_first)
+            fail($sformatf("ERROR response at 0x%04h without its first cycle", address));
+          response = RESPONSE_ERROR;
+        end else if (ahb_resp === 1'b0) begin
+          response = RESPONSE_OKAY;
+        end else begin
+          fail($sformatf("ahb_resp unknown at 0x%04h", address));
+          response = RESPONSE_ERROR;
+        end
+        read_data = ahb_rdata;
+        @(posedge hclk);
+        break;
+      end
+      if (ahb_readyout !== 1'b0)
+        fail($sformatf("ahb_readyout unknown at 0x%04h", address));
+      error_first = ahb_resp === 1'b1;
+      ahb_ready = 1'b0;
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("AHB access to 0x%04h did not end", address));
+        break;
+      end
+      @(negedge hclk);
+    end
+    access_end_edge = edge_count;
+  endtask
+
+  // Places the caller so that the next address phase is sampled at the given hclk edge from now
+  task automatic position_hclk(int edge_number);
+    if (edge_number == 1) begin
+      if (hclk === 1'b1)
+        @(negedge hclk);
+    end else begin
+      repeat (edge_number - 1) @(posedge hclk);
+      @(negedge hclk);
+    end
+  endtask
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    response_t response;
+    ahb_transfer(1'b1, address, data, 3'd2, 1'b0, unused, response);
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("write of %h to 0x%04h ended in %s", data, address, response.name()));
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] data);
+    response_t response;
+    ahb_transfer(1'b0, address, 32'd0, 3'd2, 1'b0, data, response);
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("read of 0x%04h ended in %s", address, response.name()));
+    if (^data === 1'bx)
+      fail($sformatf("read of 0x%04h returned unknown bits", address));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size);
+    logic [31:0] unused;
+    response_t response;
+    ahb_transfer(write, address, 32'hFFFF_FFFF, size, 1'b0, unused, response);
+    if (response != RESPONSE_ERROR)
+      fail($sformatf("%s of 0x%04h, size %0d, ended in %s, not ERROR", write ? "write" : "read",
+                     address, size, response.name()));
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    bus_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic write_table(input bit is_weight, input int index, input int unsigned value);
+    bus_write((is_weight ? WEIGHT_BASE : DEADTIME_BASE) + 16'(4 * index), value);
+    model.write_table(is_weight, index, value);
+  endtask
+
+  // Dead-time points 0 to points-1 of every segment and the whole weight table
+  task automatic load_tables(int points);
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < points; i++)
+        write_table(0, s * 64 + i, deadtime_content[s * 64 + i]);
+    for (int i = 0; i < 512; i++)
+      write_table(1, i, weight_content[i]);
+  endtask
+
+  // Factors and weights of at least 1.0, so that a count that is one off always changes the pixel
+  function automatic void make_tables();
+    for (int s = 0; s < 8; s++) begin
+      int unsigned factor;
+      factor = 16'h4000 + random_below(16'h0800);
+      for (int i = 0; i < 64; i++) begin
+        int unsigned slope;
+        slope = random_below(16'h0400);
+        deadtime_content[s * 64 + i] = (slope << 16) | factor;
+        factor = factor + slope;
+        if (factor > 16'hFF00)
+          factor = 16'hFF00;
+      end
+    end
+    for (int i = 0; i < 512; i++) begin
+      int unsigned low;
+      low = 16'h4000 + random_below(16'h2000);
+      weight_content[i] = ((16'h4000 + random_below(16'h2000)) << 16) | low;
+    end
+  endfunction
+
+  task automatic set_window(int window, int delay);
+    bus_write(CTRL, 32'd0);
+    wait_cycles(depth + 40);
+    bus_write(WINDOW, (delay << 16) | window);
+    model.set_window(window, delay);
+    bus_write(CTRL, 32'd1);
+  endtask
+
+  // CORE RESET
+  task automatic core_reset_assert();
+    @(posedge clk_core);
+    #1;
+    core_rst_n = 1'b0;
+    lane_reset_edge = edge_count + 1;
+    ignore_accepts = 1;
+    model.reset(edge_count);
+    scoreboard_reset();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk_core);
+    #1;
+    core_rst_n = 1'b1;
+    release_edge = edge_count;
+    ready_edge = 0;
+    foreach (first_accept[k]) first_accept[k] = 0;
+    model.reset(edge_count);
+    ignore_accepts = 0;
+  endtask
+
+  // END OF A RUN
+  task automatic settle(int timeout);
+    int limit;
+    wait_offers_done();
+    limit = edge_count + timeout;
+    while (edge_count < limit) begin
+      if (model.idle() && model.expected.size() == 0 && received.size() == 0 && receive_index == 0 &&
+          east_valid_seen !== 1'b1)
+        break;
+      @(posedge clk_core);
+    end
+    if (edge_count >= limit) begin
+      string lanes_state;
+      lanes_state = "";
+      for (int k = 0; k < 4; k++)
+        lanes_state = {lanes_state, $sformatf(" lane %0d: %0d pending from edge %0d, stepped to %0d, %0d closed%s;", k,
+                       model.lanes[k].pending.size(),
+                       model.lanes[k].pending.size() > 0 ? model.lanes[k].pending[0].accept_edge : -1,
+                       model.lanes[k].done_edge, model.lanes[k].closed.size(),
+                       model.lanes[k].paused ? ", waiting for a drain" : "")};
+      fail($sformatf("traffic did not settle: %0d frames expected, %0d words received;%s",
+                     model.expected.size(), received.size(), lanes_state));
+    end
+    wait_cycles(20);
+    if (east_valid_seen === 1'b1 || receive_index != 0)
+      fail("pixel words left after the last expected frame");
+  endtask
+
+  task automatic check_status();
+    logic [31:0] data;
+    check_register(FRAMES_SENT, model.frames_sent & 16'hFFFF, "FRAMES_SENT");
+    check_register(FRAMES_DISCARDED, model.frames_discarded & 16'hFFFF, "FRAMES_DISCARDED");
+    check_register(STATUS, model.last_sent_number << 8, "STATUS");
+    for (int k = 0; k < 4; k++) begin
+      check_register(DROPPED_BASE + 16'(4 * k), model.lanes[k].dropped, $sformatf("DROPPED[%0d]", k));
+      check_register(LANE_FRAME_BASE + 16'(4 * k), model.lanes[k].last_closed_number,
+                     $sformatf("LANE_FRAME[%0d]", k));
+    end
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 8; s++) begin
+        snapshot last;
+        last = model.lanes[k].snapshots[model.lanes[k].snapshots.size() - 1];
+        check_register(ACCIDENTAL_BASE + 16'(4 * (8 * k + s)), last.counts[s],
+                       $sformatf("ACCIDENTAL[%0d][%0d]", k, s));
+      end
+  endtask
+
+  // ACCIDENTAL READ UNDER TRAFFIC
+  // The snapshot may change during the access, so any snapshot in force from shortly before the
+  // address phase to the end of the access is accepted.
+  task automatic check_accidental_live(int lane, int segment);
+    logic [31:0] data;
+    bit match;
+    int from;
+    int to;
+    bus_read(ACCIDENTAL_BASE + 16'(4 * (8 * lane + segment)), data);
+    from = access_start_edge - 4;
+    to = access_end_edge;
+    match = 0;
+    foreach (model.lanes[lane].snapshots[i]) begin
+      snapshot taken;
+      int held_until;
+      taken = model.lanes[lane].snapshots[i];
+      held_until = i + 1 < model.lanes[lane].snapshots.size() ? model.lanes[lane].snapshots[i + 1].edge_taken : to + 1;
+      if (taken.edge_taken <= to && held_until > from && taken.counts[segment] == data)
+        match = 1;
+    end
+    if (!match)
+      fail($sformatf("ACCIDENTAL[%0d][%0d] read %0d during edges %0d to %0d, which no snapshot held",
+                     lane, segment, data, from, to));
+  endtask
+
+  // RUNS
+
+  // Four lanes at full rate, two frames of 10,500 cycles
+  task automatic run_workload();
+    int start;
+    int frame_length;
+    frame_length = 10500;
+    latency_checked = 1;
+    watchdog_edges = 40000;
+    load_tables(2);
+    wait_ready();
+    start = edge_count + 4;
+
+    // Timestamps wrap half way through the first frame
+    stamp_base = ((1 << 20) - 16 * (start + 5000)) & TIMESTAMP_MASK;
+    for (int f = 0; f < 2; f++)
+      for (int k = 0; k < 4; k++) begin
+        int from;
+        int closing;
+        from = start + f * frame_length;
+        closing = from + frame_length - 1 + (f == 1 && k == 2 ? 3 : 0);
+        random_traffic(k, from, closing, 100, 20, 0);
+        offer_marker(k, first_number + f, closing);
+        if (closing < from + frame_length)
+          random_traffic(k, closing + 1, from + frame_length + (f == 1 ? 4 : 0), 100, 20, 0);
+      end
+    count_from = start + 250;
+    count_to = count_from + 10000;
+    settle(6000);
+    if (latency_frames != 2)
+      fail($sformatf("%0d frames gave a latency figure, expected 2", latency_frames));
+  endtask
+
+  // Both halves of one counter word, and one pixel segment hit back to back
+  task automatic run_counter_hits();
+    int start;
+    watchdog_edges = 30000;
+    load_tables(2);
+    wait_ready();
+    start = edge_count + 4;
+    for (int f = 0; f < 2; f++)
+      for (int k = 0; k < 4; k++) begin
+        int cursor;
+        int strip_a;
+        int strip_b;
+        int strip_c;
+        int pairs [4][2];
+        pairs = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 2}};
+        strip_a = 3 + k;
+        strip_b = 20;
+        strip_c = 11 + k;
+        cursor = start + f * 900 + k;
+
+        // Halves of one word 0, 1, 2 and 3 idle cycles apart
+        for (int gap = 0; gap < 4; gap++)
+          for (int p = 0; p < 4; p++) begin
+            offer_event(k, strip_a, 2, pairs[p][0], stamp(cursor, 0), cursor);
+            offer_event(k, strip_a, 2, pairs[p][1], stamp(cursor + 1 + gap, 0), cursor + 1 + gap);
+            cursor += gap + 8;
+          end
+
+        // One counter, back to back
+        for (int n = 0; n < 6; n++) begin
+          offer_event(k, strip_a, 2, 2, stamp(cursor, n), cursor);
+          cursor++;
+        end
+        cursor += 6;
+
+        // Alternating halves, back to back
+        for (int n = 0; n < 8; n++) begin
+          offer_event(k, strip_a, 2, n % 2, stamp(cursor, 0), cursor);
+          cursor++;
+        end
+        cursor += 6;
+
+        // One word with other words between its hits
+        for (int n = 0; n < 6; n++) begin
+          offer_event(k, strip_a, 2, n % 2, stamp(cursor, 0), cursor);
+          offer_event(k, strip_b, 5, n % 4, stamp(cursor + 1, 0), cursor + 1);
+          offer_event(k, strip_c, 0, 3 - n % 4, stamp(cursor + 2, 0), cursor + 2);
+          cursor += 3;
+        end
+        cursor += 6;
+
+        // Random hits on three far apart pixel segments with gaps of 0 to 3 cycles
+        for (int n = 0; n < 300; n++) begin
+          int choice;
+          choice = random_below(3);
+          offer_event(k, choice == 0 ? strip_a : choice == 1 ? strip_b : strip_c, choice == 0 ? 2 : choice == 1 ? 5 : 0,
+                      random_below(4), stamp(cursor, 0), cursor);
+          cursor += 1 + (random_below(3) == 0 ? random_below(4) : 0);
+        end
+        offer_marker(k, first_number + f, cursor + 2);
+      end
+    settle(9000);
+  endtask
+
+  // Markers between hits on one counter, and two markers back to back inside the window
+  task automatic run_bank_swap();
+    int start;
+    watchdog_edges = 30000;
+    load_tables(2);
+    wait_ready();
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      int first_stamp;
+      cursor = start;
+      random_traffic(k, cursor, cursor + 300, 50, 20, 0);
+      cursor += 300;
+
+      // Event, marker, event on one counter
+      offer_event(k, 7, 3, 1, stamp(cursor, 0), cursor);
+      offer_marker(k, first_number, cursor + 1);
+      offer_event(k, 7, 3, 1, stamp(cursor + 2, 0), cursor + 2);
+      offer_event(k, 7, 3, 0, stamp(cursor + 3, 0), cursor + 3);
+      cursor += 20;
+      random_traffic(k, cursor, cursor + 100, 50, 20, 0);
+      cursor += 100;
+
+      // Partners on either side of two markers, and the same word on both sides
+      first_stamp = stamp(cursor, 0);
+      offer_event(k, 12, 4, 2, first_stamp, cursor);
+      offer_marker(k, first_number + 1, cursor + 1);
+      offer_marker(k, first_number + 2, cursor + 2);
+      offer_event(k, 13, 4, 3, (first_stamp + 4) & TIMESTAMP_MASK, cursor + 3);
+      offer_event(k, 11, 5, 1, (first_stamp + 8) & TIMESTAMP_MASK, cursor + 4);
+      offer_event(k, 12, 4, 3, (first_stamp + 44) & TIMESTAMP_MASK, cursor + 5);
+      cursor += 40;
+      random_traffic(k, cursor, cursor + 200, 50, 20, 0);
+      cursor += 200;
+
+      // Both markers of the pair straddled by one word's halves
+      offer_event(k, 20, 6, 0, stamp(cursor, 0), cursor);
+      offer_marker(k, first_number + 3, cursor + 1);
+      offer_event(k, 20, 6, 1, stamp(cursor + 2, 0), cursor + 2);
+      offer_marker(k, first_number + 4, cursor + 3);
+      offer_event(k, 20, 6, 0, stamp(cursor + 4, 0), cursor + 4);
+      cursor += 40;
+      random_traffic(k, cursor, cursor + 100, 50, 20, 0);
+      offer_marker(k, first_number + 5, cursor + 110);
+    end
+    settle(20000);
+  endtask
+
+  // East port held low across markers, first with few events, then filling on data alone
+  task automatic run_backpressure();
+    int start;
+    int timestamp [4];
+    logic [31:0] data;
+    watchdog_edges = 45000;
+    load_tables(2);
+    wait_ready();
+    foreach (timestamp[k]) timestamp[k] = stamp(edge_count, 0);
+
+    // Five markers in quick succession behind a stalled window
+    east_mode = EAST_LOW;
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      timestamp[k] = isolated_traffic(k, start, start + 100, 60, timestamp[k]);
+      for (int m = 0; m < 5; m++) begin
+        offer_marker(k, first_number + m, start + 100 + 40 * m);
+        timestamp[k] = isolated_traffic(k, start + 101 + 40 * m, start + 100 + 40 * (m + 1), 30, timestamp[k]);
+      end
+      timestamp[k] = isolated_traffic(k, start + 300, start + 400, 30, timestamp[k]);
+    end
+    wait_edge(start + 1500);
+    for (int k = 0; k < 4; k++)
+      $display("lane %0d: %0d words still offered after 1,500 cycles with the east port low",
+               k, offers[k].size() + offering[k]);
+
+    // Lane 0 is being drained into the held east port, lanes 1 to 3 wait
+    bus_read(STATUS, data);
+    if (data[4:0] !== 5'b11110)
+      fail($sformatf("STATUS reads %h with the east port held low, expected busy and lanes 1 to 3 waiting", data));
+    east_mode = EAST_HIGH;
+    settle(16000);
+
+    // Every lane offers a word each cycle while the east port is low again
+    east_mode = EAST_LOW;
+    foreach (refused[k]) refused[k] = 0;
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      timestamp[k] = isolated_traffic(k, start, start + 600, 100, timestamp[k]);
+      offer_marker(k, first_number + 5, start + 600);
+      timestamp[k] = isolated_traffic(k, start + 601, start + 1200, 100, timestamp[k]);
+      offer_marker(k, first_number + 6, start + 1200);
+      timestamp[k] = isolated_traffic(k, start + 1201, start + 2400, 100, timestamp[k]);
+    end
+    wait_edge(start + 3000);
+    for (int k = 0; k < 4; k++) begin
+      $display("lane %0d: west_ready refused %0d offers while the east port was low", k, refused[k]);
+      if (refused[k] == 0)
+        fail($sformatf("west_ready[%0d] never fell while the FIFO filled", k));
+    end
+    east_mode = EAST_HIGH;
+    offer_markers(first_number + 7, start + 2400);
+    settle(12000);
+  endtask
+
+  // Core reset alone: mid-traffic, near a marker, and against table writes
+  task automatic run_core_reset();
+    int start;
+    logic [31:0] data;
+    response_t response;
+    watchdog_edges = 40000;
+    load_tables(2);
+    set_window(40, 120);
+    wait_ready();
+
+    // Mid-traffic, with a frame being sent
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 1000, 70, 20, 2);
+      offer_marker(k, first_number, start + 1000);
+      random_traffic(k, start + 1001, start + 1800, 70, 20, 2);
+    end
+    wait_edge(start + 1050);
+    if (east_valid_seen !== 1'b1 && receive_index == 0)
+      wait_cycles(40);
+    core_reset_assert();
+    for (int k = 0; k < 4; k++) begin
+      offers[k].delete();
+    end
+    wait_cycles(3);
+    expect_error(1'b0, PARAMS, 3'd2);
+    core_reset_release();
+
+    // A write sampled at the first hclk edge after the release is refused and has no effect
+    position_hclk(1);
+    ahb_transfer(1'b1, CTRL, 32'd0, 3'd2, 1'b1, data, response);
+    if (response != RESPONSE_ERROR)
+      fail($sformatf("CTRL write at the first hclk edge after the core reset ended in %s", response.name()));
+    check_register(CTRL, 32'd1, "CTRL after a write refused in the first cycle");
+    check_register(WINDOW, 32'h0060_0020, "WINDOW after the core reset");
+    model.set_window(32, 96);
+
+    // Words wait for the first cycle that west_ready allows
+    start = edge_count + 2;
+    for (int k = 0; k < 4; k++)
+      random_traffic(k, start, start + 20, 100, 20, 0);
+    wait_ready();
+    wait_cycles(2);
+    for (int k = 0; k < 4; k++)
+      if (first_accept[k] != ready_edge + 1)
+        fail($sformatf("lane %0d took its first word at edge %0d, west_ready rose at %0d",
+                       k, first_accept[k], ready_edge));
+    start = edge_count + 20;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 2600, 60, 20, 2);
+      offer_marker(k, first_number + 1, start + 2600);
+    end
+
+    // Near a marker: lanes 0 to 2 take marker N before the reset, lane 3 after it
+    start = start + 2610;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 2600, 60, 20, 0);
+      offer_marker(k, first_number + 2, start + 2600 + (k == 3 ? 12 : 0));
+    end
+    wait_edge(start + 2604);
+    core_reset_assert();
+    for (int k = 0; k < 3; k++)
+      offers[k].delete();
+    wait_cycles(4);
+    core_reset_release();
+    wait_ready();
+    start = edge_count + 20;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 2600, 60, 20, 0);
+      offer_marker(k, first_number + 3, start + 2600);
+      random_traffic(k, start + 2601, start + 5200, 60, 20, 0);
+      offer_marker(k, first_number + 4, start + 5200);
+    end
+    settle(12000);
+    if (model.frames_discarded != 1)
+      fail($sformatf("the model discarded %0d lane frames, the run expects 1", model.frames_discarded));
+    check_status();
+
+    // Table writes with the core reset asserted at 24 points across the access; the words around
+    // them are loaded first so that a write to a wrong address shows
+    for (int index = 8 * 64 - 48; index < 8 * 64; index++)
+      write_table(0, index, 32'h3C000000 | index);
+    for (int i = 0; i < 24; i++) begin
+      int index;
+      int unsigned value;
+      int unsigned previous_value;
+      logic [31:0] back;
+      real offset_ns;
+      index = 8 * 64 - 1 - 2 * i;
+      value = 32'hA5000000 | (i << 8) | index;
+      previous_value = 32'h3C000000 | index;
+      offset_ns = 5.3 * i;
+      fork
+        begin
+          ahb_transfer(1'b1, DEADTIME_BASE + 16'(4 * index), value, 3'd2, 1'b0, data, response);
+        end
+        begin
+          @(negedge hclk);
+          #(offset_ns);
+          core_rst_n = 1'b0;
+          lane_reset_edge = edge_count + 1;
+          ignore_accepts = 1;
+          model.reset(edge_count);
+          scoreboard_reset();
+        end
+      join
+      wait_cycles(3);
+      core_reset_release();
+
+      // Read back at the first to fourth hclk edge after the release
+      begin
+        response_t read_response;
+        position_hclk(1 + i % 4);
+        ahb_transfer(1'b0, DEADTIME_BASE + 16'(4 * index), 32'd0, 3'd2, 1'b1, back, read_response);
+        if (i % 4 < CORE_RESET_ERROR_EDGES && read_response != RESPONSE_ERROR)
+          fail($sformatf("read at hclk edge %0d after the core reset ended in %s", 1 + i % 4,
+                         read_response.name()));
+        if (1 + i % 4 >= CORE_RESET_FIRST_EDGE && read_response != RESPONSE_OKAY)
+          fail($sformatf("read at hclk edge %0d after the core reset ended in %s", 1 + i % 4,
+                         read_response.name()));
+        if (read_response != RESPONSE_OKAY)
+          bus_read(DEADTIME_BASE + 16'(4 * index), back);
+      end
+      if (response == RESPONSE_OKAY && back !== value)
+        fail($sformatf("table write acknowledged before the core reset was lost: %h", back));
+      else if (back !== value && back !== previous_value)
+        fail($sformatf("table word %0d reads %h after a core reset during its write, neither %h nor %h",
+                       index, back, previous_value, value));
+      model.write_table(0, index, back);
+    end
+    for (int i = 0; i < 48; i++) begin
+      logic [31:0] back;
+      int index;
+      index = 8 * 64 - 48 + i;
+      bus_read(DEADTIME_BASE + 16'(4 * index), back);
+      if (back !== model.deadtime[index])
+        fail($sformatf("dead-time word %0d reads %h, expected %h", index, back, model.deadtime[index]));
+    end
+    for (int s = 0; s < 8; s++) begin
+      logic [31:0] back;
+      bus_read(DEADTIME_BASE + 16'(4 * s * 64), back);
+      if (back !== model.deadtime[s * 64])
+        fail($sformatf("dead-time word %0d reads %h, expected %h", s * 64, back, model.deadtime[s * 64]));
+    end
+
+    // A last frame after the sweep
+    wait_ready();
+    start = edge_count + 2;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 600, 60, 20, 0);
+      offer_marker(k, first_number + 5, start + 600);
+    end
+    settle(6000);
+  endtask
+
+  // Bus reset alone: mid-traffic, during table writes and during WINDOW writes
+  task automatic run_ahb_reset();
+    int start;
+    logic [31:0] data;
+    logic [31:0] window_before;
+    response_t response;
+    watchdog_edges = 40000;
+    load_tables(2);
+    wait_ready();
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++)
+      for (int f = 0; f < 3; f++) begin
+        random_traffic(k, start + f * 2700, start + f * 2700 + 2699, 70, 20, 2);
+        offer_marker(k, first_number + f, start + f * 2700 + 2699);
+      end
+
+    // Mid-traffic, with a write or a read presented in the first cycle after the release
+    for (int i = 0; i < 4; i++) begin
+      int index;
+      int unsigned value;
+      int unsigned previous_value;
+      index = 64 * (2 * i + 1) + 50;
+      value = 32'h6B000000 | (i << 12) | index;
+      previous_value = 32'h3C000000 | index;
+      write_table(0, index, previous_value);
+      wait_cycles(300 + random_below(300));
+      @(negedge hclk);
+      #3;
+      hresetn = 1'b0;
+      hresetn_release(2 + i % 3);
+      if (i % 2 == 0) begin
+        first_access(1'b1, DEADTIME_BASE + 16'(4 * index), value, data);
+        model.write_table(0, index, value);
+        check_register(DEADTIME_BASE + 16'(4 * index), value,
+                       $sformatf("dead-time word %0d written in the first cycle after hresetn", index));
+      end else begin
+        first_access(1'b0, DEADTIME_BASE + 16'(4 * index), 32'd0, data);
+        if (data !== previous_value)
+          fail($sformatf("dead-time word %0d read in the first cycle after hresetn: %h, expected %h",
+                         index, data, previous_value));
+      end
+    end
+    check_register(CTRL, 32'd1, "CTRL after the bus resets");
+
+    // Table writes cut by hresetn at 16 points across the access
+    for (int i = 0; i < 16; i++) begin
+      int index;
+      int unsigned value;
+      int unsigned previous_value;
+      logic [31:0] back;
+      real offset_ns;
+      index = 64 * (i % 8) + 40 + i / 8;
+      value = 32'h5A000000 | (i << 12) | index;
+      previous_value = 32'h3C000000 | index;
+      write_table(0, index, previous_value);
+      offset_ns = 8.1 * i;
+      fork
+        begin
+          ahb_transfer(1'b1, DEADTIME_BASE + 16'(4 * index), value, 3'd2, 1'b0, data, response);
+        end
+        begin
+          @(negedge hclk);
+          #(offset_ns);
+          hresetn = 1'b0;
+        end
+      join
+      hresetn_release(2);
+      first_access(1'b0, DEADTIME_BASE + 16'(4 * index), 32'd0, back);
+      if (back !== value && back !== previous_value)
+        fail($sformatf("table word %0d reads %h after hresetn during its write, neither %h nor %h",
+                       index, back, previous_value, value));
+      model.write_table(0, index, back);
+    end
+    wait_offers_done();
+
+    // WINDOW writes cut by hresetn, with the lanes disabled between frames
+    wait_cycles(200);
+    bus_write(CTRL, 32'd0);
+    wait_cycles(depth + 40);
+    for (int i = 0; i < 8; i++) begin
+      int unsigned value;
+      logic [31:0] back;
+      real offset_ns;
+      bus_read(WINDOW, window_before);
+      value = ((100 + i) << 16) | (20 + i);
+      offset_ns = 15.7 * i;
+      fork
+        begin
+          ahb_transfer(1'b1, WINDOW, value, 3'd2, 1'b0, data, response);
+        end
+        begin
+          @(negedge hclk);
+          #(offset_ns);
+          hresetn = 1'b0;
+        end
+      join
+      hresetn_release(3);
+      first_access(1'b0, WINDOW, 32'd0, back);
+      if (back !== value && back !== window_before)
+        fail($sformatf("WINDOW reads %h after hresetn during its write, neither %h nor %h",
+                       back, window_before, value));
+      model.set_window(back[8:0], back[24:16]);
+    end
+    check_register(CTRL, 32'd0, "CTRL");
+    bus_write(CTRL, 32'd1);
+
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 2600, 70, 20, 0);
+      offer_marker(k, first_number + 3, start + 2600);
+    end
+    settle(8000);
+  endtask
+
+  // Releases hresetn 4 ns after the given number of hclk edges
+  task automatic hresetn_release(int edges);
+    repeat (edges) @(posedge hclk);
+    #4;
+    hresetn = 1'b1;
+  endtask
+
+  // An access presented in the first cycle after hresetn rises waits for readyout, then is served
+  task automatic first_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                              output logic [31:0] read_data);
+    response_t response;
+    position_hclk(1);
+    ahb_transfer(write, address, value, 3'd2, 1'b1, read_data, response);
+    if (address_holds != HRESETN_FIRST_EDGE - 1)
+      fail($sformatf("%s of 0x%04h in the first cycle after hresetn was held %0d cycles, expected %0d",
+                     write ? "write" : "read", address, address_holds, HRESETN_FIRST_EDGE - 1));
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("%s of 0x%04h in the first cycle after hresetn ended in %s",
+                     write ? "write" : "read", address, response.name()));
+    if (^read_data === 1'bx)
+      fail($sformatf("read of 0x%04h in the first cycle after hresetn returned unknown bits", address));
+  endtask
+
+  // Scatter chains along three strips, in both orders, and chains whose survivor has left
+  task automatic run_scatter();
+    int start;
+    watchdog_edges = 30000;
+    load_tables(2);
+    wait_ready();
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      cursor = start;
+      for (int round = 0; round < 5; round++) begin
+        int segment;
+        int first_stamp;
+        int bin_choice [4];
+        foreach (bin_choice[b]) bin_choice[b] = random_below(4);
+        segment = (round + k) % 8;
+
+        // Strips 10, 11, 12 in that order
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 10, segment, bin_choice[0], first_stamp, cursor);
+        offer_event(k, 11, segment, bin_choice[1], (first_stamp + 10) & TIMESTAMP_MASK, cursor + 1);
+        offer_event(k, 12, segment, bin_choice[2], (first_stamp + 20) & TIMESTAMP_MASK, cursor + 2);
+        cursor += 40;
+
+        // Reverse order, with the first two far enough in time that only the chain links them
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 22, segment, bin_choice[0], first_stamp, cursor);
+        offer_event(k, 21, segment, bin_choice[1], (first_stamp + 30) & TIMESTAMP_MASK, cursor + 2);
+        offer_event(k, 20, segment, bin_choice[2], (first_stamp + 60) & TIMESTAMP_MASK, cursor + 4);
+        cursor += 40;
+
+        // Four strips
+        first_stamp = stamp(cursor, 0);
+        for (int n = 0; n < 4; n++)
+          offer_event(k, 2 + n, segment, bin_choice[n], (first_stamp + 12 * n) & TIMESTAMP_MASK, cursor + n);
+        cursor += 40;
+
+        // Third hit next to both earlier ones
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 26, segment, bin_choice[0], first_stamp, cursor);
+        offer_event(k, 27, segment, bin_choice[1], (first_stamp + 5) & TIMESTAMP_MASK, cursor + 1);
+        offer_event(k, 27, segment == 7 ? 6 : segment + 1, bin_choice[2], (first_stamp + 9) & TIMESTAMP_MASK, cursor + 2);
+        cursor += 40;
+
+        // Survivor at the window exit when the third hit enters, then already gone
+        for (int late = 0; late < 2; late++) begin
+          first_stamp = stamp(cursor, 0);
+          offer_event(k, 15, segment, 0, first_stamp, cursor);
+          offer_event(k, 16, segment, bin_choice[1], (first_stamp + 10) & TIMESTAMP_MASK, cursor + 2);
+          offer_event(k, 17, segment, 3, (first_stamp + 20) & TIMESTAMP_MASK, cursor + depth + late);
+          cursor += 60;
+        end
+
+        // Survivor gone, the third hit linked to the absorbed one only
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 7, segment, 1, first_stamp, cursor);
+        offer_event(k, 8, segment, 2, (first_stamp + 25) & TIMESTAMP_MASK, cursor + depth - 2);
+        offer_event(k, 9, segment, 3, (first_stamp + 50) & TIMESTAMP_MASK, cursor + depth + 6);
+        cursor += 60;
+
+        // Partners WINDOW_DEPTH - 1 and WINDOW_DEPTH cycles back are seen, WINDOW_DEPTH + 1 back is not
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 24, segment, 0, first_stamp, cursor);
+        offer_event(k, 25, segment, 1, (first_stamp + 5) & TIMESTAMP_MASK, cursor + depth - 1);
+        cursor += 40;
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 28, segment, 0, first_stamp, cursor);
+        offer_event(k, 29, segment, 1, (first_stamp + 5) & TIMESTAMP_MASK, cursor + depth);
+        cursor += 40;
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 18, segment, 0, first_stamp, cursor);
+        offer_event(k, 19, segment, 1, (first_stamp + 5) & TIMESTAMP_MASK, cursor + depth + 1);
+        cursor += 40;
+
+        // Two pairs interleaved in time
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 0, segment, bin_choice[0], first_stamp, cursor);
+        offer_event(k, 30, segment, bin_choice[1], (first_stamp + 3) & TIMESTAMP_MASK, cursor + 1);
+        offer_event(k, 1, segment, bin_choice[2], (first_stamp + 6) & TIMESTAMP_MASK, cursor + 2);
+        offer_event(k, 31, segment, bin_choice[3], (first_stamp + 9) & TIMESTAMP_MASK, cursor + 3);
+        cursor += 40;
+      end
+      offer_marker(k, first_number, start + 2600);
+      random_traffic(k, start + 2601, start + 5200, 80, 60, 0);
+      offer_marker(k, first_number + 1, start + 5200);
+    end
+
+    // The first frame holds the directed hits alone, so the reach pairs can be counted by hand
+    while (model.frames_decided < 1)
+      @(posedge clk_core);
+    for (int k = 0; k < 4; k++)
+      for (int round = 0; round < 5; round++) begin
+        lane_frame part;
+        int segment;
+        part = model.expected[0].part[k];
+        segment = (round + k) % 8;
+        check_reach(k, part, 24, 25, segment, 1);
+        check_reach(k, part, 28, 29, segment, 1);
+        check_reach(k, part, 18, 19, segment, 0);
+      end
+    settle(8000);
+  endtask
+
+  // A pair of bins 0 and 1: merged into the first strip's bin 1, or counted on both strips
+  function automatic void check_reach(int lane, lane_frame part, int strip_a, int strip_b, int segment, bit seen);
+    int first_low;
+    int first_high;
+    int second_high;
+    first_low = part.count(strip_a, segment, 0);
+    first_high = part.count(strip_a, segment, 1);
+    second_high = part.count(strip_b, segment, 1);
+    if (first_low != !seen || first_high != seen || second_high != !seen)
+      fail($sformatf("lane %0d, strips %0d and %0d, segment %0d: model counts %0d %0d %0d, expected %0d %0d %0d",
+                     lane, strip_a, strip_b, segment, first_low, first_high, second_high, !seen, seen, !seen));
+  endfunction
+
+  // Delayed compare at both ends of [D, D+W], the history limit, WINDOW rules and live reads
+  task automatic run_accidental();
+    int start;
+    int expected [4][8];
+    int lags [8];
+    int limit;
+    int window;
+    int delay;
+    logic [31:0] data;
+    watchdog_edges = 40000;
+    load_tables(2);
+    wait_ready();
+
+    // Lags around the default W = 32, D = 96: only segments 1, 2, 3 and 5 match
+    lags = '{95, 96, 128, 129, 33, 110, 32, 200};
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      cursor = start;
+      for (int s = 0; s < 8; s++) begin
+        int first_stamp;
+        first_stamp = stamp(cursor, 0);
+        offer_event(k, 4 + 3 * k, s, 0, first_stamp, cursor);
+        offer_event(k, 5 + 3 * k, s, 1, (first_stamp + lags[s]) & TIMESTAMP_MASK, cursor + 1);
+        expected[k][s] = lags[s] >= 96 && lags[s] <= 128;
+        cursor += 30;
+      end
+      offer_marker(k, first_number, start + 400);
+    end
+    wait_edge(start + 400 + depth + 20);
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 8; s++) begin
+        check_register(ACCIDENTAL_BASE + 16'(4 * (8 * k + s)), expected[k][s],
+                       $sformatf("ACCIDENTAL[%0d][%0d] for lag %0d", k, s, lags[s]));
+        if (model.lanes[k].snapshots[model.lanes[k].snapshots.size() - 1].counts[s] != expected[k][s])
+          fail($sformatf("model counts %0d accidentals for lag %0d",
+                         model.lanes[k].snapshots[model.lanes[k].snapshots.size() - 1].counts[s], lags[s]));
+      end
+    settle(4000);
+
+    // WINDOW rules
+    limit = 16 * (depth - 1);
+    expect_error(1'b1, WINDOW, 3'd2);
+    check_register(WINDOW, 32'h0060_0020, "WINDOW after a write while enabled");
+    bus_write(CTRL, 32'd0);
+    wait_cycles(depth + 40);
+    ahb_transfer(1'b1, WINDOW, ((limit - 40 + 1) << 16) | 40, 3'd2, 1'b0, data, response_sink);
+    if (response_sink != RESPONSE_ERROR)
+      fail("WINDOW write with W + D above the history limit was taken");
+    ahb_transfer(1'b1, WINDOW, (50 << 16) | 50, 3'd2, 1'b0, data, response_sink);
+    if (response_sink != RESPONSE_ERROR)
+      fail("WINDOW write with D = W was taken");
+    ahb_transfer(1'b1, WINDOW, (30 << 16) | 60, 3'd2, 1'b0, data, response_sink);
+    if (response_sink != RESPONSE_ERROR)
+      fail("WINDOW write with D < W was taken");
+    check_register(WINDOW, 32'h0060_0020, "WINDOW after refused writes");
+    bus_write(WINDOW, (51 << 16) | 50);
+    check_register(WINDOW, (51 << 16) | 50, "WINDOW at D = W + 1");
+
+    // History limit: W + D at the limit, partners at and around the window's reach
+    window = limit * 3 / 8;
+    delay = limit - window;
+    bus_write(WINDOW, 32'hFE00_FE00 | (delay << 16) | window);
+    check_register(WINDOW, (delay << 16) | window, "WINDOW at the history limit");
+    model.set_window(window, delay);
+    bus_write(CTRL, 32'd1);
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      int first_stamp;
+      cursor = start;
+      // Lag W + D from the oldest entry, the one leaving as the partner enters: seen
+      first_stamp = stamp(cursor, 0);
+      offer_event(k, 2, 0, 0, first_stamp, cursor);
+      offer_event(k, 3, 0, 1, (first_stamp + limit) & TIMESTAMP_MASK, cursor + depth);
+      expected[k][0] = 1;
+      cursor += 50;
+      // Same lag, one cycle further back: not seen
+      first_stamp = stamp(cursor, 0);
+      offer_event(k, 2, 1, 0, first_stamp, cursor);
+      offer_event(k, 3, 1, 1, (first_stamp + limit) & TIMESTAMP_MASK, cursor + depth + 1);
+      expected[k][1] = 0;
+      cursor += 50;
+      // Real-time spacing at the limit, one cycle inside the reach
+      first_stamp = stamp(cursor, 0);
+      offer_event(k, 2, 6, 0, first_stamp, cursor);
+      offer_event(k, 3, 6, 1, (first_stamp + limit) & TIMESTAMP_MASK, cursor + depth - 1);
+      expected[k][6] = 1;
+      cursor += 50;
+      // Lag D exactly, and D - 1, W + 1 inside the window
+      first_stamp = stamp(cursor, 0);
+      offer_event(k, 2, 2, 0, first_stamp, cursor);
+      offer_event(k, 3, 2, 1, (first_stamp + delay) & TIMESTAMP_MASK, cursor + 4);
+      expected[k][2] = 1;
+      cursor += 50;
+      first_stamp = stamp(cursor, 0);
+      offer_event(k, 2, 3, 0, first_stamp, cursor);
+      offer_event(k, 3, 3, 1, (first_stamp + delay - 1) & TIMESTAMP_MASK, cursor + 4);
+      expected[k][3] = 0;
+      cursor += 50;
+      // A prompt partner and a delayed one for the same event: absorbed, still counted once
+      first_stamp = stamp(cursor, 0);
+      offer_event(k, 2, 4, 0, first_stamp, cursor);
+      offer_event(k, 2, 5, 0, (first_stamp + limit - 10) & TIMESTAMP_MASK, cursor + 8);
+      offer_event(k, 3, 4, 1, (first_stamp + limit) & TIMESTAMP_MASK, cursor + 9);
+      expected[k][4] = 1;
+      expected[k][5] = 1;
+      expected[k][7] = 0;
+      offer_marker(k, first_number + 1, start + 400);
+    end
+    wait_edge(start + 400 + depth + 20);
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 8; s++) begin
+        check_register(ACCIDENTAL_BASE + 16'(4 * (8 * k + s)), expected[k][s],
+                       $sformatf("ACCIDENTAL[%0d][%0d] at the history limit", k, s));
+        if (model.lanes[k].snapshots[model.lanes[k].snapshots.size() - 1].counts[s] != expected[k][s])
+          fail($sformatf("model counts %0d accidentals in segment %0d at the history limit",
+                         model.lanes[k].snapshots[model.lanes[k].snapshots.size() - 1].counts[s], s));
+      end
+    settle(4000);
+
+    // Live reads under random traffic
+    set_window(32, 96);
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++)
+      for (int f = 0; f < 3; f++) begin
+        random_traffic(k, start + 2600 * f, start + 2600 * f + 2599, 90, 30, 0);
+        offer_marker(k, first_number + 2 + f, start + 2600 * f + 2599 + k);
+      end
+    while (!offers_done()) begin
+      int lane;
+      lane = random_below(4);
+      check_accidental_live(lane, random_below(8));
+    end
+    settle(6000);
+  endtask
+
+  // Table load and read-back, ERROR cases, interval 63 and writes during a drain
+  task automatic run_tables();
+    int start;
+    logic [31:0] data;
+    table_write_t planned_write;
+    watchdog_edges = 340000;
+
+    // Reset values
+    check_register(CTRL, 32'd1, "CTRL");
+    check_register(WINDOW, 32'h0060_0020, "WINDOW");
+    check_register(STATUS, 32'd0, "STATUS");
+    check_register(FRAMES_SENT, 32'd0, "FRAMES_SENT");
+    check_register(FRAMES_DISCARDED, 32'd0, "FRAMES_DISCARDED");
+    for (int k = 0; k < 4; k++) begin
+      check_register(DROPPED_BASE + 16'(4 * k), 32'd0, "DROPPED");
+      check_register(LANE_FRAME_BASE + 16'(4 * k), 32'd0, "LANE_FRAME");
+    end
+
+    // Full load with wide values, then read-back
+    for (int i = 0; i < 512; i++) begin
+      int unsigned low;
+      low = random_below(65536);
+      deadtime_content[i] = (random_below(1024) << 16) | low | 32'h0000_4000;
+      low = random_below(65536);
+      weight_content[i] = (random_below(65536) << 16) | low | 32'h4000_4000;
+    end
+    // Small factors and slopes in interval 63 of segments 0 and 7, distinct from their neighbours
+    deadtime_content[63] = 32'h0456_0123;
+    deadtime_content[62] = 32'h0011_0099;
+    deadtime_content[64] = 32'h0000_7FFF;
+    deadtime_content[511] = 32'h0321_0234;
+    deadtime_content[510] = 32'h0022_0088;
+    deadtime_content[0] = 32'h0000_6FFF;
+    load_tables(64);
+    for (int i = 0; i < 512; i++) begin
+      check_register(DEADTIME_BASE + 16'(4 * i), deadtime_content[i], $sformatf("DEADTIME[%0d]", i));
+      check_register(WEIGHT_BASE + 16'(4 * i), weight_content[i], $sformatf("WEIGHT[%0d]", i));
+    end
+
+    // ERROR cases
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], 3'd2);
+      expect_error(1'b1, unmapped[i], 3'd2);
+    end
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(1'b1, CTRL, size[2:0]);
+        expect_error(1'b0, CTRL, size[2:0]);
+        expect_error(1'b1, WEIGHT_BASE + 16'd8, size[2:0]);
+      end
+    expect_error(1'b1, CTRL + 16'd1, 3'd2);
+    expect_error(1'b0, CTRL + 16'd2, 3'd2);
+    expect_error(1'b1, DEADTIME_BASE + 16'd3, 3'd2);
+    expect_error(1'b0, WEIGHT_BASE + 16'd6, 3'd2);
+    expect_error(1'b1, STATUS, 3'd2);
+    expect_error(1'b1, FRAMES_SENT, 3'd2);
+    expect_error(1'b1, FRAMES_DISCARDED, 3'd2);
+    expect_error(1'b1, PARAMS, 3'd2);
+    for (int k = 0; k < 4; k++) begin
+      expect_error(1'b1, DROPPED_BASE + 16'(4 * k), 3'd2);
+      expect_error(1'b1, LANE_FRAME_BASE + 16'(4 * k), 3'd2);
+    end
+    expect_error(1'b1, ACCIDENTAL_BASE, 3'd2);
+    expect_error(1'b1, ACCIDENTAL_BASE + 16'h7C, 3'd2);
+    check_register(CTRL, 32'd1, "CTRL after refused writes");
+    check_register(WEIGHT_BASE + 16'd8, weight_content[2], "WEIGHT[2] after refused writes");
+    check_register(PARAMS, depth, "PARAMS after a refused write");
+    bus_write(CTRL, 32'hFFFF_FFFF);
+    check_register(CTRL, 32'd1, "CTRL with reserved bits written");
+    wait_ready();
+
+    // Interval 63 of segment 0 (lane 0) and segment 7 (lane 1); lanes 2 and 3 saturate one counter
+    start = edge_count + 4;
+    saturation_traffic(0, 5, 0, start);
+    saturation_traffic(1, 9, 7, start);
+    for (int k = 2; k < 4; k++) begin
+      for (int n = 0; n < 66000; n++)
+        offer_event(k, 6, 3, 1, stamp(start + n, 0), start + n);
+      random_traffic(k, start + 66000, start + 66600, 50, 20, 5);
+    end
+    wait_offers_done();
+    offer_markers(first_number, edge_count + 4);
+    settle(4000);
+
+    // Dropped words, then table writes while the frame drains
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 600, 90, 20, 15);
+      offer_marker(k, first_number + 1, start + 600);
+    end
+    planned_write.weight = 0;
+    planned_write.index = 2 * 64;
+    planned_write.value = 32'h0100_5000;
+    model.planned.push_back(planned_write);
+    planned_write.weight = 1;
+    planned_write.index = 3 * 16 + 2 * 2;
+    planned_write.value = 32'h7000_6000;
+    model.planned.push_back(planned_write);
+    wait_edge(start + 600 + depth + 60);
+    write_table(0, 2 * 64, 32'h0100_5000);
+    write_table(1, 3 * 16 + 2 * 2, 32'h7000_6000);
+    wait_edge(start + 600 + depth + 2200);
+    model.planned.delete();
+    settle(4000);
+  endtask
+
+  // About 259,000 hits on one pixel segment: bin 0 saturates, the total lands in interval 63
+  function automatic void saturation_traffic(int lane, int strip, int segment, int start);
+    int cursor;
+    cursor = start;
+    for (int n = 0; n < 66000; n++) begin
+      offer_event(lane, strip, segment, 0, stamp(cursor, 0), cursor);
+      cursor++;
+    end
+    for (int b = 1; b < 4; b++)
+      for (int n = 0; n < 64300; n++) begin
+        offer_event(lane, strip, segment, b, stamp(cursor, 0), cursor);
+        cursor++;
+      end
+  endfunction
+
+  // All lanes close two frames before the first drain ends
+  task automatic run_stale_frame();
+    int start;
+    watchdog_edges = 30000;
+    load_tables(2);
+    wait_ready();
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, start, start + 300, 60, 20, 0);
+      offer_marker(k, first_number, start + 300);
+      random_traffic(k, start + 301, start + 400, 60, 20, 0);
+      offer_marker(k, first_number + 1, start + 400 + 5 * k);
+      random_traffic(k, start + 410, start + 600, 60, 20, 0);
+      offer_marker(k, first_number + 2, start + 600);
+      offer_marker(k, first_number + 3, start + 601);
+      random_traffic(k, start + 602, start + 700, 60, 20, 0);
+      offer_marker(k, first_number + 4, start + 3000);
+    end
+    settle(14000);
+  endtask
+
+  // Frames at the shortest stall-free length, lane 3's FIFO full and lane 0's empty
+  task automatic run_min_frame();
+    int start;
+    int cursor;
+    int gaps [4];
+    watchdog_edges = 40000;
+    latency_checked = 1;
+    load_tables(2);
+    wait_ready();
+    start = edge_count + 4;
+
+    // A short frame and a shorter one stall lane 3 long enough to fill its FIFO
+    cursor = start;
+    for (int k = 0; k < 4; k++) begin
+      random_traffic(k, cursor, cursor + 999, 100, 20, 0);
+      offer_marker(k, first_number, cursor + 999);
+      random_traffic(k, cursor + 1000, cursor + 2529, 100, 20, 0);
+      offer_marker(k, first_number + 1, cursor + 2529);
+    end
+    cursor += 2530;
+
+    // Minimum frames: marker right after the last event, after 5 idle cycles, after 40, and right after
+    gaps = '{0, 5, 40, 0};
+    for (int f = 0; f < 4; f++) begin
+      for (int k = 0; k < 4; k++) begin
+        random_traffic(k, cursor, cursor + MINIMUM_FRAME - 1 - gaps[f], 100, 20, 0);
+        offer_marker(k, first_number + 2 + f, cursor + MINIMUM_FRAME - 1);
+      end
+      cursor += MINIMUM_FRAME;
+    end
+    settle(8000);
+    if (latency_frames < 3)
+      fail($sformatf("only %0d minimum frames ran without a stall", latency_frames));
+  endtask
+
+  // Random traffic, random east_ready and a random window setting
+  task automatic run_random();
+    int start;
+    int cursor;
+    int window;
+    int delay;
+    watchdog_edges = 40000;
+    load_tables(2);
+    window = 8 + random_below(56);
+    delay = window + 1 + random_below(16 * (depth - 1) - 2 * window - 1);
+    set_window(window, delay);
+    wait_ready();
+    east_mode = EAST_RANDOM;
+    east_percent = 40 + random_below(60);
+    start = edge_count + 4;
+    cursor = start;
+    for (int f = 0; f < 4; f++) begin
+      int length;
+      length = 1500 + random_below(2500);
+      for (int k = 0; k < 4; k++) begin
+        int gap;
+        int density;
+        int pairs;
+        int drops;
+        gap = random_below(3) == 0 ? random_below(50) : 0;
+        density = 50 + random_below(51);
+        pairs = random_below(50);
+        drops = random_below(5);
+        random_traffic(k, cursor, cursor + length - 1 - gap, density, pairs, drops);
+        offer_marker(k, first_number + f, cursor + length - 1 + random_below(20));
+      end
+      cursor += length + 20;
+    end
+    settle(14000);
+  endtask
+
+  // MAIN
+  initial begin
+    string text;
+    logic [31:0] data;
+    test_name = "workload";
+    seed = 1;
+    period_ns = 8.68;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
+    if (random_state == 0)
+      random_state = 1;
+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    failures = 0;
+    edge_count = 0;
+    watchdog_edges = 20000;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 20'd0;
+    west_data = '0;
+    west_valid = 4'd0;
+    east_ready = 1'b0;
+    east_mode = EAST_HIGH;
+    east_percent = 100;
+    ahb_sel = 1'b0;
+    ahb_addr = 16'd0;
+    ahb_trans = 2'b00;
+    ahb_write = 1'b0;
+    ahb_size = 3'd2;
+    ahb_wdata = 32'd0;
+    ahb_ready = 1'b1;
+    lane_reset_edge = 2;
+    release_edge = 1000000;
+    ready_edge = 0;
+    ignore_accepts = 0;
+    count_from = 0;
+    count_to = 0;
+    counted_events = 0;
+    latency_checked = 0;
+    worst_pixel_latency = 0;
+    worst_event_latency = 0;
+    latency_frames = 0;
+    first_number = random_below(256);
+    stamp_base = random_below(1 << 20);
+    foreach (offering[k]) offering[k] = 0;
+    foreach (first_accept[k]) first_accept[k] = 0;
+    ready_seen = 4'd0;
+    east_valid_seen = 1'b0;
+    foreach (refused[k]) refused[k] = 0;
+    scoreboard_reset();
+    frames_checked = 0;
+    make_tables();
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      forever #10.0 hclk = ~hclk;
+      forever #20.0 clk_scan = ~clk_scan;
+    join_none
+
+    // Both resets, released together
+    repeat (10) @(posedge clk_core);
+    #1;
+    hresetn = 1'b1;
+    core_rst_n = 1'b1;
+    release_edge = edge_count;
+    position_hclk(CORE_RESET_FIRST_EDGE);
+    ahb_transfer(1'b0, PARAMS, 32'd0, 3'd2, 1'b1, data, response_sink);
+    if (response_sink != RESPONSE_OKAY || ^data === 1'bx)
+      fail($sformatf("PARAMS read in the first cycle after reset: %s, %h", response_sink.name(), data));
+    depth = data[4:0];
+    if (depth < 12 || depth > 24) begin
+      fail($sformatf("PARAMS gives WINDOW_DEPTH %0d", depth));
+      depth = 16;
+    end
+    $display("WINDOW_DEPTH %0d", depth);
+    model = new(depth);
+    model.reset(edge_count);
+    foreach (model.lanes[k]) begin
+      model.lanes[k].entry_latency = ENTRY_LATENCY;
+      model.lanes[k].resume_latency = DRAIN_END_TO_RESUME;
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "counter_hits": run_counter_hits();
+      "bank_swap": run_bank_swap();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "ahb_reset": run_ahb_reset();
+      "scatter": run_scatter();
+      "accidental": run_accidental();
+      "tables": run_tables();
+      "stale_frame": run_stale_frame();
+      "min_frame": run_min_frame();
+      "random": run_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    if (model.unknown_table_reads > 0)
+      fail($sformatf("the model read %0d table words that the run never loaded", model.unknown_table_reads));
+    check_status();
+    $display("%0d frames checked, %0d discarded lane frames, %0d stall cycles in the model",
+             frames_checked, model.frames_discarded,
+             model.lanes[0].stalled_cycles + model.lanes[1].stalled_cycles +
+             model.lanes[2].stalled_cycles + model.lanes[3].stalled_cycles);
+    if (frames_checked == 0)
+      fail("no frame was checked");
+    if (latency_frames > 0)
+      $display("worst pixel latency %0d cycles over %0d frames", worst_pixel_latency, latency_frames);
+    if (test_name == "workload") begin
+      $display("FIGURE events_per_cycle %0.3f", real'(counted_events) / real'(count_to - count_from));
+      $display("FIGURE pixel_latency_cycles %0d", worst_pixel_latency);
+      $display("FIGURE event_latency_margin_cycles %0d", 9 + depth - worst_event_latency);
+      if (real'(counted_events) / real'(count_to - count_from) < 4.0)
+        fail("fewer than 4.0 events a cycle");
+      if (9 + depth - worst_event_latency < 0)
+        fail("event latency above 9 + WINDOW_DEPTH");
+    end
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
