@@ -1,0 +1,49 @@
+include = "signoff/dsc_lane.limits.toml"
+design = "designs/dsc_lane.json"
+
+[files]
+synth = "build/synth/dsc_lane/synth.v"
+def = "build/flow/dsc_lane/final.def"
+gds = "build/flow/dsc_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Port budgets of the partition, from the top's budgets and its wiring.
+[[timing.port]]
+name = "west_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]          # the top's 3.5 ns and about 0.3 ns of top wiring
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.5]         # the top's 10 ns scan budget and its wiring
+output_ns = [0.0, 10.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout stitches the scan chains; the RTL leaves scan_in unread and ties scan_out low"
