@@ -231,13 +231,15 @@ A marker entering the window sets the closed bit of every entry, so no event
 matches across a frame boundary, however many markers are in the window. A
 marker and an event never enter in the same cycle.
 
-The window holds the items of the last ``WINDOW_DEPTH`` cycles. With delivery at
-the real-time rate of 16 ticks a cycle it reaches lags up to
-16 x (``WINDOW_DEPTH`` - 1) ticks, which gives the history limit for the
-configuration:
+The window holds the items of the last ``WINDOW_DEPTH`` cycles, and an entering
+event E is compared with all ``WINDOW_DEPTH`` of them, including the one that
+leaves at the edge at which E enters. With delivery at the real-time rate of 16
+ticks a cycle the oldest entry lies about 16 x ``WINDOW_DEPTH`` ticks back. The
+history limit keeps one cycle of that as margin for the spread of timestamps
+against arrival:
 
-* W + D <= 16 x (``WINDOW_DEPTH`` - 1), which is 240 ticks (130 ns) for a depth
-  of 16,
+* W + D <= 16 x (``WINDOW_DEPTH`` - 1), which is 368 ticks (200 ns) for the
+  chosen depth of 24,
 * D > W, so that the delayed interval does not overlap the prompt one.
 
 The AHB slave refuses a WINDOW write that breaks either rule.
@@ -525,10 +527,10 @@ stalls.
 Bursts and the window's reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compares see only the ``WINDOW_DEPTH`` - 1 items before E. When a lane
+The compares see only the ``WINDOW_DEPTH`` items before E. When a lane
 delivers events faster than one per 16 ticks, as it does while its FIFO empties
 after a burst, the window spans fewer ticks than the history limit, and a
-partner further back than ``WINDOW_DEPTH`` - 1 items is not seen by either
+partner further back than ``WINDOW_DEPTH`` items is not seen by either
 compare.
 
 Configuration changes
