@@ -68,9 +68,12 @@ set_output_delay {*}$bus_outside -max 9.0 $bus_outputs
 set_output_delay {*}$bus_outside -min 0.0 $bus_outputs
 
 # RESETS
-# Each reset pin is referenced to its own clock so that the bounds below have a start.
-set_input_delay 0.0 -clock clk_core [get_ports core_rst_n]
-set_input_delay 0.0 -clock hclk [get_ports hresetn]
+# Each reset pin takes the common budget on its own clock, so the bounds below have a start
+# and the paths that reach no register (the bus slave's ready, a clock gate's enable) are timed.
+set_input_delay {*}$core_outside -max 3.9 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$bus_outside -max 3.9 [get_ports hresetn]
+set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
 # Both reset pins are asynchronous: they clear the reset synchronisers directly, and the bus
 # reset also enters the core handshake as data of a two-flop synchroniser.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to [all_registers]

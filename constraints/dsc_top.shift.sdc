@@ -46,10 +46,8 @@ set_output_delay {*}$outside -max 10.0 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # RESETS
-# The reset pins are referenced to the scan clock so that the bounds below have a start.
-set_input_delay 0.0 -clock clk_scan [get_ports {core_rst_n hresetn}]
 # Through the test-mode bypass of the reset synchronisers both reset pins drive every
-# register's clear with no flop between, so they are bounded as asynchronous inputs.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to [all_registers]
-# The resets are released before the chains shift and never move against a scan clock edge.
-set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to [all_registers]
+# register's clear with no flop between. They take the scan budget like the data ports,
+# so recovery and removal at every register are timed against the scan clock.
+set_input_delay {*}$outside -max 10.0 [get_ports {core_rst_n hresetn}]
+set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n hresetn}]
