@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout stitches the scan chains; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["west_data[32]", "west_data[33]", "west_data[34]", "west_data[35]", "west_data[36]", "west_data[37]"]
+reason = "bits 37 to 32 of the lane word are reserved, and the specification has the lane ignore them"
