@@ -1,0 +1,198 @@
+# LAYOUT
+# Each stage is a session of the router on the database of the stage before.
+FLOW_BUILD := $(BUILD)/flow
+LANE_FLOW := $(FLOW_BUILD)/dsc_lane
+TOP_FLOW := $(FLOW_BUILD)/dsc_top
+VIEWER ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: layout place-lane layout-lane place-top layout-top views-lane check-floorplan check-floorplan-lane check-floorplan-top \
+	test-check-floorplan picture-lane clean-layout
+
+FLOW_COMMON := flow/common.tcl flow/tracks.tcl
+LANE_SDC := constraints/dsc_lane.func.sdc
+TOP_SDC := constraints/dsc_top.func.sdc
+TOP_SHIFT_SDC := constraints/dsc_top.shift.sdc
+
+lane_env = FLOW_DIR=flow DESIGN=dsc_lane RESULTS_DIR=$(LANE_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(LANE_SYNTH) SDC_FILE=$(LANE_SDC)
+# The router's own settings, if the tools name a file of them, are read by the
+# top's placement and kept in its database.
+ROUTER_SETTINGS ?= $(wildcard tools/router_settings.tcl)
+
+top_env = FLOW_DIR=flow DESIGN=dsc_top RESULTS_DIR=$(TOP_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(TOP_SYNTH) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) BLOCK_LEFS=$(LANE_LEF) \
+	BLOCK_LIBS_SLOW=$(LANE_SLOW_LIB) BLOCK_LIBS_FAST=$(LANE_FAST_LIB) ROUTER_SETTINGS=$(ROUTER_SETTINGS)
+
+# A constraint that matches nothing stops the stage as an error would.
+SDC_MISMATCH := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing| is left out)
+
+# run_stage ENVIRONMENT, SCRIPT, LOG
+run_stage = mkdir -p $(dir $(3)) && \
+	{ $(1) $(PNR) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); rm -f $@; exit 1; }; } && \
+	{ ! grep -E "$(SDC_MISMATCH)" $(3) || { rm -f $@; exit 1; }; } && \
+	{ grep -h -A5 "^stage " $(3) || true; }
+
+# LANE
+$(LANE_FLOW)/1_floorplan.odb: $(LANE_SYNTH) $(LANE_SDC) $(FLOW_COMMON) flow/lane/settings.tcl flow/lane/floorplan.tcl
+	$(call run_stage,$(lane_env),flow/lane/floorplan.tcl,$(LANE_FLOW)/logs/1_floorplan.log)
+
+$(LANE_FLOW)/2_scan.odb: $(LANE_FLOW)/1_floorplan.odb flow/scan.tcl flow/lane/scan.tcl
+	$(call run_stage,$(lane_env),flow/lane/scan.tcl,$(LANE_FLOW)/logs/2_scan.log)
+
+$(LANE_FLOW)/3_pdn.odb: $(LANE_FLOW)/2_scan.odb flow/lane/pdn.tcl
+	$(call run_stage,$(lane_env),flow/lane/pdn.tcl,$(LANE_FLOW)/logs/3_pdn.log)
+
+$(LANE_FLOW)/4_place.odb: $(LANE_FLOW)/3_pdn.odb flow/lane/place.tcl
+	$(call run_stage,$(lane_env),flow/lane/place.tcl,$(LANE_FLOW)/logs/4_place.log)
+
+# A stage writes its DEF and netlist beside its database. The empty recipe has make
+# read their dates again once the stage has run.
+$(LANE_FLOW)/4_place.def $(LANE_FLOW)/4_place.v: $(LANE_FLOW)/4_place.odb ;
+
+$(LANE_FLOW)/5_cts.odb: $(LANE_FLOW)/4_place.odb $(LANE_SDC) flow/stages.tcl flow/lane/cts.tcl
+	$(call run_stage,$(lane_env),flow/lane/cts.tcl,$(LANE_FLOW)/logs/5_cts.log)
+
+$(LANE_FLOW)/6_route.odb: $(LANE_FLOW)/5_cts.odb flow/stages.tcl flow/lane/route.tcl
+	$(call run_stage,$(lane_env),flow/lane/route.tcl,$(LANE_FLOW)/logs/6_route.log)
+
+$(LANE_FLOW)/7_eco.odb: $(LANE_FLOW)/6_route.odb flow/stages.tcl flow/lane/eco.tcl
+	$(call run_stage,$(lane_env),flow/lane/eco.tcl,$(LANE_FLOW)/logs/7_eco.log)
+
+$(LANE_FLOW)/final.odb: $(LANE_FLOW)/7_eco.odb flow/stages.tcl flow/lane/finish.tcl
+	$(call run_stage,$(lane_env),flow/lane/finish.tcl,$(LANE_FLOW)/logs/8_finish.log)
+
+$(LANE_FLOW)/final.def $(LANE_FLOW)/final.v: $(LANE_FLOW)/final.odb ;
+
+# GDS
+# The cells and the SRAMs come from the kit's own layouts, the layers from its map.
+PYTHON_EXE ?= python3
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LANE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+LANE_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(LANE_FLOW)/final.gds: $(LANE_FLOW)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top dsc_lane --map $(PLATFORM_DIR)/sg13g2.map --out $@ \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef)) $(foreach gds,$(LANE_GDS_CELLS),--gds $(gds)) \
+	  > $(LANE_FLOW)/logs/9_gds.log 2>&1 || { tail -20 $(LANE_FLOW)/logs/9_gds.log; rm -f $@; exit 1; }
+	tail -1 $(LANE_FLOW)/logs/9_gds.log
+
+# Each corner's view is written in a session that loads that corner alone.
+LANE_LEF := $(LANE_FLOW)/views/dsc_lane.lef
+LANE_SLOW_LIB := $(LANE_FLOW)/views/dsc_lane_slow.lib
+LANE_TYP_LIB := $(LANE_FLOW)/views/dsc_lane_typ.lib
+LANE_FAST_LIB := $(LANE_FLOW)/views/dsc_lane_fast.lib
+
+$(LANE_SLOW_LIB): $(LANE_FLOW)/final.odb flow/lane/views.tcl
+	$(call run_stage,$(lane_env) CORNERS=slow WRITE_LEF=1,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_slow.log)
+
+$(LANE_LEF): $(LANE_SLOW_LIB)
+
+$(LANE_TYP_LIB): $(LANE_FLOW)/final.odb flow/lane/views.tcl
+	$(call run_stage,$(lane_env) CORNERS=typ,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_typ.log)
+
+$(LANE_FAST_LIB): $(LANE_FLOW)/final.odb flow/lane/views.tcl
+	$(call run_stage,$(lane_env) CORNERS=fast,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_fast.log)
+
+place-lane: $(LANE_FLOW)/4_place.odb
+layout-lane: $(LANE_FLOW)/final.def $(LANE_FLOW)/final.gds
+views-lane: $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB)
+
+# TOP
+$(TOP_FLOW)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SDC) $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) \
+		$(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl
+	$(call run_stage,$(top_env),flow/top/floorplan.tcl,$(TOP_FLOW)/logs/1_floorplan.log)
+
+$(TOP_FLOW)/2_scan.odb: $(TOP_FLOW)/1_floorplan.odb flow/scan.tcl flow/top/scan.tcl
+	$(call run_stage,$(top_env),flow/top/scan.tcl,$(TOP_FLOW)/logs/2_scan.log)
+
+$(TOP_FLOW)/3_pdn.odb: $(TOP_FLOW)/2_scan.odb flow/top/pdn.tcl
+	$(call run_stage,$(top_env),flow/top/pdn.tcl,$(TOP_FLOW)/logs/3_pdn.log)
+
+$(TOP_FLOW)/4_place.odb: $(TOP_FLOW)/3_pdn.odb flow/top/place.tcl $(ROUTER_SETTINGS)
+	$(call run_stage,$(top_env),flow/top/place.tcl,$(TOP_FLOW)/logs/4_place.log)
+
+$(TOP_FLOW)/4_place.def: $(TOP_FLOW)/4_place.odb ;
+
+$(TOP_FLOW)/5_cts.odb: $(TOP_FLOW)/4_place.odb $(TOP_SDC) flow/stages.tcl flow/top/cts.tcl
+	$(call run_stage,$(top_env),flow/top/cts.tcl,$(TOP_FLOW)/logs/5_cts.log)
+
+$(TOP_FLOW)/6_route.odb: $(TOP_FLOW)/5_cts.odb flow/stages.tcl flow/top/route.tcl
+	$(call run_stage,$(top_env),flow/top/route.tcl,$(TOP_FLOW)/logs/6_route.log)
+
+$(TOP_FLOW)/7_eco.odb: $(TOP_FLOW)/6_route.odb $(TOP_SHIFT_SDC) flow/stages.tcl flow/top/eco.tcl
+	$(call run_stage,$(top_env),flow/top/eco.tcl,$(TOP_FLOW)/logs/7_eco.log)
+
+$(TOP_FLOW)/final.odb: $(TOP_FLOW)/7_eco.odb flow/stages.tcl flow/top/finish.tcl
+	$(call run_stage,$(top_env),flow/top/finish.tcl,$(TOP_FLOW)/logs/8_finish.log)
+
+$(TOP_FLOW)/final.def $(TOP_FLOW)/final.v: $(TOP_FLOW)/final.odb ;
+
+# The lanes come from their own routed layout, which brings copies of the cells
+# and the SRAM that the top uses too.
+TOP_LEFS := $(LANE_LEFS) $(LANE_LEF)
+TOP_GDS_CELLS := $(LANE_GDS_CELLS) $(LANE_FLOW)/final.gds
+
+$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(LANE_FLOW)/final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top dsc_top --map $(PLATFORM_DIR)/sg13g2.map --out $@ \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS),--gds $(gds)) \
+	  > $(TOP_FLOW)/logs/9_gds.log 2>&1 || { tail -20 $(TOP_FLOW)/logs/9_gds.log; rm -f $@; exit 1; }
+	tail -1 $(TOP_FLOW)/logs/9_gds.log
+
+place-top: $(TOP_FLOW)/4_place.odb
+layout-top: $(TOP_FLOW)/final.def $(TOP_FLOW)/final.gds
+layout: layout-lane layout-top
+
+# FLOORPLAN CHECK
+# check_floorplan LEVEL, FLOORPLAN DEF, PLACED DEF, SETTINGS, BLOCK LEFS
+check_floorplan = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) FLOORPLAN_DEF=$(2) PLACED_DEF=$(3) SETTINGS=$(4) BLOCK_LEFS="$(5)" \
+	$(PNR) -exit flow/check_floorplan.tcl
+
+check-floorplan-lane: $(LANE_FLOW)/4_place.odb
+	$(call check_floorplan,lane,$(LANE_FLOW)/1_floorplan.def,$(LANE_FLOW)/4_place.def,flow/lane/settings.tcl,)
+
+check-floorplan-top: $(TOP_FLOW)/4_place.odb
+	$(call check_floorplan,top,$(TOP_FLOW)/1_floorplan.def,$(TOP_FLOW)/4_place.def,flow/top/settings.tcl,$(LANE_LEF))
+
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+# Each case under tests/cases/floorplan_* spoils the placed lane or the settings
+# in one way, and the check must refuse it with the case's message.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
+
+test-check-floorplan: $(LANE_FLOW)/4_place.odb
+	@mkdir -p $(FLOW_BUILD)/tests
+	@for CASE in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$CASE); log=$(FLOW_BUILD)/tests/$$name.log; \
+	  PLACED_EDIT=; . $$CASE/case.env; \
+	  placed=$(LANE_FLOW)/4_place.def; \
+	  if [ -n "$$PLACED_EDIT" ]; then \
+	    sed -f $$PLACED_EDIT $$placed > $(FLOW_BUILD)/tests/$$name.def; placed=$(FLOW_BUILD)/tests/$$name.def; \
+	  fi; \
+	  if $(call check_floorplan,$$LEVEL,$(LANE_FLOW)/1_floorplan.def,$$placed,$$SETTINGS,) > $$log 2>&1; then \
+	    echo "FAIL $$name: the check passed it"; exit 1; \
+	  elif ! grep -qF "$$EXPECT" $$log; then \
+	    echo "FAIL $$name: refused, but without '$$EXPECT'"; exit 1; \
+	  else \
+	    echo "ok   $$name: $$(grep -m1 -F "$$EXPECT" $$log)"; \
+	  fi; \
+	done
+
+# PICTURE
+# The router draws no pictures, so the layout viewer renders the placed lane.
+$(LANE_FLOW)/placed.png: $(LANE_FLOW)/4_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LANE_FLOW)/4_place.def PICTURE=$(abspath $@) \
+	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LANE_FLOW)/logs/picture.log 2>&1
+
+picture-lane: $(LANE_FLOW)/placed.png
+
+# HOOKS FOR THE CHECKS
+LANE_PLACED_NETLIST := $(LANE_FLOW)/4_place.v
+LANE_EARLY_DATABASE := $(LANE_FLOW)/4_place.def
+CI_LAYOUT := check-floorplan-lane test-check-floorplan
+SIGNOFF_LAYOUT := layout-lane views-lane
+
+clean-layout:
+	rm -rf $(FLOW_BUILD)/dsc_lane $(FLOW_BUILD)/dsc_top

@@ -1,0 +1,2 @@
+source flow/lane/settings.tcl
+set signal_layers {Metal2 TopMetal1}

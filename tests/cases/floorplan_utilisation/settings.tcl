@@ -1,0 +1,2 @@
+source flow/lane/settings.tcl
+set utilisation 0.60

@@ -1,0 +1,91 @@
+# SIMULATION TESTS
+.PHONY: scan-shift scan-shift-lane scan-shift-top xprop-top test-scan-shift test-xprop
+
+TEST_BUILD := $(BUILD)/tests
+comma := ,
+SCAN_BUILD := $(TEST_BUILD)/scan
+XPROP_BUILD := $(TEST_BUILD)/xprop
+LANE_FLOW ?= $(BUILD)/flow/dsc_lane
+TOP_FLOW ?= $(BUILD)/flow/dsc_top
+
+CELL_MODELS := tests/scan/cells.f
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+CORRUPT_CHAIN := tests/scan/corrupt_chain.py
+XPROP_BENCH := tests/xprop/xprop_tb.sv
+XPROP_RTL := $(call design_files,design.json)
+
+LANE_SCAN_NETLIST := $(LANE_FLOW)/final.v
+# The top's placed netlist stands in until its routed one exists.
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(TOP_FLOW)/final.v) $(TOP_FLOW)/4_place.v)
+
+# expect_failure CASE, MESSAGE, LOG, RUN: passes only when RUN fails with MESSAGE in LOG.
+expect_failure = if $(4); then echo "FAIL $(1): the check passed it"; exit 1; \
+	elif ! grep -q "$(2)" $(3); then echo "FAIL $(1): failed, but without '$(2)'"; tail -20 $(3); exit 1; \
+	else echo "ok   $(1): $$(grep -m1 -o "$(2).*" $(3))"; fi
+
+# run_or_show LOG, RUN: on a failure the end of LOG is shown.
+run_or_show = $(2) || { tail -30 $(1); exit 1; }
+
+# SCAN SHIFT
+# The expected length of each chain is what the stitching step reported at placement. The
+# top's chains 0 to 15 are the lanes' four chains, once for each lane.
+stitched_lengths = awk -v first="$(2)" '/^scan: chain / { count = split(first, base, " "); \
+	for (i = 1; i <= count; i++) printf "+length%d=%d ", $$3 + base[i], $$5 }' $(1)
+LANE_LENGTHS := $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0)
+TOP_LENGTHS := $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0 4 8 12); \
+	$(call stitched_lengths,$(TOP_FLOW)/logs/4_place.log,0)
+
+# scan_shift LOG, NETLISTS, TOP LEVEL, CHAINS, LENGTHS COMMAND
+scan_shift = mkdir -p $(SCAN_BUILD) && lengths="$$($(5))" && \
+	{ [ $$(echo $$lengths | wc -w) -eq $(4) ] || { echo "no $(4) chain lengths in the stitching logs"; exit 1; }; } && \
+	$(call gate_sim_run,scan_shift_tb,$(CELL_MODELS),$(2) $(SCAN_BENCH),TOP_LEVEL=$(3),$$lengths,$(1))
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: $(LANE_SCAN_NETLIST) $(SCAN_BENCH) $(CELL_MODELS)
+	@$(call run_or_show,$(SCAN_BUILD)/lane.log,$(call scan_shift,$(SCAN_BUILD)/lane.log,$<,0,4,$(LANE_LENGTHS)))
+	@grep -h "^chain\|SCAN PASS" $(SCAN_BUILD)/lane.log
+
+scan-shift-top: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) $(SCAN_BENCH) $(CELL_MODELS)
+	@echo "top netlist $(TOP_SCAN_NETLIST)"
+	@$(call run_or_show,$(SCAN_BUILD)/top.log,$(call scan_shift,$(SCAN_BUILD)/top.log,$(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST),1,20,$(TOP_LENGTHS)))
+	@grep -h "^chain\|SCAN PASS" $(SCAN_BUILD)/top.log
+
+# Each copy breaks one chain: a scan input left open, or a flop taken out of its chain.
+$(SCAN_BUILD)/lane_cut.v: $(LANE_SCAN_NETLIST) $(CORRUPT_CHAIN)
+	@mkdir -p $(@D)
+	python3 $(CORRUPT_CHAIN) cut $< > $@
+
+$(SCAN_BUILD)/lane_skip.v: $(LANE_SCAN_NETLIST) $(CORRUPT_CHAIN)
+	@mkdir -p $(@D)
+	python3 $(CORRUPT_CHAIN) skip $< > $@
+
+$(SCAN_BUILD)/top_cut.v: $(TOP_SCAN_NETLIST) $(CORRUPT_CHAIN)
+	@mkdir -p $(@D)
+	python3 $(CORRUPT_CHAIN) cut $< > $@
+
+test-scan-shift: $(SCAN_BUILD)/lane_cut.v $(SCAN_BUILD)/lane_skip.v $(SCAN_BUILD)/top_cut.v $(LANE_SCAN_NETLIST) $(SCAN_BENCH) $(CELL_MODELS)
+	@$(call expect_failure,lane_cut,SCAN FAIL chain [0-9]*: scan_out is x,$(SCAN_BUILD)/lane_cut.log,\
+	  $(call scan_shift,$(SCAN_BUILD)/lane_cut.log,$(SCAN_BUILD)/lane_cut.v,0,4,$(LANE_LENGTHS)))
+	@$(call expect_failure,lane_skip,SCAN FAIL chain [0-9]*: [0-9]* flops$(comma) the stitched netlist has,$(SCAN_BUILD)/lane_skip.log,\
+	  $(call scan_shift,$(SCAN_BUILD)/lane_skip.log,$(SCAN_BUILD)/lane_skip.v,0,4,$(LANE_LENGTHS)))
+	@$(call expect_failure,top_cut,SCAN FAIL chain [0-9]*: scan_out is x,$(SCAN_BUILD)/top_cut.log,\
+	  $(call scan_shift,$(SCAN_BUILD)/top_cut.log,$(SCAN_BUILD)/top_cut.v $(LANE_SCAN_NETLIST),1,20,$(TOP_LENGTHS)))
+
+# FOUR-STATE RESET
+# The RTL and the top's synthesized netlist, with the lane's synthesized netlist in its four
+# instances, each from unknown registers through both resets and each reset alone.
+XPROP_OUTPUTS := west_ready east_valid east_last ahb_readyout ahb_resp
+
+xprop-top: $(XPROP_RTL) $(TOP_SYNTH) $(LANE_SYNTH) $(XPROP_BENCH) $(CELL_MODELS)
+	@mkdir -p $(XPROP_BUILD)
+	@$(call run_or_show,$(XPROP_BUILD)/rtl.log,$(call sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_RTL) $(XPROP_BENCH),,,$(XPROP_BUILD)/rtl.log))
+	@grep -h "checked from\|west_ready all\|samples\|XPROP PASS" $(XPROP_BUILD)/rtl.log | sed 's/^/rtl: /'
+	@$(call run_or_show,$(XPROP_BUILD)/synth.log,$(call gate_sim_run,xprop_tb,$(CELL_MODELS),$(TOP_SYNTH) $(LANE_SYNTH) $(XPROP_BENCH),,,$(XPROP_BUILD)/synth.log))
+	@grep -h "checked from\|west_ready all\|samples\|XPROP PASS" $(XPROP_BUILD)/synth.log | sed 's/^/netlist: /'
+
+# Each listed output in turn is forced unknown for a few cycles of the RTL run.
+test-xprop: $(XPROP_RTL) $(XPROP_BENCH) $(CELL_MODELS)
+	@mkdir -p $(XPROP_BUILD)
+	@$(foreach output,$(XPROP_OUTPUTS),$(call expect_failure,force_$(output),XPROP FAIL $(output)[^ ]* is x,$(XPROP_BUILD)/force_$(output).log,\
+	  $(call sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_RTL) $(XPROP_BENCH),,+force_x=$(output),$(XPROP_BUILD)/force_$(output).log));)
