@@ -35,7 +35,7 @@ include checks/checks.mk
 LANE_EARLY_DATABASE ?= $(LANE_SYNTH)
 TOP_EARLY_DATABASE ?= $(TOP_SYNTH)
 CI_LAYOUT ?=
-TOP_EARLY_VIEWS ?=
+TOP_EARLY_VIEWS ?= $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB)
 SIGNOFF_LAYOUT ?=
 CI_EQUIV := $(if $(LANE_PLACED_NETLIST),equiv-lane-placed,equiv-lane)
 
@@ -80,7 +80,7 @@ early-top: $(TOP_EARLY_DATABASE) $(TOP_EARLY_VIEWS)
 # Whole runs, the lane first, since the top's check of its levels reads the lane's verdict.
 # The project's own checks follow: the targets that sign-off does not measure, the scan
 # shift through every chain and the reset X check.
-signoff: synth $(SIGNOFF_LAYOUT)
+signoff: synth layout views-lane
 	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top
