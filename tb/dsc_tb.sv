@@ -126,9 +126,11 @@ module dsc_tb;
   logic [3:0] ready_seen;                          // west_ready and east_valid as sampled on the last falling edge
   logic east_valid_seen;
 
-  typedef enum int {EAST_HIGH, EAST_LOW, EAST_RANDOM} east_mode_t;
+  typedef enum int {EAST_HIGH, EAST_LOW, EAST_RANDOM, EAST_BURSTS} east_mode_t;
   east_mode_t east_mode;
   int east_percent;
+  bit east_burst_high;                             // EAST_BURSTS: current level and edges left in it
+  int east_burst_left;
   bit east_previous_valid;
   bit east_previous_ready;
   logic [63:0] east_previous_data;
@@ -376,13 +378,26 @@ module dsc_tb;
     case (east_mode)
       EAST_HIGH: east_ready = 1'b1;
       EAST_LOW: east_ready = 1'b0;
+      EAST_BURSTS: begin
+        if (east_burst_left == 0) begin
+          east_burst_high = !east_burst_high;
+          if (east_burst_high)
+            east_burst_left = 5 + random_below(36);
+          else
+            east_burst_left = 30 + random_below(171);
+        end
+        east_burst_left--;
+        east_ready = east_burst_high;
+      end
       default: east_ready = random_below(100) < east_percent;
     endcase
     valid = east_valid === 1'b1;
     east_valid_seen = east_valid;
 
+    // The top takes its synchronised core reset asynchronously, so east_valid is low from the
+    // first edge of a reset, unlike west_ready
     if (core_rst_n === 1'b0) begin
-      if (edge_count > lane_reset_edge && east_valid !== 1'b0)
+      if (edge_count > 2 && east_valid !== 1'b0)
         fail("east_valid is not low during the core reset");
       east_previous_valid = 0;
       return;
@@ -515,6 +530,10 @@ module dsc_tb;
       marker_to_valid = first_valid - frame.part[marker_lane].marker_accept;
       event_latency = depth + EVENT_WRITE_EXTRA +
                       (marker_to_valid - (depth + MARKER_COUNTER_EXTRA + COUNTER_TO_TOGGLE + TOGGLE_TO_VALID));
+      if (marker_to_valid != depth + MARKER_COUNTER_EXTRA + COUNTER_TO_TOGGLE + TOGGLE_TO_VALID)
+        fail($sformatf("frame %0d: first pixel word %0d cycles after lane %0d's marker, the cycle relations give %0d",
+                       frame.number, marker_to_valid, marker_lane,
+                       depth + MARKER_COUNTER_EXTRA + COUNTER_TO_TOGGLE + TOGGLE_TO_VALID));
       if (event_latency > worst_event_latency)
         worst_event_latency = event_latency;
     end
@@ -882,7 +901,7 @@ module dsc_tb;
   // Markers between hits on one counter, and two markers back to back inside the window
   task automatic run_bank_swap();
     int start;
-    watchdog_edges = 30000;
+    watchdog_edges = 35000;
     load_tables(2);
     wait_ready();
     start = edge_count + 4;
@@ -922,7 +941,19 @@ module dsc_tb;
       offer_event(k, 20, 6, 0, stamp(cursor + 4, 0), cursor + 4);
       cursor += 40;
       random_traffic(k, cursor, cursor + 100, 50, 20, 0);
-      offer_marker(k, first_number + 5, cursor + 110);
+      cursor += 110;
+
+      // A marker behind WINDOW_DEPTH - 1 events, each the partner of one that follows the marker
+      // and enters as the older one leaves the window, so the marker must close every entry
+      first_stamp = stamp(cursor, 0);
+      for (int n = 0; n < depth - 1; n++)
+        offer_event(k, 4 * (n % 8) + 1, 3 * (n / 8), 0, first_stamp, cursor + n);
+      offer_marker(k, first_number + 5, cursor + depth - 1);
+      for (int n = 0; n < depth - 1; n++)
+        offer_event(k, 4 * (n % 8), 3 * (n / 8), 1, (first_stamp + 20) & TIMESTAMP_MASK, cursor + depth + n);
+      cursor += 2 * depth + 20;
+      random_traffic(k, cursor, cursor + 100, 50, 20, 0);
+      offer_marker(k, first_number + 6, cursor + 110);
     end
     settle(20000);
   endtask
@@ -932,7 +963,7 @@ module dsc_tb;
     int start;
     int timestamp [4];
     logic [31:0] data;
-    watchdog_edges = 45000;
+    watchdog_edges = 65000;
     load_tables(2);
     wait_ready();
     foreach (timestamp[k]) timestamp[k] = stamp(edge_count, 0);
@@ -980,6 +1011,25 @@ module dsc_tb;
     east_mode = EAST_HIGH;
     offer_markers(first_number + 7, start + 2400);
     settle(12000);
+
+    // The east port toggles in long bursts during two frames, so that drain_ready falls and rises
+    // many times inside every lane's drain
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      timestamp[k] = isolated_traffic(k, start, start + 3000, 50, timestamp[k]);
+      offer_marker(k, first_number + 8, start + 3000);
+      timestamp[k] = isolated_traffic(k, start + 3001, start + 6000, 50, timestamp[k]);
+      offer_marker(k, first_number + 9, start + 6000);
+    end
+    east_mode = EAST_BURSTS;
+    begin
+      int checked;
+      checked = frames_checked;
+      while (frames_checked < checked + 2 && edge_count < start + 14000)
+        @(posedge clk_core);
+    end
+    east_mode = EAST_HIGH;
+    settle(12000);
   endtask
 
   // Core reset alone: mid-traffic, near a marker, and against table writes
@@ -992,16 +1042,22 @@ module dsc_tb;
     set_window(40, 120);
     wait_ready();
 
-    // Mid-traffic, with a frame being sent
+    // Mid-traffic, with a frame being sent into a held east port: marker N + 1 then waits at every
+    // lane's window exit, so the FIFOs hold a backlog and east_valid is high when the reset comes
     start = edge_count + 4;
     for (int k = 0; k < 4; k++) begin
       random_traffic(k, start, start + 1000, 70, 20, 2);
       offer_marker(k, first_number, start + 1000);
-      random_traffic(k, start + 1001, start + 1800, 70, 20, 2);
+      random_traffic(k, start + 1001, start + 1100, 70, 20, 2);
+      offer_marker(k, first_number + 1, start + 1100);
+      random_traffic(k, start + 1101, start + 1800, 70, 20, 2);
     end
-    wait_edge(start + 1050);
-    if (east_valid_seen !== 1'b1 && receive_index == 0)
-      wait_cycles(40);
+    while (east_valid_seen !== 1'b1 && edge_count < start + 1200)
+      @(posedge clk_core);
+    east_mode = EAST_LOW;
+    wait_edge(start + 1300);
+    if (east_valid_seen !== 1'b1)
+      fail("no pixel word waits at the east port before the core reset");
     core_reset_assert();
     for (int k = 0; k < 4; k++) begin
       offers[k].delete();
@@ -1009,6 +1065,7 @@ module dsc_tb;
     wait_cycles(3);
     expect_error(1'b0, PARAMS, 3'd2);
     core_reset_release();
+    east_mode = EAST_HIGH;
 
     // A write sampled at the first hclk edge after the release is refused and has no effect
     position_hclk(1);
@@ -1135,6 +1192,57 @@ module dsc_tb;
       offer_marker(k, first_number + 5, start + 600);
     end
     settle(6000);
+    check_status();
+    test_mode_access();
+  endtask
+
+  // With test_mode high both clock trees run from clk_scan and the resets come straight from their
+  // pins. The address phase is driven a quarter period after a falling clk_scan edge, so a refused
+  // access must show its first ERROR cycle right after the next rising edge. Both resets are
+  // asserted while test_mode changes.
+  task automatic test_mode_access();
+    core_reset_assert();
+    hresetn = 1'b0;
+    wait_cycles(4);
+    test_mode = 1'b1;
+    repeat (2) @(negedge clk_scan);
+    #10;
+    hresetn = 1'b1;
+    core_rst_n = 1'b1;
+    release_edge = edge_count;
+    repeat (2) @(negedge clk_scan);
+    #10;
+    ahb_sel = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_addr = 16'h2000;
+    ahb_write = 1'b0;
+    ahb_size = 3'd2;
+    ahb_ready = 1'b1;
+    @(posedge clk_scan);
+    #5;
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b1)
+      fail($sformatf("test mode: readyout %b, resp %b after the rising clk_scan edge that takes a refused access",
+                     ahb_readyout, ahb_resp));
+    @(posedge clk_scan);
+    #5;
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b1)
+      fail($sformatf("test mode: readyout %b, resp %b in the second ERROR cycle", ahb_readyout, ahb_resp));
+    @(posedge clk_scan);
+    #5;
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+      fail($sformatf("test mode: readyout %b, resp %b after the ERROR response", ahb_readyout, ahb_resp));
+
+    // Back to functional mode
+    core_reset_assert();
+    hresetn = 1'b0;
+    repeat (2) @(negedge clk_scan);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    hresetn_release(2);
+    core_reset_release();
+    wait_ready();
   endtask
 
   // Bus reset alone: mid-traffic, during table writes and during WINDOW writes
@@ -1277,7 +1385,7 @@ module dsc_tb;
   // Scatter chains along three strips, in both orders, and chains whose survivor has left
   task automatic run_scatter();
     int start;
-    watchdog_edges = 30000;
+    watchdog_edges = 40000;
     load_tables(2);
     wait_ready();
     start = edge_count + 4;
@@ -1361,6 +1469,19 @@ module dsc_tb;
       offer_marker(k, first_number + 1, start + 5200);
     end
 
+    // A third frame: the partner at every window index, an event or an absorbed entry at every
+    // distance from its survivor, with the rest of the window full of counted events
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      cursor = start + 5210;
+      for (int index = 0; index < depth; index++)
+        for (int distance = 0; index + distance < depth; distance++) begin
+          survivor_scenario(k, cursor, index, distance);
+          cursor += depth + 1;
+        end
+      offer_marker(k, first_number + 2, cursor + 4);
+    end
+
     // The first frame holds the directed hits alone, so the reach pairs can be counted by hand
     while (model.frames_decided < 1)
       @(posedge clk_core);
@@ -1376,6 +1497,84 @@ module dsc_tb;
       end
     settle(8000);
   endtask
+
+  // One window of WINDOW_DEPTH events on a grid that holds no two neighbours (strips 0, 4, ..., 28,
+  // segments 0, 3 and 6), then an event of bin 3 whose oldest partner sits at the given index. With
+  // a distance of 0 that partner is a grid event, next to the new one in a random direction.
+  // Otherwise it is an absorbed entry off the grid whose survivor lies that many entries further
+  // back. Only the survivor may take bin 3. All share one timestamp, and the next window's lies
+  // 16 x (WINDOW_DEPTH + 1) ticks later, beyond both intervals.
+  function automatic void survivor_scenario(int lane, int cursor, int index, int distance);
+    int grid_strip [24];
+    int grid_segment [24];
+    int anchor;
+    int next;
+    int step_strip;
+    int step_segment;
+    int timestamp;
+    timestamp = stamp(cursor, 0);
+    for (int g = 0; g < 24; g++) begin
+      grid_strip[g] = 4 * (g % 8);
+      grid_segment[g] = 3 * (g / 8);
+    end
+    for (int g = 23; g > 0; g--) begin
+      int other;
+      int swap;
+      other = random_below(g + 1);
+      swap = grid_strip[g];
+      grid_strip[g] = grid_strip[other];
+      grid_strip[other] = swap;
+      swap = grid_segment[g];
+      grid_segment[g] = grid_segment[other];
+      grid_segment[other] = swap;
+    end
+
+    // Direction of the new event from the partner (distance 0) or of the chain from its survivor;
+    // a chain runs along a strip row or diagonally, never along a segment column
+    do begin
+      step_strip = random_below(3) - 1;
+      step_segment = random_below(3) - 1;
+    end while (distance == 0 ? (step_strip == 0 && step_segment == 0) : step_strip == 0);
+    anchor = -1;
+    for (int g = 0; g < 24 && anchor < 0; g++) begin
+      int reach;
+      reach = distance == 0 ? 1 : 2;
+      if (grid_strip[g] + reach * step_strip >= 0 && grid_strip[g] + reach * step_strip <= 31 &&
+          grid_segment[g] + reach * step_segment >= 0 && grid_segment[g] + reach * step_segment <= 7)
+        anchor = g;
+    end
+
+    // Oldest entry first
+    next = 0;
+    for (int position = depth - 1; position >= 0; position--) begin
+      int strip;
+      int segment;
+      int bin;
+      if (position == index + distance) begin
+        strip = grid_strip[anchor];
+        segment = grid_segment[anchor];
+        bin = 0;
+      end else if (position == index) begin
+        strip = grid_strip[anchor] + step_strip;
+        segment = grid_segment[anchor] + step_segment;
+        bin = 0;
+      end else begin
+        if (next == anchor)
+          next++;
+        strip = grid_strip[next];
+        segment = grid_segment[next];
+        bin = random_below(3);
+        next++;
+      end
+      offer_event(lane, strip, segment, bin, timestamp, cursor + depth - 1 - position);
+    end
+    if (distance == 0)
+      offer_event(lane, grid_strip[anchor] + step_strip, grid_segment[anchor] + step_segment, 3,
+                  timestamp, cursor + depth);
+    else
+      offer_event(lane, grid_strip[anchor] + 2 * step_strip, grid_segment[anchor] + 2 * step_segment, 3,
+                  timestamp, cursor + depth);
+  endfunction
 
   // A pair of bins 0 and 1: merged into the first strip's bin 1, or counted on both strips
   function automatic void check_reach(int lane, lane_frame part, int strip_a, int strip_b, int segment, bit seen);
@@ -1398,8 +1597,9 @@ module dsc_tb;
     int limit;
     int window;
     int delay;
+    int taken [4];
     logic [31:0] data;
-    watchdog_edges = 40000;
+    watchdog_edges = 70000;
     load_tables(2);
     wait_ready();
 
@@ -1429,6 +1629,57 @@ module dsc_tb;
                          model.lanes[k].snapshots[model.lanes[k].snapshots.size() - 1].counts[s], lags[s]));
       end
     settle(4000);
+
+    // Delayed interval across the timestamp wrap. Marker A closes an empty frame and marker B waits
+    // at the window exit until A's bank has drained. The event at the top of the band (t = D + W)
+    // then waits at the window input, while the next one, just above the band, stands behind it.
+    start = edge_count + 4;
+    foreach (taken[k]) taken[k] = model.lanes[k].snapshots.size();
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      offer_marker(k, first_number + 1, start);
+      offer_marker(k, first_number + 2, start + 2);
+      cursor = start + 2 + (depth >= 15 ? depth - 14 : 1);
+      wrap_burst(k, cursor, 32, 96, expected[k]);
+      offer_marker(k, first_number + 3, cursor + 40);
+    end
+    wait_snapshots(taken, 3);
+    check_accidental(expected, "across the timestamp wrap");
+    settle(6000);
+
+    // Both ends of [D, D + W] and of [0, W] at every window index, each with a timestamp and its
+    // complement, so that every timestamp bit meets every compare both ways. Pairs are isolated,
+    // and the timestamps jump between them.
+    start = edge_count + 4;
+    foreach (taken[k]) taken[k] = model.lanes[k].snapshots.size();
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      int pair_lags [7];
+      pair_lags = '{95, 96, 128, 129, 0, 32, 33};
+      expected[k] = '{0, 0, depth, depth, depth, depth, 0, 0};
+      cursor = start;
+      for (int distance = 1; distance <= depth; distance++)
+        for (int choice = 0; choice < 7; choice++) begin
+          int base;
+          base = random_below(1 << 20);
+          for (int flip = 0; flip < 2; flip++) begin
+            int older;
+            int strip;
+            int segment;
+            older = flip ? ~base & TIMESTAMP_MASK : base;
+            strip = 2 + 4 * ((distance + choice) % 7);
+            segment = choice < 4 ? 2 * choice + flip : 2 * (choice - 4) + flip;
+            offer_event(k, strip, segment, 0, older, cursor);
+            offer_event(k, flip ? strip + 1 : strip - 1, segment, 1, (older + pair_lags[choice]) & TIMESTAMP_MASK,
+                        cursor + distance);
+            cursor += distance + depth + 2;
+          end
+        end
+      offer_marker(k, first_number + 4, cursor + 4);
+    end
+    wait_snapshots(taken, 1);
+    check_accidental(expected, "at every window index");
+    settle(6000);
 
     // WINDOW rules
     limit = 16 * (depth - 1);
@@ -1498,7 +1749,7 @@ module dsc_tb;
       expected[k][4] = 1;
       expected[k][5] = 1;
       expected[k][7] = 0;
-      offer_marker(k, first_number + 1, start + 400);
+      offer_marker(k, first_number + 5, start + 400);
     end
     wait_edge(start + 400 + depth + 20);
     for (int k = 0; k < 4; k++)
@@ -1511,13 +1762,28 @@ module dsc_tb;
       end
     settle(4000);
 
+    // The wrap again with D above 255, where an event some way below D must still see no band
+    if (limit >= 276) begin
+      set_window(16, 260);
+      wait_ready();
+      start = edge_count + 4;
+      foreach (taken[k]) taken[k] = model.lanes[k].snapshots.size();
+      for (int k = 0; k < 4; k++) begin
+        wrap_burst(k, start, 16, 260, expected[k]);
+        offer_marker(k, first_number + 6, start + 40);
+      end
+      wait_snapshots(taken, 1);
+      check_accidental(expected, "across the timestamp wrap at D = 260");
+      settle(4000);
+    end
+
     // Live reads under random traffic
     set_window(32, 96);
     start = edge_count + 4;
     for (int k = 0; k < 4; k++)
       for (int f = 0; f < 3; f++) begin
         random_traffic(k, start + 2600 * f, start + 2600 * f + 2599, 90, 30, 0);
-        offer_marker(k, first_number + 2 + f, start + 2600 * f + 2599 + k);
+        offer_marker(k, first_number + 7 + f, start + 2600 * f + 2599 + k);
       end
     while (!offers_done()) begin
       int lane;
@@ -1527,12 +1793,58 @@ module dsc_tb;
     settle(6000);
   endtask
 
+  // One pair a segment around timestamp zero: X on strip 4s, E on strip 4s + 1, all X before all E,
+  // timestamps rising throughout. Segments 0 to 6 take the delayed lags D + W, D + W + 1, D, D - 1,
+  // D, D + W - 10 and D + W - 11, with E at D + 5, D + 7, D, D + 2, D + 5, D + W and D + W + 1, so
+  // that all but the last lie in the band [D, D + W] where the interval wraps. Segment 7 is a
+  // prompt pair at 50 and 60, below D. E of segment 5 is the 15th word. Needs W >= 12 and D > 60.
+  function automatic void wrap_burst(int lane, int cursor, int window, int delay, output int counts [8]);
+    int older [8];
+    int newer [8];
+    int newer_order [8];
+    older = '{5 - window, 6 - window, 0, 3, 5, 10, 12, 50};
+    newer = '{delay + 5, delay + 7, delay, delay + 2, delay + 5, delay + window, delay + window + 1, 60};
+    newer_order = '{7, 2, 3, 0, 4, 1, 5, 6};
+    counts = '{1, 0, 1, 0, 1, 1, 1, 0};
+    for (int n = 0; n < 8; n++)
+      offer_event(lane, 4 * n, n, 0, older[n] & TIMESTAMP_MASK, cursor + n);
+    for (int n = 0; n < 8; n++)
+      offer_event(lane, 4 * newer_order[n] + 1, newer_order[n], 1, newer[newer_order[n]] & TIMESTAMP_MASK,
+                  cursor + 8 + n);
+  endfunction
+
+  // Waits until every lane has taken the given number of snapshots more, as the model sees them
+  task automatic wait_snapshots(int taken [4], int count);
+    bit done;
+    do begin
+      @(posedge clk_core);
+      done = 1;
+      for (int k = 0; k < 4; k++)
+        if (model.lanes[k].snapshots.size() < taken[k] + count)
+          done = 0;
+    end while (!done);
+    wait_cycles(10);
+  endtask
+
+  task automatic check_accidental(int expected [4][8], string label);
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 8; s++) begin
+        int modelled;
+        modelled = model.lanes[k].snapshots[model.lanes[k].snapshots.size() - 1].counts[s];
+        check_register(ACCIDENTAL_BASE + 16'(4 * (8 * k + s)), expected[k][s],
+                       $sformatf("ACCIDENTAL[%0d][%0d] %s", k, s, label));
+        if (modelled != expected[k][s])
+          fail($sformatf("model counts %0d accidentals in lane %0d, segment %0d %s, expected %0d",
+                         modelled, k, s, label, expected[k][s]));
+      end
+  endtask
+
   // Table load and read-back, ERROR cases, interval 63 and writes during a drain
   task automatic run_tables();
     int start;
     logic [31:0] data;
     table_write_t planned_write;
-    watchdog_edges = 340000;
+    watchdog_edges = 420000;
 
     // Reset values
     check_register(CTRL, 32'd1, "CTRL");
@@ -1560,6 +1872,8 @@ module dsc_tb;
     deadtime_content[511] = 32'h0321_0234;
     deadtime_content[510] = 32'h0022_0088;
     deadtime_content[0] = 32'h0000_6FFF;
+    // A steep slope and a small factor in interval 16 of segment 3, where lanes 2 and 3 land
+    deadtime_content[3 * 64 + 16] = 32'hFFFF_0800;
     load_tables(64);
     for (int i = 0; i < 512; i++) begin
       check_register(DEADTIME_BASE + 16'(4 * i), deadtime_content[i], $sformatf("DEADTIME[%0d]", i));
@@ -1598,7 +1912,8 @@ module dsc_tb;
     check_register(CTRL, 32'd1, "CTRL with reserved bits written");
     wait_ready();
 
-    // Interval 63 of segment 0 (lane 0) and segment 7 (lane 1); lanes 2 and 3 saturate one counter
+    // Interval 63 of segment 0 (lane 0) and segment 7 (lane 1); lanes 2 and 3 saturate bin 1 of
+    // one pixel segment, whose total then lies in interval 16
     start = edge_count + 4;
     saturation_traffic(0, 5, 0, start);
     saturation_traffic(1, 9, 7, start);
@@ -1607,9 +1922,23 @@ module dsc_tb;
         offer_event(k, 6, 3, 1, stamp(start + n, 0), start + n);
       random_traffic(k, start + 66000, start + 66600, 50, 20, 5);
     end
+
+    // Bin 0 of that pixel segment odd in lane 2 and even in lane 3, so that with bin 1 at 65535 the
+    // bin-pair-0 sum is even in one lane and odd in the other; then every lane drops words until
+    // DROPPED saturates
+    wait_edge(start + 66700);
+    for (int k = 2; k < 4; k++) begin
+      if (model.lanes[k].open.count(6, 3, 0) % 2 != (k == 2 ? 1 : 0))
+        offer_event(k, 6, 3, 0, stamp(start + 66710, 0), start + 66710);
+      dropped_traffic(k, start + 66720, 65600);
+    end
+    for (int k = 0; k < 2; k++)
+      dropped_traffic(k, start + 258900, 65600);
     wait_offers_done();
     offer_markers(first_number, edge_count + 4);
     settle(4000);
+    for (int k = 0; k < 4; k++)
+      check_register(DROPPED_BASE + 16'(4 * k), 32'd65535, $sformatf("DROPPED[%0d] after 65,600 dropped words", k));
 
     // Dropped words, then table writes while the frame drains
     start = edge_count + 4;
@@ -1633,6 +1962,27 @@ module dsc_tb;
     settle(4000);
   endtask
 
+  // Words that the lane drops, one a cycle: reserved kinds and events for other lanes' strips
+  function automatic void dropped_traffic(int lane, int from, int count);
+    for (int n = 0; n < count; n++) begin
+      logic [39:0] word;
+      int owner;
+      int strip;
+      int segment;
+      int bin;
+      owner = (lane + 1 + random_below(3)) % 4;
+      strip = random_below(32);
+      segment = random_below(8);
+      bin = random_below(4);
+      word = event_word(32 * owner + strip, segment, bin, stamp(from + n, 0));
+      if (n % 2 == 0) begin
+        word[31:30] = lane[1:0];
+        word[39:38] = 2 + random_below(2);
+      end
+      offer(lane, word, from + n);
+    end
+  endfunction
+
   // About 259,000 hits on one pixel segment: bin 0 saturates, the total lands in interval 63
   function automatic void saturation_traffic(int lane, int strip, int segment, int start);
     int cursor;
@@ -1651,7 +2001,7 @@ module dsc_tb;
   // All lanes close two frames before the first drain ends
   task automatic run_stale_frame();
     int start;
-    watchdog_edges = 30000;
+    watchdog_edges = 40000;
     load_tables(2);
     wait_ready();
     start = edge_count + 4;
@@ -1667,6 +2017,23 @@ module dsc_tb;
       offer_marker(k, first_number + 4, start + 3000);
     end
     settle(14000);
+
+    // Lanes 0 and 1 a frame behind lanes 2 and 3: both are discarded, one after the other
+    start = edge_count + 4;
+    for (int k = 0; k < 4; k++) begin
+      if (k < 2) begin
+        random_traffic(k, start, start + 600, 60, 20, 0);
+        offer_marker(k, first_number + 5, start + 600);
+        random_traffic(k, start + 601, start + 2400, 60, 20, 0);
+        offer_marker(k, first_number + 6, start + 4000);
+      end else begin
+        random_traffic(k, start, start + 2400, 60, 20, 0);
+        offer_marker(k, first_number + 6, start + 2400);
+      end
+    end
+    settle(9000);
+    if (model.frames_discarded != 2)
+      fail($sformatf("the model discarded %0d lane frames, the run expects 2", model.frames_discarded));
   endtask
 
   // Frames at the shortest stall-free length, lane 3's FIFO full and lane 0's empty
@@ -1771,6 +2138,8 @@ module dsc_tb;
     east_ready = 1'b0;
     east_mode = EAST_HIGH;
     east_percent = 100;
+    east_burst_high = 1'b1;
+    east_burst_left = 0;
     ahb_sel = 1'b0;
     ahb_addr = 16'd0;
     ahb_trans = 2'b00;
