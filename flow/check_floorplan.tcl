@@ -73,6 +73,7 @@ if {$level eq "lane"} {
   report [near $aspect_ratio 1.6 0.05] "aspect ratio set to $aspect_ratio (wanted 1.6 +- 0.05)"
 } else {
   report [expr {$lane_channel <= 30.0}] "channel between partitions set to $lane_channel um (at most 30)"
+  report [expr {$west_column <= 30.0}] "partitions set $west_column um from the west edge (at most 30)"
 }
 
 # UTILISATION AND SHAPE
@@ -242,7 +243,8 @@ if {$level eq "lane"} {
   foreach item [lsort -integer -index 0 $lanes] {
     lassign $item index inst
     lassign [box_list [$inst getBBox]] left bottom right top
-    report [expr {$left - $die_left <= 20.0}] "[$inst getName] [format %.1f [expr {$left - $die_left}]] um from the west edge"
+    report [expr {$left - $die_left <= $west_column + 1.0}] \
+      [format "[$inst getName] %.1f um from the west edge (set %.1f)" [expr {$left - $die_left}] $west_column]
     if {$previous_bottom ne ""} {
       set channel [expr {$previous_bottom - $top}]
       report [expr {$channel >= 0 && $channel <= 30.0}] \
@@ -253,118 +255,6 @@ if {$level eq "lane"} {
 }
 
 # PINS
-
-proc pin_box {bterm} {
-  set boxes {}
-  foreach bpin [$bterm getBPins] {
-    lappend boxes [box_list [$bpin getBBox]]
-  }
-  return [lindex $boxes 0]
-}
-
-proc pin_edge {bterm} {
-  global die_left die_bottom die_right die_top
-  lassign [pin_box $bterm] left bottom right top
-  if {[near $left $die_left 0.5]} {
-    return west
-  } elseif {[near $right $die_right 0.5]} {
-    return east
-  } elseif {[near $top $die_top 0.5]} {
-    return north
-  } elseif {[near $bottom $die_bottom 0.5]} {
-    return south
-  }
-  return inside
-}
-
-set misplaced {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set edge [pin_edge $bterm]
-  lassign [pin_box $bterm] left bottom right top
-  set y [expr {($bottom + $top) / 2}]
-  if {[string match west_* $name]} {
-    set ok [expr {$edge eq "west"}]
-    if {$ok && $level eq "lane"} {
-      set ok [expr {$y > $fifo_top}]
-    }
-    if {$ok && $level eq "top"} {
-      # level with the lane pin on the same net
-      set ok 0
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          lassign [box_list [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
-          set ok [near $y [expr {($pin_bottom + $pin_top) / 2}] 2.0]
-        }
-      }
-    }
-  } elseif {$level eq "top" && [string match ahb_* $name]} {
-    set ok [expr {$edge eq "north"}]
-  } else {
-    set ok [expr {$edge eq "east"}]
-  }
-  if {!$ok} {
-    lappend misplaced "$name ($edge)"
-  }
-}
-report [expr {[llength $misplaced] == 0}] "pin sides: [llength $misplaced] misplaced [lrange $misplaced 0 4]"
-
-set clock [$block findBTerm clk_core]
-lassign [pin_box $clock] left bottom right top
-set middle [expr {($die_bottom + $die_top) / 2}]
-report [expr {[pin_edge $clock] eq "east" && [near [expr {($bottom + $top) / 2}] $middle [expr {0.02 * ($die_top - $die_bottom)}]]}] \
-  [format "clk_core on the east edge at %.1f um, mid-height %.1f um" [expr {($bottom + $top) / 2}] $middle]
-
-# SUPPLY
-
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    report 0 "supply net $net_name present"
-    continue
-  }
-  set pin_layers {}
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend pin_layers [[$box getTechLayer] getName]
-      }
-    }
-  }
-  set top_index -1
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia]} {
-        set top_index [expr {max($top_index, [lsearch $layer_order [[$wire getTechLayer] getName]])}]
-      }
-    }
-  }
-  set pin_layers [lsort -unique $pin_layers]
-  report [expr {$pin_layers eq [list $wanted_supply] && [lindex $layer_order $top_index] eq $wanted_supply}] \
-    "$net_name: pins on $pin_layers, grid up to [lindex $layer_order $top_index] (wanted $wanted_supply)"
-}
-
-set high_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[lsearch $layer_order [[$box getTechLayer] getName]] > [lsearch $layer_order Metal5]} {
-        lappend high_pins [$bterm getName]
-      }
-    }
-  }
-}
-report [expr {[llength $high_pins] == 0}] "signal pins on Metal5 or below: [llength $high_pins] above"
-
-# SCAN CHAINS
-
-set scan_masters [dict values $scan_map]
 
 # A buffer or inverter is passed through: one signal input and one output.
 proc pass_through {inst} {
@@ -437,6 +327,124 @@ proc source_net {iterm} {
   }
   return $net
 }
+
+
+proc pin_box {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes [box_list [$bpin getBBox]]
+  }
+  return [lindex $boxes 0]
+}
+
+proc pin_edge {bterm} {
+  global die_left die_bottom die_right die_top
+  lassign [pin_box $bterm] left bottom right top
+  if {[near $left $die_left 0.5]} {
+    return west
+  } elseif {[near $right $die_right 0.5]} {
+    return east
+  } elseif {[near $top $die_top 0.5]} {
+    return north
+  } elseif {[near $bottom $die_bottom 0.5]} {
+    return south
+  }
+  return inside
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set edge [pin_edge $bterm]
+  lassign [pin_box $bterm] left bottom right top
+  set y [expr {($bottom + $top) / 2}]
+  if {[string match west_* $name]} {
+    set ok [expr {$edge eq "west"}]
+    if {$ok && $level eq "lane"} {
+      set ok [expr {$y > $fifo_top}]
+    }
+    if {$ok && $level eq "top"} {
+      # level with the lane pin that it meets, through a port buffer
+      set ok 0
+      set net [$bterm getNet]
+      lassign [net_loads $net] iterms
+      foreach iterm [$net getITerms] {
+        lappend iterms {*}[[source_net $iterm] getITerms]
+      }
+      foreach iterm $iterms {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lassign [box_list [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
+          set ok [near $y [expr {($pin_bottom + $pin_top) / 2}] 2.0]
+        }
+      }
+    }
+  } elseif {$level eq "top" && [string match ahb_* $name]} {
+    set ok [expr {$edge eq "north"}]
+  } else {
+    set ok [expr {$edge eq "east"}]
+  }
+  if {!$ok} {
+    lappend misplaced "$name ($edge)"
+  }
+}
+report [expr {[llength $misplaced] == 0}] "pin sides: [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+set clock [$block findBTerm clk_core]
+lassign [pin_box $clock] left bottom right top
+set middle [expr {($die_bottom + $die_top) / 2}]
+report [expr {[pin_edge $clock] eq "east" && [near [expr {($bottom + $top) / 2}] $middle [expr {0.02 * ($die_top - $die_bottom)}]]}] \
+  [format "clk_core on the east edge at %.1f um, mid-height %.1f um" [expr {($bottom + $top) / 2}] $middle]
+
+# SUPPLY
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    report 0 "supply net $net_name present"
+    continue
+  }
+  set pin_layers {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set top_index -1
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        set top_index [expr {max($top_index, [lsearch $layer_order [[$wire getTechLayer] getName]])}]
+      }
+    }
+  }
+  set pin_layers [lsort -unique $pin_layers]
+  report [expr {$pin_layers eq [list $wanted_supply] && [lindex $layer_order $top_index] eq $wanted_supply}] \
+    "$net_name: pins on $pin_layers, grid up to [lindex $layer_order $top_index] (wanted $wanted_supply)"
+}
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[lsearch $layer_order [[$box getTechLayer] getName]] > [lsearch $layer_order Metal5]} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+report [expr {[llength $high_pins] == 0}] "signal pins on Metal5 or below: [llength $high_pins] above"
+
+# SCAN CHAINS
+
+set scan_masters [dict values $scan_map]
 
 # The port at the root of a register's clock, through buffers, gates and muxes.
 proc clock_root {inst} {
@@ -530,7 +538,49 @@ foreach inst [$block getInsts] {
 }
 report [expr {$scan_flops > 0 && $stitched == $scan_flops}] "$stitched of $scan_flops scan flops in the chains"
 
-# The partitions' chains run straight between the top's ports and theirs.
+# The partitions' chains run between the top's ports and theirs, straight or
+# through one port buffer. Diodes on the way are passed over.
+proc signal_iterms {net output} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] == $output && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc port_buffer {inst} {
+  return [expr {[llength [pass_through $inst]] == 2 && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc scan_wired {port iterm direction} {
+  set net [$port getNet]
+  set pin_net [$iterm getNet]
+  if {$net eq "NULL" || $pin_net eq "NULL"} {
+    return 0
+  }
+  if {$net eq $pin_net} {
+    return 1
+  }
+  if {$direction eq "scan_in"} {
+    set loads [signal_iterms $net 0]
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set buffer [[lindex $loads 0] getInst]
+    return [expr {[port_buffer $buffer] && [[lindex [pass_through $buffer] 1] getNet] eq $pin_net \
+      && [llength [signal_iterms $pin_net 0]] == 1}]
+  }
+  set drivers [signal_iterms $net 1]
+  if {[llength $drivers] != 1 || [llength [signal_iterms $net 0]] != 0} {
+    return 0
+  }
+  set buffer [[lindex $drivers 0] getInst]
+  return [expr {[port_buffer $buffer] && [[lindex [pass_through $buffer] 0] getNet] eq $pin_net \
+    && [llength [signal_iterms $pin_net 0]] == 1}]
+}
+
 if {$level eq "top"} {
   set unwired 0
   foreach item $lanes {
@@ -539,13 +589,13 @@ if {$level eq "top"} {
       for {set bit 0} {$bit < 4} {incr bit} {
         set port [$block findBTerm "$direction\[[expr {4 * $lane + $bit}]\]"]
         set iterm [$inst findITerm "$direction\[$bit\]"]
-        if {$port eq "NULL" || $iterm eq "NULL" || [$port getNet] ne [$iterm getNet]} {
+        if {$port eq "NULL" || $iterm eq "NULL" || ![scan_wired $port $iterm $direction]} {
           incr unwired
         }
       }
     }
   }
-  report [expr {$unwired == 0}] "partition scan ports wired to the top's: $unwired not"
+  report [expr {$unwired == 0}] "partition scan ports wired to the top's, straight or through one buffer: $unwired not"
 }
 
 if {$failures > 0} {

@@ -15,5 +15,5 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Layers/TopMetal1" visible false
   gui::set_display_controls "Layers/TopMetal2" visible false
-  save_image -width 1000 $::env(PICTURE)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
 } false

@@ -237,142 +237,79 @@ proc report_partition_clock {file clock corners} {
   puts [exec cat $file]
 }
 
-# A buffer or gate of a clock network that the pin feeds, or "" at a sink.
-proc clock_load_inst {iterm} {
-  set inst [$iterm getInst]
-  foreach other [$inst getITerms] {
-    if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
-      return $inst
-    }
-  }
-  return ""
+# A buffer or delay cell on a port's way, such as a port buffer or a hold cell.
+proc chain_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
-# Clock pins of the registers and macros behind a buffer or gate.
-proc clock_sinks {inst} {
-  set found {}
-  set queue [list $inst]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue inst]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+# The partition pins that an input port's net reaches through buffers and
+# delay cells alone, or {} if it reaches anything else. Diodes are passed over.
+proc partition_loads {net} {
+  for {set step 0} {$step < 32} {incr step} {
+    set loads {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set next [clock_load_inst $load]
-        if {$next ne ""} {
-          lappend queue $next
-        } else {
-          lappend found [[$load getInst] getName]/[[$load getMTerm] getName]
-        }
+      if {[[$inst getMaster] isBlock]} {
+        lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[chain_cell $inst]} {
+        lappend cells $inst
+      } else {
+        return {}
       }
     }
-  }
-  return $found
-}
-
-proc sinks_mean {clock pins corner} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $clock $pin $corner]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# The pins where the register side of the core tree leaves the way from the
-# entry net to the partitions, each as {instance pin sinks}.
-proc register_heads {entry_net} {
-  set block [ord::get_db_block]
-  set path_nets {}
-  foreach pin [partition_clock_pins clk_core] {
-    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    while {$net ne $entry_net} {
-      dict set path_nets [$net getName] 1
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        error "clock: $pin is not reached from the clock entry"
-      }
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set net [$iterm getNet]
-        }
-      }
+    if {[llength $cells] == 0} {
+      return $loads
     }
-  }
-  dict set path_nets [$entry_net getName] 1
-  set heads {}
-  foreach name [dict keys $path_nets] {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set inst [clock_load_inst $iterm]
-      if {![$iterm isInputSignal] || $inst eq ""} {
-        continue
-      }
-      set output [[$inst getFirstOutput] getNet]
-      if {[dict exists $path_nets [$output getName]]} {
-        continue
-      }
-      set sinks [clock_sinks $inst]
-      set macros 0
-      foreach sink $sinks {
-        if {[[[$block findInst [file dirname $sink]] getMaster] isBlock]} {
-          incr macros
-        }
-      }
-      if {$macros == 0} {
-        lappend heads [list $inst [$inst getName]/[[$iterm getMTerm] getName] $sinks]
-      }
+    if {[llength $cells] > 1 || [llength $loads] > 0} {
+      return {}
     }
+    set net [[[lindex $cells 0] getFirstOutput] getNet]
   }
-  return $heads
+  return {}
 }
 
-# Delays every register branch by the shift at the corner, as the estimates
-# time it, and returns the delay cells.
-proc delay_registers {heads shift corner} {
-  set pads {}
-  foreach head $heads {
-    lassign $head inst pin sinks
-    set cell [get_cells [$inst getName]]
-    set kept [$inst isDoNotTouch]
-    unset_dont_touch $cell
-    lappend pads {*}[pad_clock [get_pins $pin] [pin_location [get_pins $pin]] \
-      [expr {[sinks_mean clk_core $sinks $corner] + $shift}] [list sinks_mean clk_core $sinks $corner] clock_pad_register]
-    if {$kept} {
-      set_dont_touch $cell
+# Whether an output port's net is driven by a partition through buffers and
+# delay cells alone.
+proc partition_driven {net} {
+  for {set step 0} {$step < 32} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
     }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {![chain_cell $inst]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  return $pads
+  return 0
 }
 
-# Ports that reach the partitions with no top cell between, as {pins ports}:
-# the partition pins that such inputs drive, and such outputs.
+# Ports that reach the partitions with no top logic between, only port
+# buffers and hold cells, as {pins ports}: the partition pins that such inputs
+# drive, and such outputs.
 proc partition_ports {} {
   set into {}
   set out {}
-  foreach port [get_ports *] {
-    set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
-    if {[llength $pins] == 0} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set partitions 0
-    foreach pin $pins {
-      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        incr partitions
-      }
-    }
-    if {$partitions != [llength $pins]} {
-      continue
-    }
-    if {[get_property $port direction] eq "input"} {
-      lappend into {*}$pins
-    } else {
-      lappend out $port
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend into {*}[partition_loads $net]
+    } elseif {[partition_driven $net]} {
+      lappend out [$bterm getName]
     }
   }
-  return [list $into $out]
+  return [list [get_pins -quiet $into] [get_ports -quiet $out]]
 }
 
 # Worst hold slack into and out of the partitions at those ports, as {in out}.
@@ -381,17 +318,9 @@ proc partition_port_hold {corner} {
   return [list [lindex [worst_path min input $into $corner] 0] [lindex [worst_path min input $out $corner] 0]]
 }
 
-# Whether any hold check under the floor ends elsewhere than at those ports,
-# which have no cell to repair.
+# Whether any hold check ends under the floor.
 proc hold_missed {corner floor} {
-  lassign [partition_ports] into out
-  set ends [lmap object [concat $into $out] { get_full_name $object }]
-  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -slack_max $floor] {
-    if {[get_full_name [get_property $path endpoint]] ni $ends} {
-      return 1
-    }
-  }
-  return 0
+  return [expr {[llength [find_timing_paths -path_delay min -scenes $corner -slack_max $floor]] > 0}]
 }
 
 # OFFSET TABLE
@@ -456,7 +385,6 @@ proc slack_text {path} {
 # a top net across a lane's edge can charge a gate that the top's antenna
 # check never sees. Each such net gets a diode before it is routed: beside the
 # lane pin for a lane input, and beside every gate that a lane output drives.
-# Pins on the lanes' west edge face the die edge, where the top has no rows.
 proc diode_near {net x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach iterm [$net getITerms] {

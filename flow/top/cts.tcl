@@ -127,27 +127,16 @@ set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
 
-# PARTITION BALANCE
+# PARTITION PORTS
 
-# The west ports run straight into the lanes, where the top has no rows for
-# hold cells. Data into the lanes wants them clocked early against the top's
-# register mean, which the port budgets count from, and west_ready out of them
-# wants them late. The tree builder balances the lanes' internal latency
-# against the registers at the slow corner. At the fast corner the register
-# side of the tree may wait behind delay cells until the two hold slacks are
-# even. The ECO stage trims this again on extracted wires.
+# The tree builder balances the lanes' internal latency against the registers
+# at the slow corner. The west ports' hold both ways is left to hold repair,
+# which has the west rows for its cells, so the register side is not delayed
+# for it.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-set offset_tolerance 0.02
-set register_heads [register_heads $entry_net]
-lassign [partition_port_hold fast] hold_in hold_out
-set shift [expr {($hold_out - $hold_in) / 2}]
 set clock_pads {}
-if {$shift > $offset_tolerance} {
-  set clock_pads [delay_registers $register_heads $shift fast]
-}
-lassign [partition_port_hold fast] balanced_in balanced_out
-puts [format "clock: %d register branches, partition port hold at fast %.3f in and %.3f out, %.3f and %.3f before" \
-  [llength $register_heads] $balanced_in $balanced_out $hold_in $hold_out]
+lassign [partition_port_hold fast] hold_in hold_out
+puts [format "clock: partition port hold at fast %.3f in and %.3f out" $hold_in $hold_out]
 
 # BUS TREE
 

@@ -8,10 +8,7 @@ set ::clock_tree_built 1
 # MODES
 
 # The repairs here see the shift mode too, where clk_scan drives both trees
-# and the paths between the two domains keep their hold checks. The reset
-# ports' hold in shift counts from the ideal clock edge in the constraints,
-# over 3 ns ahead of the trees, and is left to the constraints rather than
-# padded with delay cells.
+# and the paths between the two domains keep their hold checks.
 set_mode func
 load_constraints
 set_mode shift
@@ -19,7 +16,6 @@ foreach corner $corners {
   define_scene shift_$corner -mode shift -liberty $liberty($corner)
 }
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 set_mode func
 set scenes [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -66,19 +62,18 @@ proc table_offsets {} {
 
 # The estimates that built the trees overstate the deep register side of the
 # core tree, which extracted wires show up to 0.2 ns earlier at the slow corner
-# against the lanes, the tables and the hclk tree. The partition balance, the
-# table offsets and the hclk tree's wait are set again here. The change that
-# each needs comes from the extracted wires, and the delay cells are timed by
-# the estimates, which differ little for a cell.
+# against the tables and the hclk tree. The table offsets and the hclk tree's
+# wait are set again here. The change that each needs comes from the
+# extracted wires, and the delay cells are timed by the estimates, which
+# differ little for a cell.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 set offset_target 1.05
 set offset_limit 1.2
 set balance_tolerance 0.04
 lassign [partition_port_hold fast] hold_in hold_out
-set shift [expr {($hold_out - $hold_in) / 2}]
 set register_mean [mean_clock_arrival clk_core slow]
 set bus_mean [mean_clock_arrival hclk slow]
-set trim [expr {$shift > $balance_tolerance / 2 || abs($register_mean - $bus_mean) > $balance_tolerance}]
+set trim [expr {abs($register_mean - $bus_mean) > $balance_tolerance}]
 foreach table $tables {
   dict set extracted $table [sram_arrival $table]
   if {abs($register_mean - [dict get $extracted $table] - $offset_target) > $balance_tolerance} {
@@ -109,21 +104,13 @@ set markers 0
 if {$trim} {
   global_route -start_incremental
   estimate_parasitics -placement
-  set mean_before [mean_clock_arrival clk_core slow]
-  set offset_tolerance [expr {$balance_tolerance / 2}]
-  if {$shift > $offset_tolerance} {
-    set clock_pads [delay_registers [register_heads $entry_net] $shift fast]
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  set register_shift [expr {[mean_clock_arrival clk_core slow] - $mean_before}]
 
   # The hclk tree and each table branch shed their delay cells and wait anew,
   # for the register mean and for the mean less the offset. The cells come in
   # steps of about 0.1 ns at the slow corner, so each is held to 0.04 ns.
   set offset_tolerance $balance_tolerance
   set bus_entry [get_full_name [lindex [get_cells bus_clock_entry*] 0]]
-  set target [expr {[mean_clock_arrival hclk slow] + $register_mean + $register_shift - $bus_mean}]
+  set target [expr {[mean_clock_arrival hclk slow] + $register_mean - $bus_mean}]
   strip_pads $bus_entry
   estimate_parasitics -placement
   set head [get_pins $bus_entry/A]
@@ -131,7 +118,7 @@ if {$trim} {
   set_dont_touch [get_cells $bus_entry]
 
   foreach table $tables {
-    set target [expr {[sram_arrival $table] + $register_mean + $register_shift - $offset_target \
+    set target [expr {[sram_arrival $table] + $register_mean - $offset_target \
       - [dict get $extracted $table]}]
     set head [lindex [lsearch -all -inline -not -glob [lmap inst [table_branch $table] { $inst getName }] clock_pad*] 0]
     strip_pads $head

@@ -64,7 +64,8 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # keep-out in front of their pins.
 # Partitions stand on the row grid, so that their pins meet the top's tracks;
 # the channels grow by less than a row for it.
-set core_left [expr {ceil($west_channel / $site_width) * $site_width}]
+set core_left [expr {ceil($edge_margin / $site_width) * $site_width}]
+set lane_left [expr {ceil($west_column / $site_width) * $site_width}]
 set core_bottom [expr {ceil($edge_margin / $row_height) * $row_height}]
 set lane_rows [expr {ceil($lane_height / $row_height) * $row_height}]
 set lane_pitch [expr {ceil(($lane_height + $lane_channel) / $row_height) * $row_height}]
@@ -74,7 +75,7 @@ set core_top [expr {$core_bottom + $core_height}]
 set table_area [expr {2 * $table_height * ($table_width + $pin_side_halo)}]
 set region_width [expr {max(($cell_area / $region_utilisation + $table_area) / $core_height, \
   $table_width + $pin_side_halo + $least_logic_width)}]
-set region_left [expr {$core_left + $lane_width}]
+set region_left [expr {$lane_left + $lane_width}]
 set core_right [expr {$region_left + ceil($region_width / $site_width) * $site_width}]
 set die_right [expr {$core_right + $core_left}]
 set die_top [expr {$core_top + $core_bottom}]
@@ -91,7 +92,7 @@ puts [format "floorplan: die %.2f x %.2f um, top region %.2f um wide, top cells 
 foreach item $lanes {
   lassign $item index inst
   set bottom [expr {$core_bottom + (3 - $index) * $lane_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $core_left $bottom] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $lane_left $bottom] -orientation R0 -exact
 }
 
 # The tables stand at mid-height against the east edge, turned R270 so that
@@ -105,9 +106,10 @@ place_macro -macro_name [$weight getName] -location [list $table_x $weight_y] -o
 
 # KEEP-OUTS
 
-# No top cell goes among the partitions: the channels stay plain.
+# No top cell goes among the partitions: the channels stay plain. The rows
+# west of the lanes' halo stay for the west ports.
 cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
-create_blockage -region [list $core_left $core_bottom [expr {$region_left + $side_halo}] $core_top]
+create_blockage -region [list [expr {$lane_left - $side_halo}] $core_bottom [expr {$region_left + $side_halo}] $core_top]
 foreach inst [list $deadtime $weight] {
   set box [$inst getBBox]
   set right [expr {double([$box xMin]) / $dbu}]

@@ -21,6 +21,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 20.0
+
+# The straps above begin over the lanes, so the rows west of them get a pair
+# of narrow straps of their own.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 2.0 -pitch 60.0 -offset 1.0 -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -27,15 +27,11 @@ report_stage 4_2_global_place
 
 # PORT BUFFERS
 
-# Every port that switches meets a buffer of its own. The west ports run
-# straight into the lanes beside the die edge, where the top has no rows, so
-# they keep their short wires and the lanes' own input and output buffers.
-# Their nets stay untouched in every later repair too, since a buffer or hold
-# cell on them would stand east of the lanes, over a millimetre away. The
-# clock ports get their buffers with the clock tree.
-set west_nets [get_nets -of_objects [get_ports west_*]]
+# Every port that switches meets a buffer of its own, the west ports' in the
+# rows between the die edge and the lanes. The clock ports get their buffers
+# with the clock tree.
 set scan_clock_net [get_nets -of_objects [get_ports clk_scan]]
-set_dont_touch [concat $west_nets $scan_clock_net]
+set_dont_touch $scan_clock_net
 buffer_ports
 unset_dont_touch $scan_clock_net
 

@@ -1,6 +1,9 @@
 # FLOORPLAN
 set lane_pattern {^u_lane([0-3])$}
-set west_channel 10.0
+# The lanes stand 30 um from the west edge. Between the 10 um edge margin and
+# the lanes' 10 um halo lie 10 um of rows for the 168 west ports' buffers,
+# diodes and hold cells, about 4,000 um2 against the column's 38,000.
+set west_column 30.0
 set lane_channel 20.0
 set edge_margin 10.0
 set region_utilisation 0.50
