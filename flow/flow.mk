@@ -24,6 +24,19 @@ top_env = FLOW_DIR=flow DESIGN=dsc_top RESULTS_DIR=$(TOP_FLOW) PLATFORM_DIR=$(PL
 	NETLIST=$(TOP_SYNTH) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) BLOCK_LEFS=$(LANE_LEF) \
 	BLOCK_LIBS_SLOW=$(LANE_SLOW_LIB) BLOCK_LIBS_FAST=$(LANE_FAST_LIB) ROUTER_SETTINGS=$(ROUTER_SETTINGS)
 
+# CONTENT STAMPS
+# A source's stamp is rewritten only when its checksum changes, and the stages depend on
+# the stamps, so a stage is redone when its scripts or constraints change in content, not
+# in date.
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+.PRECIOUS: $(STAMPS)/%.md5
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # A constraint that matches nothing stops the stage as an error would.
 SDC_MISMATCH := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing| is left out)
 
@@ -34,32 +47,32 @@ run_stage = mkdir -p $(dir $(3)) && \
 	{ grep -h -A5 "^stage " $(3) || true; }
 
 # LANE
-$(LANE_FLOW)/1_floorplan.odb: $(LANE_SYNTH) $(LANE_SDC) $(FLOW_COMMON) flow/lane/settings.tcl flow/lane/floorplan.tcl
+$(LANE_FLOW)/1_floorplan.odb: $(LANE_SYNTH) $(call stamp,$(LANE_SDC)) $(call stamp,$(FLOW_COMMON)) $(call stamp,flow/lane/settings.tcl) $(call stamp,flow/lane/floorplan.tcl)
 	$(call run_stage,$(lane_env),flow/lane/floorplan.tcl,$(LANE_FLOW)/logs/1_floorplan.log)
 
-$(LANE_FLOW)/2_scan.odb: $(LANE_FLOW)/1_floorplan.odb flow/scan.tcl flow/lane/scan.tcl
+$(LANE_FLOW)/2_scan.odb: $(LANE_FLOW)/1_floorplan.odb $(call stamp,flow/scan.tcl) $(call stamp,flow/lane/scan.tcl)
 	$(call run_stage,$(lane_env),flow/lane/scan.tcl,$(LANE_FLOW)/logs/2_scan.log)
 
-$(LANE_FLOW)/3_pdn.odb: $(LANE_FLOW)/2_scan.odb flow/lane/pdn.tcl
+$(LANE_FLOW)/3_pdn.odb: $(LANE_FLOW)/2_scan.odb $(call stamp,flow/lane/pdn.tcl)
 	$(call run_stage,$(lane_env),flow/lane/pdn.tcl,$(LANE_FLOW)/logs/3_pdn.log)
 
-$(LANE_FLOW)/4_place.odb: $(LANE_FLOW)/3_pdn.odb flow/lane/place.tcl
+$(LANE_FLOW)/4_place.odb: $(LANE_FLOW)/3_pdn.odb $(call stamp,flow/lane/place.tcl)
 	$(call run_stage,$(lane_env),flow/lane/place.tcl,$(LANE_FLOW)/logs/4_place.log)
 
 # A stage writes its DEF and netlist beside its database. The empty recipe has make
 # read their dates again once the stage has run.
 $(LANE_FLOW)/4_place.def $(LANE_FLOW)/4_place.v: $(LANE_FLOW)/4_place.odb ;
 
-$(LANE_FLOW)/5_cts.odb: $(LANE_FLOW)/4_place.odb $(LANE_SDC) flow/stages.tcl flow/lane/cts.tcl
+$(LANE_FLOW)/5_cts.odb: $(LANE_FLOW)/4_place.odb $(call stamp,$(LANE_SDC)) $(call stamp,flow/stages.tcl) $(call stamp,flow/lane/cts.tcl)
 	$(call run_stage,$(lane_env),flow/lane/cts.tcl,$(LANE_FLOW)/logs/5_cts.log)
 
-$(LANE_FLOW)/6_route.odb: $(LANE_FLOW)/5_cts.odb flow/stages.tcl flow/lane/route.tcl
+$(LANE_FLOW)/6_route.odb: $(LANE_FLOW)/5_cts.odb $(call stamp,flow/stages.tcl) $(call stamp,flow/lane/route.tcl)
 	$(call run_stage,$(lane_env),flow/lane/route.tcl,$(LANE_FLOW)/logs/6_route.log)
 
-$(LANE_FLOW)/7_eco.odb: $(LANE_FLOW)/6_route.odb flow/stages.tcl flow/lane/eco.tcl
+$(LANE_FLOW)/7_eco.odb: $(LANE_FLOW)/6_route.odb $(call stamp,flow/stages.tcl) $(call stamp,flow/lane/eco.tcl)
 	$(call run_stage,$(lane_env),flow/lane/eco.tcl,$(LANE_FLOW)/logs/7_eco.log)
 
-$(LANE_FLOW)/final.odb: $(LANE_FLOW)/7_eco.odb flow/stages.tcl flow/lane/finish.tcl
+$(LANE_FLOW)/final.odb: $(LANE_FLOW)/7_eco.odb $(call stamp,flow/stages.tcl) $(call stamp,flow/lane/finish.tcl)
 	$(call run_stage,$(lane_env),flow/lane/finish.tcl,$(LANE_FLOW)/logs/8_finish.log)
 
 $(LANE_FLOW)/final.def $(LANE_FLOW)/final.v: $(LANE_FLOW)/final.odb ;
@@ -73,7 +86,7 @@ LANE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 LANE_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
-$(LANE_FLOW)/final.gds: $(LANE_FLOW)/final.def flow/gds.py
+$(LANE_FLOW)/final.gds: $(LANE_FLOW)/final.def $(call stamp,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --top dsc_lane --map $(PLATFORM_DIR)/sg13g2.map --out $@ \
 	  $(foreach lef,$(LANE_LEFS),--lef $(lef)) $(foreach gds,$(LANE_GDS_CELLS),--gds $(gds)) \
 	  > $(LANE_FLOW)/logs/9_gds.log 2>&1 || { tail -20 $(LANE_FLOW)/logs/9_gds.log; rm -f $@; exit 1; }
@@ -85,15 +98,15 @@ LANE_SLOW_LIB := $(LANE_FLOW)/views/dsc_lane_slow.lib
 LANE_TYP_LIB := $(LANE_FLOW)/views/dsc_lane_typ.lib
 LANE_FAST_LIB := $(LANE_FLOW)/views/dsc_lane_fast.lib
 
-$(LANE_SLOW_LIB): $(LANE_FLOW)/final.odb flow/lane/views.tcl
+$(LANE_SLOW_LIB): $(LANE_FLOW)/final.odb $(call stamp,flow/lane/views.tcl)
 	$(call run_stage,$(lane_env) CORNERS=slow WRITE_LEF=1,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_slow.log)
 
 $(LANE_LEF): $(LANE_SLOW_LIB)
 
-$(LANE_TYP_LIB): $(LANE_FLOW)/final.odb flow/lane/views.tcl
+$(LANE_TYP_LIB): $(LANE_FLOW)/final.odb $(call stamp,flow/lane/views.tcl)
 	$(call run_stage,$(lane_env) CORNERS=typ,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_typ.log)
 
-$(LANE_FAST_LIB): $(LANE_FLOW)/final.odb flow/lane/views.tcl
+$(LANE_FAST_LIB): $(LANE_FLOW)/final.odb $(call stamp,flow/lane/views.tcl)
 	$(call run_stage,$(lane_env) CORNERS=fast,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_fast.log)
 
 place-lane: $(LANE_FLOW)/4_place.odb
@@ -101,31 +114,31 @@ layout-lane: $(LANE_FLOW)/final.def $(LANE_FLOW)/final.gds
 views-lane: $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB)
 
 # TOP
-$(TOP_FLOW)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SDC) $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) \
-		$(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl
+$(TOP_FLOW)/1_floorplan.odb: $(TOP_SYNTH) $(call stamp,$(TOP_SDC)) $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) \
+		$(call stamp,$(FLOW_COMMON)) $(call stamp,flow/top/settings.tcl) $(call stamp,flow/top/floorplan.tcl)
 	$(call run_stage,$(top_env),flow/top/floorplan.tcl,$(TOP_FLOW)/logs/1_floorplan.log)
 
-$(TOP_FLOW)/2_scan.odb: $(TOP_FLOW)/1_floorplan.odb flow/scan.tcl flow/top/scan.tcl
+$(TOP_FLOW)/2_scan.odb: $(TOP_FLOW)/1_floorplan.odb $(call stamp,flow/scan.tcl) $(call stamp,flow/top/scan.tcl)
 	$(call run_stage,$(top_env),flow/top/scan.tcl,$(TOP_FLOW)/logs/2_scan.log)
 
-$(TOP_FLOW)/3_pdn.odb: $(TOP_FLOW)/2_scan.odb flow/top/pdn.tcl
+$(TOP_FLOW)/3_pdn.odb: $(TOP_FLOW)/2_scan.odb $(call stamp,flow/top/pdn.tcl)
 	$(call run_stage,$(top_env),flow/top/pdn.tcl,$(TOP_FLOW)/logs/3_pdn.log)
 
-$(TOP_FLOW)/4_place.odb: $(TOP_FLOW)/3_pdn.odb flow/top/place.tcl $(ROUTER_SETTINGS)
+$(TOP_FLOW)/4_place.odb: $(TOP_FLOW)/3_pdn.odb $(call stamp,flow/top/place.tcl) $(call stamp,$(ROUTER_SETTINGS))
 	$(call run_stage,$(top_env),flow/top/place.tcl,$(TOP_FLOW)/logs/4_place.log)
 
 $(TOP_FLOW)/4_place.def: $(TOP_FLOW)/4_place.odb ;
 
-$(TOP_FLOW)/5_cts.odb: $(TOP_FLOW)/4_place.odb $(TOP_SDC) flow/stages.tcl flow/top/cts.tcl
+$(TOP_FLOW)/5_cts.odb: $(TOP_FLOW)/4_place.odb $(call stamp,$(TOP_SDC)) $(call stamp,flow/stages.tcl) $(call stamp,flow/top/cts.tcl)
 	$(call run_stage,$(top_env),flow/top/cts.tcl,$(TOP_FLOW)/logs/5_cts.log)
 
-$(TOP_FLOW)/6_route.odb: $(TOP_FLOW)/5_cts.odb flow/stages.tcl flow/top/route.tcl
+$(TOP_FLOW)/6_route.odb: $(TOP_FLOW)/5_cts.odb $(call stamp,flow/stages.tcl) $(call stamp,flow/top/route.tcl)
 	$(call run_stage,$(top_env),flow/top/route.tcl,$(TOP_FLOW)/logs/6_route.log)
 
-$(TOP_FLOW)/7_eco.odb: $(TOP_FLOW)/6_route.odb $(TOP_SHIFT_SDC) flow/stages.tcl flow/top/eco.tcl
+$(TOP_FLOW)/7_eco.odb: $(TOP_FLOW)/6_route.odb $(call stamp,$(TOP_SHIFT_SDC)) $(call stamp,flow/stages.tcl) $(call stamp,flow/top/eco.tcl)
 	$(call run_stage,$(top_env),flow/top/eco.tcl,$(TOP_FLOW)/logs/7_eco.log)
 
-$(TOP_FLOW)/final.odb: $(TOP_FLOW)/7_eco.odb flow/stages.tcl flow/top/finish.tcl
+$(TOP_FLOW)/final.odb: $(TOP_FLOW)/7_eco.odb $(call stamp,flow/stages.tcl) $(call stamp,flow/top/finish.tcl)
 	$(call run_stage,$(top_env),flow/top/finish.tcl,$(TOP_FLOW)/logs/8_finish.log)
 
 $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v: $(TOP_FLOW)/final.odb ;
@@ -135,7 +148,7 @@ $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v: $(TOP_FLOW)/final.odb ;
 TOP_LEFS := $(LANE_LEFS) $(LANE_LEF)
 TOP_GDS_CELLS := $(LANE_GDS_CELLS) $(LANE_FLOW)/final.gds
 
-$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(LANE_FLOW)/final.gds flow/gds.py
+$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(LANE_FLOW)/final.gds $(call stamp,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --top dsc_top --map $(PLATFORM_DIR)/sg13g2.map --out $@ \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS),--gds $(gds)) \
 	  > $(TOP_FLOW)/logs/9_gds.log 2>&1 || { tail -20 $(TOP_FLOW)/logs/9_gds.log; rm -f $@; exit 1; }
@@ -181,12 +194,13 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 	done
 
 # PICTURE
-# The router draws no pictures, so the layout viewer renders the placed lane.
-$(LANE_FLOW)/placed.png: $(LANE_FLOW)/4_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LANE_FLOW)/4_place.def PICTURE=$(abspath $@) \
-	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LANE_FLOW)/logs/picture.log 2>&1
+# The router draws no pictures, so the layout viewer renders the routed lane. The README
+# shows the small copy in doc/images.
+$(LANE_FLOW)/routed.png: $(LANE_FLOW)/final.def $(call stamp,flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LANE_FLOW)/final.def PICTURE_WIDTH=640 \
+	  PICTURE=$(abspath $@) $(VIEWER) -no_init -exit flow/picture.tcl > $(LANE_FLOW)/logs/picture.log 2>&1
 
-picture-lane: $(LANE_FLOW)/placed.png
+picture-lane: $(LANE_FLOW)/routed.png
 
 # HOOKS FOR THE CHECKS
 LANE_PLACED_NETLIST := $(LANE_FLOW)/4_place.v
