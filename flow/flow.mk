@@ -6,7 +6,7 @@ TOP_FLOW := $(FLOW_BUILD)/dsc_top
 VIEWER ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: layout place-lane layout-lane place-top layout-top views-lane check-floorplan check-floorplan-lane check-floorplan-top \
+.PHONY: handoff layout place-lane layout-lane place-top layout-top views-lane check-floorplan check-floorplan-lane check-floorplan-top \
 	test-check-floorplan picture-lane clean-layout
 
 FLOW_COMMON := flow/common.tcl flow/tracks.tcl
@@ -192,6 +192,27 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 	    echo "ok   $$name: $$(grep -m1 -F "$$EXPECT" $$log)"; \
 	  fi; \
 	done
+
+# HAND-OFF VIEWS
+# Both levels' GDS, netlists, parasitics and constraints by mode, and the lane's abstract
+# and timing views, gathered under build/handoff. The parasitics are the nominal
+# extraction, which sign-off scales for its slow and fast corners.
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/dsc_lane/dsc_lane.spef: $(LANE_FLOW)/final.odb $(call stamp,flow/spef.tcl)
+	$(call run_stage,$(lane_env) CORNERS=slow SPEF=$@,flow/spef.tcl,$(HANDOFF)/logs/dsc_lane_spef.log)
+
+$(HANDOFF)/dsc_top/dsc_top.spef: $(TOP_FLOW)/final.odb $(call stamp,flow/spef.tcl)
+	$(call run_stage,$(top_env) CORNERS=slow SPEF=$@,flow/spef.tcl,$(HANDOFF)/logs/dsc_top_spef.log)
+
+handoff: $(HANDOFF)/dsc_lane/dsc_lane.spef $(HANDOFF)/dsc_top/dsc_top.spef layout views-lane
+	cp $(LANE_FLOW)/final.gds $(HANDOFF)/dsc_lane/dsc_lane.gds
+	cp $(LANE_FLOW)/final.v $(HANDOFF)/dsc_lane/dsc_lane.v
+	cp $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB) $(HANDOFF)/dsc_lane/
+	cp constraints/dsc_lane.func.sdc constraints/dsc_lane.shift.sdc $(HANDOFF)/dsc_lane/
+	cp $(TOP_FLOW)/final.gds $(HANDOFF)/dsc_top/dsc_top.gds
+	cp $(TOP_FLOW)/final.v $(HANDOFF)/dsc_top/dsc_top.v
+	cp constraints/dsc_top.func.sdc constraints/dsc_top.shift.sdc $(HANDOFF)/dsc_top/
 
 # PICTURE
 # The router draws no pictures, so the layout viewer renders the routed lane. The README

@@ -216,8 +216,11 @@ estimate_parasitics -placement
 # Each table branch waits for the register mean less the offset, at the slow
 # corner. The tree is the later of the two by far, so only the branches get
 # delay cells. These come in steps of about 0.1 ns at the slow corner, so the
-# offset is held to 0.04 ns either side.
-set offset_target 1.05
+# offset is held to 0.04 ns either side. The target sits 0.1 ns under the
+# plan's 1.05 ns, because sign-off's slow-corner wires slow the deep register
+# tree by about 0.13 ns more than the short table branches, which took the
+# tables to 1.20 ns at sign-off with a 1.05 ns target.
+set offset_target 0.95
 set offset_tolerance 0.04
 set offset_limit 1.2
 set register_mean [mean_clock_arrival clk_core slow]

@@ -67,7 +67,8 @@ proc table_offsets {} {
 # extracted wires, and the delay cells are timed by the estimates, which
 # differ little for a cell.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-set offset_target 1.05
+# Held 0.1 ns under the plan's 1.05 ns for sign-off's slower register tree (see cts.tcl).
+set offset_target 0.95
 set offset_limit 1.2
 set balance_tolerance 0.04
 lassign [partition_port_hold fast] hold_in hold_out

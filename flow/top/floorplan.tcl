@@ -65,7 +65,8 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # Partitions stand on the row grid, so that their pins meet the top's tracks;
 # the channels grow by less than a row for it.
 set core_left [expr {ceil($edge_margin / $site_width) * $site_width}]
-set lane_left [expr {ceil($west_column / $site_width) * $site_width}]
+# The lanes stand no further than the west column from the edge.
+set lane_left [expr {floor($west_column / $site_width) * $site_width}]
 set core_bottom [expr {ceil($edge_margin / $row_height) * $row_height}]
 set lane_rows [expr {ceil($lane_height / $row_height) * $row_height}]
 set lane_pitch [expr {ceil(($lane_height + $lane_channel) / $row_height) * $row_height}]
