@@ -93,3 +93,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout stitches the scan chains; the RTL leaves the top's scan_in bits unread and ties its scan_out bits low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "HTRANS bit 0 only tells SEQ from NONSEQ, which a slave of single-word accesses treats alike"
