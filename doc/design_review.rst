@@ -8,8 +8,9 @@ from the first review and rows S1 to S5 from a second review of the revised plan
 Every fix below is part of *Mistletoe-DSC specification*, and no requirement was
 eased.
 
-The runs in the last column are runs of the testbench (``+test=NAME``). The
-checks marked planned run at sign-off on the final netlist and layout.
+The runs in the last column are runs of the testbench (``+test=NAME``). R10 and
+R14 to R16 are covered by checks on the final netlists and layouts, whose results
+are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +95,8 @@ checks marked planned run at sign-off on the final netlist and layout.
      - In ``test_mode`` the synchroniser outputs are replaced by the reset
        pins, cross-domain reset terms are blocked and the SRAMs are disabled.
        Both resets are asserted across ``test_mode`` changes.
-     - scan shift simulation through every chain on the final netlist
-       (planned)
+     - scan shift simulation through every chain on the final netlists of
+       both levels (``make scan-shift``)
    * - R11
      - A stale ready level could start the next frame on a lane that had not
        closed it.
@@ -124,13 +125,14 @@ checks marked planned run at sign-off on the final netlist and layout.
      - moderate
      - Offset of about 1.0 to 1.1 ns at slow, checked at both corners, with
        delay cells budgeted for what still misses.
-     - offset table and sign-off hold at both corners (planned)
+     - offset tables of both levels (``make check-offsets``) and sign-off hold
+       at the slow and fast corners
    * - R15
      - The turned tables' Metal4 supply pins run parallel to Metal5, so a
        Metal5 macro grid would leave them unconnected.
      - moderate
      - TopMetal1 stripes with stacked vias join the turned tables.
-     - sign-off grid check at the top (planned)
+     - sign-off grid check at the top
    * - R16
      - East output and west input hold budgets, taken against the clock at the
        top port, failed by up to 1.3 ns.
@@ -138,7 +140,7 @@ checks marked planned run at sign-off on the final netlist and layout.
      - No design change. Port budgets count from the registers' mean clock
        arrival, as sign-off measures them, and the west inputs have a
        hold-delay budget.
-     - sign-off port budgets (planned)
+     - sign-off port budgets and slack at both corners
    * - S1
      - A core reset near a marker loses lane 0's marker N while lane 3 accepts
        its marker N after the reset. The lanes stay a frame apart and every

@@ -39,8 +39,10 @@ We budget 2.3 ns of insertion delay from the top's ``clk_core`` pin to a
 partition's clock pin and 2.3 ns inside the partition, 4.6 ns in all against a
 limit of 5.1 ns from the top clock port. The partition's timing views carry its
 internal latency, so a flat or hierarchical analysis of the top sees the whole
-delay. The measured insertion delay will be stated here from the first routed
-database. Until then it is to be measured.
+delay. On the routed layouts, timed flat with sign-off's parasitics, the
+registers of both levels are clocked 3.15 ns after the top's ``clk_core`` port at
+the slow corner and 1.40 ns at the fast corner, within 0.18 ns of each other. The
+lane pins see the clock 1.2 ns after the port, and the lane adds 1.73 ns inside.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, as sign-off measures them. The integrator must clock the aggregator's
@@ -162,7 +164,8 @@ reset pins, so both resets must be held high while shifting, and the SRAMs are
 disabled.
 
 In the RTL the scan outputs are tied to 0 and the chains are stitched by the
-flow. The chain lengths are to be measured from the first stitched netlist.
+flow. Each lane's chains hold 606, 605, 606 and 605 flops, and the top's chains 16
+to 19 hold 547, 547, 546 and 88.
 
 
 Power
@@ -179,35 +182,28 @@ pins. The chip's own drop up to those pins is outside this budget.
 Hand-off views
 --------------
 
-The Makefile is to build these views for each level:
+``make handoff`` gathers these views under ``build/handoff/``, one folder a level:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 20 80
 
    * - view
      - contents
-     - state
    * - GDS
-     - merged layout of the top with the four partitions and the macros
-     - not yet available
+     - merged layout: the lane with its SRAMs, and the top with the four lanes'
+       layout and its tables
    * - LEF
-     - abstract with pins, obstructions and supply pins
-     - not yet available
+     - the lane's abstract with pins, obstructions and TopMetal1 supply pins
    * - Liberty
-     - timing views at the slow and fast corners
-     - not yet available
+     - the lane's timing views at the slow, typical and fast corners, written one
+       corner a session and carrying the lane's clock latency
    * - netlist
-     - routed Verilog netlist with scan chains
-     - not yet available
+     - routed Verilog netlist of each level with its scan chains
    * - SPEF
-     - extracted parasitics at both corners
-     - not yet available
+     - the flow's nominal extraction of each level, which sign-off scales by
+       1.12 and 0.88 for its slow and fast corners
    * - SDC
-     - constraints for the functional and shift modes
-     - written for both levels, not yet packaged
+     - each level's constraints for the functional and shift modes
 
-The Makefile has no hand-off target yet, and no level has been routed, so none of
-the layout views exists. Until then every figure in these notes that needs a layout is to be
-measured. Figures that rest
-on the SRAM's Liberty model alone will be marked as estimates.
+The SRAM timing comes from the kit's Liberty views of the macro at each corner.

@@ -551,8 +551,8 @@ Latency budgets
 Two latencies are bounded because the packetizer stamps gantry angle by cycle
 count.
 Both hold for frames of at least the shortest stall-free length and with
-``east_ready`` high. The as-built figures come from the RTL and were measured in
-unit simulations at a depth of 16.
+``east_ready`` high. The as-built figures come from the RTL. The testbench's
+workload run measures them at the chosen depth of 24.
 
 Event to counter write, with the FIFO empty, from the acceptance edge t to the
 counter write edge:
@@ -587,8 +587,8 @@ counter write edge:
      - 9 + ``WINDOW_DEPTH``
      - 9 + ``WINDOW_DEPTH``
 
-WD stands for ``WINDOW_DEPTH``. The event latency is 6 + WD, 22 cycles at a
-depth of 16.
+WD stands for ``WINDOW_DEPTH``. The event latency is 6 + WD, 30 cycles at the
+chosen depth of 24.
 
 A frame's last counter write is the later of the last lane's last event write
 and that lane's marker reaching the counter's input register. This is the
@@ -844,9 +844,8 @@ cores:
      - 382
 
 The last column is the core height less both macro rows and their 40 um halos.
-At a depth of 16 the south edge keeps only about 18 um between the FIFO and
-bank 1, so the floorplan must be sized on the netlist that the flow places, and
-the gap checked before the size is frozen.
+At a depth of 16 the south edge would keep only about 18 um between the FIFO and
+bank 1. At the chosen depth of 24 the gap is 71 um.
 
 Signals route on Metal1 to Metal5. The grid uses Metal5 stripes, which cross the
 macros' north-south Metal4 supply pins, and TopMetal1 stripes, which also carry
@@ -947,64 +946,70 @@ full budget and need no timing exception. In functional mode ``scan_en`` and
 Sizing
 ------
 
-``WINDOW_DEPTH`` is 16 as planned and may be set from 12 to 24. The window's
-entries and their compares move the partition's size most. The trial synthesis
-below ran at 8.68 ns with 0.26 ns uncertainty, before scan and hold buffers, and
-met the clock by the synthesis layout estimate at every depth.
+``WINDOW_DEPTH`` may be set from 12 to 24, and the window's entries and their
+compares move the partition's size most. The trial synthesis below ran at
+8.68 ns with 0.26 ns uncertainty, before scan and hold buffers, and met the clock
+by the synthesis layout estimate at every depth.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 14 16 16 16
+   :widths: 30 20 25 25
 
-   * - level
-     - ``WINDOW_DEPTH``
-     - estimate, cells
-     - trial, cells
-     - trial, registers
-     - measured
-   * - ``dsc_lane`` (each of 4)
-     - 12
-     -
+   * - ``WINDOW_DEPTH``
+     - lane cells
+     - lane registers
+     - lane standard-cell area
+   * - 12
      - 8,347
      - 1,772
      -
-   * - ``dsc_lane`` (each of 4)
-     - 16
-     - 16,000
+   * - 16
      - 10,073
      - 1,976
-     - to be measured
-   * - ``dsc_lane`` (each of 4)
-     - 20
      -
+   * - 20
      - 11,661
      - 2,190
      -
-   * - ``dsc_lane`` (each of 4)
-     - 24
-     -
+   * - 24
      - 13,351
      - 2,420
      -
-   * - ``dsc_top`` (own logic)
-     - 16
-     - 12,000
-     - 11,185
-     - 1,709
-     - to be measured
-   * - whole block
-     - 16
-     - 76,000
-     - 51,477
-     - 9,613
-     - to be measured
 
-The lane stays below its estimate of 16,000 cells even at a depth of 24, so the
-estimate is corrected to the measured figure after the first synthesis with
-scan. Until that synthesis sets it, the depth stays at 16. A depth of 12 would
-not fit the south macro row at 52% (see Floorplan).
+Even at 24 the lane stays below the planned 16,000 cells, so ``WINDOW_DEPTH`` is
+set to 24, the depth nearest the plan, and the estimates are corrected to the
+synthesized figures below (trial synthesis record in ``runs/``). The
+specification's cell limits, twice the planned figures, still hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - planned cells
+     - corrected estimate
+     - synthesized at depth 24
+   * - ``dsc_lane`` (each of 4)
+     - 16,000
+     - 13,500
+     - 13,493 (2,422 registers)
+   * - ``dsc_top`` (own logic)
+     - 12,000
+     - 11,300
+     - 11,274 (1,728 registers)
+   * - whole block
+     - 76,000
+     - 65,300
+     - 65,246
 
 The block has 14 macros, three in each lane and two in the top.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit "RTL of the lane partition, the top and the
+wrappers at full size". A later RTL change needs a reason from a sign-off report,
+a review finding or a failing test.
 
 
 Verification plan
@@ -1068,5 +1073,6 @@ least 4.0), ``FIGURE pixel_latency_cycles`` (goal at most 48) and
      - R13, R6
 
 The findings are listed in *Mistletoe-DSC design review*. Scan shift through
-every chain on the final netlist, the offset table, hold at both corners, the
-grid check and the port budgets are checked at sign-off and are planned.
+every chain runs on the final netlists of both levels, and the offset table,
+hold at both corners, the grid check and the port budgets are checked at
+sign-off.

@@ -200,9 +200,11 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 HANDOFF := $(BUILD)/handoff
 
 $(HANDOFF)/dsc_lane/dsc_lane.spef: $(LANE_FLOW)/final.odb $(call stamp,flow/spef.tcl)
+	mkdir -p $(@D)
 	$(call run_stage,$(lane_env) CORNERS=slow SPEF=$@,flow/spef.tcl,$(HANDOFF)/logs/dsc_lane_spef.log)
 
 $(HANDOFF)/dsc_top/dsc_top.spef: $(TOP_FLOW)/final.odb $(call stamp,flow/spef.tcl)
+	mkdir -p $(@D)
 	$(call run_stage,$(top_env) CORNERS=slow SPEF=$@,flow/spef.tcl,$(HANDOFF)/logs/dsc_top_spef.log)
 
 handoff: $(HANDOFF)/dsc_lane/dsc_lane.spef $(HANDOFF)/dsc_top/dsc_top.spef layout views-lane

@@ -1,0 +1,11 @@
+run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overflow,drc_markers,cell_area_um2,note
+1,01_trial_synthesis.rst,b08b510,dsc_lane,synthesis,,,,,,,"WINDOW_DEPTH 12 to 24 trial; 24 chosen, 13,493 cells"
+2,02_lane_placement.rst,e472482,dsc_lane,placement,0.407,0,,0,,,"flow's estimate at placement, ideal clocks"
+3,03_top_placement.rst,e472482,dsc_top,placement,0.491,0,,11 edges (trial global route),,,"region widened from 360 to 560 um; two SDC faults fixed"
+4,04_lane_routed.rst,5b364be,dsc_lane,GDS,1.019,0,0.096,0,0,285104,"sign-off timing, layout, drc, lvs pass"
+5,05_lane_signoff_1.rst,1221b0f,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF FAIL: structure, mutants, record"
+6,06_top_routed.rst,5b364be,dsc_top,GDS,1.506,0,0.107,0,0,226196,"port buffers, reset-pin hold in shift, sdc input delays fail"
+7,07_mutants.rst,483bf49,both,bench,,,,,,,"mutants 20 to 29 of 30 (top), 23 to 30 of 30 (lane)"
+8,08_top_west_column.rst,7bb91da,dsc_top,GDS,0.592,0,0.144,0,0,,"timing and layout groups pass"
+9,09_signoff.rst,483bf49,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF PASS"
+10,09_signoff.rst,a2be3e3,dsc_top,sign-off,0.542,0,0.144,0,0,229355,"SIGNOFF PASS; own target checks pass"
