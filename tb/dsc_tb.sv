@@ -167,7 +167,7 @@ module dsc_tb;
                                  16'h1180, 16'h11FC, 16'h1200, 16'h2000, 16'h4000, 16'h8000,
                                  16'hF000, 16'hFFFC};
 
-  // HELPERS
+  // REPORTING AND RANDOM VALUES
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL edge %0d: %s", edge_count, message);
