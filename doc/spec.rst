@@ -874,9 +874,13 @@ estimate is 600 um.
   pins are on the north edge, the pixel port on the east edge, and the clock,
   reset and scan pins at the east centre.
 
-With the trial partition core of about 1,389 x 868 um, 30 um channels and the
-600 um region, the top core comes to about 2,020 um wide and 3,560 um high, plus
-the partitions' own margins.
+* A column of standard-cell rows, about 10 um wide with its own TopMetal1
+  straps, runs between the west edge and the partitions, which stand 29.76 um
+  from the edge. It holds the west ports' buffers and their hold cells, which
+  sign-off's port rule and the 0 ns minimum input delay call for.
+
+As built at a depth of 24, the partitions stand with 22.7 um channels between
+them and the top region is 560 um wide, for a die of 2,062 x 3,799 um.
 
 The top routes signals on Metal1 to Metal5. Its TopMetal2 stripes join the
 partitions' TopMetal1 supply pins. Turned, the tables' Metal4 supply pins run
