@@ -1000,11 +1000,11 @@ specification's cell limits, twice the planned figures, still hold.
    * - ``dsc_top`` (own logic)
      - 12,000
      - 11,300
-     - 11,274 (1,728 registers)
+     - 11,267 (1,728 registers)
    * - whole block
      - 76,000
      - 65,300
-     - 65,246
+     - 65,239
 
 The block has 14 macros, three in each lane and two in the top.
 
