@@ -24,3 +24,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz
 uncertainty_ns = [0.05, 0.26]
+
+# Outline fixed at RTL freeze: core at 52% starting utilisation and 1.6:1, plus its margin
+[[goal]]
+figure = "die_area_um2"
+max = 1356000

@@ -66,3 +66,8 @@ max = 48
 [[goal]]
 figure = "bench_event_latency_margin_cycles"  # FIGURE event_latency_margin_cycles: 9 + WINDOW_DEPTH less the worst event latency, FIFO empty
 min = 0
+
+# Outline fixed at RTL freeze: four partitions with channels of at most 30 um, and the east region
+[[goal]]
+figure = "die_area_um2"
+max = 7850000
