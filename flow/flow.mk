@@ -7,7 +7,7 @@ VIEWER ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: handoff layout place-lane layout-lane place-top layout-top views-lane check-floorplan check-floorplan-lane check-floorplan-top \
-	test-check-floorplan picture-lane clean-layout
+	test-check-floorplan picture-lane picture-top clean-layout
 
 FLOW_COMMON := flow/common.tcl flow/tracks.tcl
 LANE_SDC := constraints/dsc_lane.func.sdc
@@ -92,22 +92,38 @@ $(LANE_FLOW)/final.gds: $(LANE_FLOW)/final.def $(call stamp,flow/gds.py)
 	  > $(LANE_FLOW)/logs/9_gds.log 2>&1 || { tail -20 $(LANE_FLOW)/logs/9_gds.log; rm -f $@; exit 1; }
 	tail -1 $(LANE_FLOW)/logs/9_gds.log
 
-# Each corner's view is written in a session that loads that corner alone.
+# PARASITICS
+# One session a level writes the nominal extraction, and the slow and fast files scaled
+# from it as sign-off scales its own. The files carry the names of the kit's corners.
+spef_name_slow := slow_1p08V_125C
+spef_name_typ := typ_1p20V_25C
+spef_name_fast := fast_1p32V_m40C
+LANE_SPEF_slow := $(LANE_FLOW)/parasitics/$(spef_name_slow).spef
+LANE_SPEF_typ := $(LANE_FLOW)/parasitics/$(spef_name_typ).spef
+LANE_SPEF_fast := $(LANE_FLOW)/parasitics/$(spef_name_fast).spef
+
+$(LANE_SPEF_typ): $(LANE_FLOW)/final.odb $(call stamp,flow/spef.tcl)
+	$(call run_stage,$(lane_env) CORNERS=slow SPEF_DIR=$(@D),flow/spef.tcl,$(LANE_FLOW)/logs/spef.log)
+
+$(LANE_SPEF_slow) $(LANE_SPEF_fast): $(LANE_SPEF_typ) ;
+
+# Each corner's view is written in a session that loads that corner alone, with that
+# corner's parasitics.
 LANE_LEF := $(LANE_FLOW)/views/dsc_lane.lef
 LANE_SLOW_LIB := $(LANE_FLOW)/views/dsc_lane_slow.lib
 LANE_TYP_LIB := $(LANE_FLOW)/views/dsc_lane_typ.lib
 LANE_FAST_LIB := $(LANE_FLOW)/views/dsc_lane_fast.lib
 
-$(LANE_SLOW_LIB): $(LANE_FLOW)/final.odb $(call stamp,flow/lane/views.tcl)
-	$(call run_stage,$(lane_env) CORNERS=slow WRITE_LEF=1,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_slow.log)
+$(LANE_SLOW_LIB): $(LANE_FLOW)/final.odb $(LANE_SPEF_slow) $(call stamp,flow/lane/views.tcl)
+	$(call run_stage,$(lane_env) CORNERS=slow SPEF=$(LANE_SPEF_slow) WRITE_LEF=1,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_slow.log)
 
 $(LANE_LEF): $(LANE_SLOW_LIB)
 
-$(LANE_TYP_LIB): $(LANE_FLOW)/final.odb $(call stamp,flow/lane/views.tcl)
-	$(call run_stage,$(lane_env) CORNERS=typ,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_typ.log)
+$(LANE_TYP_LIB): $(LANE_FLOW)/final.odb $(LANE_SPEF_typ) $(call stamp,flow/lane/views.tcl)
+	$(call run_stage,$(lane_env) CORNERS=typ SPEF=$(LANE_SPEF_typ),flow/lane/views.tcl,$(LANE_FLOW)/logs/views_typ.log)
 
-$(LANE_FAST_LIB): $(LANE_FLOW)/final.odb $(call stamp,flow/lane/views.tcl)
-	$(call run_stage,$(lane_env) CORNERS=fast,flow/lane/views.tcl,$(LANE_FLOW)/logs/views_fast.log)
+$(LANE_FAST_LIB): $(LANE_FLOW)/final.odb $(LANE_SPEF_fast) $(call stamp,flow/lane/views.tcl)
+	$(call run_stage,$(lane_env) CORNERS=fast SPEF=$(LANE_SPEF_fast),flow/lane/views.tcl,$(LANE_FLOW)/logs/views_fast.log)
 
 place-lane: $(LANE_FLOW)/4_place.odb
 layout-lane: $(LANE_FLOW)/final.def $(LANE_FLOW)/final.gds
@@ -194,36 +210,22 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 	done
 
 # HAND-OFF VIEWS
-# Both levels' GDS, netlists, parasitics and constraints by mode, and the lane's abstract
-# and timing views, gathered under build/handoff. The parasitics are the nominal
-# extraction, which sign-off scales for its slow and fast corners.
-HANDOFF := $(BUILD)/handoff
-
-$(HANDOFF)/dsc_lane/dsc_lane.spef: $(LANE_FLOW)/final.odb $(call stamp,flow/spef.tcl)
-	mkdir -p $(@D)
-	$(call run_stage,$(lane_env) CORNERS=slow SPEF=$@,flow/spef.tcl,$(HANDOFF)/logs/dsc_lane_spef.log)
-
-$(HANDOFF)/dsc_top/dsc_top.spef: $(TOP_FLOW)/final.odb $(call stamp,flow/spef.tcl)
-	mkdir -p $(@D)
-	$(call run_stage,$(top_env) CORNERS=slow SPEF=$@,flow/spef.tcl,$(HANDOFF)/logs/dsc_top_spef.log)
-
-handoff: $(HANDOFF)/dsc_lane/dsc_lane.spef $(HANDOFF)/dsc_top/dsc_top.spef layout views-lane
-	cp $(LANE_FLOW)/final.gds $(HANDOFF)/dsc_lane/dsc_lane.gds
-	cp $(LANE_FLOW)/final.v $(HANDOFF)/dsc_lane/dsc_lane.v
-	cp $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB) $(HANDOFF)/dsc_lane/
-	cp constraints/dsc_lane.func.sdc constraints/dsc_lane.shift.sdc $(HANDOFF)/dsc_lane/
-	cp $(TOP_FLOW)/final.gds $(HANDOFF)/dsc_top/dsc_top.gds
-	cp $(TOP_FLOW)/final.v $(HANDOFF)/dsc_top/dsc_top.v
-	cp constraints/dsc_top.func.sdc constraints/dsc_top.shift.sdc $(HANDOFF)/dsc_top/
+# The views of both levels for chip integration are built by flow/handoff.mk.
+include flow/handoff.mk
 
 # PICTURE
-# The router draws no pictures, so the layout viewer renders the routed lane. The README
-# shows the small copy in doc/images.
+# The router draws no pictures, so the layout viewer renders the routed layouts. The README
+# shows the top's small copy in doc/images, the specification the lane's.
 $(LANE_FLOW)/routed.png: $(LANE_FLOW)/final.def $(call stamp,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LANE_FLOW)/final.def PICTURE_WIDTH=640 \
 	  PICTURE=$(abspath $@) $(VIEWER) -no_init -exit flow/picture.tcl > $(LANE_FLOW)/logs/picture.log 2>&1
 
+$(TOP_FLOW)/routed.png: $(TOP_FLOW)/final.def $(LANE_LEF) $(call stamp,flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TOP_FLOW)/final.def PICTURE_WIDTH=480 \
+	  BLOCK_LEFS=$(LANE_LEF) PICTURE=$(abspath $@) $(VIEWER) -no_init -exit flow/picture.tcl > $(TOP_FLOW)/logs/picture.log 2>&1
+
 picture-lane: $(LANE_FLOW)/routed.png
+picture-top: $(TOP_FLOW)/routed.png
 
 # HOOKS FOR THE CHECKS
 LANE_PLACED_NETLIST := $(LANE_FLOW)/4_place.v

@@ -14,7 +14,13 @@ set ::clock_tree_built 1
 load_constraints
 file mkdir $results/views
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# PARASITICS
+# The corner's hand-off SPEF, so the view and the SPEF of each corner agree.
+if {[llength $corners] != 1} {
+  error "views: one corner a session, not '$corners'"
+}
+read_spef $::env(SPEF)
+
 foreach corner $corners {
   write_timing_model -scene $corner -library_name ${design}_$corner $results/views/${design}_$corner.lib
 }

@@ -1,0 +1,159 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := dsc_lane dsc_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+
+.PHONY: views-top check-handoff test-check-handoff view-sessions
+
+handoff_flow_dsc_lane = $(LANE_FLOW)
+handoff_flow_dsc_top = $(TOP_FLOW)
+handoff_env_dsc_lane = $(lane_env)
+handoff_env_dsc_top = $(top_env) BLOCK_LIBS_TYP=$(LANE_TYP_LIB)
+handoff_blocks_dsc_lane :=
+handoff_blocks_dsc_top = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB)
+
+# COMMIT
+# The commit goes into the copies of the constraints and the manifest. Its stamp
+# changes with it, so a new commit writes the copies again.
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=12 2>/dev/null)
+
+$(STAMPS)/handoff_commit.txt: FORCE
+	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no git commit to name"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_COMMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# PARASITICS
+# The lane's are written in flow/flow.mk, since its views read them.
+$(TOP_FLOW)/parasitics/$(spef_name_typ).spef: $(TOP_FLOW)/final.odb $(call stamp,flow/spef.tcl)
+	$(call run_stage,$(top_env) CORNERS=slow SPEF_DIR=$(@D),flow/spef.tcl,$(TOP_FLOW)/logs/spef.log)
+
+$(TOP_FLOW)/parasitics/$(spef_name_slow).spef $(TOP_FLOW)/parasitics/$(spef_name_fast).spef: $(TOP_FLOW)/parasitics/$(spef_name_typ).spef ;
+
+# TOP VIEWS
+# Each corner's Liberty comes from a session of its own, on that corner's parasitics;
+# the slow session also writes the abstract.
+TOP_VIEWS := $(TOP_FLOW)/views
+TOP_LEF := $(TOP_VIEWS)/dsc_top.lef
+
+define top_view_rule
+$(TOP_VIEWS)/dsc_top_$(1).lib: $(TOP_FLOW)/final.odb $(TOP_FLOW)/parasitics/$(spef_name_$(1)).spef $(handoff_blocks_dsc_top) \
+		$(call stamp,$(TOP_SDC)) $(call stamp,flow/top/views.tcl)
+	$$(call run_stage,$$(handoff_env_dsc_top) CORNERS=$(1) SPEF=$(TOP_FLOW)/parasitics/$(spef_name_$(1)).spef $(if $(filter slow,$(1)),WRITE_LEF=1),flow/top/views.tcl,$(TOP_FLOW)/logs/views_$(1).log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(corner))))
+
+$(TOP_LEF): $(TOP_VIEWS)/dsc_top_slow.lib
+
+views-top: $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dsc_top_$(corner).lib)
+
+# CONSTRAINTS
+# A copy of each mode's constraints a corner, with the budgets' reference resolved on the
+# routed level. The slow session also writes the commands on cells inside the level, which
+# hold at every corner, if the mode has any.
+define handoff_sdc_rule
+$(handoff_flow_$(1))/sdc/$(1).$(2).$(3).sdc: $(handoff_flow_$(1))/final.odb $(handoff_flow_$(1))/parasitics/$(spef_name_$(3)).spef \
+		$(handoff_blocks_$(1)) $(call stamp,constraints/$(1).$(2).sdc) $(call stamp,flow/handoff_sdc.tcl) $(STAMPS)/handoff_commit.txt
+	mkdir -p $$(@D)
+	$$(call run_stage,$$(handoff_env_$(1)) CORNERS=$(3) MODE_SDC=constraints/$(1).$(2).sdc \
+	  SPEF=$(handoff_flow_$(1))/parasitics/$(spef_name_$(3)).spef COMMIT=$(HANDOFF_COMMIT) SDC_OUT=$$@ \
+	  $(if $(filter slow,$(3)),INTERNAL_SDC_OUT=$$(@D)/$(1).$(2).internal.sdc),flow/handoff_sdc.tcl,$(handoff_flow_$(1))/logs/sdc_$(2)_$(3).log)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(handoff_flow_$(level))/sdc/$(level).$(mode).$(corner).sdc)))
+HANDOFF_SPEFS := $(foreach flow,$(LANE_FLOW) $(TOP_FLOW),$(foreach corner,$(HANDOFF_CORNERS),$(flow)/parasitics/$(spef_name_$(corner)).spef))
+
+# HAND-OFF FOLDER
+# handoff_copy LEVEL: the level's routed database, DEF, GDS, netlist, views, parasitics,
+# constraints and SRAM clock offsets under the level's own names.
+handoff_copy = folder=$(HANDOFF)/$(1); flow=$(handoff_flow_$(1)); \
+	mkdir -p $$folder/parasitics && \
+	cp $$flow/final.odb $$folder/$(1).odb && cp $$flow/final.def $$folder/$(1).def && \
+	cp $$flow/final.gds $$folder/$(1).gds && cp $$flow/final.v $$folder/$(1).v && \
+	cp $$flow/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$$flow/views/$(1)_$(corner).lib) $$folder/ && \
+	cp $(foreach corner,$(HANDOFF_CORNERS),$$flow/parasitics/$(spef_name_$(corner)).spef) $$folder/parasitics/ && \
+	cp $$flow/sdc/$(1).*.sdc $$folder/ && \
+	cp $$flow/reports/offsets.txt $$folder/$(1)_offsets.txt
+
+handoff: layout views-lane views-top $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call stamp,flow/handoff_readme.py)
+	rm -rf $(HANDOFF)
+	$(call handoff_copy,dsc_lane)
+	$(call handoff_copy,dsc_top)
+	$(PYTHON_EXE) flow/handoff_readme.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) > $(HANDOFF)/README.txt
+	cd $(HANDOFF) && { echo "# sha256 of every hand-off file, built from commit $(HANDOFF_COMMIT)"; \
+	  find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > MANIFEST
+	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files from commit $(HANDOFF_COMMIT) in $(HANDOFF)"
+
+# INTEGRATOR'S CHECK
+# The top as an integrator reads it: its abstract and Liberty under a chip-level wrapper,
+# with the port copy of the constraints. A session fails on an unconstrained endpoint or on
+# a constraint that matches nothing. The flat sessions time both levels' netlists and
+# parasitics from the hand-off folder against the same budgets, for the comparison.
+INTEGRATION_BUILD := $(BUILD)/tests/integration
+INTEGRATION_SDC_DIR ?= $(HANDOFF)/dsc_top
+# The timing views model the functional mode alone, so the wrapper is timed in that mode
+# and only reads the shift constraints; the flat sessions time both modes.
+INTEGRATION_VIEW_MODES := func
+INTEGRATION_FLAT_CORNERS := slow fast
+
+view_env = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$(HANDOFF) SDC_DIR=$(INTEGRATION_SDC_DIR)
+flat_env = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$(HANDOFF)
+
+# Every mode and corner of the view, each in a fresh session of OpenROAD, the open tool an
+# integrator is likely to hold; the first miss ends the run.
+VIEW_TCL ?= openroad -no_init -no_splash -exit
+INTEGRATION_VIEW_DIR ?= $(INTEGRATION_BUILD)
+
+view-sessions:
+	@mkdir -p $(INTEGRATION_VIEW_DIR)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "view $$mode $$corner"; log=$(INTEGRATION_VIEW_DIR)/view_$${mode}_$$corner.log; \
+	  $(view_env) TIMED_MODES="$(INTEGRATION_VIEW_MODES)" MODE=$$mode CORNERS=$$corner \
+	    $(VIEW_TCL) tests/integration/view.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  ! grep -E "$(SDC_MISMATCH)" $$log || exit 1; \
+	  grep -h "^view:" $$log; \
+	done; done
+
+# The flat sessions read the block's constraints as one file, the corner's port copy and
+# the commands inside the block, with the kit's Liberty that the views were timed with.
+# The block sessions time the routed top with the lanes by their views, once with that
+# file and once with the source constraints.
+check-handoff: handoff
+	@rm -rf $(INTEGRATION_BUILD) && mkdir -p $(INTEGRATION_BUILD)
+	@$(MAKE) --no-print-directory view-sessions
+	@for mode in $(HANDOFF_MODES); do for corner in $(INTEGRATION_FLAT_CORNERS); do \
+	  echo "flat $$mode $$corner"; folder=$(INTEGRATION_BUILD)/flat_sdc/$$corner; mkdir -p $$folder; \
+	  cat $(HANDOFF)/dsc_top/dsc_top.$$mode.$$corner.sdc > $$folder/dsc_top.$$mode.sdc; \
+	  if [ -f $(HANDOFF)/dsc_top/dsc_top.$$mode.internal.sdc ]; then \
+	    cat $(HANDOFF)/dsc_top/dsc_top.$$mode.internal.sdc >> $$folder/dsc_top.$$mode.sdc; fi; \
+	  $(call run_stage,$(flat_env) SDC=$$folder/dsc_top.$$mode.sdc MODE=$$mode CORNERS=$$corner,tests/integration/flat.tcl,$(INTEGRATION_BUILD)/flat_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	@for mode in $(HANDOFF_MODES); do for corner in $(INTEGRATION_FLAT_CORNERS); do \
+	  echo "block $$mode $$corner"; spef=$(HANDOFF)/dsc_top/parasitics/$$(case $$corner in slow) echo $(spef_name_slow);; fast) echo $(spef_name_fast);; esac).spef; \
+	  $(call run_stage,$(handoff_env_dsc_top) CORNERS=$$corner MODE=$$mode SPEF=$$spef LABEL=source SDCS=constraints/dsc_top.$$mode.sdc,tests/integration/block.tcl,$(INTEGRATION_BUILD)/source_$${mode}_$$corner.log) || exit 1; \
+	  $(call run_stage,$(handoff_env_dsc_top) CORNERS=$$corner MODE=$$mode SPEF=$$spef LABEL=copy SDCS="$(INTEGRATION_BUILD)/flat_sdc/$$corner/dsc_top.$$mode.sdc",tests/integration/block.tcl,$(INTEGRATION_BUILD)/copy_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	@python3 tests/integration/compare.py $(INTEGRATION_BUILD)/*.log > $(INTEGRATION_BUILD)/comparison.txt
+	@cat $(INTEGRATION_BUILD)/comparison.txt
+
+# Each case under tests/integration/cases spoils the top's constraints by a sed script,
+# whose first line gives the message that must stop the view sessions.
+INTEGRATION_CASES := $(sort $(wildcard tests/integration/cases/*.sed))
+
+test-check-handoff: handoff
+	@for case in $(INTEGRATION_CASES); do \
+	  name=$$(basename $$case .sed); folder=$(INTEGRATION_BUILD)/cases/$$name; log=$$folder.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$folder && mkdir -p $$folder/sdc; \
+	  for file in $(HANDOFF)/dsc_top/dsc_top.*.sdc; do sed -f $$case $$file > $$folder/sdc/$$(basename $$file); done; \
+	  if $(MAKE) --no-print-directory view-sessions INTEGRATION_SDC_DIR=$$folder/sdc INTEGRATION_VIEW_DIR=$$folder > $$log 2>&1; then \
+	    echo "FAIL $$name: the check passed it"; exit 1; \
+	  elif ! grep -q "$$expect" $$log; then \
+	    echo "FAIL $$name: refused, but without '$$expect'"; tail -20 $$log; exit 1; \
+	  else \
+	    echo "ok   $$name: $$(grep -m1 "$$expect" $$log)"; \
+	  fi; \
+	done

@@ -1,0 +1,152 @@
+import argparse
+import collections
+import os
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--handoff", required=True)
+parser.add_argument("--commit", required=True)
+args = parser.parse_args()
+
+
+def read(path):
+    with open(os.path.join(args.handoff, path)) as handle:
+        return handle.read()
+
+
+def abstract(level):
+    text = read("%s/%s.lef" % (level, level))
+    width, height = (float(value) for value in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", text).groups())
+    edges = collections.Counter()
+    supplies = {}
+    for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
+        layers = re.findall(r"LAYER (\S+) ;", body)
+        rects = [tuple(map(float, rect)) for rect in re.findall(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", body)]
+        if "USE POWER" in body or "USE GROUND" in body:
+            supplies[name] = (sorted(set(layers)), rects)
+            continue
+        for x1, y1, x2, y2 in rects:
+            side = "west" if x1 == 0 else "east" if x2 == width else "south" if y1 == 0 else "north" if y2 == height else "inside"
+            edges[side, layers[0]] += 1
+    obstructions = re.findall(r"LAYER (\S+) ;", text[text.index("  OBS"):]) if "  OBS" in text else []
+    return width, height, edges, supplies, obstructions
+
+
+def clock_latency(level, corner):
+    text = read("%s/%s_%s.lib" % (level, level, corner))
+    found = {}
+    for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+        for kind in ("min", "max"):
+            match = re.search(r"timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\(\"([\d.]+)" % kind, body)
+            if match:
+                found.setdefault(pin, {})[kind] = float(match.group(1))
+    return found
+
+
+lines = []
+say = lines.append
+
+say("Mistletoe-DSC hand-off views")
+say("============================")
+say("")
+say("Built by 'make handoff' from commit %s. MANIFEST holds the sha256 of every file;" % args.commit)
+say("'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
+say("")
+say("Each level has a folder of its own, dsc_lane and dsc_top. The top contains four dsc_lane")
+say("instances and two table SRAMs, each lane three more, 14 RM_IHPSG13_2P_512x32_c2_bm_bist in all.")
+say("")
+say("Files of each level (LEVEL is dsc_lane or dsc_top)")
+say("--------------------------------------------------")
+say("")
+files = [
+    ("LEVEL.odb, LEVEL.def", "routed database of the router and its DEF"),
+    ("LEVEL.gds", "merged layout; the top's holds the lanes' layout and the SRAMs"),
+    ("LEVEL.lef", "abstract: pins on the edges, obstructions by layer, supply pins"),
+    ("LEVEL_slow.lib, _typ.lib, _fast.lib", "timing view of the functional mode, one session a corner"),
+    ("LEVEL.v", "routed netlist with the scan chains, fill cells left out"),
+    ("parasitics/CORNER.spef", "parasitics at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C"),
+    ("LEVEL.MODE.CORNER.sdc", "constraints of the func and shift modes for one corner"),
+    ("dsc_top.func.internal.sdc", "the top's own crossing exceptions, for timing it from its netlist"),
+    ("LEVEL_offsets.txt", "scheduled SRAM clock pins with their offsets and slacks"),
+]
+for name, text in files:
+    say("%-38s %s" % (name, text))
+say("")
+say("The .odb is in the router's own database format, which OpenROAD does not read; the DEF")
+say("with the technology, cell, SRAM and lane LEFs serves other tools.")
+
+say("")
+say("Parasitics")
+say("----------")
+say("")
+say("The extraction rules of the kit's platform hold a single process corner. typ_1p20V_25C.spef is")
+say("that nominal extraction of the routed level. slow_1p08V_125C.spef and fast_1p32V_m40C.spef are")
+say("the same file with every capacitance, net totals included, multiplied by 1.12 or 0.88 and")
+say("every resistance unchanged. Sign-off derives its slow and fast corners")
+say("from the same rules by the same factors. The files hold grounded capacitance, no couplings.")
+
+say("")
+say("Timing views")
+say("------------")
+say("")
+say("The Liberty views model the functional mode (test_mode and scan_en low). Each is written in a")
+say("session that loads its corner alone, from the constraints without their driving cells. The")
+say("top's view is timed on its corner's SPEF above, with the lanes by their own views; the lanes'")
+say("views are timed on the nominal extraction at every corner. Both carry their clock latency as")
+say("min_clock_tree_path and max_clock_tree_path arcs. At the first table point (in ns):")
+say("")
+for level in ("dsc_lane", "dsc_top"):
+    for corner in ("slow", "typ", "fast"):
+        for pin, latency in sorted(clock_latency(level, corner).items()):
+            say("  %-9s %-5s %-9s min %.3f  max %.3f" % (level, corner, pin, latency.get("min", 0), latency.get("max", 0)))
+
+say("")
+say("Abstracts")
+say("---------")
+for level in ("dsc_lane", "dsc_top"):
+    width, height, edges, supplies, obstructions = abstract(level)
+    say("")
+    say("%s is %.2f by %.2f um. Signal pins by edge and layer:" % (level, width, height))
+    for (side, layer), count in sorted(edges.items()):
+        say("  %-6s %-9s %4d" % (side, layer, count))
+    say("Obstructions cover the whole outline on %s." % ", ".join(obstructions))
+    for name, (layers, rects) in sorted(supplies.items()):
+        horizontal = [rect for rect in rects if rect[2] - rect[0] > rect[3] - rect[1]]
+        vertical = [rect for rect in rects if rect not in horizontal]
+        text = "%s on %s: %d shapes" % (name, "/".join(layers), len(rects))
+        for kind, group, across in (("east-west", horizontal, 1), ("north-south", vertical, 0)):
+            if not group:
+                continue
+            spans = collections.Counter((round(rect[across + 2] - rect[across], 3)) for rect in group)
+            starts = sorted(rect[across] for rect in group)
+            steps = collections.Counter(round(b - a, 2) for a, b in zip(starts, starts[1:]))
+            pitch = steps.most_common(1)[0][0] if steps else 0
+            text += ", %d %s (width %s um, pitch %.1f um" % (
+                len(group), kind, "/".join("%g" % span for span in sorted(spans)), pitch)
+            lengths = collections.Counter(round(rect[3 - across] - rect[1 - across], 2) for rect in group)
+            text += ", lengths %s um)" % ", ".join("%g x%d" % item for item in sorted(lengths.items()))
+        say(text)
+
+say("")
+say("Constraints")
+say("-----------")
+say("")
+say("The copies are written from the project's constraints by flow/handoff_sdc.tcl and stand alone:")
+say("no sourced file, no variable, no conditional. The port budgets count from the mean clock")
+say("arrival at the level's registers, which differs by corner, so each mode has one file a corner,")
+say("and its comments give the figures and the register they came from. The port copies name ports")
+say("and clocks alone, so they also serve a model of the level under a wrapper with the same port")
+say("names. dsc_top.func.internal.sdc holds the exceptions on cells inside the top; read it after")
+say("the corner's port copy when the top is timed from its netlist. The copies keep the ports'")
+say("driving cell (sg13g2_buf_4) and load (10 fF).")
+
+say("")
+say("SRAM clock offsets")
+say("------------------")
+say("")
+say("LEVEL_offsets.txt is the finish stage's table: each scheduled SRAM clock pin, its clock")
+say("arrival and offset against the register mean, the path it serves, and the setup and hold")
+say("slack before and after the offset at the slow and fast corners.")
+
+sys.stdout.write("\n".join(lines) + "\n")
