@@ -1,0 +1,2 @@
+# expect: unconstrained endpoints in func
+/set_output_delay .*east_data/d

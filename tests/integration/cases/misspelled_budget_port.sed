@@ -1,0 +1,2 @@
+# expect: port 'east_redy' not found
+s/get_ports east_ready\]/get_ports east_redy]/

@@ -1,0 +1,54 @@
+import sys
+
+slacks = {}
+groups = {}
+for log in sys.argv[1:]:
+    with open(log) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) == 7 and words[0] == "PORTS":
+                label, mode, corner, group, setup, hold = words[1:]
+                slacks[label, mode, corner, group] = (setup, hold)
+                groups.setdefault(mode, [])
+                if group not in groups[mode]:
+                    groups[mode].append(group)
+
+corners = sorted({key[2] for key in slacks if key[0] == "flat"}, key=["slow", "typ", "fast"].index)
+if not corners:
+    sys.exit("compare: no flat slacks in the logs")
+
+
+def difference(view, flat):
+    if view == "-" or flat == "-":
+        return "-"
+    return "%+.3f" % (float(view) - float(flat))
+
+
+pairs = [
+    ("view", "flat", "the top's Liberty under the wrapper against both levels' netlists and parasitics"),
+    ("copy", "source", "the hand-off copy against the source constraints, on the top with the lanes by their views"),
+]
+for first, second, text in pairs:
+    print("Worst port slack in ns, %s: %s, %s, and %s minus %s." % (text, first, second, first, second))
+    for mode in groups:
+        if not any(key[0] == first and key[1] == mode for key in slacks):
+            print()
+            print("%s: no %s timing, since the views model the functional mode alone" % (mode, first))
+            continue
+        print()
+        header = "%-5s %-9s" % (mode, "ports")
+        for corner in corners:
+            for check in ("setup", "hold"):
+                header += " | %-22s" % ("%s %s" % (corner, check))
+        print(header)
+        for group in groups[mode]:
+            row = "%-5s %-9s" % ("", group)
+            for corner in corners:
+                one = slacks.get((first, mode, corner, group))
+                other = slacks.get((second, mode, corner, group))
+                if one is None or other is None:
+                    sys.exit("compare: %s %s %s is missing from the %s or the %s run" % (mode, corner, group, first, second))
+                for index in (0, 1):
+                    row += " | %6s %6s %7s" % (one[index], other[index], difference(one[index], other[index]))
+            print(row)
+    print()

@@ -1,0 +1,44 @@
+# PORT GROUPS
+# Each group names the ports of one interface and whether its paths start or end there.
+set port_groups(func) {
+  west_in   from {west_data[*] west_valid[*]}
+  west_out  to   {west_ready[*]}
+  east_in   from {east_ready}
+  east_out  to   {east_data[*] east_valid east_last}
+  ahb_in    from {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}
+  ahb_out   to   {ahb_readyout ahb_rdata[*] ahb_resp}
+  scan_in   from {scan_in[*]}
+  scan_out  to   {scan_out[*]}
+  reset_in  from {core_rst_n hresetn}
+}
+set port_groups(shift) {
+  data_in   from {west_data[*] west_valid[*] east_ready ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}
+  data_out  to   {west_ready[*] east_data[*] east_valid east_last ahb_readyout ahb_rdata[*] ahb_resp}
+  scan_in   from {scan_in[*]}
+  scan_out  to   {scan_out[*]}
+  reset_in  from {core_rst_n hresetn}
+}
+
+# SLACK
+
+# Worst slack of the paths that start or end at the ports, or "-" if none is timed.
+proc port_slack {direction ports side corner} {
+  set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $side -scenes $corner -group_path_count 1]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+}
+
+# One line a group: "PORTS view|flat MODE CORNER GROUP SETUP HOLD".
+proc report_port_slacks {label mode corner} {
+  global port_groups
+  foreach {group direction ports} $port_groups($mode) {
+    puts [format "PORTS %-4s %-5s %-4s %-9s %8s %8s" $label $mode $corner $group \
+      [port_slack $direction $ports max $corner] [port_slack $direction $ports min $corner]]
+  }
+}
