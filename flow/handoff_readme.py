@@ -92,14 +92,19 @@ say("------------")
 say("")
 say("The Liberty views model the functional mode (test_mode and scan_en low). Each is written in a")
 say("session that loads its corner alone, from the constraints without their driving cells. The")
-say("top's view is timed on its corner's SPEF above, with the lanes by their own views; the lanes'")
-say("views are timed on the nominal extraction at every corner. Both carry their clock latency as")
+say("lane's and the top's views are timed on their corner's SPEF above, the top with the lanes by")
+say("their own views. Both carry their clock latency as")
 say("min_clock_tree_path and max_clock_tree_path arcs. At the first table point (in ns):")
 say("")
 for level in ("dsc_lane", "dsc_top"):
     for corner in ("slow", "typ", "fast"):
         for pin, latency in sorted(clock_latency(level, corner).items()):
             say("  %-9s %-5s %-9s min %.3f  max %.3f" % (level, corner, pin, latency.get("min", 0), latency.get("max", 0)))
+say("")
+say("The reset pins' checks in dsc_top's views are not to be used. The reset paths have a")
+say("maximum-delay bound with -to in the constraints, which the model writer leaves out, so the")
+say("views read up to 2.8 ns more setup slack on core_rst_n and hresetn than the routed block has.")
+say("Reset timing is signed off on the block itself.")
 
 say("")
 say("Abstracts")
