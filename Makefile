@@ -3,7 +3,7 @@ THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci signoff synth synth-lane synth-top equiv-lane equiv-lane-placed check-design check-lane check-top \
+.PHONY: all ci ci-chain signoff synth synth-lane synth-top equiv-lane equiv-lane-placed check-design check-lane check-top \
 	early early-lane early-top clean FORCE
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -77,30 +77,53 @@ early-lane: $(LANE_EARLY_DATABASE)
 early-top: $(TOP_EARLY_DATABASE) $(TOP_EARLY_VIEWS)
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_DATABASE)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 # Whole runs, the lane first, since the top's check of its levels reads the lane's verdict.
 # The project's own checks follow: the targets that sign-off does not measure, the scan
 # shift through every chain and the reset X check.
 signoff: synth layout views-lane
-	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top
 
 # CI
-# Each step runs even when one before it failed; the last line counts them.
-CI_STEPS := check-lane check-top synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop
+# The sign-off groups need only the sources, so both levels' groups run beside the chain of
+# build steps, at a pinned number of jobs and threads. Each step runs even when one before it
+# failed, keeps its log in build/ci, and the last line counts the verdicts.
+CI_SIGNOFF_JOBS ?= 5
+CI_CHECKS := check-lane check-top
+CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) test-scan-shift
+CI_RESULTS := $(BUILD)/ci
 
 ci:
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@$(MAKE) --no-print-directory -j 3 $(addprefix ci-step-,$(CI_CHECKS)) ci-chain
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	for step in $(CI_CHECKS) $(CI_CHAIN); do \
+	  if [ "$$(cat $(CI_RESULTS)/$$step.verdict 2>/dev/null)" = PASS ]; then \
+	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$step"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-chain:
+	@for step in $(CI_CHAIN); do $(MAKE) --no-print-directory ci-step-$$step; done
+
+ci-step-%:
+	@echo "=== $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $* > $(CI_RESULTS)/$*.log 2>&1; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; tail -40 $(CI_RESULTS)/$*.log; \
+	fi; \
+	echo $$verdict > $(CI_RESULTS)/$*.verdict; \
+	echo "$$verdict $* after $$(( $$(date +%s) - start )) s"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/signoff/ci

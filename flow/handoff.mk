@@ -5,6 +5,9 @@ HANDOFF_CORNERS := slow typ fast
 
 .PHONY: views-top check-handoff test-check-handoff view-sessions
 
+# CI runs the integrator's check and its bad cases.
+CI_HANDOFF := check-handoff test-check-handoff
+
 handoff_flow_dsc_lane = $(LANE_FLOW)
 handoff_flow_dsc_top = $(TOP_FLOW)
 handoff_env_dsc_lane = $(lane_env)
