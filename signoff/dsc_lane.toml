@@ -16,6 +16,10 @@ sdc = ["constraints/dsc_lane.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# The kit's model with the port rule of review item R1, which binds itself to every instance.
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/dsc_sram_check.sv"]
 
 # Port budgets of the partition, from the top's budgets and its wiring.
 [[timing.port]]
@@ -52,3 +56,10 @@ reason = "the layout stitches the scan chains; the RTL leaves scan_in unread and
 what = "unread_input"
 names = ["west_data[32]", "west_data[33]", "west_data[34]", "west_data[35]", "west_data[36]", "west_data[37]"]
 reason = "bits 37 to 32 of the lane word are reserved, and the specification has the lane ignore them"
+
+# FAULTS
+# A counter that reads the word it writes at the same edge must fail the bench on the port
+# rule of review item R1, since the counts alone do not show it.
+[[fault]]
+patch = "tests/faults/r1_read_meets_write.patch"
+fails = "bench"

@@ -16,6 +16,10 @@ sdc = ["constraints/dsc_top.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# The kit's model with the port rule of review item R1, which binds itself to every instance.
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/dsc_sram_check.sv"]
 
 [[macro]]
 name = "dsc_lane"

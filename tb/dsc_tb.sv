@@ -21,6 +21,18 @@ module dsc_tb;
   localparam int PIXEL_BOUND = 48;
   localparam int MINIMUM_FRAME = 2570;
 
+  // Table accesses against port A. A request rising on hclk enters the synchroniser at the first
+  // clk_core edge after it and reaches its table port four edges later, five after a hold. A write
+  // acknowledges at that edge and a read one edge later, and ahb_readyout rises at the second hclk
+  // edge after the first one that follows the acknowledge. Port A reads the dead-time word of
+  // segment s at its strip's east_valid edge less 25 - 2s, and the weight word of bin pair p at that
+  // edge less 21 - 2s - p.
+  localparam int REQUEST_TO_TABLE_PORT = 4;
+  localparam int ACKNOWLEDGE_TO_READY = 2;
+  localparam int DEADTIME_READ_TO_VALID = 25;
+  localparam int WEIGHT_READ_TO_VALID = 21;
+  localparam int HANDSHAKE_IDLE = 5;               // hclk cycles from one access's end to the next one's start
+
   // ADDRESS MAP
   localparam logic [15:0] DEADTIME_BASE = 16'h0000;
   localparam logic [15:0] WEIGHT_BASE = 16'h0800;
@@ -144,6 +156,7 @@ module dsc_tb;
   } received_t;
 
   received_t received [$];
+  int pixel_shown [int];                           // east_valid edge of each pixel word, by 128 x frame + word
   int receive_index;
   int frames_received;
   int compare_index;
@@ -159,6 +172,25 @@ module dsc_tb;
 
   typedef enum int {RESPONSE_OKAY, RESPONSE_ERROR, RESPONSE_ABORTED} response_t;
   response_t response_sink;
+
+  typedef struct {
+    bit weight;
+    bit write;
+    bit hold_wanted;                               // timed against a port A read of its word, else a control
+    int index;
+    int unsigned value;
+    int port_edge;                                 // clk_core edge of its table port without a hold
+    real end_time;
+    logic [31:0] read_data;
+  } table_access_t;
+
+  table_access_t table_accesses [$];
+  pixel_frame drained_frame;
+  int drained_index;
+  real core_rise_time;                             // last rising clk_core edge and its index
+  int core_rise_edge;
+  real reference_time;
+  int reference_edge;
   int access_start_edge;
   int access_end_edge;
   int address_holds;                               // cycles the last address phase waited for HREADY
@@ -322,6 +354,11 @@ module dsc_tb;
     if (hresetn === 1'b0 && ahb_readyout !== 1'b1)
       fail("ahb_readyout is not high while hresetn is low");
 
+  always @(posedge clk_core) begin
+    core_rise_time = $realtime;
+    core_rise_edge = edge_count;
+  end
+
   always @(posedge clk_core)
     if (edge_count > watchdog_edges) begin
       $display("BENCH FAIL edge %0d: watchdog expired in run %s", edge_count, test_name);
@@ -433,6 +470,7 @@ module dsc_tb;
     item.data = data;
     item.shown = shown;
     received.push_back(item);
+    pixel_shown[128 * frames_received + receive_index] = shown;
     if (model != null && receive_index % 32 == 31)
       model.note_drain_end(frames_received, receive_index / 32, shown - DRAIN_END_TO_PIXEL);
     receive_index++;
@@ -541,6 +579,7 @@ module dsc_tb;
 
   function automatic void scoreboard_reset();
     received.delete();
+    pixel_shown.delete();
     receive_index = 0;
     frames_received = 0;
     compare_index = 0;
@@ -834,11 +873,22 @@ module dsc_tb;
       fail($sformatf("%0d frames gave a latency figure, expected 2", latency_frames));
   endtask
 
-  // Both halves of one counter word, and one pixel segment hit back to back
+  // Both halves of one counter word, one pixel segment hit back to back, saturated pixel counts, and
+  // table accesses held against the datapath's reads
   task automatic run_counter_hits();
     int start;
-    watchdog_edges = 30000;
+    int unsigned factor;
+    watchdog_edges = 45000;
     load_tables(2);
+
+    // Weights of 4.0 on in-lane strips 9 and 25 of segment 5, and a factor of 4.0 from its point 1
+    for (int bin_pair = 0; bin_pair < 2; bin_pair++) begin
+      write_table(1, 9 * 16 + 5 * 2 + bin_pair, 32'hFFFF_FFFF);
+      write_table(1, 25 * 16 + 5 * 2 + bin_pair, 32'hFFFF_FFFF);
+    end
+    factor = deadtime_content[5 * 64] & 32'hFFFF;
+    write_table(0, 5 * 64, ((32'hFF00 - factor) << 16) | factor);
+    write_table(0, 5 * 64 + 1, 32'h0000_FF00);
     wait_ready();
     start = edge_count + 4;
     for (int f = 0; f < 2; f++)
@@ -895,7 +945,191 @@ module dsc_tb;
         end
         offer_marker(k, first_number + f, cursor + 2);
       end
+
+    // A third frame: 4,130 hits on one counter of each lane saturate its pixel count, and 4,096 on
+    // the same bin of strip 25 leave it just below 65535. Segment totals of 4,096 and more use the
+    // factor of 4.0.
+    for (int k = 0; k < 4; k++) begin
+      int cursor;
+      cursor = start + 1800 + k;
+      for (int n = 0; n < 4130; n++)
+        offer_event(k, 9, 5, k, stamp(cursor + n, 0), cursor + n);
+      cursor += 4130 + 40;
+      for (int n = 0; n < 4096; n++)
+        offer_event(k, 25, 5, k, stamp(cursor + n, 0), cursor + n);
+      offer_marker(k, first_number + 2, cursor + 4096 + 2);
+    end
+    while (model.frames_decided < 3)
+      @(posedge clk_core);
+    foreach (model.expected[i])
+      if (model.expected[i].index == 2)
+        for (int k = 0; k < 4; k++) begin
+          logic [15:0] saturated;
+          logic [15:0] below;
+          saturated = model.expected[i].options[0][32 * k + 9][16 * k +: 16];
+          below = model.expected[i].options[0][32 * k + 25][16 * k +: 16];
+          if (saturated != 16'hFFFF || below == 16'hFFFF || below < 16'hFE00)
+            fail($sformatf("lane %0d: the model gives pixel counts %h and %h, expected FFFF and just below",
+                           k, saturated, below));
+        end
+    table_holds(2);
     settle(9000);
+  endtask
+
+  // TABLE ACCESSES AGAINST PORT A
+  function automatic real core_edge_time(int edge_number);
+    return reference_time + real'(edge_number - reference_edge) * period_ns;
+  endfunction
+
+  function automatic int core_edge_after(real at);
+    return reference_edge + int'($floor((at - reference_time) / period_ns)) + 1;
+  endfunction
+
+  // hclk rises at 10 ns and every 20 ns after
+  function automatic real hclk_edge_after(real at);
+    return 10.0 + 20.0 * ($floor((at - 10.0) / 20.0) + 1.0);
+  endfunction
+
+  // The hclk edge that ends the data phase of a table access that reaches its port at port_edge
+  function automatic real access_end_time(bit write, int port_edge);
+    int acknowledge_edge;
+    acknowledge_edge = write ? port_edge : port_edge + 1;
+    return hclk_edge_after(core_edge_time(acknowledge_edge)) + 20.0 * (ACKNOWLEDGE_TO_READY + 1);
+  endfunction
+
+  // Word of one table that port A reads at an edge while the drained frame passes, or -1. Strips not
+  // yet seen east are placed 16 edges apart after the last one seen of their lane.
+  function automatic int port_a_word(bit weight, int edge_at, output int reader);
+    reader = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      int known;
+      known = -1;
+      for (int strip = 32 * lane; strip < 32 * lane + 32; strip++)
+        if (pixel_shown.exists(128 * drained_index + strip))
+          known = strip;
+      if (known < 0)
+        continue;
+      for (int strip = 32 * lane; strip < 32 * lane + 32; strip++) begin
+        int shown;
+        shown = strip <= known ? pixel_shown[128 * drained_index + strip] :
+                                 pixel_shown[128 * drained_index + known] + 16 * (strip - known);
+        for (int segment = 0; segment < 8; segment++) begin
+          if (!weight && shown - DEADTIME_READ_TO_VALID + 2 * segment == edge_at) begin
+            int total;
+            total = 0;
+            for (int b = 0; b < 4; b++)
+              total += drained_frame.part[lane].count(strip % 32, segment, b);
+            reader = strip;
+            return segment * 64 + (total >> 12);
+          end
+          for (int bin_pair = 0; bin_pair < 2; bin_pair++)
+            if (weight && shown - WEIGHT_READ_TO_VALID + 2 * segment + bin_pair == edge_at) begin
+              reader = strip;
+              return (strip % 32) * 16 + segment * 2 + bin_pair;
+            end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // While one sent frame drains with east_ready high, AHB accesses are started at the hclk edges
+  // where port A reads the accessed word at the access's table port edge. The rounds of six are
+  // timed in turn so that a hold of one cycle, or a second one, would change the hclk edge that ends
+  // the access. Controls take the word read two edges earlier. Weight words that lane 3 reads get new
+  // values, since no later read of the frame uses them.
+  task automatic table_holds(int frame_index);
+    int kind;
+    bit round;
+    int held [6];
+    int reader;
+    drained_index = frame_index;
+    while (!pixel_shown.exists(128 * frame_index))
+      @(posedge clk_core);
+    foreach (model.expected[i])
+      if (model.expected[i].index == frame_index)
+        drained_frame = model.expected[i];
+    reference_time = core_rise_time;
+    reference_edge = core_rise_edge;
+    table_accesses.delete();
+    kind = 0;
+    round = 0;
+    while (!pixel_shown.exists(128 * frame_index + 120)) begin
+      table_access_t item;
+      response_t response;
+      real request_time;
+      int word;
+      bit later;
+      @(negedge hclk);
+      if (table_accesses.size() > 0 &&
+          $realtime < table_accesses[table_accesses.size() - 1].end_time + 20.0 * HANDSHAKE_IDLE)
+        continue;
+
+      // Kinds in turn: dead-time read and write, weight read and write, then the controls, a
+      // dead-time read and a weight write
+      item.weight = kind == 2 || kind == 3 || kind == 5;
+      item.write = kind == 1 || kind == 3 || kind == 5;
+      item.hold_wanted = kind < 4;
+      request_time = $realtime + 10.0 + (item.write ? 20.0 : 0.0);
+      item.port_edge = core_edge_after(request_time) + REQUEST_TO_TABLE_PORT;
+      word = port_a_word(item.weight, item.hold_wanted ? item.port_edge : item.port_edge - 2, reader);
+      if (word < 0 || item.port_edge - 2 <= edge_count)
+        continue;
+      later = item.hold_wanted && round;
+      if (access_end_time(item.write, item.port_edge + 1 + later) -
+          access_end_time(item.write, item.port_edge + later) < 1.0)
+        continue;
+      item.index = word;
+      item.value = item.weight ? model.weight[word] : model.deadtime[word];
+      if (item.write && item.weight && reader >= 96)
+        item.value = item.value ^ 32'h0F0F_0F0F;
+      ahb_transfer(item.write, (item.weight ? WEIGHT_BASE : DEADTIME_BASE) + 16'(4 * word), item.value, 3'd2, 1'b1,
+                   item.read_data, response);
+      item.end_time = $realtime;
+      if (response != RESPONSE_OKAY)
+        fail($sformatf("table access to word %0d during the drain ended in %s", word, response.name()));
+      if (!item.write && item.read_data !== item.value)
+        fail($sformatf("%s word %0d read %h during the drain, expected %h", item.weight ? "weight" : "dead-time",
+                       word, item.read_data, item.value));
+      if (item.write)
+        model.write_table(item.weight, word, item.value);
+      table_accesses.push_back(item);
+      kind = (kind + 1) % 6;
+      if (kind == 0)
+        round = !round;
+    end
+
+    // Holds as the frame's seen pixel words place the reads of port A
+    while (!pixel_shown.exists(128 * frame_index + 127))
+      @(posedge clk_core);
+    foreach (held[k]) held[k] = 0;
+    foreach (table_accesses[i]) begin
+      table_access_t item;
+      bit hold;
+      real expected_end;
+      int kind_index;
+      item = table_accesses[i];
+      hold = port_a_word(item.weight, item.port_edge, reader) == item.index;
+      expected_end = access_end_time(item.write, item.port_edge + hold);
+      kind_index = item.hold_wanted ? 2 * item.weight + item.write : 4 + item.weight;
+      if (hold == item.hold_wanted)
+        held[kind_index]++;
+      if (item.end_time - expected_end > 1.0 || expected_end - item.end_time > 1.0)
+        fail($sformatf("%s %s of word %0d at port edge %0d %s: ended at %0.2f ns, expected %0.2f ns",
+                       item.weight ? "weight" : "dead-time", item.write ? "write" : "read", item.index,
+                       item.port_edge, hold ? "against a port A read" : "with no port A read",
+                       item.end_time, expected_end));
+    end
+    $display("table accesses during the drain: %0d, held one cycle: dead-time read %0d, write %0d, ",
+             table_accesses.size(), held[0], held[1],
+             "weight read %0d, write %0d; not held: %0d, %0d", held[2], held[3], held[4], held[5]);
+    foreach (held[k])
+      if (held[k] < 2)
+        fail($sformatf("only %0d table accesses of kind %0d were timed as planned", held[k], k));
+    foreach (table_accesses[i])
+      if (table_accesses[i].write && table_accesses[i].weight)
+        check_register(WEIGHT_BASE + 16'(4 * table_accesses[i].index), model.weight[table_accesses[i].index],
+                       $sformatf("WEIGHT[%0d] after a held write", table_accesses[i].index));
   endtask
 
   // Markers between hits on one counter, and two markers back to back inside the window
