@@ -29,8 +29,11 @@ are recorded in ``runs/``.
      - The bypass matches word address and tag and forwards the whole merged
        word. A read that meets a write of the same word is suppressed.
      - counter_hits for the counts. The rule that no read meets a write of
-       the same word at one edge was checked only in the lane's unit
-       simulations, since the testbench sees the ports alone.
+       the same word at one edge is an assertion in the SRAM macro's
+       simulation model (``tb/dsc_sram_check.sv``), so every bench run on the
+       RTL and on both netlists checks it. A planted fault that cuts the
+       read suppression fails it (run record *SRAM read-meets-write
+       assertion (R1)*).
    * - R2
      - Two hits on one pixel segment, four ticks apart, merged into one count.
      - serious

@@ -851,6 +851,13 @@ Signals route on Metal1 to Metal5. The grid uses Metal5 stripes, which cross the
 macros' north-south Metal4 supply pins, and TopMetal1 stripes, which also carry
 the partition's supply pins.
 
+.. figure:: images/dsc_lane_routed.png
+   :width: 640
+
+   The routed partition, 1,462 x 926 um (``make picture-lane``): the FIFO at the
+   south-west, the two counter banks at the east with the counter logic between
+   their pin rows, and the window in the west-centre.
+
 Top level
 ~~~~~~~~~
 
@@ -1038,8 +1045,10 @@ least 4.0), ``FIGURE pixel_latency_cycles`` (goal at most 48) and
        ``east_ready`` high, throughput and latencies measured
      - throughput and latency goals
    * - counter_hits
-     - both halves of one counter word hit 0, 1 and 2 cycles apart, and hits on
-       one pixel segment inside the window
+     - both halves of one counter word hit 0, 1 and 2 cycles apart, hits on
+       one pixel segment inside the window, a pixel count saturating at 65535,
+       and AHB table accesses timed to meet the datapath's read of the same
+       word, each held one cycle
      - R1, R2
    * - bank_swap
      - a marker between two hits on one counter with no idle cycle, and two
@@ -1075,6 +1084,11 @@ least 4.0), ``FIGURE pixel_latency_cycles`` (goal at most 48) and
      - frames at the shortest stall-free length with one lane's FIFO full and
        another empty, markers with and without idle cycles before them
      - R13, R6
+
+In every run, each SRAM macro checks that no read on one port meets a write of the
+same word on the other at one edge. The check is part of the macro's simulation
+model, since the testbench sees only the ports, and it runs on the RTL and on both
+netlists.
 
 The findings are listed in *Mistletoe-DSC design review*. Scan shift through
 every chain runs on the final netlists of both levels, and the offset table,
