@@ -84,9 +84,13 @@ SIGNOFF_FLAGS ?=
 # The project's own checks follow: the targets that sign-off does not measure, the scan
 # shift through every chain and the reset X check.
 signoff: synth layout views-lane
+	@echo "signoff: layout done $$(date +%T), $(THREADS) threads"
 	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: dsc_lane done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: dsc_top done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top
+	@echo "signoff: project checks done $$(date +%T)"
 
 # CI
 # The sign-off groups need only the sources, so both levels' groups run beside the chain of
@@ -94,7 +98,7 @@ signoff: synth layout views-lane
 # failed, keeps its log in build/ci, and the last line counts the verdicts.
 CI_SIGNOFF_JOBS ?= 5
 CI_CHECKS := check-lane check-top
-CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) test-scan-shift
+CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
 ci:
