@@ -3,9 +3,57 @@ Mistletoe-DSC integration notes
 
 The Mistletoe-DSC block (``dsc_top``) sits between the readout aggregator on its
 west edge and the packetizer on its east edge, with the AHB-Lite fabric on its
-north edge. It contains four copies of the hardened lane partition ``dsc_lane``
-and 14 two-port SRAM macros. These notes give what the chip integrator needs
-beyond the ports and registers of *Mistletoe-DSC ports and registers*.
+north edge. It is handed over as a hard block of 2,062.08 x 3,798.90 um that
+contains four copies of the hardened lane partition ``dsc_lane`` and 14
+two-port SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``), two in the top and
+three in each lane. These notes give what the chip integrator needs beyond the
+ports and registers of *Mistletoe-DSC ports and registers*. The figures come
+from the clean sign-off run of commit 7afee38 and the hand-off views built on it
+(run record *Clean sign-off of both levels at one commit*).
+
+
+Pins
+----
+
+All signal pins stand on the block's edges, as the top's LEF view gives them.
+The pin order along each edge is in that view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - edge
+     - layer
+     - pins
+     - position (y from the south edge, x from the west)
+   * - west
+     - Metal3
+     - ``west_data[40k+39:40k]``, ``west_valid[k]`` and ``west_ready[k]`` of
+       lane k, 168 pins
+     - each lane's 42 pins face its own partition, lane 0 at the north
+   * - north
+     - Metal2
+     - ``ahb_*``, 90 pins
+     - x from 1,731 to 1,822 um, with the unread ``ahb_trans[0]`` at 1,493 um
+   * - east
+     - Metal3
+     - ``east_data[63:0]``, ``east_valid``, ``east_ready``, ``east_last``
+     - y from 1,253 to 1,582 um
+   * - east
+     - Metal3
+     - ``clk_core``, ``hclk``, ``clk_scan``, ``core_rst_n``, ``hresetn``,
+       ``test_mode``, ``scan_en``
+     - y from 1,900 to 2,611 um
+   * - east
+     - Metal3
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - spread along the whole edge
+
+The supply pins are TopMetal2 stripes, 63 for ``VDD`` and 63 for ``VSS``, 8 um
+wide and running east-west at a 60 um pitch a net, from about 10 um inside the
+west edge to about 10 um inside the east edge. The chip grid joins them from
+above or at their ends. The LEF view covers the whole outline with obstructions on
+Metal1 to TopMetal2, so no chip wire may cross the block.
 
 
 Clocks
@@ -13,41 +61,48 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 20 50
+   :widths: 15 15 70
 
    * - pin
      - period
-     - edge
      - notes
    * - ``clk_core``
      - 8.680 ns
-     - east, centre
      - from the module PLL, the aggregator's word rate
    * - ``hclk``
      - 20.0 ns
-     - north
      - fabric clock, asynchronous to ``clk_core``
    * - ``clk_scan``
      - 40.0 ns
-     - east, centre
      - scan shift only, selected by ``test_mode``
 
 Both functional clocks pass a plain mux in the top that selects ``clk_scan``
 while ``test_mode`` is high. The block has no divided or generated clock.
 
-We budget 2.3 ns of insertion delay from the top's ``clk_core`` pin to a
-partition's clock pin and 2.3 ns inside the partition, 4.6 ns in all against a
-limit of 5.1 ns from the top clock port. The partition's timing views carry its
-internal latency, so a flat or hierarchical analysis of the top sees the whole
-delay. On the routed layouts, timed flat with sign-off's parasitics, the
-registers of both levels are clocked 3.15 ns after the top's ``clk_core`` port at
-the slow corner and 1.40 ns at the fast corner, within 0.18 ns of each other. The
-lane pins see the clock 1.2 ns after the port, and the lane adds 1.73 ns inside.
+The port budgets count from the mean clock arrival at the block's registers,
+which sign-off measures flat through both levels. The neighbours must clock their
+own registers at that arrival, or the difference comes off the budgets. It is:
 
-The port budgets below count from the mean clock arrival at the block's
-registers, as sign-off measures them. The integrator must clock the aggregator's
-and packetizer's registers at that same mean arrival, or the difference comes
-off the budgets.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``
+     - 2.984 ns
+     - 1.849 ns
+     - 1.199 ns
+   * - ``hclk``
+     - 2.889 ns
+     - 1.814 ns
+     - 1.229 ns
+
+The top's timing views carry the same latency as clock tree arcs. We budgeted
+2.3 ns of insertion delay from the top's ``clk_core`` pin to a partition's clock
+pin and 2.3 ns inside the partition, 4.6 ns against the 5.1 ns limit.
 
 
 Resets and sequencing
@@ -143,67 +198,128 @@ The budgets are the specification's. Minimum input and output delays are 0 ns.
      - 10.0 ns
      - 10 fF, ``sg13g2_buf_4``
 
-Setup is checked at the slow corner (1.08 V, 125 C) with a 0.26 ns uncertainty,
-and hold at the slow and fast corners with 0.05 ns. The west inputs carry hold
-delay inside the block for their 0 ns minimum delay. The AHB slave's wait states
-vary with the phase of the two clocks, and a master must allow any number.
+Setup is checked at the slow corner with a 0.26 ns uncertainty, and hold at the
+slow and fast corners with 0.05 ns. The west inputs carry hold delay inside the
+block for their 0 ns minimum delay. The AHB slave's wait states vary with the
+phase of the two clocks, and a master must allow any number.
 
-Each lane's west pins face its own partition, lane 0 at the north. The pin order
-along each edge is set by the floorplan script and is listed in the LEF view.
+The worst port slacks of the routed block are in the run record of the
+integrator's check, for the top's views and for flat timing of both levels.
 
 
 Scan
 ----
 
 The block has full scan with 20 chains on ``scan_in[19:0]`` and
-``scan_out[19:0]``. Chain 4k to 4k+3 runs in lane k, and chains 16 to 19 in the
-top, where chain 19 holds the ``hclk`` registers. No chain crosses a clock domain or a
-partition edge. Shift runs at 25 MHz on ``clk_scan`` with ``test_mode`` and
-``scan_en`` high. In ``test_mode`` the synchronised resets are replaced by the
-reset pins, so both resets must be held high while shifting, and the SRAMs are
-disabled.
+``scan_out[19:0]``. Chains 4k to 4k+3 run in lane k, and chains 16 to 19 in the
+top, where chain 19 holds the ``hclk`` registers. No chain crosses a clock
+domain or a partition edge. Shift runs at 25 MHz on ``clk_scan`` with
+``test_mode`` and ``scan_en`` high. Each lane's chains hold 606, 605, 606 and 605
+flops, and the top's chains 16 to 19 hold 547, 547, 546 and 88. In the RTL the
+scan outputs are tied to 0 and the chains are stitched by the flow, so only the
+routed netlists have them.
 
-In the RTL the scan outputs are tied to 0 and the chains are stitched by the
-flow. Each lane's chains hold 606, 605, 606 and 605 flops, and the top's chains 16
-to 19 hold 547, 547, 546 and 88.
+In ``test_mode``:
+
+* both clock trees run from ``clk_scan``,
+* every reset synchroniser output, and each lane's registered reset, is
+  replaced by its reset pin, so both resets must be held high while shifting,
+* every SRAM wrapper holds its memory, write and read enables low, so shifting
+  never writes a memory and the SRAMs are not tested through the chains,
+* the clock gates pass the clock while ``scan_en`` is high.
+
+The SRAMs' own BIST pins are tied off inside their wrappers.
 
 
 Power
 -----
 
 The block has one core supply and its ground, at 1.20 V nominal, with no power
-domains. The top's supply pins are TopMetal2 stripes. Inside the top, these
-stripes join the partitions' supply pins, which are on TopMetal1, and the top's
-own grid uses Metal5 and TopMetal1. Static IR drop is held to 1.5% in the top and
-1.5% in each partition, 3% per rail in all, measured from the top's TopMetal2
-pins. The chip's own drop up to those pins is outside this budget.
+domains. Inside the top, the TopMetal2 stripes join the partitions' supply pins,
+which are on TopMetal1, and the top's own grid uses Metal5 and TopMetal1. Static
+IR drop is budgeted at 1.5% in the top and 1.5% in each partition, 3% a rail in
+all, from the top's TopMetal2 pins. The routed block drops 0.062% on ``VSS`` and
+0.048% on ``VDD`` in all, at sign-off's workload. The chip's own drop up to the
+TopMetal2 pins is outside this budget.
+
+
+SRAM clock offsets
+------------------
+
+The clock pins of all 14 macros are fed early by a scheduled offset against the
+register mean, 1.065 to 1.074 ns in the lanes and 1.105 to 1.108 ns at the
+tables at the slow corner, and 0.437 to 0.450 ns at the fast corner. The offset gives the macros' inputs their hold
+time and their read data more time. The tree is built inside the block, so the
+integrator has nothing to match. The offset table in the hand-off folder lists
+each macro clock pin with the path it serves and its setup and hold slack
+before and after the offset, at both corners.
 
 
 Hand-off views
 --------------
 
-``make handoff`` gathers these views under ``build/handoff/``, one folder a level:
+``make handoff`` builds the views under ``build/handoff/``, one folder a level,
+with a manifest of their checksums and the commit they came from.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - view
-     - contents
+     - contents and how it was made
+   * - database
+     - the router's routed database of each level and its DEF
    * - GDS
      - merged layout: the lane with its SRAMs, and the top with the four lanes'
        layout and its tables
    * - LEF
-     - the lane's abstract with pins, obstructions and TopMetal1 supply pins
+     - each level's abstract, written by the router from the routed database:
+       pins on their edges, obstructions by layer, supply pins (TopMetal1 for
+       the lane, TopMetal2 for the top)
    * - Liberty
-     - the lane's timing views at the slow, typical and fast corners, written one
-       corner a session and carrying the lane's clock latency
+     - each level's timing view of the functional mode at the slow, typical and
+       fast corners, each written in a session that loads its corner alone, on
+       that corner's parasitics, from the constraints without their driving
+       cells. The top's is timed with the lanes by their own views, and carries
+       its port timing against ``clk_core`` and ``hclk`` and its clock latency
    * - netlist
-     - routed Verilog netlist of each level with its scan chains
+     - the routed Verilog netlist of each level with its scan chains
    * - SPEF
-     - the flow's nominal extraction of each level, which sign-off scales by
-       1.12 and 0.88 for its slow and fast corners
+     - the nominal extraction of each level, and slow and fast files with every
+       capacitance scaled by 1.12 and 0.88, as sign-off derives its corners
+       from the same single-corner rules
    * - SDC
-     - each level's constraints for the functional and shift modes
+     - each level's constraints for the functional and shift modes, one file a
+       corner. They are generated from the project's constraints and stand
+       alone, with the budgets' reference, the mean register arrival, written
+       in as resolved figures with a comment on where each came from. The
+       top's exceptions on its own cells are in a separate file, which only a
+       timing of the block from its netlist reads
+   * - offsets
+     - the SRAM clock offset table of each level
 
-The SRAM timing comes from the kit's Liberty views of the macro at each corner.
+``make check-handoff`` reads the top's LEF, Liberty and hand-off SDC in a fresh
+OpenROAD session against a wrapper that instantiates ``dsc_top``. It finds every
+object that the constraints name and no unconstrained endpoint, and compares the
+port slacks with flat timing of both levels' netlists and parasitics.
+
+
+What was not checked
+--------------------
+
+* The top's timing views read up to 2.8 ns more setup slack on ``core_rst_n``
+  and ``hresetn`` than the block has. The reset paths carry a maximum delay with
+  a target, which the model writer leaves out. Reset timing is signed off on the
+  block itself and must not be taken from the views.
+* The views model the functional mode only. Shift mode is timed on the block.
+* The hand-off SPEF holds grounded capacitance without coupling, and has about
+  4% more total capacitance than sign-off's own extraction of the lane.
+* The flow and the views use the kit's cell Liberty (revision 0.1.4), and
+  sign-off and the project's flat checks the flow platform's copy (revision
+  0.1.3). Port slacks differed by up to 0.15 ns between the two.
+* The SRAM timing, function and power rest on the kit's Liberty views and
+  behavioural model of the macro. Collisions of a read and a write on one
+  address are kept out by the design and checked by a testbench assertion on
+  every macro, not by the model.
+* DRC ran without the density rules, and the kit's stricter antenna deck was
+  not run on the top.

@@ -746,8 +746,18 @@ Any other offset (window match, counter loop) is added only where placed timing
 shows the need.
 
 The west inputs have a 0 ns minimum delay and a short path from the die edge,
-so they take hold delay as well, about 0.5% of area. All hold buffers together
-are budgeted at 3% against the 10% limit.
+so they take hold delay as well. Their budget counts from the early clock arrival
+at the reference register of the top, about 1.26 ns at the fast corner, but the
+lanes' input registers sit at the end of the lane's own tree and are clocked
+1.37 to 1.42 ns after the clock port. With the 0.05 ns hold uncertainty, the
+register's hold time of about -0.1 ns and the 0.1 ns margin that hold repair
+keeps for the table inputs, a west input needs about 0.2 ns of delay from its
+pin to its register, which its wire and the lane's input buffer do not always
+give. Hold repair at the top therefore
+puts at most one small cell on each of the 164 west inputs, about 8.6 um² each,
+1,410 um² or 0.62% of the top's cell area if every input takes one. We budget
+0.65% for them. All hold buffers together are budgeted at 3% against the 10%
+limit.
 
 Scan
 ~~~~

@@ -9,3 +9,8 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 8,08_top_west_column.rst,7bb91da,dsc_top,GDS,0.592,0,0.144,0,0,,"timing and layout groups pass"
 9,09_signoff.rst,483bf49,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF PASS"
 10,09_signoff.rst,a2be3e3,dsc_top,sign-off,0.542,0,0.144,0,0,229355,"SIGNOFF PASS; own target checks pass"
+11,10_r1_assertion.rst,45db674,both,bench,,,,,,,"R1 port-rule assertion on every macro; the planted fault fails 11 of 12 runs; top control mutants 18 of 20"
+12,11_integrator_check.rst,45db674,dsc_top,hand-off,,,,,,,"first hand-off build; through-lane ports up to 0.11 ns from flat, lane views then read scaled parasitics"
+13,12_clean_signoff.rst,cdb0396,both,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS at both levels in a fresh clone, before the bench changes"
+14,12_clean_signoff.rst,7afee38,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF PASS, make signoff from a fresh clone, fault planted and caught"
+15,12_clean_signoff.rst,7afee38,dsc_top,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS, same run; own checks, scan shift, reset X and integrator's check pass"

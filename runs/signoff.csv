@@ -18,16 +18,16 @@ dsc_lane,wire_length_um,825334
 dsc_top,bench_event_latency_margin_cycles,3
 dsc_top,bench_events_per_cycle,4
 dsc_top,bench_pixel_latency_cycles,38
-dsc_top,cell_area_um2,229355
+dsc_top,cell_area_um2,228623
 dsc_top,core_area_um2,7.71074e+06
 dsc_top,die_area_um2,7.83364e+06
 dsc_top,excepted_endpoints,188
 dsc_top,exceptions,16
-dsc_top,hold_slack_ns,0.12961
+dsc_top,hold_slack_ns,0.129502
 dsc_top,max_delays_ns,8.68
 dsc_top,period_ns,8.68
-dsc_top,power_mw,80.7992
-dsc_top,setup_slack_ns,0.54225
+dsc_top,power_mw,80.8341
+dsc_top,setup_slack_ns,0.544665
 dsc_top,synth_cells,11261
 dsc_top,timed_endpoints,8390
-dsc_top,wire_length_um,1.18605e+06
+dsc_top,wire_length_um,1.17465e+06
