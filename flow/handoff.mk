@@ -18,7 +18,7 @@ handoff_blocks_dsc_top = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAS
 # COMMIT
 # The commit goes into the copies of the constraints and the manifest. Its stamp
 # changes with it, so a new commit writes the copies again.
-HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=12 2>/dev/null)
+HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
 
 $(STAMPS)/handoff_commit.txt: FORCE
 	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no git commit to name"; exit 1; }
