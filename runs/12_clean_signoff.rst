@@ -95,4 +95,29 @@ offset tables, and the integrator's comparison. The flat hold slack fell by 25 p
 the table offsets grew by 20 ps with the rebuilt top, both well inside their limits.
 
 Not run here: the kit's DRC with density rules and the stricter antenna deck, as
-before. ``lock`` is judged by the release runs in the working repository.
+before. ``lock`` is judged by the release runs below.
+
+Release runs
+------------
+
+The documents of this run were committed as cf64acb, which changes no input of the
+build. In the working repository at cf64acb, with ``build/`` linked to the clean run's
+build, we ran::
+
+   make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
+   make handoff check-handoff test-check-handoff THREADS=4
+
+Make found every stage up to date, so the first command ran the two release sign-off
+runs and the project's checks on the clean run's layouts, in 15 min 50 s. Both levels
+gave SIGNOFF PASS with nothing open. ``lock`` compared the locked limits, ``record``
+found all 18 figures of each level within 2% of ``runs/signoff.csv``, and the lane's
+``faults`` planted the R1 fault and saw the bench fail.
+
+::
+
+   SIGNOFF PASS dsc_lane: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS dsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's checks gave the same TARGET lines as the clean run. The hand-off views were
+built again under the release commit's name (38 files, 25 s with the check), and the
+integrator's check and its three bad inputs passed. The commit is tagged ``v1.0``.

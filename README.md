@@ -60,15 +60,19 @@ of that run are in `runs/excerpts/`, its figures in `runs/signoff.csv` and
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It contains the RTL (frozen at b08b510),
-the testbench and model, constraints of both modes, the flow and its scripts, the
-sign-off configurations, the documents and the run records. Its build is the run
-above, whose inputs the release commit leaves unchanged, and `make handoff` builds
-its hand-off views from it. To rebuild it:
+Release 1.0 is commit cf64acb, tagged `v1.0`. It contains the RTL (frozen at
+b08b510), the testbench and model, constraints of both modes, the flow and its
+scripts, the sign-off configurations, the documents and the run records. Its build
+is the run above, whose inputs the release commit leaves unchanged. On that build,
+at cf64acb, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels
+with nothing open (lock, goals, the planted fault and the recorded figures
+included) and the project's checks passed again, and `make handoff check-handoff
+test-check-handoff` built and checked the hand-off views (run record *Clean
+sign-off of both levels at one commit*). To rebuild it:
 
     git checkout v1.0
     ln -s /path/to/an/empty/folder build
-    make signoff          # both levels to GDS and their whole sign-off, about 32 minutes
+    make signoff          # both levels to GDS and their whole sign-off, 32 minutes on 15 cores
     make handoff          # the hand-off views under build/handoff/
 
 Everything that sign-off and the project's checks judge is closed. The
@@ -85,8 +89,8 @@ weaknesses listed below stay open.
   from a sign-off report, a review finding or a failing test.
 - Open, and listed as weaknesses rather than misses:
   - Three top mutants survive. None is visible in the functional mode, and each
-    shows only as a change that the interface leaves free (run record *Mutants*).
-  - The core reset's path into its synchroniser keeps 0.55 ns under its 8.68 ns
+    shows only as a change that the interface leaves free (run record *Mutation check and the bench's answers*).
+  - The core reset's path into its synchroniser keeps 0.59 ns under its 8.68 ns
     bound.
   - The top's timing views read up to 2.8 ns too much setup slack on the reset
     pins, because the model writer leaves out the reset bound. The integration notes
