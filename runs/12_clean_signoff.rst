@@ -94,8 +94,16 @@ sign-off runs, the project's target checks, scan shift and reset X check, the th
 offset tables, and the integrator's comparison. The flat hold slack fell by 25 ps and
 the table offsets grew by 20 ps with the rebuilt top, both well inside their limits.
 
-Not run here: the kit's DRC with density rules and the stricter antenna deck, as
-before. ``lock`` is judged by the release runs below.
+Not run here: the kit's DRC with density rules, as before. ``lock`` is judged by the
+release runs below.
+
+Sign-off's antenna check reads the routed wires, and the kit's antenna deck counts a
+driver that only a higher metal joins as a diode. We therefore also ran, once and by
+hand, a copy of the kit's antenna deck (``antenna.drc``) changed so that a driver
+joined only on a higher metal no longer counts as a diode, on the top's merged GDS of this run (``build/flow/dsc_top/final.gds``, the
+lanes and SRAMs included), in KLayout in batch mode. It took 11 min 26 s on one core
+and wrote a report with every antenna rule and no marker. It is not part of ``make
+signoff``, and a bad layout was not tried on it.
 
 Release runs
 ------------

@@ -96,9 +96,10 @@ weaknesses listed below stay open.
     pins, because the model writer leaves out the reset bound. The integration notes
     say so, and reset timing is signed off on the block.
   - The SRAM timing views are the kit's, with slow, typical and fast corners; the
-    kit's DRC ran without the density rules, the stricter antenna deck was not run,
-    and the lanes and SRAMs are black boxes in the top's DRC and LVS (the lane by
-    its own passing run).
+    kit's DRC ran without the density rules, and the lanes and SRAMs are black boxes
+    in the top's DRC and LVS (the lane by its own passing run). A stricter copy of
+    the kit's antenna deck ran once on the top's merged GDS of the clean run and
+    found nothing; it is not part of `make signoff`.
   - Equivalence of the lane's netlists runs with the checker's control rule off.
     One attempt to keep it on failed on the lane's registered reset
     ([tools/README.rst](tools/README.rst)).
