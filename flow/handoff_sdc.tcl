@@ -62,7 +62,7 @@ proc resolved_delay {command side budget ref} {
 
 # SOURCE STATEMENTS
 # The source is cut into statements, each with the comment lines right above it.
-# Conditionals are settled as above, helper sources dropped and variables put in
+# Conditionals are settled as above, sourced files dropped and variables put in
 # place, so the copy holds plain SDC commands alone.
 set channel [open $source_sdc r]
 set lines [split [read -nonewline $channel] \n]
