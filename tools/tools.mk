@@ -10,9 +10,9 @@ SYNTH_EFFORT ?= medium
 EQUIV_BUDGET_S ?= 3600
 
 # SYNTHESIS
-# The command line of one level; it also goes into the level's input stamp, so a changed
+# The command line of one level, whose top is SYNTH_TOP_LEVEL where that is set; it also goes into the level's input stamp, so a changed
 # option redoes the level.
-synth_command = $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -out $(BUILD)/synth/$(1) \
+synth_command = $(SYNTH) $(SYNTH_SCRIPT) -top $(or $(SYNTH_TOP_$(1)),$(1)) -out $(BUILD)/synth/$(1) \
 	-sdc $(SYNTH_SDC_$(1)) -threads $(THREADS) -effort $(SYNTH_EFFORT) \
 	$(foreach box,$(SYNTH_BOXES_$(1)),-blackbox $(box)) \
 	$(foreach lib,$(SYNTH_LIBS_$(1)),-lib $(lib)) \
