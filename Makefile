@@ -3,7 +3,7 @@ THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-chain signoff synth synth-lane synth-top equiv-lane equiv-lane-placed check-design check-lane check-top \
+.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco eco-src equiv-lane equiv-lane-placed check-design check-lane check-top check-eco eco-checks \
 	early early-lane early-top clean FORCE
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -24,11 +24,40 @@ SYNTH_LIBS_dsc_top := $(LANE_VIEW)
 LANE_SYNTH := $(BUILD)/synth/dsc_lane/synth.v
 TOP_SYNTH := $(BUILD)/synth/dsc_top/synth.v
 
+# RELEASE 1.1
+# The change after release 1.0 is a patch: eco/*.patch, applied in order to a copy of rtl/
+# and tb/ under $(ECO_SRC), whose design.json names the patched files. The committed RTL
+# stays release 1.0's. The patched top is synthesized as the level dsc_top_eco.
+ECO_SRC := $(BUILD)/eco/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := design.json $(sort $(wildcard rtl/*/*.v tb/*.sv)) $(ECO_PATCHES)
+SYNTH_TOP_dsc_top_eco := dsc_top
+SYNTH_RTL_dsc_top_eco = $(addprefix $(ECO_SRC)/,$(SYNTH_RTL_dsc_top))
+SYNTH_SDC_dsc_top_eco := $(SYNTH_SDC_dsc_top)
+SYNTH_BOXES_dsc_top_eco := dsc_lane
+SYNTH_LIBS_dsc_top_eco :=
+ECO_SYNTH := $(BUILD)/synth/dsc_top_eco/synth.v
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include tests/tests.mk
 include checks/checks.mk
+
+# PATCHED COPY
+# Rebuilt when the content of the committed RTL, bench or patches changes. A patch that does
+# not apply stops the build.
+$(ECO_DESIGN): $(call stamp,$(ECO_INPUTS))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, open(p + "design.json", "w"), indent=2)' $(ECO_SRC)
+	@echo "eco: $(words $(ECO_PATCHES)) patch(es) applied in $(ECO_SRC)"
+
+$(BUILD)/synth/dsc_top_eco/inputs.md5: $(ECO_DESIGN)
 
 # The layout's rules may name a placed lane netlist and placed databases for the early checks;
 # without them the checks fall back to the synthesized netlists.
@@ -51,10 +80,13 @@ $(BUILD)/synth/%/inputs.md5: FORCE
 	@{ md5sum $(SYNTH_RTL_$*) $(SYNTH_SDC_$*) $(SYNTH_LIBS_$*) $(SYNTH_SCRIPT); echo '$(call synth_command,$*)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+eco-src: $(ECO_DESIGN)
+
 # SYNTHESIS
 synth: synth-lane synth-top
 synth-lane: $(LANE_SYNTH)
 synth-top: $(TOP_SYNTH)
+synth-eco: $(ECO_SYNTH)
 
 # EQUIVALENCE
 equiv-lane: $(BUILD)/synth/dsc_lane/equiv/passed
@@ -65,11 +97,13 @@ equiv-lane-placed: $(BUILD)/synth/dsc_lane/equiv_placed/passed
 SIGNOFF_JOBS ?= 12
 CI_GROUPS := lock,design,bench,coverage,mutants
 
-check-design: check-lane check-top
+check-design: check-lane check-top check-eco
 check-lane:
 	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_lane
 check-top:
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top
+check-eco: $(ECO_DESIGN)
+	signoff run signoff/eco/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_eco
 
 early: early-lane early-top
 early-lane: $(LANE_EARLY_DATABASE)
@@ -80,30 +114,48 @@ early-top: $(TOP_EARLY_DATABASE) $(TOP_EARLY_VIEWS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-# Whole runs, the lane first, since the top's check of its levels reads the lane's verdict.
-# The project's own checks follow: the targets that sign-off does not measure, the scan
-# shift through every chain and the reset X check.
-signoff: synth layout views-lane
+# Whole runs, the lane first, since the tops' check of their levels reads the lane's verdict,
+# then release 1.0's top and the ECO of release 1.1 on it. The project's own checks follow
+# for both tops: the targets that sign-off does not measure, the scan shift through every
+# chain and the reset X check.
+signoff: synth layout views-lane layout-eco
 	@echo "signoff: layout done $$(date +%T), $(THREADS) threads"
 	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: dsc_lane done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: dsc_top done $$(date +%T), $(SIGNOFF_JOBS) jobs"
+	signoff run signoff/eco/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: dsc_top_eco done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top
-	@echo "signoff: project checks done $$(date +%T)"
+	@echo "signoff: project checks of release 1.0 done $$(date +%T)"
+	$(MAKE) --no-print-directory -k eco-checks
+	@echo "signoff: project checks of the ECO done $$(date +%T)"
+
+# The same checks on the ECO's top, with the 1.0 lanes. The chains keep the lengths that
+# release 1.0 stitched, and the reset X check reads the patched RTL and the ECO's netlist.
+ECO_SIGNOFF ?= $(BUILD)/signoff/dsc_top_eco
+
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-targets TOP_SIGNOFF=$(ECO_SIGNOFF) CHECK_TOP_FLOW=$(ECO_FLOW) \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top TOP_SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_BUILD=$(TEST_BUILD)/scan_eco || status=1; \
+	$(MAKE) --no-print-directory xprop-top XPROP_RTL="$(SYNTH_RTL_dsc_top_eco)" XPROP_TOP_NETLIST=$(ECO_FLOW)/final.v \
+	  XPROP_LANE_NETLIST=$(LANE_FLOW)/final.v XPROP_BUILD=$(TEST_BUILD)/xprop_eco || status=1; \
+	exit $$status
 
 # CI
-# The sign-off groups need only the sources, so both levels' groups run beside the chain of
+# The sign-off groups need only the sources, so both levels' and the ECO's groups run beside the chain of
 # build steps, at a pinned number of jobs and threads. Each step runs even when one before it
 # failed, keeps its log in build/ci, and the last line counts the verdicts.
-CI_SIGNOFF_JOBS ?= 5
-CI_CHECKS := check-lane check-top
+CI_SIGNOFF_JOBS ?= 4
+CI_CHECKS := check-lane check-top check-eco
 CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@$(MAKE) --no-print-directory -j 3 $(addprefix ci-step-,$(CI_CHECKS)) ci-chain
+	@$(MAKE) --no-print-directory -j 4 $(addprefix ci-step-,$(CI_CHECKS)) ci-chain
 	@passed=0; failed=0; \
 	for step in $(CI_CHECKS) $(CI_CHAIN); do \
 	  if [ "$$(cat $(CI_RESULTS)/$$step.verdict 2>/dev/null)" = PASS ]; then \
@@ -130,6 +182,6 @@ ci-step-%:
 	echo "$$verdict $* after $$(( $$(date +%s) - start )) s"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/signoff/ci
+	rm -rf $(BUILD)/synth $(BUILD)/eco $(BUILD)/signoff/ci
 
 FORCE:

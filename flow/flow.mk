@@ -209,6 +209,9 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 	  fi; \
 	done
 
+# RELEASE 1.1
+include flow/eco.mk
+
 # HAND-OFF VIEWS
 # The views of both levels for chip integration are built by flow/handoff.mk.
 include flow/handoff.mk

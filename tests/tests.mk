@@ -74,14 +74,18 @@ test-scan-shift: $(SCAN_BUILD)/lane_cut.v $(SCAN_BUILD)/lane_skip.v $(SCAN_BUILD
 
 # FOUR-STATE RESET
 # The RTL and the top's synthesized netlist, with the lane's synthesized netlist in its four
-# instances, each from unknown registers through both resets and each reset alone.
+# instances, each from unknown registers through both resets and each reset alone. Other
+# netlists, such as the ECO's routed one, are named by XPROP_TOP_NETLIST and XPROP_LANE_NETLIST.
 XPROP_OUTPUTS := west_ready east_valid east_last ahb_readyout ahb_resp
 
-xprop-top: $(XPROP_RTL) $(TOP_SYNTH) $(LANE_SYNTH) $(XPROP_BENCH) $(CELL_MODELS)
+XPROP_TOP_NETLIST ?= $(TOP_SYNTH)
+XPROP_LANE_NETLIST ?= $(LANE_SYNTH)
+
+xprop-top: $(XPROP_RTL) $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP_BENCH) $(CELL_MODELS)
 	@mkdir -p $(XPROP_BUILD)
 	@$(call run_or_show,$(XPROP_BUILD)/rtl.log,$(call sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_RTL) $(XPROP_BENCH),,,$(XPROP_BUILD)/rtl.log))
 	@grep -h "checked from\|west_ready all\|samples\|XPROP PASS" $(XPROP_BUILD)/rtl.log | sed 's/^/rtl: /'
-	@$(call run_or_show,$(XPROP_BUILD)/synth.log,$(call gate_sim_run,xprop_tb,$(CELL_MODELS),$(TOP_SYNTH) $(LANE_SYNTH) $(XPROP_BENCH),,,$(XPROP_BUILD)/synth.log))
+	@$(call run_or_show,$(XPROP_BUILD)/synth.log,$(call gate_sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP_BENCH),,,$(XPROP_BUILD)/synth.log))
 	@grep -h "checked from\|west_ready all\|samples\|XPROP PASS" $(XPROP_BUILD)/synth.log | sed 's/^/netlist: /'
 
 # Each listed output in turn is forced unknown for a few cycles of the RTL run.

@@ -1,0 +1,28 @@
+# RELEASE 1.1 ECO
+# The rounding change on release 1.0's routed top, in a folder of its own. Its stages start
+# from the 1.0 database and never run a 1.0 stage again; the last one is release 1.0's own
+# finishing stage (fill, checks and reports).
+ECO_FLOW := $(FLOW_BUILD)/dsc_top_eco
+eco_env = $(top_env) RESULTS_DIR=$(ECO_FLOW) START_DB=$(TOP_FLOW)/final.odb
+
+.PHONY: layout-eco picture-eco
+
+$(ECO_FLOW)/6_patch.odb: $(TOP_FLOW)/final.odb $(call stamp,$(TOP_SDC)) $(call stamp,$(FLOW_COMMON)) \
+		$(call stamp,flow/stages.tcl) $(call stamp,flow/top/settings.tcl) $(call stamp,flow/top_eco/patch.tcl)
+	$(call run_stage,$(eco_env),flow/top_eco/patch.tcl,$(ECO_FLOW)/logs/6_patch.log)
+
+$(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/6_patch.odb $(call stamp,$(TOP_SHIFT_SDC)) $(call stamp,flow/top_eco/repair.tcl)
+	$(call run_stage,$(eco_env),flow/top_eco/repair.tcl,$(ECO_FLOW)/logs/7_eco.log)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/7_eco.odb $(call stamp,flow/top/finish.tcl)
+	$(call run_stage,$(eco_env),flow/top/finish.tcl,$(ECO_FLOW)/logs/8_finish.log)
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb ;
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(LANE_FLOW)/final.gds $(call stamp,flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py --def $< --top dsc_top --map $(PLATFORM_DIR)/sg13g2.map --out $@ \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS),--gds $(gds)) \
+	  > $(ECO_FLOW)/logs/9_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/9_gds.log; rm -f $@; exit 1; }
+	tail -1 $(ECO_FLOW)/logs/9_gds.log
+
+layout-eco: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_SYNTH)
