@@ -3,15 +3,17 @@ HANDOFF_LEVELS := dsc_lane dsc_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: views-top check-handoff test-check-handoff view-sessions
+.PHONY: views-top views-eco check-handoff test-check-handoff view-sessions
 
 # CI runs the integrator's check and its bad cases.
 CI_HANDOFF := check-handoff test-check-handoff
 
+# Release 1.1: the lane of release 1.0 and the top after the rounding ECO.
+HANDOFF_RELEASE := 1.1
 handoff_flow_dsc_lane = $(LANE_FLOW)
-handoff_flow_dsc_top = $(TOP_FLOW)
+handoff_flow_dsc_top = $(ECO_FLOW)
 handoff_env_dsc_lane = $(lane_env)
-handoff_env_dsc_top = $(top_env) BLOCK_LIBS_TYP=$(LANE_TYP_LIB)
+handoff_env_dsc_top = $(eco_env) BLOCK_LIBS_TYP=$(LANE_TYP_LIB)
 handoff_blocks_dsc_lane :=
 handoff_blocks_dsc_top = $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB)
 
@@ -26,29 +28,35 @@ $(STAMPS)/handoff_commit.txt: FORCE
 	@echo "$(HANDOFF_COMMIT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# PARASITICS
-# The lane's are written in flow/flow.mk, since its views read them.
-$(TOP_FLOW)/parasitics/$(spef_name_typ).spef: $(TOP_FLOW)/final.odb $(call stamp,flow/spef.tcl)
-	$(call run_stage,$(top_env) CORNERS=slow SPEF_DIR=$(@D),flow/spef.tcl,$(TOP_FLOW)/logs/spef.log)
+# PARASITICS AND TOP VIEWS
+# The lane's parasitics are written in flow/flow.mk, since its views read them. The top's
+# views are built for release 1.0's top and for the ECO's. Each corner's Liberty comes from a
+# session of its own, on that corner's parasitics; the slow session also writes the abstract.
+# top_views FLOW, ENVIRONMENT
+define top_views
+$(1)/parasitics/$(spef_name_typ).spef: $(1)/final.odb $(call stamp,flow/spef.tcl)
+	$$(call run_stage,$(2) CORNERS=slow SPEF_DIR=$$(@D),flow/spef.tcl,$(1)/logs/spef.log)
 
-$(TOP_FLOW)/parasitics/$(spef_name_slow).spef $(TOP_FLOW)/parasitics/$(spef_name_fast).spef: $(TOP_FLOW)/parasitics/$(spef_name_typ).spef ;
+$(1)/parasitics/$(spef_name_slow).spef $(1)/parasitics/$(spef_name_fast).spef: $(1)/parasitics/$(spef_name_typ).spef ;
 
-# TOP VIEWS
-# Each corner's Liberty comes from a session of its own, on that corner's parasitics;
-# the slow session also writes the abstract.
-TOP_VIEWS := $(TOP_FLOW)/views
-TOP_LEF := $(TOP_VIEWS)/dsc_top.lef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(1),$(2),$(corner))))
+
+$(1)/views/dsc_top.lef: $(1)/views/dsc_top_slow.lib
+endef
 
 define top_view_rule
-$(TOP_VIEWS)/dsc_top_$(1).lib: $(TOP_FLOW)/final.odb $(TOP_FLOW)/parasitics/$(spef_name_$(1)).spef $(handoff_blocks_dsc_top) \
+$(1)/views/dsc_top_$(3).lib: $(1)/final.odb $(1)/parasitics/$(spef_name_$(3)).spef $(handoff_blocks_dsc_top) \
 		$(call stamp,$(TOP_SDC)) $(call stamp,flow/top/views.tcl)
-	$$(call run_stage,$$(handoff_env_dsc_top) CORNERS=$(1) SPEF=$(TOP_FLOW)/parasitics/$(spef_name_$(1)).spef $(if $(filter slow,$(1)),WRITE_LEF=1),flow/top/views.tcl,$(TOP_FLOW)/logs/views_$(1).log)
+	$$(call run_stage,$(2) BLOCK_LIBS_TYP=$(LANE_TYP_LIB) CORNERS=$(3) SPEF=$(1)/parasitics/$(spef_name_$(3)).spef $(if $(filter slow,$(3)),WRITE_LEF=1),flow/top/views.tcl,$(1)/logs/views_$(3).log)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(corner))))
 
-$(TOP_LEF): $(TOP_VIEWS)/dsc_top_slow.lib
+$(eval $(call top_views,$(TOP_FLOW),$$(top_env)))
+$(eval $(call top_views,$(ECO_FLOW),$$(eco_env)))
 
-views-top: $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dsc_top_$(corner).lib)
+TOP_LEF := $(TOP_FLOW)/views/dsc_top.lef
+ECO_LEF := $(ECO_FLOW)/views/dsc_top.lef
+views-top: $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FLOW)/views/dsc_top_$(corner).lib)
+views-eco: $(ECO_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(ECO_FLOW)/views/dsc_top_$(corner).lib)
 
 # CONSTRAINTS
 # A copy of each mode's constraints a corner, with the budgets' reference resolved on the
@@ -67,7 +75,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(handoff_flow_$(level))/sdc/$(level).$(mode).$(corner).sdc)))
-HANDOFF_SPEFS := $(foreach flow,$(LANE_FLOW) $(TOP_FLOW),$(foreach corner,$(HANDOFF_CORNERS),$(flow)/parasitics/$(spef_name_$(corner)).spef))
+HANDOFF_SPEFS := $(foreach flow,$(LANE_FLOW) $(ECO_FLOW),$(foreach corner,$(HANDOFF_CORNERS),$(flow)/parasitics/$(spef_name_$(corner)).spef))
 
 # HAND-OFF FOLDER
 # handoff_copy LEVEL: the level's routed database, DEF, GDS, netlist, views, parasitics,
@@ -81,11 +89,11 @@ handoff_copy = folder=$(HANDOFF)/$(1); flow=$(handoff_flow_$(1)); \
 	cp $$flow/sdc/$(1).*.sdc $$folder/ && \
 	cp $$flow/reports/offsets.txt $$folder/$(1)_offsets.txt
 
-handoff: layout views-lane views-top $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call stamp,flow/handoff_readme.py)
+handoff: layout-eco views-lane views-eco $(TOP_LEF) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call stamp,flow/handoff_readme.py)
 	rm -rf $(HANDOFF)
 	$(call handoff_copy,dsc_lane)
 	$(call handoff_copy,dsc_top)
-	$(PYTHON_EXE) flow/handoff_readme.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) > $(HANDOFF)/README.txt
+	$(PYTHON_EXE) flow/handoff_readme.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) --release $(HANDOFF_RELEASE) > $(HANDOFF)/README.txt
 	cd $(HANDOFF) && { echo "# sha256 of every hand-off file, built from commit $(HANDOFF_COMMIT)"; \
 	  find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > MANIFEST
 	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files from commit $(HANDOFF_COMMIT) in $(HANDOFF)"
@@ -94,7 +102,8 @@ handoff: layout views-lane views-top $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call sta
 # The top as an integrator reads it: its abstract and Liberty under a chip-level wrapper,
 # with the port copy of the constraints. A session fails on an unconstrained endpoint or on
 # a constraint that matches nothing. The flat sessions time both levels' netlists and
-# parasitics from the hand-off folder against the same budgets, for the comparison.
+# parasitics from the hand-off folder against the same budgets, for the comparison. The top's
+# abstract must keep release 1.0's size, pins, shapes, obstructions and pin order.
 INTEGRATION_BUILD := $(BUILD)/tests/integration
 INTEGRATION_SDC_DIR ?= $(HANDOFF)/dsc_top
 # The timing views model the functional mode alone, so the wrapper is timed in that mode
@@ -141,10 +150,15 @@ check-handoff: handoff
 	done; done
 	@python3 tests/integration/compare.py $(INTEGRATION_BUILD)/*.log > $(INTEGRATION_BUILD)/comparison.txt
 	@cat $(INTEGRATION_BUILD)/comparison.txt
+	@python3 tests/integration/compare_lef.py $(TOP_LEF) $(HANDOFF)/dsc_top/dsc_top.lef > $(INTEGRATION_BUILD)/abstract.txt; \
+	  status=$$?; cat $(INTEGRATION_BUILD)/abstract.txt; exit $$status
 
 # Each case under tests/integration/cases spoils the top's constraints by a sed script,
-# whose first line gives the message that must stop the view sessions.
+# whose first line gives the message that must stop the view sessions. Each case under
+# tests/integration/lef_cases spoils the top's abstract, which the comparison with release
+# 1.0's abstract must refuse.
 INTEGRATION_CASES := $(sort $(wildcard tests/integration/cases/*.sed))
+LEF_CASES := $(sort $(wildcard tests/integration/lef_cases/*.sed))
 
 test-check-handoff: handoff
 	@for case in $(INTEGRATION_CASES); do \
@@ -156,6 +170,18 @@ test-check-handoff: handoff
 	    echo "FAIL $$name: the check passed it"; exit 1; \
 	  elif ! grep -q "$$expect" $$log; then \
 	    echo "FAIL $$name: refused, but without '$$expect'"; tail -20 $$log; exit 1; \
+	  else \
+	    echo "ok   $$name: $$(grep -m1 "$$expect" $$log)"; \
+	  fi; \
+	done
+	@for case in $(LEF_CASES); do \
+	  name=$$(basename $$case .sed); folder=$(INTEGRATION_BUILD)/lef_cases; log=$$folder/$$name.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  mkdir -p $$folder && sed -f $$case $(HANDOFF)/dsc_top/dsc_top.lef > $$folder/$$name.lef; \
+	  if python3 tests/integration/compare_lef.py $(TOP_LEF) $$folder/$$name.lef > $$log 2>&1; then \
+	    echo "FAIL $$name: the comparison passed it"; exit 1; \
+	  elif ! grep -q "$$expect" $$log; then \
+	    echo "FAIL $$name: refused, but without '$$expect'"; tail -5 $$log; exit 1; \
 	  else \
 	    echo "ok   $$name: $$(grep -m1 "$$expect" $$log)"; \
 	  fi; \

@@ -7,6 +7,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--commit", required=True)
+parser.add_argument("--release", required=True)
 args = parser.parse_args()
 
 
@@ -50,8 +51,11 @@ say = lines.append
 say("Mistletoe-DSC hand-off views")
 say("============================")
 say("")
-say("Built by 'make handoff' from commit %s. MANIFEST holds the sha256 of every file;" % args.commit)
-say("'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
+say("Release %s, built by 'make handoff' from commit %s. MANIFEST holds the sha256 of every" % (args.release, args.commit))
+say("file; 'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
+say("")
+say("The lane is release 1.0's. The top is release 1.0's routed top after the ECO of release 1.1,")
+say("which rounds the pixel counts half up (the specification's section Changes after release 1.0).")
 say("")
 say("Each level has a folder of its own, dsc_lane and dsc_top. The top contains four dsc_lane")
 say("instances and two table SRAMs, each lane three more, 14 RM_IHPSG13_2P_512x32_c2_bm_bist in all.")
