@@ -183,3 +183,58 @@ are recorded in ``runs/``.
      - ``hresetn`` is synchronised into ``clk_core`` on both edges and applied
        as a synchronous reset after any started access has finished.
      - ahb_reset
+
+
+Release 1.1 change
+------------------
+
+The plan of the rounding change of release 1.1 (*Mistletoe-DSC specification*,
+section Changes after release 1.0) was reviewed in its first form, and five
+faults were fixed before any work. The runs named in the last column are
+described in run record *Release 1.1: rounding ECO on the released top*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A sign-off configuration for the ECO under another file name would not
+       include the locked limits of the top, and the lock check would not
+       notice.
+     - serious
+     - The configuration is ``signoff/eco/dsc_top.toml``, whose stem names the
+       top's locked limits, which it includes.
+     - sign-off ``lock`` of the ECO's configuration, which lists the limits item
+   * - E2
+     - A directed case with ``W_b`` 1.0 cannot show the rounding of the second
+       shift, since that product is then exact.
+     - moderate
+     - The case uses ``W_b`` 1.375 with ``n_b`` 3 and ``f`` 1.5, which gives 7
+       in release 1.1, 5 in release 1.0 and 6 with one rounding only.
+     - tables, against the typed-in count
+   * - E3
+     - The error figure of release 1.0 could not come from the patched bench on
+       the 1.0 RTL, because the compare with the model stops the run first.
+     - moderate
+     - The model keeps the 1.0 arithmetic behind ``+arithmetic=1.0``.
+     - workload with ``+arithmetic=1.0`` on the 1.0 RTL
+   * - E4
+     - Specification changes inside the patch would leave the committed
+       documents stating the 1.0 arithmetic for the 1.1 views.
+     - moderate
+     - The specification states release 1.1 and keeps the 1.0 arithmetic in a
+       section on the changes. Only the RTL, the model and the bench change go
+       into the patch.
+     - document only
+   * - E5
+     - The plan gave the bias as a flat 8 counts, but it depends on the
+       weights and on the products' fractions.
+     - minor
+     - The specification derives it per segment and gives the measured figure
+       of both releases.
+     - workload, ``FIGURE pixel_error_mcounts``

@@ -7,7 +7,10 @@ reset and scan pins. Inside it, the lane partition ``dsc_lane`` is placed four
 times and has its own ports, which the top connects. This document gives what
 can be observed at these ports and registers. The word formats, the window rules
 and the pixel arithmetic are in *Mistletoe-DSC specification*, sections Formats,
-Lane partition and Top.
+Lane partition and Top. This document describes release 1.1, which rounds the
+pixel counts half up and keeps every port and register of the first release.
+The changes are listed in *Mistletoe-DSC specification*, section Changes after
+release 1.0.
 
 Every ``clk_core`` port of either level is timed at the rising edge, and a
 valid/ready transfer takes place when valid and ready are both high at an edge.

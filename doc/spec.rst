@@ -20,7 +20,9 @@ macro ``RM_IHPSG13_2P_512x32_c2_bm_bist``, three in each lane and two in the
 top, each used through the wrapper ``dsc_sram_512x32``.
 
 The ports and registers are specified in *Mistletoe-DSC ports and registers*.
-The chip integrator's notes are in *Mistletoe-DSC integration notes*.
+The chip integrator's notes are in *Mistletoe-DSC integration notes*. This
+specification describes release 1.1, and section Changes after release 1.0 gives
+what differs from the first release.
 
 
 Data flow
@@ -409,23 +411,30 @@ n3). The datapath computes, exactly and with the widths given:
    * - ``f = F + ((S * frac) >> 12)``
      - 17
      - no saturation
-   * - ``c_b = (n_b * f) >> 14``
+   * - ``c_b = (n_b * f + 2^13) >> 14``
      - 19
-     - for b = 0 to 3
+     - for b = 0 to 3, rounded half up
    * - ``W_b`` from weight word ``{strip, s, b[1]}``, half ``b[0]``
      - 16
      -
-   * - ``v_b = (c_b * W_b) >> 14``
+   * - ``v_b = (c_b * W_b + 2^13) >> 14``
      - 21
-     -
+     - rounded half up
    * - ``P_b = min(65535, sum of v_b over the 8 segments)``
      - 16
      - pixel count of bin b
 
+The widths hold with rounding at the largest inputs
+(``n_b`` 65535, ``f`` 131071, ``W_b`` 65535), where ``c_b`` is 524,276 and
+``v_b`` is 2,097,072, below 2^21 (2,097,152).
+
 The datapath takes one counter word per cycle. Both words of a segment are
 needed for its total before the dead-time read, and the first word is buffered.
 Each table is read on its own port A. The multiplies are pipelined for 8.68 ns
-at the slow corner.
+at the slow corner. The rounding half 2^13 is added into the low slice of each
+product, ``n_b`` times ``f[5:0]`` (at most 65535 x 63 + 8192 = 4,136,897, below
+2^22) and ``c_b`` times ``W_b[4:0]`` (at most 524287 x 31 + 8192 = 16,261,089,
+below 2^24), so the rounding needs no extra register bit and no pipeline cycle.
 
 The datapath never stalls. The output holds three pixel words, the east
 register and a two-word queue, and holds ``east_data`` while ``east_valid`` is
@@ -1104,3 +1113,85 @@ The findings are listed in *Mistletoe-DSC design review*. Scan shift through
 every chain runs on the final netlists of both levels, and the offset table,
 hold at both corners, the grid check and the port budgets are checked at
 sign-off.
+
+
+Changes after release 1.0
+-------------------------
+
+Release 1.0 is commit cf64acb. Release 1.1 changes the rounding
+of the pixel datapath. Release 1.0 truncated at both shifts::
+
+  c_b = (n_b * f) >> 14
+  v_b = (c_b * W_b) >> 14
+
+Release 1.1 rounds half up at both, as given in section Pixel datapath. The
+change is made as an ECO on the routed top of release 1.0, and the lane partition
+is not changed.
+
+Why the rounding changed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Truncation always errs low. Where the fractions of both products are spread
+evenly, ``c_b`` loses half a count on average, which the weight scales to
+``W_b/2`` in ``v_b``, and the second shift loses another half. Each segment
+therefore reads about ``W_b/2 + 1/2`` counts low, and a pixel count, the sum of
+eight segments, reads about 8 counts low for weights spread around 1.0 and
+about 9 for weights of 1.0 to 1.5. A product that is exact loses nothing, so with
+weights of exactly 1.0 only the first shift loses, about 4 counts a pixel.
+
+The loss thus depends on the table contents and on the counts, and
+reconstruction cannot remove it. In photon-starved projections, with tens of
+counts per pixel per frame, it is several percent of the count. With rounding
+half up, the error of each shift is centred on zero where the fractions of the
+products are spread evenly.
+
+They are not spread evenly where a segment holds few counts and its factor lies
+just above 1.0. Then ``n_b * f`` lies just above a whole count, and the first
+shift rounds the excess down as truncation did. This residual shrinks as the
+counts grow. The testbench's workload run has this kind of traffic, about eight
+counts a segment and bin with factors of 1.0 to 1.125 and weights of 1.0 to 1.5.
+Its mean error of the unsaturated pixel counts against exact arithmetic is
+-8.423 counts with the arithmetic of release 1.0 and -0.514 counts with that of
+release 1.1. Other seeds of the same run give -0.33 to -1.30 counts in release
+1.1, so the goal of at most 0.5 count is not met on this traffic. The rounding
+removes about 94% of the bias there.
+
+Worked example
+~~~~~~~~~~~~~~
+
+We take ``n_b`` 3, ``f`` 1.5 (dead-time word with F 0x6000 and S 0) and
+``W_b`` 1.375 (weight 0x5800). Each product has a fraction of at least one
+half, so every shift that rounds adds one count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - rounding
+     - ``c_b``
+     - ``v_b``
+   * - none (release 1.0)
+     - 4
+     - 5
+   * - first shift only
+     - 5
+     - 6
+   * - second shift only
+     - 4
+     - 6
+   * - both shifts (release 1.1)
+     - 5
+     - 7
+
+The exact value is 6.1875. The case is chosen so that release 1.0, release 1.1
+and rounding at only one of the shifts give three different counts. A single segment can still be off by up to ``W_b/2 + 1/2``,
+because rounding removes the bias and not the error of each segment.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The dead-time factor ``f`` and its interpolation, the saturation of ``P_b`` at
+65535 and every width in the arithmetic table are as in release 1.0. The pixel
+word, the ports, the registers and the throughput do not change. Because the
+rounding adds no pipeline cycle, the first pixel word still leaves 38 cycles
+after a frame's last counter write (section Latency budgets).
