@@ -10,6 +10,24 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set start_cells [llength [standard_cells]]
 
+# CHANGED STAGES
+# Worst setup at slow and hold at fast into the two product stages, and into
+# their low slices alone, on extracted wires before and after the change.
+set stage_groups {product product_a_low product_b_low weighted weighted_a_low weighted_b_low}
+
+proc stage_slacks {} {
+  global stage_groups
+  set found {}
+  foreach group $stage_groups {
+    set pins [get_pins u_pixel_path.${group}*/D]
+    lappend found $group [lindex [worst_path max input $pins slow] 0] [lindex [worst_path min input $pins fast] 0]
+  }
+  return $found
+}
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set before [stage_slacks]
+
 # ROUNDING HALF
 # Release 1.1 adds 2^13 to the low slice of each product register, whose value
 # never reaches 2^22 (counts) or 2^24 (weights) with it. The slice's old next
@@ -156,7 +174,12 @@ save_stage 6_patch
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_stage 6_patch
 report_hold 6_patch
+set after [stage_slacks]
 set channel [open $results/reports/6_patch.rpt a]
 puts $channel "cells added [llength $added], standard cells [llength [standard_cells]] against $start_cells"
+puts $channel [format "%-16s %16s %16s" "registers" "slow setup" "fast hold"]
+foreach {group setup hold} $before {group_after setup_after hold_after} $after {
+  puts $channel [format "%-16s %7.3f -> %6.3f %7.3f -> %6.3f" $group $setup $setup_after $hold $hold_after]
+}
 puts $channel "router markers $markers, antenna violations $antennas"
 close $channel
