@@ -26,3 +26,11 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(LANE_FLOW)/final.gds $(call stamp
 	tail -1 $(ECO_FLOW)/logs/9_gds.log
 
 layout-eco: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_SYNTH)
+
+# The ECO's new cells, highlighted in a close-up of the routed top.
+$(ECO_FLOW)/patch.png: $(ECO_FLOW)/final.def $(LANE_LEF) $(call stamp,flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_WIDTH=320 \
+	  PICTURE_HIGHLIGHT='round_*' BLOCK_LEFS=$(LANE_LEF) PICTURE=$(abspath $@) $(VIEWER) -no_init -exit flow/picture.tcl \
+	  > $(ECO_FLOW)/logs/picture.log 2>&1
+
+picture-eco: $(ECO_FLOW)/patch.png
