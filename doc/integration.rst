@@ -301,7 +301,28 @@ with a manifest of their checksums and the commit they came from.
 ``make check-handoff`` reads the top's LEF, Liberty and hand-off SDC in a fresh
 OpenROAD session against a wrapper that instantiates ``dsc_top``. It finds every
 object that the constraints name and no unconstrained endpoint, and compares the
-port slacks with flat timing of both levels' netlists and parasitics.
+port slacks with flat timing of both levels' netlists and parasitics. It also
+compares the top's abstract with release 1.0's.
+
+
+Release 1.1
+-----------
+
+Release 1.1 rounds the pixel counts half up (*Mistletoe-DSC specification*,
+section Changes after release 1.0). It is an ECO of 72 cells on the routed top of
+release 1.0, and the lane is release 1.0's. ``make handoff`` now builds the views
+of release 1.1: the ECO'd top's database, GDS, LEF, Liberty, netlist, SPEF, SDC and
+offset table, with release 1.0's lane views.
+
+For the chip, the block is the same as in release 1.0. The ports, the pins, their
+shapes and order, the outline, the obstructions, the clock trees and every
+placed cell of release 1.0 are unchanged, as sign-off's ``frozen`` check and the
+abstract comparison in ``make check-handoff`` show. The antenna figures of two
+pins, ``ahb_wdata[30]`` and ``core_rst_n``, differ from release 1.0's, because the
+router rerouted their nets next to the new cells. The constraints are
+unchanged, and the timing views and offsets are written anew from the ECO'd
+database. The figures in the sections above are release 1.0's; those of release
+1.1 are in the README's target table.
 
 
 What was not checked
@@ -321,5 +342,6 @@ What was not checked
   behavioural model of the macro. Collisions of a read and a write on one
   address are kept out by the design and checked by a testbench assertion on
   every macro, not by the model.
-* DRC ran without the density rules, and the kit's stricter antenna deck was
-  not run on the top.
+* DRC ran without the density rules. A stricter copy of the kit's antenna deck
+  ran by hand on the top's merged GDS of release 1.0, and not as part of the
+  sign-off.

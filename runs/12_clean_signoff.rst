@@ -128,4 +128,4 @@ found all 18 figures of each level within 2% of ``runs/signoff.csv``, and the la
 
 The project's checks gave the same TARGET lines as the clean run. The hand-off views were
 built again under the release commit's name (38 files, 25 s with the check), and the
-integrator's check and its three bad inputs passed. The commit is tagged ``v1.0``.
+integrator's check and its three bad inputs passed. Release 1.0 is named by this commit.

@@ -161,6 +161,56 @@ slice at 0, which shows only with more than about 4,100 hits on one counter with
 saturated pixel. No run reaches that. These are listed as a weakness, and the RTL was not
 changed for them.
 
+Clean run
+---------
+
+We cloned commit eada31e into a new folder, made ``build/`` a link to a new empty folder,
+and ran, with an empty ``HOME`` and ``TMPDIR=/tmp``::
+
+   make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+   make handoff check-handoff test-check-handoff THREADS=4
+
+The first command took 50 min 3 s and ended with exit 0, the second 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - threads or jobs
+     - wall time
+     - result
+   * - synthesis, both layouts of release 1.0, the ECO, GDS and views
+     - 4 threads
+     - 3 min 45 s
+     - no router marker; the ECO's DEF equals that of the working build
+   * - ``signoff run signoff/dsc_lane.toml``
+     - 12 jobs
+     - 13 min 10 s
+     - SIGNOFF PASS, figures as in release 1.0
+   * - ``signoff run signoff/dsc_top.toml``
+     - 12 jobs
+     - 15 min 13 s
+     - SIGNOFF PASS, figures as in release 1.0
+   * - ``signoff run signoff/eco/dsc_top.toml``
+     - 12 jobs
+     - 16 min 54 s
+     - SIGNOFF OPEN, 30 checks pass, ``goals`` open on the error figure
+   * - project checks of release 1.0 and of the ECO
+     - 4 threads
+     - 1 min 1 s
+     - every TARGET item passes, SCAN PASS on 20 chains, XPROP PASS on both
+   * - hand-off of release 1.1, integrator's check and its bad cases
+     - 4 threads
+     - 40 s
+     - 38 files, no unconstrained endpoint, LEF PASS, five bad inputs refused
+
+``lock`` was not applicable in the clone, which has no locked copy beside it. ``--record``
+added the ECO's figures to ``runs/signoff.csv``. Excerpts are in
+``runs/excerpts/dsc_top_eco_signoff.txt``, ``eco_checks.txt``, ``eco_stage.txt`` and
+``handoff_check_1_1.txt``. The stricter copy of the kit's antenna deck (run record *Clean
+sign-off of both levels at one commit*) ran once by hand on the ECO'd top's merged GDS of
+this run. It took 13 min 38 s on one core and found no marker.
+
 What failed on the way
 ----------------------
 

@@ -14,5 +14,8 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 13,12_clean_signoff.rst,cdb0396,both,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS at both levels in a fresh clone, before the bench changes"
 14,12_clean_signoff.rst,7afee38,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF PASS, make signoff from a fresh clone, fault planted and caught"
 15,12_clean_signoff.rst,7afee38,dsc_top,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS, same run; own checks, scan shift, reset X and integrator's check pass"
-16,12_clean_signoff.rst,cf64acb,dsc_lane,release,1.019,0,0.096,0,0,285104,"signoff run --release: SIGNOFF PASS, nothing open; tagged v1.0"
+16,12_clean_signoff.rst,cf64acb,dsc_lane,release,1.019,0,0.096,0,0,285104,"signoff run --release: SIGNOFF PASS, nothing open; release 1.0"
 17,12_clean_signoff.rst,cf64acb,dsc_top,release,0.545,0,0.130,0,0,228623,"signoff run --release: SIGNOFF PASS, nothing open; own checks and integrator's check pass"
+18,13_eco_rounding.rst,eada31e,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF PASS, make signoff from a fresh clone with the ECO, figures as in release 1.0"
+19,13_eco_rounding.rst,eada31e,dsc_top,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS, same run, release 1.0's top rebuilt unchanged"
+20,13_eco_rounding.rst,eada31e,dsc_top_eco,sign-off,0.544,0,0.130,0,0,229458,"SIGNOFF OPEN, same run: 72 cells added, none moved, 147 nets rerouted; error goal open at -514 against -500"
