@@ -211,6 +211,20 @@ added the ECO's figures to ``runs/signoff.csv``. Excerpts are in
 sign-off of both levels at one commit*) ran once by hand on the ECO'd top's merged GDS of
 this run. It took 13 min 38 s on one core and found no marker.
 
+Release run
+-----------
+
+The records of the clean run were committed as 5bf3333, which changes no input of the
+build. In the working repository at 5bf3333, with ``build/`` linked to the clean run's
+build, we ran::
+
+   signoff run signoff/eco/dsc_top.toml -j 12 --release --out build/signoff/release/dsc_top_eco
+
+It gave SIGNOFF FAIL with 32 checks passing, ``lock`` (the locked limits item
+included), ``faults`` and ``record`` among them. ``goals`` failed on the error figure
+alone, since a release run counts an open row as a failure
+(``runs/excerpts/dsc_top_eco_release.txt``). Release 1.1 is therefore not signed off.
+
 What failed on the way
 ----------------------
 

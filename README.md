@@ -22,7 +22,8 @@ floorplan section.
 
 ## Release 1.1
 
-Release 1.1 rounds half up at both shifts of the pixel datapath,
+Release 1.1 is commit 5bf3333, whose build inputs are those of commit eada31e. It
+rounds half up at both shifts of the pixel datapath,
 `c_b = (n_b * f + 2^13) >> 14` and `v_b = (c_b * W_b + 2^13) >> 14`, where release
 1.0 truncated (the specification's section *Changes after release 1.0*).
 
@@ -42,7 +43,10 @@ Release 1.1 rounds half up at both shifts of the pixel datapath,
   at -0.514 count, against -8.423 with release 1.0's arithmetic. At a few counts a
   segment with factors just above 1.0 the first shift still rounds the excess down
   (run record *Release 1.1: rounding ECO on the released top*). The goal stays, and
-  the miss is an open row in `signoff/pending`. Every other check passes.
+  the miss is an open row in `signoff/pending`. Every other check passes. The
+  release sign-off of the ECO's configuration at 5bf3333 (`--release`, on the build
+  of the run below) gave SIGNOFF FAIL on that goal alone, with the other 32 checks
+  passing, lock and the recorded figures included.
 
 ![New cells of the ECO](doc/images/dsc_top_eco_cells.png)
 
@@ -81,12 +85,12 @@ the lanes, each level with sign-off's parasitics.
 | hand-off abstract | release 1.0's | size, pins, shapes, obstructions and order equal; two pins with other antenna figures |
 
 Excerpts of that run are in `runs/excerpts/` (`dsc_top_eco_signoff.txt`,
-`eco_checks.txt`, `eco_stage.txt`, `handoff_check_1_1.txt`), and its recorded figures
-in `runs/signoff.csv`.
+`eco_checks.txt`, `eco_stage.txt`, `handoff_check_1_1.txt`, and the release run's
+`dsc_top_eco_release.txt`), and its recorded figures in `runs/signoff.csv`.
 
 To rebuild release 1.1 or release 1.0, check out its commit into a fresh clone:
 
-    git checkout eada31e  # the build inputs of release 1.1; cf64acb for release 1.0
+    git checkout 5bf3333  # release 1.1; cf64acb for release 1.0
     ln -s /path/to/an/empty/folder build
     make signoff          # 1.1: both levels, the ECO and three sign-off runs, 50 minutes on 15 cores
     make handoff          # the hand-off views under build/handoff/
