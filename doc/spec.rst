@@ -1050,7 +1050,11 @@ word, accidental snapshot and register against the reference model. It has the
 runs below, each chosen with ``+test=NAME``. Every run also measures both
 latency bounds, and the workload run prints ``FIGURE events_per_cycle`` (goal at
 least 4.0), ``FIGURE pixel_latency_cycles`` (goal at most 48) and
-``FIGURE event_latency_margin_cycles`` (goal at least 0).
+``FIGURE event_latency_margin_cycles`` (goal at least 0). From release 1.1 on it
+also prints ``FIGURE pixel_error_mcounts``, the mean error of the unsaturated
+pixel counts against exact arithmetic in thousandths of a count (goal at most 500
+either way). The model of release 1.1 keeps the arithmetic of release 1.0 behind
+``+arithmetic=1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -1094,8 +1098,10 @@ least 4.0), ``FIGURE pixel_latency_cycles`` (goal at most 48) and
      - S3
    * - tables
      - table load and read-back, interval 63 of segments 0 and 7, ERROR cases
-       and WINDOW rules
-     - R9
+       and WINDOW rules, and in release 1.1 the rounding case of section Changes
+       after release 1.0 against a typed-in count, with products just below, on
+       and just above a half
+     - R9, E2
    * - stale_frame
      - all lanes close a frame again before the first drain ends
      - R11
