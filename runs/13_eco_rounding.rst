@@ -225,6 +225,14 @@ included), ``faults`` and ``record`` among them. ``goals`` failed on the error f
 alone, since a release run counts an open row as a failure
 (``runs/excerpts/dsc_top_eco_release.txt``). Release 1.1 is therefore not signed off.
 
+After the release run, the ECO's configuration gained a second planted fault, a
+rounding half one short (8191) in the count slice, which differs from the design only
+where a count product ends exactly on a half. We hoped that it would reach the typed-in
+compare in ``tables``, whose count product is such a half. It did not: ``signoff run
+signoff/eco/dsc_top.toml --only faults`` showed both faults caught, this one first by the
+model compare of ``counter_hits`` and in ``tables`` by the compare of its first frame, which
+also holds exact halves. The typed-in compare therefore stays unseen in its place.
+
 What failed on the way
 ----------------------
 

@@ -42,3 +42,9 @@ max = 100
 name = "rounding_half_dropped"
 build = "sed -i 's/ + 22.d8192;/;/' build/eco/src/rtl/top/dsc_pixel_path.v"
 fails = "bench"
+
+# A rounding half one short differs only where a count product ends exactly on a half.
+[[fault]]
+name = "rounding_half_one_short"
+build = "sed -i 's/ + 22.d8192;/ + 22'\\''d8191;/' build/eco/src/rtl/top/dsc_pixel_path.v"
+fails = "bench"
