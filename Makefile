@@ -132,14 +132,16 @@ signoff: synth layout views-lane layout-eco
 	@echo "signoff: project checks of the ECO done $$(date +%T)"
 
 # The same checks on the ECO's top, with the 1.0 lanes. The chains keep the lengths that
-# release 1.0 stitched, and the reset X check reads the patched RTL and the ECO's netlist.
+# release 1.0 stitched, but for those that the ECO stage lengthened, and the reset X check
+# reads the patched RTL and the ECO's netlist.
 ECO_SIGNOFF ?= $(BUILD)/signoff/dsc_top_eco
 
 eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory check-targets TOP_SIGNOFF=$(ECO_SIGNOFF) CHECK_TOP_FLOW=$(ECO_FLOW) \
 	  CHECKS_BUILD=$(CHECKS_BUILD)/eco || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top TOP_SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_BUILD=$(TEST_BUILD)/scan_eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top TOP_SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_BUILD=$(TEST_BUILD)/scan_eco \
+	  TOP_CHAIN_LOGS="$(TOP_FLOW)/logs/4_place.log $(ECO_FLOW)/logs/6_patch.log" || status=1; \
 	$(MAKE) --no-print-directory xprop-top XPROP_RTL="$(SYNTH_RTL_dsc_top_eco)" XPROP_TOP_NETLIST=$(ECO_FLOW)/final.v \
 	  XPROP_LANE_NETLIST=$(LANE_FLOW)/final.v XPROP_BUILD=$(TEST_BUILD)/xprop_eco || status=1; \
 	exit $$status

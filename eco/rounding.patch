@@ -6,22 +6,22 @@ diff -ruN a/rtl/top/dsc_pixel_path.v b/rtl/top/dsc_pixel_path.v
    // COUNT PRODUCT
    // n * f in three slices of the factor (bits 16:12, 11:6, 5:0), summed in
 -  // the next stage.
-+  // the next stage. The low slice also carries the rounding half 2^13 of
-+  // c = (n * f + 2^13) >> 14; at most 65535 * 63 + 8192 = 4,136,897, so it
++  // the next stage. The low slice also carries the rounding half 2^11 of
++  // c2 = (n * f + 2^11) >> 12; at most 65535 * 63 + 2048 = 4,130,753, so it
 +  // keeps its 22 bits and the sum stage is unchanged.
    reg  [20:0] product_a_high;
    reg  [21:0] product_a_middle;
    reg  [21:0] product_a_low;
-@@ -230,17 +232,17 @@
+@@ -230,25 +232,30 @@
    always @(posedge path_clock) begin
      product_a_high <= count_a * factor[16:12];
      product_a_middle <= count_a * factor[11:6];
 -    product_a_low <= count_a * factor[5:0];
-+    product_a_low <= count_a * factor[5:0] + 22'd8192;
++    product_a_low <= count_a * factor[5:0] + 22'd2048;
      product_b_high <= count_b * factor[16:12];
      product_b_middle <= count_b * factor[11:6];
 -    product_b_low <= count_b * factor[5:0];
-+    product_b_low <= count_b * factor[5:0] + 22'd8192;
++    product_b_low <= count_b * factor[5:0] + 22'd2048;
      product_first <= (factor_segment == 3'd0);
      product_strip_end <= second_pending & (factor_segment == 3'd7);
      product_frame_end <= second_pending & (factor_segment == 3'd7) & (factor_strip == 5'd31) & factor_last_lane;
@@ -29,42 +29,80 @@ diff -ruN a/rtl/top/dsc_pixel_path.v b/rtl/top/dsc_pixel_path.v
  
    // SCALED COUNT
 -  // c = n * f >> 14
-+  // c = (n * f + 2^13) >> 14, rounded half up
++  // c2 = (n * f + 2^11) >> 12 in quarter counts, held as its whole counts
++  // q = c2 >> 2 and its quarters r = c2 & 3.
    wire [32:0] scaled_a_sum;
    wire [32:0] scaled_b_sum;
    wire [18:0] scaled_a_next;
-@@ -269,7 +271,9 @@
+   wire [18:0] scaled_b_next;
+-  wire [13:0] unused_scaled_a_fraction;
+-  wire [13:0] unused_scaled_b_fraction;
++  wire [1:0]  scaled_a_quarters_next;
++  wire [1:0]  scaled_b_quarters_next;
++  wire [11:0] unused_scaled_a_fraction;
++  wire [11:0] unused_scaled_b_fraction;
+   reg  [18:0] scaled_a;
+   reg  [18:0] scaled_b;
++  reg  [1:0]  scaled_a_quarters;
++  reg  [1:0]  scaled_b_quarters;
+   reg         scaled_first;
+   reg         scaled_strip_end;
+   reg         scaled_frame_end;
+@@ -256,12 +263,14 @@
+ 
+   assign scaled_a_sum = {product_a_high, 12'd0} + {5'd0, product_a_middle, 6'd0} + {11'd0, product_a_low};
+   assign scaled_b_sum = {product_b_high, 12'd0} + {5'd0, product_b_middle, 6'd0} + {11'd0, product_b_low};
+-  assign {scaled_a_next, unused_scaled_a_fraction} = scaled_a_sum;
+-  assign {scaled_b_next, unused_scaled_b_fraction} = scaled_b_sum;
++  assign {scaled_a_next, scaled_a_quarters_next, unused_scaled_a_fraction} = scaled_a_sum;
++  assign {scaled_b_next, scaled_b_quarters_next, unused_scaled_b_fraction} = scaled_b_sum;
+ 
+   always @(posedge path_clock) begin
+     scaled_a <= scaled_a_next;
+     scaled_b <= scaled_b_next;
++    scaled_a_quarters <= scaled_a_quarters_next;
++    scaled_b_quarters <= scaled_b_quarters_next;
+     scaled_first <= product_first;
+     scaled_strip_end <= product_strip_end;
+     scaled_frame_end <= product_frame_end;
+@@ -269,9 +278,17 @@
    end
  
    // WEIGHT PRODUCT
 -  // c * W in three slices of the weight (bits 15:11, 10:5, 4:0).
-+  // c * W in three slices of the weight (bits 15:11, 10:5, 4:0). The low
-+  // slice also carries the rounding half 2^13 of v = (c * W + 2^13) >> 14; at
-+  // most 524287 * 31 + 8192 = 16,261,089, so it keeps its 24 bits.
++  // q * W in three slices of the weight (bits 15:11, 10:5, 4:0). The low
++  // slice also carries the quarters' share (r * W) >> 2 and the rounding half
++  // 2^13, so that v = (c2 * W + 2^15) >> 16 = (q * W + ((r * W) >> 2) + 2^13)
++  // >> 14 exactly; at most 524287 * 31 + 49151 + 8192 = 16,310,240, so it
++  // keeps its 24 bits.
    wire [15:0] weight_a;
    wire [15:0] weight_b;
++  wire [15:0] quarters_a_share;
++  wire [15:0] quarters_b_share;
++  wire [1:0]  unused_quarters_a_share;
++  wire [1:0]  unused_quarters_b_share;
    reg  [23:0] weighted_a_high;
-@@ -288,17 +292,17 @@
+   reg  [24:0] weighted_a_middle;
+   reg  [23:0] weighted_a_low;
+@@ -284,14 +301,16 @@
+ 
+   assign weight_a = weight_word[15:0];
+   assign weight_b = weight_word[31:16];
++  assign {quarters_a_share, unused_quarters_a_share} = scaled_a_quarters * weight_a;
++  assign {quarters_b_share, unused_quarters_b_share} = scaled_b_quarters * weight_b;
+ 
    always @(posedge path_clock) begin
      weighted_a_high <= scaled_a * weight_a[15:11];
      weighted_a_middle <= scaled_a * weight_a[10:5];
 -    weighted_a_low <= scaled_a * weight_a[4:0];
-+    weighted_a_low <= scaled_a * weight_a[4:0] + 24'd8192;
++    weighted_a_low <= scaled_a * weight_a[4:0] + {8'd0, quarters_a_share} + 24'd8192;
      weighted_b_high <= scaled_b * weight_b[15:11];
      weighted_b_middle <= scaled_b * weight_b[10:5];
 -    weighted_b_low <= scaled_b * weight_b[4:0];
-+    weighted_b_low <= scaled_b * weight_b[4:0] + 24'd8192;
++    weighted_b_low <= scaled_b * weight_b[4:0] + {8'd0, quarters_b_share} + 24'd8192;
      weighted_first <= scaled_first;
      weighted_strip_end <= scaled_strip_end;
      weighted_frame_end <= scaled_frame_end;
-   end
- 
-   // WEIGHTED VALUE
--  // v = c * W >> 14
-+  // v = (c * W + 2^13) >> 14, rounded half up
-   wire [34:0] value_a_sum;
-   wire [34:0] value_b_sum;
-   wire [20:0] value_a_next;
 diff -ruN a/tb/dsc_model.sv b/tb/dsc_model.sv
 --- a/tb/dsc_model.sv
 +++ b/tb/dsc_model.sv

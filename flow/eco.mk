@@ -1,4 +1,4 @@
-# RELEASE 1.1 ECO
+# RELEASE 1.2 ECO
 # The rounding change on release 1.0's routed top, in a folder of its own. Its stages start
 # from the 1.0 database and never run a 1.0 stage again; the last one is release 1.0's own
 # finishing stage (fill, checks and reports).
@@ -7,9 +7,25 @@ eco_env = $(top_env) RESULTS_DIR=$(ECO_FLOW) START_DB=$(TOP_FLOW)/final.odb
 
 .PHONY: layout-eco picture-eco
 
-$(ECO_FLOW)/6_patch.odb: $(TOP_FLOW)/final.odb $(call stamp,$(TOP_SDC)) $(call stamp,$(FLOW_COMMON)) \
-		$(call stamp,flow/stages.tcl) $(call stamp,flow/top/settings.tcl) $(call stamp,flow/top_eco/patch.tcl)
-	$(call run_stage,$(eco_env),flow/top_eco/patch.tcl,$(ECO_FLOW)/logs/6_patch.log)
+# The added logic is synthesized as a level of its own, against the arrival and required
+# times that release 1.0's routed top gives its ports.
+DELTA_SDC := $(ECO_FLOW)/delta.sdc
+DELTA_SYNTH := $(BUILD)/synth/dsc_rounding_delta/synth.v
+SYNTH_RTL_dsc_rounding_delta := flow/top_eco/rounding_delta.v
+SYNTH_SDC_dsc_rounding_delta := $(DELTA_SDC)
+SYNTH_BOXES_dsc_rounding_delta :=
+SYNTH_LIBS_dsc_rounding_delta :=
+ECO_SCRIPTS := $(FLOW_COMMON) flow/stages.tcl flow/top/settings.tcl flow/top_eco/delta_ports.tcl
+
+$(DELTA_SDC): $(TOP_FLOW)/final.odb $(call stamp,$(TOP_SDC)) $(call stamp,$(ECO_SCRIPTS)) \
+		$(call stamp,flow/top_eco/arrivals.tcl)
+	$(call run_stage,$(eco_env) DELTA_SDC=$@,flow/top_eco/arrivals.tcl,$(ECO_FLOW)/logs/6_arrivals.log)
+
+$(BUILD)/synth/dsc_rounding_delta/inputs.md5: $(DELTA_SDC)
+
+$(ECO_FLOW)/6_patch.odb: $(TOP_FLOW)/final.odb $(DELTA_SYNTH) $(call stamp,$(TOP_SDC)) $(call stamp,$(ECO_SCRIPTS)) \
+		$(call stamp,flow/top_eco/patch.tcl)
+	$(call run_stage,$(eco_env) DELTA_NETLIST=$(DELTA_SYNTH),flow/top_eco/patch.tcl,$(ECO_FLOW)/logs/6_patch.log)
 
 $(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/6_patch.odb $(call stamp,$(TOP_SHIFT_SDC)) $(call stamp,flow/top_eco/repair.tcl)
 	$(call run_stage,$(eco_env),flow/top_eco/repair.tcl,$(ECO_FLOW)/logs/7_eco.log)

@@ -27,13 +27,16 @@ expect_failure = if $(4); then echo "FAIL $(1): the check passed it"; exit 1; \
 run_or_show = $(2) || { tail -30 $(1); exit 1; }
 
 # SCAN SHIFT
-# The expected length of each chain is what the stitching step reported at placement. The
-# top's chains 0 to 15 are the lanes' four chains, once for each lane.
+# The expected length of each chain is what the stitching step reported at placement, or the
+# ECO stage where it lengthened a chain: of the logs given, the last one to name a chain
+# counts. The top's chains 0 to 15 are the lanes' four chains, once for each lane.
 stitched_lengths = awk -v first="$(2)" '/^scan: chain / { count = split(first, base, " "); \
-	for (i = 1; i <= count; i++) printf "+length%d=%d ", $$3 + base[i], $$5 }' $(1)
+	for (i = 1; i <= count; i++) chain_length[$$3 + base[i]] = $$5 } \
+	END { for (chain in chain_length) printf "+length%d=%d ", chain, chain_length[chain] }' $(1)
+TOP_CHAIN_LOGS ?= $(TOP_FLOW)/logs/4_place.log
 LANE_LENGTHS := $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0)
-TOP_LENGTHS := $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0 4 8 12); \
-	$(call stitched_lengths,$(TOP_FLOW)/logs/4_place.log,0)
+TOP_LENGTHS = $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0 4 8 12); \
+	$(call stitched_lengths,$(TOP_CHAIN_LOGS),0)
 
 # scan_shift LOG, NETLISTS, TOP LEVEL, CHAINS, LENGTHS COMMAND
 scan_shift = mkdir -p $(SCAN_BUILD) && lengths="$$($(5))" && \

@@ -1,4 +1,4 @@
-# Release 1.1: the rounding ECO on release 1.0's routed top.
+# Release 1.2: the rounding ECO on release 1.0's routed top.
 include = ["signoff/dsc_top.limits.toml", "signoff/dsc_top.common.toml"]
 name = "dsc_top_eco"
 design = "build/eco/src/design.json"
@@ -11,6 +11,8 @@ gds = "build/flow/dsc_top_eco/final.gds"
 [frozen]
 start = "build/flow/dsc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_pixel_path.scaled_a_quarters*", "u_pixel_path.scaled_b_quarters*", "clkbuf_leaf_quarters_*"]
+reason = "the registers of bits 13:12 of the scaled counts are new sinks of the path clock; every leaf of that clock drives the fanout limit of 8, so they hang on two new leaf buffers on the branch nets of their neighbours' leaves"
 
 # TARGETS
 [[goal]]
@@ -31,20 +33,26 @@ max = 38
 figure = "bench_event_latency_margin_cycles"
 min = 3
 
-# Four incrementers of 16, 16, 20 and 20 cells, and room for the repair's buffers
+# The plan's 503 cells of added logic and 4 registers with their 4 ties and 2 leaf buffers,
+# and room for buffers in front of the added logic's inputs and for the repair's
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 560
 
 # FAULTS
-# The patched RTL without the rounding half in the count slice must fail the bench.
+# Each changes the 1.2 design; the bench must fail on each.
 [[fault]]
-name = "rounding_half_dropped"
-build = "sed -i 's/ + 22.d8192;/;/' build/eco/src/rtl/top/dsc_pixel_path.v"
+name = "count_half_dropped"
+build = "sed -i 's/ + 22.d2048;/;/' build/eco/src/rtl/top/dsc_pixel_path.v"
 fails = "bench"
 
-# A rounding half one short differs only where a count product ends exactly on a half.
 [[fault]]
-name = "rounding_half_one_short"
-build = "sed -i 's/ + 22.d8192;/ + 22'\\''d8191;/' build/eco/src/rtl/top/dsc_pixel_path.v"
+name = "count_half_one_short"
+build = "sed -i 's/ + 22.d2048;/ + 22'\\''d2047;/' build/eco/src/rtl/top/dsc_pixel_path.v"
+fails = "bench"
+
+# Release 1.1's weight arithmetic with the count half of 1.2
+[[fault]]
+name = "quarters_share_dropped"
+build = "sed -i 's/ + {8.d0, quarters_[ab]_share}//' build/eco/src/rtl/top/dsc_pixel_path.v"
 fails = "bench"
