@@ -24,7 +24,7 @@ SYNTH_LIBS_dsc_top := $(LANE_VIEW)
 LANE_SYNTH := $(BUILD)/synth/dsc_lane/synth.v
 TOP_SYNTH := $(BUILD)/synth/dsc_top/synth.v
 
-# RELEASE 1.1
+# RELEASE 1.2
 # The change after release 1.0 is a patch: eco/*.patch, applied in order to a copy of rtl/
 # and tb/ under $(ECO_SRC), whose design.json names the patched files. The committed RTL
 # stays release 1.0's. The patched top is synthesized as the level dsc_top_eco.
@@ -115,7 +115,7 @@ early-top: $(TOP_EARLY_DATABASE) $(TOP_EARLY_VIEWS)
 SIGNOFF_FLAGS ?=
 
 # Whole runs, the lane first, since the tops' check of their levels reads the lane's verdict,
-# then release 1.0's top and the ECO of release 1.1 on it. The project's own checks follow
+# then release 1.0's top and the ECO of release 1.2 on it. The project's own checks follow
 # for both tops: the targets that sign-off does not measure, the scan shift through every
 # chain and the reset X check.
 signoff: synth layout views-lane layout-eco

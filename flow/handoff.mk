@@ -8,8 +8,8 @@ HANDOFF_CORNERS := slow typ fast
 # CI runs the integrator's check and its bad cases.
 CI_HANDOFF := check-handoff test-check-handoff
 
-# Release 1.1: the lane of release 1.0 and the top after the rounding ECO.
-HANDOFF_RELEASE := 1.1
+# Release 1.2: the lane of release 1.0 and the top after the rounding ECO.
+HANDOFF_RELEASE := 1.2
 handoff_flow_dsc_lane = $(LANE_FLOW)
 handoff_flow_dsc_top = $(ECO_FLOW)
 handoff_env_dsc_lane = $(lane_env)
