@@ -106,68 +106,72 @@ diff -ruN a/rtl/top/dsc_pixel_path.v b/rtl/top/dsc_pixel_path.v
 diff -ruN a/tb/dsc_model.sv b/tb/dsc_model.sv
 --- a/tb/dsc_model.sv
 +++ b/tb/dsc_model.sv
-@@ -383,9 +383,14 @@
+@@ -383,9 +383,16 @@
      int busy_until;                       // estimated end of the sequencer's last drain
      int unknown_table_reads;
      drain_seen_t drain_seen [$];          // drain ends seen at the east port
-+    string arithmetic;                    // pixel arithmetic of release 1.1, or 1.0's truncation
++    string arithmetic;                    // pixel arithmetic of release 1.2, 1.1 or 1.0
 +    bit round_half;
++    int count_shift;                      // 12 for quarter counts, else 14
  
      function new(int depth);
        this.depth = depth;
-+      arithmetic = "1.1";
++      arithmetic = "1.2";
 +      void'($value$plusargs("arithmetic=%s", arithmetic));
 +      round_half = arithmetic != "1.0";
++      count_shift = arithmetic == "1.2" ? 12 : 14;
        foreach (lanes[k]) lanes[k] = new(k, depth);
        foreach (deadtime[i]) begin
          deadtime[i] = 0;
-@@ -546,8 +551,10 @@
+@@ -546,8 +553,12 @@
      function bit [63:0] pixel(lane_frame part, int strip, ref int unsigned deadtime_used [512],
                                ref int unsigned weight_used [512]);
        longint unsigned sums [4];
-+      longint unsigned half;
++      longint unsigned count_half;
++      longint unsigned weight_half;
        bit [63:0] word;
        foreach (sums[b]) sums[b] = 0;
-+      half = round_half ? 1 << 13 : 0;
++      count_half = round_half ? 1 << (count_shift - 1) : 0;
++      weight_half = round_half ? 1 << (27 - count_shift) : 0;
        for (int segment = 0; segment < 8; segment++) begin
          longint unsigned counts [4];
          longint unsigned total;
-@@ -572,8 +579,8 @@
+@@ -572,8 +583,8 @@
              unknown_table_reads++;
            weight_word = weight_used[weight_index];
            scale = b % 2 ? weight_word[31:16] : weight_word[15:0];
 -          corrected = (counts[b] * factor) >> 14;
 -          sums[b] += (corrected * scale) >> 14;
-+          corrected = (counts[b] * factor + half) >> 14;
-+          sums[b] += (corrected * scale + half) >> 14;
++          corrected = (counts[b] * factor + count_half) >> count_shift;
++          sums[b] += (corrected * scale + weight_half) >> (28 - count_shift);
          end
        end
        foreach (sums[b])
 diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
 --- a/tb/dsc_tb.sv
 +++ b/tb/dsc_tb.sv
-@@ -165,6 +165,12 @@
+@@ -165,6 +165,11 @@
    int worst_pixel_latency;
    int worst_event_latency;
    int latency_frames;
 +  real pixel_error_sum;                            // received pixel counts less the exact ones
 +  int pixel_error_count;
-+  int typed_frame;                                 // output frame with a typed-in count on bin k of lane k
-+  int typed_strip;                                 // in-lane strip of that count, -1 for none
-+  int typed_count;
++  int typed_frame;                                 // output frame with typed-in counts on bin k of lane k
++  int typed_counts [32];                           // by in-lane strip, -1 for none
 +  int typed_seen;
  
    // TABLE CONTENTS
    int unsigned deadtime_content [512];
-@@ -467,6 +473,12 @@
+@@ -467,6 +472,13 @@
        fail($sformatf("no east_last on the 128th word of output frame %0d", frames_received));
      if (receive_index != 127 && last)
        fail($sformatf("east_last on word %0d of output frame %0d", receive_index, frames_received));
-+    if (typed_strip >= 0 && frames_received == typed_frame && receive_index % 32 == typed_strip) begin
++    if (frames_received == typed_frame && typed_counts[receive_index % 32] >= 0) begin
 +      typed_seen++;
-+      if (data[16 * (receive_index / 32) +: 16] !== 16'(typed_count))
++      if (data[16 * (receive_index / 32) +: 16] !== 16'(typed_counts[receive_index % 32]))
 +        fail($sformatf("pixel word %0d of output frame %0d: bin %0d counts %0d, %0d by hand", receive_index,
-+                       frames_received, receive_index / 32, data[16 * (receive_index / 32) +: 16], typed_count));
++                       frames_received, receive_index / 32, data[16 * (receive_index / 32) +: 16],
++                       typed_counts[receive_index % 32]));
 +    end
      item.data = data;
      item.shown = shown;
@@ -219,7 +223,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
    function automatic void scoreboard_reset();
      received.delete();
      pixel_shown.delete();
-@@ -2073,11 +2118,14 @@
+@@ -2073,11 +2118,15 @@
        end
    endtask
  
@@ -229,79 +233,153 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      int start;
      logic [31:0] data;
      table_write_t planned_write;
-+    int hits [5];
-+    int unsigned factors [5];
-+    int unsigned weights [5];
++    int hits [6];
++    int unsigned factors [6];
++    int unsigned weights [6];
++    int large_strip;
      watchdog_edges = 420000;
  
      // Reset values
-@@ -2194,6 +2242,43 @@
-     wait_edge(start + 600 + depth + 2200);
-     model.planned.delete();
-     settle(4000);
-+
-+    // Rounding of the pixel arithmetic, with S = 0 at point 0 of each segment used, so that f = F.
-+    // Lane k puts 3 hits on bin k of strip 6, segment 6, with f = 1.5 and W = 1.375. Exactly
-+    // c = 4.5 and v = 6.1875, so rounding half up at both shifts gives 7, truncation 5, and
-+    // rounding at one shift only 6. The other cases stand on bins 0 and 1 of strips 10 to 22,
-+    // one segment each, with n * f and c * W one below a half, on it or just above it, and the
-+    // bits of the low slices of both products set in turn.
-+    hits = '{1, 273, 11, 81, 131};
-+    factors = '{16'h5FFF, 16'hDC7C, 16'hFE40, 16'hDF36, 16'h407F};
-+    weights = '{16'h9FFF, 16'h58B9, 16'h4F58, 16'h97FE, 16'h4000};
+@@ -2108,6 +2157,8 @@
+     deadtime_content[0] = 32'h0000_6FFF;
+     // A steep slope and a small factor in interval 16 of segment 3, where lanes 2 and 3 land
+     deadtime_content[3 * 64 + 16] = 32'hFFFF_0800;
++    // f of almost 8.0 at the end of interval 15 of segment 4, for the held counter of lanes 2 and 3
++    deadtime_content[4 * 64 + 15] = 32'hFFFF_FFFF;
+     load_tables(64);
+     for (int i = 0; i < 512; i++) begin
+       check_register(DEADTIME_BASE + 16'(4 * i), deadtime_content[i], $sformatf("DEADTIME[%0d]", i));
+@@ -2146,6 +2197,62 @@
+     check_register(CTRL, 32'd1, "CTRL with reserved bits written");
+     wait_ready();
+ 
++    // Rounding of the pixel arithmetic. This frame comes first, so that on a faulty datapath the
++    // typed-in counts are compared before model mismatches of other frames end the run. Point 0
++    // of each segment has S = 0, so f = F, and lane k puts its hits on bin k.
++    // Strip 3, segment 7: 1 hit with f = 1.125 and W = 1.375, exactly 1.546875, which only rounding
++    // at both shifts of release 1.2 takes to 2 (1 in 1.0 and 1.1).
++    // Strip 6, segment 6: 3 hits with f = 1.5 and W = 1.375, exactly c = 4.5 and v = 6.1875,
++    // which gives 5 by truncation, 7 in 1.1 and 6 in 1.2.
++    // The other cases stand on bins 0 and 1 of strips 10 to 25, one segment each. In the first
++    // three n * f falls one below the half 2^11 of the count product, on it and one above it,
++    // in the last three c2 * W falls one below the half 2^15 of the weight product, on it and
++    // one above it.
++    hits = '{7, 9, 63, 143, 7, 156};
++    factors = '{16'h9A49, 16'hC800, 16'hB7BF, 16'h8631, 16'hB371, 16'hFA2D};
++    weights = '{16'h8B73, 16'hE5F3, 16'hF9D4, 16'hADB1, 16'h8000, 16'hEC37};
++    write_table(0, 7 * 64, 32'h0000_4800);
 +    write_table(0, 6 * 64, 32'h0000_6000);
-+    write_table(1, 6 * 16 + 6 * 2, 32'h5800_5800);
-+    write_table(1, 6 * 16 + 6 * 2 + 1, 32'h5800_5800);
-+    for (int i = 0; i < 5; i++) begin
++    for (int pair = 0; pair < 2; pair++) begin
++      write_table(1, 3 * 16 + 7 * 2 + pair, 32'h5800_5800);
++      write_table(1, 6 * 16 + 6 * 2 + pair, 32'h5800_5800);
++    end
++    for (int i = 0; i < 6; i++) begin
 +      write_table(0, i * 64, factors[i]);
 +      write_table(1, (10 + 3 * i) * 16 + i * 2, (weights[i] << 16) | weights[i]);
 +    end
 +    typed_frame = frames_received;
-+    typed_strip = 6;
-+    typed_count = model.round_half ? 7 : 5;
++    typed_counts[3] = model.arithmetic == "1.2" ? 2 : 1;
++    typed_counts[6] = model.arithmetic == "1.0" ? 5 : model.arithmetic == "1.1" ? 7 : 6;
 +    start = edge_count + 4;
 +    for (int k = 0; k < 4; k++) begin
 +      int cursor;
 +      cursor = start;
++      offer_event(k, 3, 7, k, stamp(cursor, 0), cursor);
 +      for (int n = 0; n < 3; n++)
-+        offer_event(k, 6, 6, k, stamp(cursor + 2 * n, 0), cursor + 2 * n);
-+      cursor += 6;
-+      for (int i = 0; i < 5; i++)
++        offer_event(k, 6, 6, k, stamp(cursor + 2 + 2 * n, 0), cursor + 2 + 2 * n);
++      cursor += 10;
++      for (int i = 0; i < 6; i++)
 +        for (int n = 0; n < 2 * hits[i]; n++) begin
 +          offer_event(k, 10 + 3 * i, i, n % 2, stamp(cursor, 0), cursor);
 +          cursor++;
 +        end
-+      offer_marker(k, first_number + 2, cursor + 2);
++      offer_marker(k, first_number, cursor + 2);
 +    end
 +    settle(4000);
-+    if (typed_seen != 4)
-+      fail($sformatf("%0d pixel words with a typed-in count were received, expected 4", typed_seen));
-   endtask
- 
-   // Words that the lane drops, one a cycle: reserved kinds and events for other lanes' strips
-@@ -2392,6 +2477,11 @@
++    if (typed_seen != 8)
++      fail($sformatf("%0d pixel words with a typed-in count were received, expected 8", typed_seen));
++
++    // The loaded tables again for the frames that follow
++    for (int s = 0; s < 8; s++)
++      write_table(0, s * 64, deadtime_content[s * 64]);
++    for (int pair = 0; pair < 2; pair++) begin
++      write_table(1, 3 * 16 + 7 * 2 + pair, weight_content[3 * 16 + 7 * 2 + pair]);
++      write_table(1, 6 * 16 + 6 * 2 + pair, weight_content[6 * 16 + 6 * 2 + pair]);
++    end
++    for (int i = 0; i < 6; i++)
++      write_table(1, (10 + 3 * i) * 16 + i * 2, weight_content[(10 + 3 * i) * 16 + i * 2]);
++
+     // Interval 63 of segment 0 (lane 0) and segment 7 (lane 1); lanes 2 and 3 saturate bin 1 of
+     // one pixel segment, whose total then lies in interval 16
+     start = edge_count + 4;
+@@ -2166,10 +2273,34 @@
+         offer_event(k, 6, 3, 0, stamp(start + 66710, 0), start + 66710);
+       dropped_traffic(k, start + 66720, 65600);
+     end
++
++    // Lanes 2 and 3 then fill bin k of segment 4 of a strip that their traffic left empty up to
++    // 65535, so that the segment total ends interval 15, where f = 7.999. A weight below 0.125
++    // with bits 4:0 all set keeps the pixel count below 65535, while q * W[4:0] reaches bits 19
++    // to 23 of the low slice of the weight product.
++    large_strip = -1;
++    for (int strip = 31; strip >= 0; strip--) begin
++      int total;
++      total = 0;
++      for (int k = 2; k < 4; k++)
++        for (int b = 0; b < 4; b++)
++          total += model.lanes[k].open.count(strip, 4, b);
++      if (total == 0)
++        large_strip = strip;
++    end
++    if (large_strip < 0) begin
++      fail("no strip of lanes 2 and 3 is empty in segment 4");
++      large_strip = 0;
++    end
++    weight_content[large_strip * 16 + 4 * 2 + 1] = 32'h02BF_041F;
++    write_table(1, large_strip * 16 + 4 * 2 + 1, weight_content[large_strip * 16 + 4 * 2 + 1]);
++    for (int k = 2; k < 4; k++)
++      for (int n = 0; n < 65600; n++)
++        offer_event(k, large_strip, 4, k, stamp(start + 132400 + n, 0), start + 132400 + n);
+     for (int k = 0; k < 2; k++)
+       dropped_traffic(k, start + 258900, 65600);
+     wait_offers_done();
+-    offer_markers(first_number, edge_count + 4);
++    offer_markers(first_number + 1, edge_count + 4);
+     settle(4000);
+     for (int k = 0; k < 4; k++)
+       check_register(DROPPED_BASE + 16'(4 * k), 32'd65535, $sformatf("DROPPED[%0d] after 65,600 dropped words", k));
+@@ -2178,7 +2309,7 @@
+     start = edge_count + 4;
+     for (int k = 0; k < 4; k++) begin
+       random_traffic(k, start, start + 600, 90, 20, 15);
+-      offer_marker(k, first_number + 1, start + 600);
++      offer_marker(k, first_number + 2, start + 600);
+     end
+     planned_write.weight = 0;
+     planned_write.index = 2 * 64;
+@@ -2392,6 +2523,11 @@
      worst_pixel_latency = 0;
      worst_event_latency = 0;
      latency_frames = 0;
 +    pixel_error_sum = 0.0;
 +    pixel_error_count = 0;
 +    typed_frame = 0;
-+    typed_strip = -1;
++    foreach (typed_counts[s]) typed_counts[s] = -1;
 +    typed_seen = 0;
      first_number = random_below(256);
      stamp_base = random_below(1 << 20);
      foreach (offering[k]) offering[k] = 0;
-@@ -2426,6 +2516,9 @@
+@@ -2426,6 +2562,9 @@
      end
      $display("WINDOW_DEPTH %0d", depth);
      model = new(depth);
-+    if (model.arithmetic != "1.0" && model.arithmetic != "1.1")
-+      fail($sformatf("no pixel arithmetic %s, only 1.0 and 1.1", model.arithmetic));
++    if (model.arithmetic != "1.0" && model.arithmetic != "1.1" && model.arithmetic != "1.2")
++      fail($sformatf("no pixel arithmetic %s, only 1.0, 1.1 and 1.2", model.arithmetic));
 +    $display("pixel arithmetic %s", model.arithmetic);
      model.reset(edge_count);
      foreach (model.lanes[k]) begin
        model.lanes[k].entry_latency = ENTRY_LATENCY;
-@@ -2463,6 +2556,10 @@
+@@ -2463,6 +2602,10 @@
        $display("FIGURE events_per_cycle %0.3f", real'(counted_events) / real'(count_to - count_from));
        $display("FIGURE pixel_latency_cycles %0d", worst_pixel_latency);
        $display("FIGURE event_latency_margin_cycles %0d", 9 + depth - worst_event_latency);
