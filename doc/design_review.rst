@@ -238,3 +238,118 @@ described in run record *Release 1.1: rounding ECO on the released top*.
      - The specification derives it per segment and gives the measured figure
        of both releases.
      - workload, ``FIGURE pixel_error_mcounts``
+
+
+Release 1.2 change
+------------------
+
+Release 1.2 replaces the rounding of release 1.1 (*Mistletoe-DSC
+specification*, section Changes after release 1.0). The rows below give the cases
+in which the change could go wrong, with the answer of the design and the test or
+run that covers each. The runs are described in run record *Release 1.2:
+quarter-count rounding ECO on the released top*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E6
+     - With release 1.1's arithmetic, a counter of about ten hits with a factor
+       of 1.0 to 1.125 has ``n_b * f`` just above a whole count, and the first
+       shift rounds the excess down. The workload's error figure was -514
+       thousandths against the goal of 500 either way.
+     - serious
+     - The scaled count is kept in quarter counts,
+       ``c2_b = (n_b * f + 2^11) >> 12``, and rounded to a whole count only in
+       ``v_b = (c2_b * W_b + 2^15) >> 16``.
+     - workload, ``FIGURE pixel_error_mcounts``: 145 (1.1: -514)
+   * - E7
+     - A 21-bit scaled count in the weight product would widen its three
+       slices and their sum stage, registers that the ECO must keep.
+     - serious
+     - ``q = c2_b >> 2`` stays in ``scaled_a`` and ``scaled_b``, and
+       ``r = c2_b & 3`` goes to the new ``scaled_a_quarters`` and
+       ``scaled_b_quarters``. Then
+       ``v_b = (q * W_b + ((r * W_b) >> 2) + 2^13) >> 14`` exactly for every
+       input, with the proof in the specification, section Pixel datapath. The
+       slices keep their operands, and only the low slice takes two addends.
+     - model compare in every run, and equivalence to the patched RTL
+   * - E8
+     - The added addends could overflow a low-slice register.
+     - moderate
+     - The count low slice holds at most 65535 x 63 + 2048 = 4,130,753, below
+       2^22, and the weight low slice at most 524287 x 31 + 49151 + 8192 =
+       16,310,240, below 2^24. ``v_b`` stays below 2^21.
+     - the large-count case (E11) and equivalence to the patched RTL
+   * - E9
+     - The typed-in case of release 1.1 (``n_b`` 3, ``f`` 1.5, ``W_b``
+       1.375) gives 6 in release 1.2 and also 6 with any of the planted
+       faults of E12, so it cannot tell them from the design.
+     - moderate
+     - A second typed-in case, ``n_b`` 1, ``f`` 1.125 (F 0x4800), ``W_b``
+       1.375 (0x5800), gives 2 in release 1.2 against an exact 1.547, and 1 in
+       releases 1.0 and 1.1 and with either half or the quarters' share
+       dropped.
+     - tables, first frame, against the typed-in counts; seen failing there with
+       the count half dropped
+   * - E10
+     - A half that is one off differs from the design only where a product's
+       dropped bits end exactly on the half.
+     - moderate
+     - Boundary cases place count products just below, on and just above
+       2^11 in their low 12 bits, and weight products just below, on and just
+       above 2^15 in their low 16 bits.
+     - tables, first frame, and the planted fault 2047 for 2048
+   * - E11
+     - In release 1.1, ten hand-made mutants that hold one of bits 19 to 23 of
+       a weight low slice at 0 survived, because they show only with more than
+       about 4,100 hits on one counter without a saturated pixel.
+     - moderate
+     - Two lanes hold one counter at 65535 with a factor of 7.999 and a weight
+       below 0.125 whose bits 4:0 are set, so that bits 19 to 23 of the weight
+       low slice are set and no pixel saturates.
+     - tables, interval-63 frame; the ten mutants are caught in a hand probe
+   * - E12
+     - The planted faults of release 1.1 test neither the quarters' share nor
+       the half 2^11.
+     - moderate
+     - The ECO's configuration plants three faults, each of which the bench
+       must fail: the count half dropped, 2047 for 2048 in the count slice, and
+       the quarters' share dropped from the weight slice.
+     - sign-off ``faults`` of the ECO's configuration, 3 of 3
+   * - E13
+     - The four new registers would be left out of scan, or would overload the
+       clock tree, whose leaves of the path clock all drive 8 registers, the
+       fanout limit.
+     - serious
+     - Each path's two new registers hang on a new leaf buffer on the branch net
+       of a neighbouring ``scaled_*`` register's leaf, with a tie cell of their
+       own and the nearest scan enable with room. Each follows that register in
+       its chain. All four go into scan chain 17, which grows from 547 to 551
+       flops, and the scan shift takes that length from the ECO stage's log.
+     - scan shift through every chain on the ECO's netlist; sign-off
+       ``electrical``, ``clocks`` and ``slack`` (hold at fast)
+   * - E14
+     - Placing 503 cells of added logic could move released cells or change
+       the ports, pins or outline.
+     - serious
+     - Every released cell is locked while the new cells are placed. Sign-off's
+       ``frozen`` check keeps ports, pins, pin order, outline, placement and
+       clock tree, and excepts only the four new registers and their two leaf
+       buffers. The ECO may add at most 560 cells.
+     - sign-off ``frozen`` and the ``cells_added`` goal: 526 added, none
+       removed, resized or moved
+   * - E15
+     - The added logic is synthesized as a block of its own and joined to
+       release 1.0's netlist, so the ECO's netlist is not the synthesized
+       patched RTL by construction.
+     - moderate
+     - Equivalence is proved for the ECO's netlist against the synthesized
+       patched RTL, and checked against the patched RTL.
+     - sign-off ``equiv`` (proof) and ``rtl`` (260 of 6,224 points on random
+       runs) of the ECO's configuration

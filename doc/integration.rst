@@ -215,7 +215,8 @@ The block has full scan with 20 chains on ``scan_in[19:0]`` and
 top, where chain 19 holds the ``hclk`` registers. No chain crosses a clock
 domain or a partition edge. Shift runs at 25 MHz on ``clk_scan`` with
 ``test_mode`` and ``scan_en`` high. Each lane's chains hold 606, 605, 606 and 605
-flops, and the top's chains 16 to 19 hold 547, 547, 546 and 88. In the RTL the
+flops, and the top's chains 16 to 19 hold 547, 551, 546 and 88 in release 1.2
+(547, 547, 546 and 88 in release 1.0). In the RTL the
 scan outputs are tied to 0 and the chains are stitched by the flow, so only the
 routed netlists have them.
 
@@ -305,24 +306,28 @@ port slacks with flat timing of both levels' netlists and parasitics. It also
 compares the top's abstract with release 1.0's.
 
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 rounds the pixel counts half up (*Mistletoe-DSC specification*,
-section Changes after release 1.0). It is an ECO of 72 cells on the routed top of
-release 1.0, and the lane is release 1.0's. ``make handoff`` now builds the views
-of release 1.1: the ECO'd top's database, GDS, LEF, Liberty, netlist, SPEF, SDC and
-offset table, with release 1.0's lane views.
+Release 1.2 rounds the pixel counts to the nearest count, with the scaled count
+kept in quarter counts (*Mistletoe-DSC specification*, section Changes after
+release 1.0). It is an ECO of 526 cells on the routed top of release 1.0, and it
+replaces release 1.1, which was not signed off. The lane is release 1.0's. ``make
+handoff`` builds the views of release 1.2: the ECO'd top's database, GDS, LEF,
+Liberty, netlist, SPEF, SDC and offset table, with release 1.0's lane views.
 
 For the chip, the block is the same as in release 1.0. The ports, the pins, their
-shapes and order, the outline, the obstructions, the clock trees and every
-placed cell of release 1.0 are unchanged, as sign-off's ``frozen`` check and the
-abstract comparison in ``make check-handoff`` show. The antenna figures of two
-pins, ``ahb_wdata[30]`` and ``core_rst_n``, differ from release 1.0's, because the
-router rerouted their nets next to the new cells. The constraints are
-unchanged, and the timing views and offsets are written anew from the ECO'd
-database. The figures in the sections above are release 1.0's; those of release
-1.1 are in the README's target table.
+shapes and order, the outline, the obstructions and every placed cell of release
+1.0 are unchanged, as sign-off's ``frozen`` check and the abstract comparison in
+``make check-handoff`` show. The clock tree gains two leaf buffers and four
+registers of the pixel datapath, and scan chain 17 grows from 547 to 551 flops
+(``scan_in[17]`` to ``scan_out[17]``). The antenna figures of two pins,
+``ahb_wdata[30]`` and ``core_rst_n``, differ from release 1.0's, because the
+router rerouted their nets next to the new cells. The constraints are unchanged,
+and the timing views and offsets are written anew from the ECO'd database. The
+figures in the sections above are release 1.0's. Those of release 1.2 are in the
+README's target table, and each release's are in *Mistletoe-DSC release
+history*.
 
 
 What was not checked
@@ -343,5 +348,5 @@ What was not checked
   address are kept out by the design and checked by a testbench assertion on
   every macro, not by the model.
 * DRC ran without the density rules. A stricter copy of the kit's antenna deck
-  ran by hand on the top's merged GDS of release 1.0, and not as part of the
-  sign-off.
+  ran by hand on the top's merged GDS of releases 1.0, 1.1 and 1.2, and not as
+  part of the sign-off.

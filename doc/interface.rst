@@ -7,10 +7,10 @@ reset and scan pins. Inside it, the lane partition ``dsc_lane`` is placed four
 times and has its own ports, which the top connects. This document gives what
 can be observed at these ports and registers. The word formats, the window rules
 and the pixel arithmetic are in *Mistletoe-DSC specification*, sections Formats,
-Lane partition and Top. This document describes release 1.1, which rounds the
-pixel counts half up and keeps every port and register of the first release.
-The changes are listed in *Mistletoe-DSC specification*, section Changes after
-release 1.0.
+Lane partition and Top. This document describes release 1.2, which rounds the
+pixel counts to the nearest count and keeps every port and register of the first
+release. The changes are listed in *Mistletoe-DSC specification*, section
+Changes after release 1.0.
 
 Every ``clk_core`` port of either level is timed at the rising edge, and a
 valid/ready transfer takes place when valid and ready are both high at an edge.
@@ -472,6 +472,22 @@ An access ends in ERROR, and is not taken, in these cases:
 
 A table word is read or written over AHB on the table's port B. A write takes
 effect for every datapath read after it completes.
+
+The pixel count of bin b in a strip is built from the bin count ``n_b`` of each
+segment, the interpolated dead-time factor ``f`` of that segment and the weight
+``W_b`` from WEIGHT, with ``f`` and ``W_b`` in the tables' Q2.14 units (1.0 is
+0x4000)::
+
+  c2_b = (n_b * f + 2^11) >> 12         scaled count in quarter counts, 21 bits
+  v_b  = (c2_b * W_b + 2^15) >> 16      weighted count, 21 bits
+  P_b  = min(65535, sum of v_b over the 8 segments)
+
+Both shifts round half up. The datapath forms ``v_b`` from the whole count and
+the quarters of ``c2_b`` with the same result for every input. The proof and the
+widths are in *Mistletoe-DSC specification*, section Pixel datapath. For
+example, a segment with ``n_b`` 1 whose dead-time point holds 0x0000_4800
+(``f`` 1.125, slope 0) and whose weight is 0x5800 (1.375) adds 2 to its pixel
+count. The exact value is 1.547, and releases 1.0 and 1.1 gave 1.
 
 
 Requests that meet

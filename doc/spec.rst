@@ -21,7 +21,7 @@ top, each used through the wrapper ``dsc_sram_512x32``.
 
 The ports and registers are specified in *Mistletoe-DSC ports and registers*.
 The chip integrator's notes are in *Mistletoe-DSC integration notes*. This
-specification describes release 1.1, and section Changes after release 1.0 gives
+specification describes release 1.2, and section Changes after release 1.0 gives
 what differs from the first release.
 
 
@@ -411,30 +411,56 @@ n3). The datapath computes, exactly and with the widths given:
    * - ``f = F + ((S * frac) >> 12)``
      - 17
      - no saturation
-   * - ``c_b = (n_b * f + 2^13) >> 14``
-     - 19
-     - for b = 0 to 3, rounded half up
+   * - ``c2_b = (n_b * f + 2^11) >> 12``
+     - 21
+     - for b = 0 to 3, the scaled count in quarter counts, rounded half up
    * - ``W_b`` from weight word ``{strip, s, b[1]}``, half ``b[0]``
      - 16
      -
-   * - ``v_b = (c_b * W_b + 2^13) >> 14``
+   * - ``v_b = (c2_b * W_b + 2^15) >> 16``
      - 21
      - rounded half up
    * - ``P_b = min(65535, sum of v_b over the 8 segments)``
      - 16
      - pixel count of bin b
 
-The widths hold with rounding at the largest inputs
-(``n_b`` 65535, ``f`` 131071, ``W_b`` 65535), where ``c_b`` is 524,276 and
-``v_b`` is 2,097,072, below 2^21 (2,097,152).
+The scaled count keeps two bits below the whole count, so the first shift errs
+by at most an eighth of a count, and the segment is rounded to a whole count
+only at the second shift. The widths hold at the largest inputs (``n_b`` 65535,
+``f`` 131071, ``W_b`` 65535), where ``c2_b`` is 2,097,104 and ``v_b`` is
+2,097,072, both below 2^21 (2,097,152).
 
 The datapath takes one counter word per cycle. Both words of a segment are
 needed for its total before the dead-time read, and the first word is buffered.
 Each table is read on its own port A. The multiplies are pipelined for 8.68 ns
-at the slow corner. The rounding half 2^13 is added into the low slice of each
-product, ``n_b`` times ``f[5:0]`` (at most 65535 x 63 + 8192 = 4,136,897, below
-2^22) and ``c_b`` times ``W_b[4:0]`` (at most 524287 x 31 + 8192 = 16,261,089,
-below 2^24), so the rounding needs no extra register bit and no pipeline cycle.
+at the slow corner.
+
+``n_b * f`` is formed in three slices of the factor (bits 16:12, 11:6 and 5:0)
+and summed in the next stage. The half 2^11 is added into the low slice, which
+then holds at most 65535 x 63 + 2048 = 4,130,753, below 2^22. The sum is split
+into the whole count ``q = c2_b >> 2`` (19 bits, bits 32:14 of the sum) and the
+quarters ``r = c2_b & 3`` (2 bits, bits 13:12), which are registered side by
+side.
+
+The weight product multiplies the whole count only, and the quarters enter as a
+small addend. For every input::
+
+  v_b = (q * W_b + ((r * W_b) >> 2) + 2^13) >> 14
+
+To see this, write ``r * W_b = 4a + e`` with ``0 <= e < 4``, so that
+``a = (r * W_b) >> 2``. Then::
+
+  c2_b * W_b + 2^15 = 4 * (q * W_b + a + 2^13) + e
+
+and because ``e < 4``, the floor of the left side over 2^16 equals the floor of
+``q * W_b + a + 2^13`` over 2^14.
+
+``q * W_b`` is formed in three slices of the weight (bits 15:11, 10:5 and 4:0),
+as in release 1.0. The slices keep their operands, and only the low slice takes
+two more addends, the quarters' share ``(r * W_b) >> 2`` (16 bits, at most
+(3 x 65535) >> 2 = 49,151) and the half 2^13. It then holds at most
+524287 x 31 + 49151 + 8192 = 16,310,240, below 2^24. Neither product needs a
+wider register or another pipeline cycle.
 
 The datapath never stalls. The output holds three pixel words, the east
 register and a two-word queue, and holds ``east_data`` while ``east_valid`` is
@@ -1053,8 +1079,8 @@ least 4.0), ``FIGURE pixel_latency_cycles`` (goal at most 48) and
 ``FIGURE event_latency_margin_cycles`` (goal at least 0). From release 1.1 on it
 also prints ``FIGURE pixel_error_mcounts``, the mean error of the unsaturated
 pixel counts against exact arithmetic in thousandths of a count (goal at most 500
-either way). The model of release 1.1 keeps the arithmetic of release 1.0 behind
-``+arithmetic=1.0``.
+either way). The model of release 1.1 kept the arithmetic of release 1.0 behind
+``+arithmetic=1.0``, so that both releases' figures came from one workload.
 
 .. list-table::
    :header-rows: 1
@@ -1098,9 +1124,8 @@ either way). The model of release 1.1 keeps the arithmetic of release 1.0 behind
      - S3
    * - tables
      - table load and read-back, interval 63 of segments 0 and 7, ERROR cases
-       and WINDOW rules, and in release 1.1 the rounding case of section Changes
-       after release 1.0 against a typed-in count, with products just below, on
-       and just above a half
+       and WINDOW rules, and from release 1.1 on the rounding cases listed
+       below the table
      - R9, E2
    * - stale_frame
      - all lanes close a frame again before the first drain ends
@@ -1109,6 +1134,26 @@ either way). The model of release 1.1 keeps the arithmetic of release 1.0 behind
      - frames at the shortest stall-free length with one lane's FIFO full and
        another empty, markers with and without idle cycles before them
      - R13, R6
+
+The rounding of release 1.2 is checked by these cases besides the model compare
+of every run:
+
+* Typed-in cases. Both cases of section Worked example are compared with counts
+  typed in by hand, 6 for ``n_b`` 3 and 2 for ``n_b`` 1, besides the model. Their
+  frame comes first in the tables run, so that on a faulty datapath the typed-in
+  compare fails before a model compare of a later frame ends the run. The
+  second case gives 1 with either rounding half dropped, and with the quarters'
+  share dropped from the weight product.
+* Boundary cases. Count products whose low 12 bits lie just below, on and just
+  above the half 2^11, and weight products whose low 16 bits lie just below, on
+  and just above the half 2^15. A half one short (2047 for 2048) differs from
+  the design only on a count product that ends exactly on the half.
+* A large count. Two lanes fill one counter to 65535 with the dead-time factor
+  at 7.999 and a weight below 0.125 whose bits 4:0 are all set, so that the low
+  slice of the weight product reaches its bits 19 to 23 while no pixel saturates.
+* The error figure of the workload run, against its goal of at most 500
+  thousandths either way, with the figures of release 1.0's and release 1.1's
+  arithmetic on the same workload for comparison.
 
 In every run, each SRAM macro checks that no read on one port meets a write of the
 same word on the other at one edge. The check is part of the macro's simulation
@@ -1124,15 +1169,27 @@ sign-off.
 Changes after release 1.0
 -------------------------
 
-Release 1.0 is commit cf64acb. Release 1.1 changes the rounding
-of the pixel datapath. Release 1.0 truncated at both shifts::
+Release 1.0 is commit cf64acb. Releases 1.1 and 1.2 change only the rounding of
+the pixel datapath. Each is an ECO on the routed top of release 1.0, and the lane
+partition is not changed. Release 1.2 replaces the ECO of release 1.1 and is not
+built on it.
 
-  c_b = (n_b * f) >> 14
-  v_b = (c_b * W_b) >> 14
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-Release 1.1 rounds half up at both, as given in section Pixel datapath. The
-change is made as an ECO on the routed top of release 1.0, and the lane partition
-is not changed.
+   * - release
+     - scaled count
+     - weighted value
+   * - 1.0, truncated
+     - ``c_b = (n_b * f) >> 14``
+     - ``v_b = (c_b * W_b) >> 14``
+   * - 1.1, rounded half up at both shifts
+     - ``c_b = (n_b * f + 2^13) >> 14``
+     - ``v_b = (c_b * W_b + 2^13) >> 14``
+   * - 1.2, quarter counts
+     - ``c2_b = (n_b * f + 2^11) >> 12``
+     - ``v_b = (c2_b * W_b + 2^15) >> 16``
 
 Why the rounding changed
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1151,53 +1208,105 @@ counts per pixel per frame, it is several percent of the count. With rounding
 half up, the error of each shift is centred on zero where the fractions of the
 products are spread evenly.
 
-They are not spread evenly where a segment holds few counts and its factor lies
-just above 1.0. Then ``n_b * f`` lies just above a whole count, and the first
-shift rounds the excess down as truncation did. This residual shrinks as the
-counts grow. The testbench's workload run has this kind of traffic, about eight
-counts a segment and bin with factors of 1.0 to 1.125 and weights of 1.0 to 1.5.
-Its mean error of the unsaturated pixel counts against exact arithmetic is
--8.423 counts with the arithmetic of release 1.0 and -0.514 counts with that of
-release 1.1. Other seeds of the same run give -0.33 to -1.30 counts in release
-1.1, so the goal of at most 0.5 count is not met on this traffic. The rounding
-removes about 94% of the bias there.
+Why release 1.1 was not enough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fractions are not spread evenly where a counter holds few counts and its
+factor lies just above 1.0. Then ``n_b * f`` lies just above a whole count, and
+the first shift of release 1.1 still rounds the excess down, as truncation did.
+The testbench's workload run has this kind of traffic, about ten hits a counter
+per frame with factors of 1.0 to 1.125 and weights of 1.0 to 1.5. Its error
+figure was -8,423 thousandths of a count with the arithmetic of release 1.0 and
+-514 with that of release 1.1, and seeds 1 to 8 of the same run gave -334 to
+-1,302 with release 1.1. The rounding removed about 94% of the bias, but the goal
+of at most 500 either way was missed, and release 1.1 was not signed off.
+
+Release 1.2 keeps two more bits of the scaled count. The excess above a whole
+count is kept to the nearest quarter, so the first shift errs by at most an
+eighth of a count, and the only rounding to a whole count is the second shift,
+which sees the weighted product. The measured figure of release 1.2 is given in
+*Mistletoe-DSC release history*, section Release 1.2.
+
+Because the weight product is formed from the whole count ``q`` and the
+quarters ``r`` (section Pixel datapath), its three slices keep their operands.
+The change adds the two quarter registers and the addends of the two low slices,
+and no register of release 1.0 changes width.
 
 Worked example
 ~~~~~~~~~~~~~~
 
 We take ``n_b`` 3, ``f`` 1.5 (dead-time word with F 0x6000 and S 0) and
-``W_b`` 1.375 (weight 0x5800). Each product has a fraction of at least one
-half, so every shift that rounds adds one count:
+``W_b`` 1.375 (weight 0x5800). The exact value is 6.1875.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - rounding
-     - ``c_b``
+   * - arithmetic
+     - scaled count
      - ``v_b``
-   * - none (release 1.0)
+   * - release 1.0, no rounding
      - 4
      - 5
-   * - first shift only
+   * - first shift rounded only
      - 5
      - 6
-   * - second shift only
+   * - second shift rounded only
      - 4
      - 6
-   * - both shifts (release 1.1)
+   * - release 1.1, both shifts rounded
      - 5
      - 7
+   * - release 1.2
+     - 4.5 (``c2_b`` 18)
+     - 6
 
-The exact value is 6.1875. The case is chosen so that release 1.0, release 1.1
-and rounding at only one of the shifts give three different counts. A single segment can still be off by up to ``W_b/2 + 1/2``,
-because rounding removes the bias and not the error of each segment.
+Release 1.0, release 1.1 and rounding at one shift only give three different
+counts. In release 1.2 the scaled count is exactly 4.5, and only the second shift
+rounds, 6.1875 down to 6.
+
+The second case has ``n_b`` 1, ``f`` 1.125 (F 0x4800, S 0) and ``W_b`` 1.375
+(weight 0x5800), for an exact value of 1.547. It is the workload's case in
+small, a count just above a whole one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - arithmetic
+     - scaled count
+     - ``v_b``
+   * - release 1.0
+     - 1
+     - 1
+   * - release 1.1
+     - 1
+     - 1
+   * - release 1.2
+     - 1.25 (``c2_b`` 5)
+     - 2
+   * - release 1.2 without the half 2^11
+     - 1.0 (``c2_b`` 4)
+     - 1
+   * - release 1.2 without the half 2^15
+     - 1.25 (``c2_b`` 5)
+     - 1
+
+Only release 1.2 gives 2. Dropping the quarters' share from the weight product's
+low slice also gives 1, and so does a count half one short (2047), so this case
+tells every one of these faults from the design. The first case does not, since
+each of them still gives 6 there.
+
+A single segment can still be off by up to ``W_b/8 + 1/2`` counts in release 1.2
+(``W_b/2 + 1/2`` in release 1.1), because rounding removes the bias and not the
+error of each segment.
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
 
-The dead-time factor ``f`` and its interpolation, the saturation of ``P_b`` at
-65535 and every width in the arithmetic table are as in release 1.0. The pixel
-word, the ports, the registers and the throughput do not change. Because the
-rounding adds no pipeline cycle, the first pixel word still leaves 38 cycles
-after a frame's last counter write (section Latency budgets).
+The dead-time factor ``f`` and its interpolation and the saturation of ``P_b`` at
+65535 are as in release 1.0. Every register of release 1.0's datapath keeps its
+width, and release 1.2 adds the two 2-bit registers of the quarters. The pixel
+word, the ports, the registers of the address map and the throughput do not
+change. Because the rounding adds no pipeline cycle, the first pixel word still
+leaves 38 cycles after a frame's last counter write (section Latency budgets).
