@@ -20,3 +20,6 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 19,13_eco_rounding.rst,eada31e,dsc_top,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS, same run, release 1.0's top rebuilt unchanged"
 20,13_eco_rounding.rst,eada31e,dsc_top_eco,sign-off,0.544,0,0.130,0,0,229458,"SIGNOFF OPEN, same run: 72 cells added, none moved, 147 nets rerouted; error goal open at -514 against -500"
 21,13_eco_rounding.rst,5bf3333,dsc_top_eco,release,0.544,0,0.130,0,0,229458,"signoff run --release: SIGNOFF FAIL on the error goal alone, 32 checks pass; release 1.1 not signed off"
+22,14_eco_quarter_rounding.rst,46a3066,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF PASS, make signoff from a fresh clone with the 1.2 ECO, figures as in release 1.0"
+23,14_eco_quarter_rounding.rst,46a3066,dsc_top,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS, same run, release 1.0's top rebuilt unchanged"
+24,14_eco_quarter_rounding.rst,46a3066,dsc_top_eco,sign-off,0.546,0,0.130,0,0,234067,"SIGNOFF PASS, same run: 526 cells added, none moved, 836 nets rerouted; error +145 mcounts"

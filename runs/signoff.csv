@@ -33,9 +33,9 @@ dsc_top,timed_endpoints,8390
 dsc_top,wire_length_um,1.17465e+06
 dsc_top_eco,bench_event_latency_margin_cycles,3
 dsc_top_eco,bench_events_per_cycle,4
-dsc_top_eco,bench_pixel_error_mcounts,-514
+dsc_top_eco,bench_pixel_error_mcounts,145
 dsc_top_eco,bench_pixel_latency_cycles,38
-dsc_top_eco,cell_area_um2,229458
+dsc_top_eco,cell_area_um2,234067
 dsc_top_eco,core_area_um2,7.71074e+06
 dsc_top_eco,die_area_um2,7.83364e+06
 dsc_top_eco,excepted_endpoints,188
@@ -43,8 +43,8 @@ dsc_top_eco,exceptions,16
 dsc_top_eco,hold_slack_ns,0.129502
 dsc_top_eco,max_delays_ns,8.68
 dsc_top_eco,period_ns,8.68
-dsc_top_eco,power_mw,80.8358
-dsc_top_eco,setup_slack_ns,0.54442
-dsc_top_eco,synth_cells,11274
-dsc_top_eco,timed_endpoints,8390
-dsc_top_eco,wire_length_um,1.17749e+06
+dsc_top_eco,power_mw,80.8885
+dsc_top_eco,setup_slack_ns,0.545812
+dsc_top_eco,synth_cells,11655
+dsc_top_eco,timed_endpoints,8406
+dsc_top_eco,wire_length_um,1.1963e+06

@@ -1,0 +1,405 @@
+Mistletoe-DSC release history
+=============================
+
+Every release after 1.0 is an ECO on the routed top of release 1.0. The lane
+partition and the committed RTL, constraints and layout scripts are release
+1.0's in every release, and ``make`` still builds them. The arithmetic of each
+release is given in *Mistletoe-DSC specification*, section Changes after
+release 1.0.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is the commit that records its clean run, named in the README, and
+its build inputs are those of commit 46a3066. It keeps the scaled count in
+quarter counts, ``c2_b = (n_b * f + 2^11) >> 12`` and
+``v_b = (c2_b * W_b + 2^15) >> 16``, and replaces the rounding of release 1.1,
+whose error goal was missed. Its ECO starts from the routed top of release 1.0,
+not from that of release 1.1.
+
+What changed:
+
+* The patch ``eco/rounding.patch`` adds the half 2^11 to the low slice of the
+  count product, two 2-bit registers ``scaled_a_quarters`` and
+  ``scaled_b_quarters`` that hold bits 13:12 of the scaled sums, and the
+  quarters' share ``(r * W_b) >> 2`` with the half 2^13 to the low slice of the
+  weight product. It changes the model to the 1.2 arithmetic and adds the bench's
+  cases of release 1.2 (*Mistletoe-DSC specification*, section Verification
+  plan). ``make`` applies it to a copy under ``build/eco/src``.
+* The ECO stage ``flow/top_eco/`` synthesizes the added logic as a block of its
+  own, against the arrival and required times that release 1.0's routed top
+  gives its ports, divided by 1.6. It places the 503 cells of that logic, 13
+  fanout buffers, the 4 new registers with their ties and two leaf buffers of the
+  path clock, 526 cells, without moving any released cell. The registers are
+  stitched into scan chain 17, which grows from 547 to 551 flops.
+* The ECO's sign-off configuration ``signoff/eco/dsc_top.toml`` allows up to 560
+  added cells. Its ``frozen`` check excepts the four new registers and their two
+  leaf buffers, since every leaf of the path clock already drove 8 registers,
+  the fanout limit. It plants three faults, each of which the bench must fail:
+  the count half dropped, the count half one short (2047), and the quarters'
+  share dropped from the weight slice.
+
+What stayed: the lane, the top's ports, pins and their order, outline,
+placement of every released cell and clock trees apart from the new leaves,
+the throughput, both latencies (the first pixel word 38 cycles after a frame's
+last counter write), and the ECO's goals on the error figure, the throughput and
+the latencies.
+
+.. image:: images/dsc_top_eco_1_2_cells.png
+   :alt: New cells of the release 1.2 ECO
+
+The 526 new cells (highlighted) among the top's pixel-datapath cells, drawn by
+``make picture-eco`` from the ECO'd top of the run below, with 20 um around
+them.
+
+All figures come from one run: ``make signoff THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit 46a3066 with an empty
+``build/`` (44 min 26 s), followed by ``make handoff check-handoff
+test-check-handoff`` on the same build (35 s), recorded in run record *Release
+1.2: quarter-count rounding ECO on the released top*. The lane and release 1.0's
+top gave SIGNOFF PASS with the figures of release 1.0, and the ECO'd top
+SIGNOFF PASS. Flat figures time the ECO'd top with the lanes, each level with
+sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - target
+     - limit or goal
+     - ``dsc_top`` of release 1.2
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks (``lock`` not applicable in the clone)
+   * - mean pixel-count error (bench workload)
+     - at most 500 thousandths either way
+     - +145 (release 1.0's arithmetic: -8423, release 1.1's: -514)
+   * - planted faults caught
+     - all three
+     - 3 of 3
+   * - cells added by the ECO
+     - <= 560 (the plan's 513 and room for buffers)
+     - 526; none removed, resized or moved; 836 nets rerouted
+   * - kept from release 1.0 (``frozen``)
+     - ports, pins, pin order, outline, placement, clock tree, but for the four new registers and their two leaf buffers
+     - all six kept; six clock-tree changes excepted
+   * - throughput (bench)
+     - >= 4.0 events per cycle
+     - 4.000
+   * - first pixel word after the last counter write (bench)
+     - exactly 38 cycles
+     - 38
+   * - event latency margin (bench)
+     - >= 3 cycles
+     - 3
+   * - die area (outline goal)
+     - <= 7,850,000 um2
+     - 7,833,636 um2
+   * - setup slack, func, slow
+     - >= 0 ns at 8.68 ns
+     - +0.546 ns (flat +0.573)
+   * - hold slack, func, fast
+     - >= 0 ns
+     - +0.130 ns (flat +0.101)
+   * - setup / hold slack, shift
+     - >= 0 ns at 40 ns
+     - +17.486 / +0.142 ns (flat +17.145 / +0.086)
+   * - insertion delay and skew (flat)
+     - <= 5.1 ns, <= 0.7 ns
+     - 3.133 / 0.146 ns slow, 1.393 / 0.143 ns fast
+   * - scheduled SRAM clock offsets (flat)
+     - <= 1.2 ns
+     - tables 1.105 to 1.107 ns slow
+   * - hold buffers
+     - < 10% of cell area
+     - 1.74%
+   * - static IR drop per rail
+     - 1.5% each level, 3% summed
+     - 0.036% (sum 0.062%)
+   * - equivalence
+     - netlist to synthesized patched RTL, and to the patched RTL
+     - ``equiv`` proved; ``rtl`` passes with 177 of 6,224 points (product registers) on random runs
+   * - mutants caught (all / control)
+     - 85% / 70%
+     - 29 of 30 / 18 of 20
+   * - RTL lines / branches covered
+     - 90% / 90%
+     - 99.5% / 99.4%
+   * - scan shift, reset X check
+     - every chain (chain 17 with 551 flops), no unknown control output
+     - 20 chains, XPROP PASS on the patched RTL and the ECO's netlist
+   * - hand-off abstract
+     - release 1.0's
+     - size, pins, shapes, obstructions and order equal; two pins with other antenna figures
+
+Excerpts of that run are in ``runs/excerpts/`` (``dsc_top_eco_1_2_signoff.txt``,
+``eco_1_2_stage.txt``, ``eco_1_2_checks.txt``, ``handoff_check_1_2.txt``), and
+its recorded figures in ``runs/signoff.csv``.
+
+To rebuild release 1.2, check out its commit into a fresh clone:
+
+.. code-block:: sh
+
+   git checkout 46a3066  # the build inputs of release 1.2; 5bf3333 for 1.1, cf64acb for 1.0
+   ln -s /path/to/an/empty/folder build
+   make signoff          # both levels, the ECO and three sign-off runs, 45 minutes on 15 cores
+   make handoff          # the hand-off views under build/handoff/
+
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5bf3333, whose build inputs are those of commit eada31e. It
+rounds half up at both shifts of the pixel datapath,
+``c_b = (n_b * f + 2^13) >> 14`` and ``v_b = (c_b * W_b + 2^13) >> 14``, where
+release 1.0 truncated. Release 1.2 replaces it.
+
+* Changed: the patch ``eco/rounding.patch`` adds the rounding half to the low
+  slice of each product in the RTL, rounds in the model (``+arithmetic=1.0``
+  keeps the old truncation) and extends the bench: a typed-in case in the
+  ``tables`` run and the error figure of the workload. ``make`` applies it to a
+  copy under ``build/eco/src``. The ECO stage ``flow/top_eco/`` adds 72 cells to
+  release 1.0's routed top. It has its own sign-off configuration,
+  ``signoff/eco/dsc_top.toml``, with the top's locked limits, a ``[frozen]``
+  table and its own goals. At 5bf3333 the specification and the ports notes
+  state release 1.1.
+* Unchanged: the committed RTL, constraints and layout scripts of release 1.0,
+  which ``make`` still builds; the lane; the top's ports, pins and their order,
+  outline, placement and clock trees (sign-off's ``frozen`` check); the
+  throughput and latency.
+* Not signed off: the ECO's sign-off reads SIGNOFF OPEN. Its goal on the mean
+  pixel-count error, at most 0.5 count either way, is missed on the bench's
+  workload at -0.514 count, against -8.423 with release 1.0's arithmetic. At a
+  few counts a segment with factors just above 1.0 the first shift still rounds
+  the excess down (run record *Release 1.1: rounding ECO on the released top*).
+  The goal stays, and the miss is an open row in ``signoff/pending``. Every
+  other check passes. The release sign-off of the ECO's configuration at
+  5bf3333 (``--release``, on the build of the run below) gave SIGNOFF FAIL on
+  that goal alone, with the other 32 checks passing, lock and the recorded
+  figures included.
+
+.. figure:: images/dsc_top_eco_cells.png
+   :width: 640
+
+   The 72 new cells of release 1.1 (highlighted) among the top's pixel-datapath
+   cells, drawn by ``make picture-eco`` from the ECO'd top of the run below, with
+   20 um around them.
+
+All figures of release 1.1 come from one run: ``make signoff THREADS=4
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit eada31e with
+an empty ``build/``, followed by ``make handoff check-handoff test-check-handoff``
+on the same build (run record *Release 1.1: rounding ECO on the released top*). In
+that run the lane and release 1.0's top gave SIGNOFF PASS with the figures of
+release 1.0 below, and the ECO'd top SIGNOFF OPEN on the error goal alone. Flat
+figures time the ECO'd top with the lanes, each level with sign-off's
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - target
+     - limit or goal
+     - ``dsc_top`` of release 1.1
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - OPEN: 30 checks pass, ``goals`` open on the error figure
+   * - mean pixel-count error (bench workload)
+     - at most 500 thousandths either way
+     - -514 (release 1.0's arithmetic: -8423)
+   * - cells added by the ECO
+     - <= 100 (the plan's 72 and room for repair)
+     - 72; none removed, resized or moved; 147 nets rerouted
+   * - kept from release 1.0 (``frozen``)
+     - ports, pins, pin order, outline, placement, clock tree
+     - all six unchanged
+   * - throughput (bench)
+     - >= 4.0 events per cycle
+     - 4.000
+   * - first pixel word after the last counter write (bench)
+     - exactly 38 cycles
+     - 38
+   * - event latency margin (bench)
+     - >= 3 cycles
+     - 3
+   * - die area (outline goal)
+     - <= 7,850,000 um2
+     - 7,833,636 um2
+   * - setup slack, func, slow
+     - >= 0 ns at 8.68 ns
+     - +0.544 ns (flat +0.572)
+   * - hold slack, func, fast
+     - >= 0 ns
+     - +0.130 ns (flat +0.085)
+   * - setup / hold slack, shift
+     - >= 0 ns at 40 ns
+     - +17.486 / +0.142 ns (flat +17.145 / +0.086)
+   * - insertion delay and skew (flat)
+     - <= 5.1 ns, <= 0.7 ns
+     - 3.134 / 0.147 ns slow, 1.394 / 0.144 ns fast
+   * - scheduled SRAM clock offsets (flat)
+     - <= 1.2 ns
+     - tables 1.106 to 1.109 ns slow
+   * - hold buffers
+     - < 10% of cell area
+     - 1.77%
+   * - static IR drop per rail
+     - 1.5% each level, 3% summed
+     - 0.036% (sum 0.062%)
+   * - equivalence
+     - netlist to synthesized patched RTL, and to the patched RTL
+     - ``equiv`` proved; ``rtl`` passes with 158 of 6,212 points (product
+       registers) on random runs
+   * - mutants caught (all / control)
+     - 85% / 70%
+     - 29 of 30 / 18 of 20
+   * - RTL lines / branches covered
+     - 90% / 90%
+     - 99.5% / 99.4%
+   * - scan shift, reset X check
+     - every chain, no unknown control output
+     - 20 chains, XPROP PASS on the patched RTL and the ECO's netlist
+   * - hand-off abstract
+     - release 1.0's
+     - size, pins, shapes, obstructions and order equal; two pins with other
+       antenna figures
+
+Excerpts of that run are in ``runs/excerpts/`` (``dsc_top_eco_signoff.txt``,
+``eco_checks.txt``, ``eco_stage.txt``, ``handoff_check_1_1.txt``, and the release
+run's ``dsc_top_eco_release.txt``), and its recorded figures in
+``runs/signoff.csv``. To rebuild release 1.1:
+
+.. code-block:: sh
+
+   git checkout 5bf3333
+   ln -s /path/to/an/empty/folder build
+   make signoff          # both levels, the ECO and three sign-off runs, 50 minutes on 15 cores
+   make handoff          # the hand-off views under build/handoff/
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit cf64acb. It contains the RTL (frozen at b08b510), the
+testbench and model, constraints of both modes, the flow and its scripts, the
+sign-off configurations, the documents and the run records. Its build is the run
+below, whose inputs the release commit leaves unchanged. On that build, at
+cf64acb, ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS at both levels
+with nothing open (lock, goals, the planted fault and the recorded figures
+included) and the project's checks passed again, and ``make handoff
+check-handoff test-check-handoff`` built and checked the hand-off views (run
+record *Clean sign-off of both levels at one commit*).
+
+All figures in this section come from one run: ``make signoff THREADS=4
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 7afee38 with
+an empty ``build/``, followed by ``make handoff check-handoff test-check-handoff``
+on the same build (run record *Clean sign-off of both levels at one commit*).
+Both levels give SIGNOFF PASS in both modes (``func``, ``shift``) at the slow,
+typical and fast corners, with the outline goals of the locked limits, and the
+project's checks of the remaining targets, the scan shift through all 20 chains
+and the reset X check pass. Slacks are sign-off's. Flat figures time both
+levels' netlists together with each level's parasitics extracted by sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - target
+     - limit
+     - ``dsc_lane``
+     - ``dsc_top``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+   * - die area (outline goal)
+     - <= 1,356,000 / 7,850,000 um2
+     - 1,354,032 um2
+     - 7,833,636 um2
+   * - setup slack, func, slow
+     - >= 0 ns at 8.68 ns
+     - +1.019 ns
+     - +0.545 ns (flat +0.571)
+   * - hold slack, func, fast
+     - >= 0 ns
+     - +0.096 ns
+     - +0.130 ns (flat +0.085)
+   * - setup / hold slack, shift
+     - >= 0 ns at 40 ns
+     - +4.142 / +0.096 ns
+     - +17.486 / +0.142 ns (flat +17.145 / +0.102)
+   * - setup and hold uncertainty
+     - 260 ps / 50 ps
+     - in SDC, sign-off ``sdc`` check passes
+     - same
+   * - port budgets: west in 3.5 ns, east out 3.9 ns, AHB 9 ns on hclk
+     - as stated, from mean register arrival
+     - partition budgets 3.8 / 4.2 ns
+     - sign-off ``sdc`` check passes
+   * - insertion delay from the top clock port (flat)
+     - <= 5.1 ns
+     - 1.728 ns inside the lane
+     - 3.134 ns slow, 1.394 ns fast
+   * - skew among unscheduled registers (flat)
+     - <= 0.7 ns
+     - 0.106 ns
+     - 0.147 ns slow, 0.144 ns fast
+   * - scheduled SRAM clock offsets (flat)
+     - <= 1.2 ns
+     - 1.065 to 1.074 ns slow
+     - tables 1.105 to 1.108 ns slow
+   * - hold buffers
+     - < 10% of cell area
+     - 0.25%
+     - 1.78%
+   * - partition shape and starting utilisation
+     - 1.6:1, 52%
+     - core 1,441.9 x 903.4 um (1.60:1), 52.0%
+     -
+   * - channels between partitions
+     - <= 30 um
+     -
+     - 22.7 um (lanes 29.8 um from the west edge)
+   * - static IR drop per rail
+     - 1.5% each level, 3% summed
+     - 0.027%
+     - 0.036% (sum 0.062%)
+   * - throughput (bench)
+     - >= 4.0 events per cycle
+     - 4.000
+     - 4.000
+   * - event latency margin (bench)
+     - >= 0 cycles
+     - 3
+     - 3
+   * - first pixel word after the last counter write (bench)
+     - <= 48 cycles
+     - 38
+     - 38
+   * - synthesized cells
+     - 32,000 lane, 24,000 top
+     - 13,490
+     - 11,261
+   * - mutants caught (all / control)
+     - 85% / 70%
+     - 30 of 30 / 20 of 20
+     - 29 of 30 / 18 of 20
+   * - RTL lines / branches covered
+     - 90% / 90%
+     - 100% / 99.3%
+     - 99.5% / 99.4%
+
+Short excerpts of the sign-off reports, the project's checks and the offset
+tables of that run are in ``runs/excerpts/``, its figures in ``runs/signoff.csv``
+and ``runs/runs.csv``, and each run that decided something has a record in
+``runs/``. Everything that sign-off and the project's checks judge is closed for
+release 1.0, and the weaknesses that stay open are listed under Status in the
+README. To rebuild release 1.0:
+
+.. code-block:: sh
+
+   git checkout cf64acb
+   ln -s /path/to/an/empty/folder build
+   make signoff          # both levels to GDS and their whole sign-off, 32 minutes on 15 cores
+   make handoff          # the hand-off views under build/handoff/
