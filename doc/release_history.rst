@@ -11,8 +11,7 @@ release 1.0.
 Release 1.2
 -----------
 
-Release 1.2 is the commit that records its clean run, named in the README, and
-its build inputs are those of commit 46a3066. It keeps the scaled count in
+Release 1.2 is commit ccdfe2d, whose build inputs are those of commit 46a3066. It keeps the scaled count in
 quarter counts, ``c2_b = (n_b * f + 2^11) >> 12`` and
 ``v_b = (c2_b * W_b + 2^15) >> 16``, and replaces the rounding of release 1.1,
 whose error goal was missed. Its ECO starts from the routed top of release 1.0,
@@ -137,11 +136,18 @@ Excerpts of that run are in ``runs/excerpts/`` (``dsc_top_eco_1_2_signoff.txt``,
 ``eco_1_2_stage.txt``, ``eco_1_2_checks.txt``, ``handoff_check_1_2.txt``), and
 its recorded figures in ``runs/signoff.csv``.
 
+The records of that run were committed as ccdfe2d, which changes no input of the
+build. At ccdfe2d in the working repository, with ``build/`` linked to the clean
+run's build, ``signoff run signoff/eco/dsc_top.toml -j 12 --release`` gave
+SIGNOFF PASS with nothing open, 33 checks passing, among them ``lock`` (the
+locked limits included), ``goals``, ``faults`` and ``record``
+(``runs/excerpts/dsc_top_eco_1_2_release.txt``). Release 1.2 is signed off.
+
 To rebuild release 1.2, check out its commit into a fresh clone:
 
 .. code-block:: sh
 
-   git checkout 46a3066  # the build inputs of release 1.2; 5bf3333 for 1.1, cf64acb for 1.0
+   git checkout ccdfe2d  # release 1.2; 5bf3333 for 1.1, cf64acb for 1.0
    ln -s /path/to/an/empty/folder build
    make signoff          # both levels, the ECO and three sign-off runs, 45 minutes on 15 cores
    make handoff          # the hand-off views under build/handoff/

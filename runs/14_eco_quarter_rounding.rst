@@ -193,6 +193,19 @@ the ECO'd top's merged GDS of this run, in 11 min 28 s, and found no marker. Exc
 ``runs/excerpts/dsc_top_eco_1_2_signoff.txt``, ``eco_1_2_stage.txt``, ``eco_1_2_checks.txt``
 and ``handoff_check_1_2.txt``.
 
+Release run
+-----------
+
+The records of the clean run were committed as ccdfe2d, which changes no input of the
+build. In the working repository at ccdfe2d, with ``build/`` linked to the clean run's
+build, we ran::
+
+   signoff run signoff/eco/dsc_top.toml -j 12 --release --out build/signoff/release/dsc_top_eco
+
+It took 9 min 24 s and gave SIGNOFF PASS with nothing open: 33 checks passed, ``lock``
+(the locked limits included), ``goals``, ``faults`` and ``record`` among them
+(``runs/excerpts/dsc_top_eco_1_2_release.txt``). Release 1.2 is commit ccdfe2d.
+
 Error figure and tests
 ----------------------
 
