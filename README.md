@@ -15,8 +15,9 @@ scaled count kept in quarter counts, as an ECO on the routed top of release 1.0.
 Release 1.2 is commit ccdfe2d, whose build inputs are those of commit 46a3066.
 Its release sign-off (`signoff run signoff/eco/dsc_top.toml --release`, at
 ccdfe2d on the build of the run below) gave SIGNOFF PASS with nothing open: 33
-checks passed, the lock, goals, planted faults and recorded figures included. The details of each release, with its commit, its runs
-and how to rebuild it, are in [doc/release_history.rst](doc/release_history.rst).
+checks passed, the lock, goals, planted faults and recorded figures included.
+The details of each release, with its commit, its runs and how to rebuild it,
+are in [doc/release_history.rst](doc/release_history.rst).
 
 ![Routed top](doc/images/dsc_top_routed.png)
 
