@@ -3,13 +3,13 @@ HANDOFF_LEVELS := dsc_lane dsc_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: views-top views-eco check-handoff test-check-handoff view-sessions
+.PHONY: views-top views-eco handoff-views check-handoff test-check-handoff view-sessions
 
 # CI runs the integrator's check and its bad cases.
 CI_HANDOFF := check-handoff test-check-handoff
 
 # Release 1.2: the lane of release 1.0 and the top after the rounding ECO.
-HANDOFF_RELEASE := 1.2
+HANDOFF_RELEASE := 1.3
 handoff_flow_dsc_lane = $(LANE_FLOW)
 handoff_flow_dsc_top = $(ECO_FLOW)
 handoff_env_dsc_lane = $(lane_env)
@@ -58,16 +58,48 @@ ECO_LEF := $(ECO_FLOW)/views/dsc_top.lef
 views-top: $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FLOW)/views/dsc_top_$(corner).lib)
 views-eco: $(ECO_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(ECO_FLOW)/views/dsc_top_$(corner).lib)
 
+# HAND-OFF VIEWS
+# The hand-off views are written apart from the flow's, which the top's layout and
+# sign-off read. Each comes from a session of its own, one mode and one corner, on the
+# coupled parasitics of flow/parasitics.mk. The top's view of a mode times the lanes by
+# their views of that mode. In the functional mode the top's reset pins carry their
+# bound, as flow/handoff_views.tcl explains.
+handoff_spef = $(handoff_flow_$(1))/handoff/parasitics/$(spef_name_$(2)).spef
+handoff_view = $(handoff_flow_$(1))/handoff/views/$(1)_$(2)_$(3).lib
+handoff_view_blocks_dsc_lane :=
+handoff_view_blocks_dsc_top = $(LANE_LEF) $(call handoff_view,dsc_lane,$(1),$(2))
+handoff_view_env_dsc_lane :=
+handoff_view_env_dsc_top = BLOCK_LIBS_SLOW=$(call handoff_view,dsc_lane,$(1),slow) \
+	BLOCK_LIBS_TYP=$(call handoff_view,dsc_lane,$(1),typ) BLOCK_LIBS_FAST=$(call handoff_view,dsc_lane,$(1),fast)
+reset_pins_dsc_lane :=
+reset_pins_dsc_top := core_rst_n hresetn
+
+define handoff_view_rule
+$(call handoff_view,$(1),$(2),$(3)): $(handoff_flow_$(1))/final.odb $(call handoff_spef,$(1),$(3)) \
+		$(call handoff_view_blocks_$(1),$(2),$(3)) $(call stamp,constraints/$(1).$(2).sdc) $(call stamp,flow/handoff_views.tcl)
+	$$(call run_stage,$$(handoff_env_$(1)) $(call handoff_view_env_$(1),$(2)) CORNERS=$(3) MODE=$(2) \
+	  MODE_SDC=constraints/$(1).$(2).sdc SPEF=$(call handoff_spef,$(1),$(3)) VIEW_OUT=$$@ \
+	  RESET_PINS="$(if $(filter func,$(2)),$(reset_pins_$(1)))",flow/handoff_views.tcl,$(handoff_flow_$(1))/logs/handoff_view_$(2)_$(3).log)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_view_rule,$(level),$(mode),$(corner))))))
+
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(call handoff_view,$(level),$(mode),$(corner)))))
+handoff-views: $(HANDOFF_VIEWS)
+
 # CONSTRAINTS
 # A copy of each mode's constraints a corner, with the budgets' reference resolved on the
-# routed level. The slow session also writes the commands on cells inside the level, which
+# routed level, with the same parasitics and lane views as the hand-off view of that mode
+# and corner. The slow session also writes the commands on cells inside the level, which
 # hold at every corner, if the mode has any.
 define handoff_sdc_rule
-$(handoff_flow_$(1))/sdc/$(1).$(2).$(3).sdc: $(handoff_flow_$(1))/final.odb $(handoff_flow_$(1))/parasitics/$(spef_name_$(3)).spef \
-		$(handoff_blocks_$(1)) $(call stamp,constraints/$(1).$(2).sdc) $(call stamp,flow/handoff_sdc.tcl) $(STAMPS)/handoff_commit.txt
+$(handoff_flow_$(1))/sdc/$(1).$(2).$(3).sdc: $(handoff_flow_$(1))/final.odb $(call handoff_spef,$(1),$(3)) \
+		$(call handoff_view_blocks_$(1),$(2),$(3)) $(call stamp,constraints/$(1).$(2).sdc) $(call stamp,flow/handoff_sdc.tcl) \
+		$(STAMPS)/handoff_commit.txt
 	mkdir -p $$(@D)
-	$$(call run_stage,$$(handoff_env_$(1)) CORNERS=$(3) MODE_SDC=constraints/$(1).$(2).sdc \
-	  SPEF=$(handoff_flow_$(1))/parasitics/$(spef_name_$(3)).spef COMMIT=$(HANDOFF_COMMIT) SDC_OUT=$$@ \
+	$$(call run_stage,$$(handoff_env_$(1)) $(call handoff_view_env_$(1),$(2)) CORNERS=$(3) MODE_SDC=constraints/$(1).$(2).sdc \
+	  SPEF=$(call handoff_spef,$(1),$(3)) COMMIT=$(HANDOFF_COMMIT) SDC_OUT=$$@ \
 	  $(if $(filter slow,$(3)),INTERNAL_SDC_OUT=$$(@D)/$(1).$(2).internal.sdc),flow/handoff_sdc.tcl,$(handoff_flow_$(1))/logs/sdc_$(2)_$(3).log)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -75,7 +107,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(handoff_flow_$(level))/sdc/$(level).$(mode).$(corner).sdc)))
-HANDOFF_SPEFS := $(foreach flow,$(LANE_FLOW) $(ECO_FLOW),$(foreach corner,$(HANDOFF_CORNERS),$(flow)/parasitics/$(spef_name_$(corner)).spef))
+HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner))))
 
 # HAND-OFF FOLDER
 # handoff_copy LEVEL: the level's routed database, DEF, GDS, netlist, views, parasitics,
@@ -84,12 +116,12 @@ handoff_copy = folder=$(HANDOFF)/$(1); flow=$(handoff_flow_$(1)); \
 	mkdir -p $$folder/parasitics && \
 	cp $$flow/final.odb $$folder/$(1).odb && cp $$flow/final.def $$folder/$(1).def && \
 	cp $$flow/final.gds $$folder/$(1).gds && cp $$flow/final.v $$folder/$(1).v && \
-	cp $$flow/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$$flow/views/$(1)_$(corner).lib) $$folder/ && \
-	cp $(foreach corner,$(HANDOFF_CORNERS),$$flow/parasitics/$(spef_name_$(corner)).spef) $$folder/parasitics/ && \
+	cp $$flow/views/$(1).lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(1),$(mode),$(corner)))) $$folder/ && \
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) $$folder/parasitics/ && \
 	cp $$flow/sdc/$(1).*.sdc $$folder/ && \
 	cp $$flow/reports/offsets.txt $$folder/$(1)_offsets.txt
 
-handoff: layout-eco views-lane views-eco $(TOP_LEF) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call stamp,flow/handoff_readme.py)
+handoff: layout-eco views-lane $(ECO_LEF) $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call stamp,flow/handoff_readme.py)
 	rm -rf $(HANDOFF)
 	$(call handoff_copy,dsc_lane)
 	$(call handoff_copy,dsc_top)
@@ -145,11 +177,12 @@ check-handoff: handoff
 	done; done
 	@for mode in $(HANDOFF_MODES); do for corner in $(INTEGRATION_FLAT_CORNERS); do \
 	  echo "block $$mode $$corner"; spef=$(HANDOFF)/dsc_top/parasitics/$$(case $$corner in slow) echo $(spef_name_slow);; fast) echo $(spef_name_fast);; esac).spef; \
-	  $(call run_stage,$(handoff_env_dsc_top) CORNERS=$$corner MODE=$$mode SPEF=$$spef LABEL=source SDCS=constraints/dsc_top.$$mode.sdc,tests/integration/block.tcl,$(INTEGRATION_BUILD)/source_$${mode}_$$corner.log) || exit 1; \
-	  $(call run_stage,$(handoff_env_dsc_top) CORNERS=$$corner MODE=$$mode SPEF=$$spef LABEL=copy SDCS="$(INTEGRATION_BUILD)/flat_sdc/$$corner/dsc_top.$$mode.sdc",tests/integration/block.tcl,$(INTEGRATION_BUILD)/copy_$${mode}_$$corner.log) || exit 1; \
+	  lanes=$(HANDOFF)/dsc_lane/dsc_lane_$$mode; \
+	  $(call run_stage,$(handoff_env_dsc_top) BLOCK_LIBS_SLOW=$${lanes}_slow.lib BLOCK_LIBS_FAST=$${lanes}_fast.lib CORNERS=$$corner MODE=$$mode SPEF=$$spef LABEL=source SDCS=constraints/dsc_top.$$mode.sdc,tests/integration/block.tcl,$(INTEGRATION_BUILD)/source_$${mode}_$$corner.log) || exit 1; \
+	  $(call run_stage,$(handoff_env_dsc_top) BLOCK_LIBS_SLOW=$${lanes}_slow.lib BLOCK_LIBS_FAST=$${lanes}_fast.lib CORNERS=$$corner MODE=$$mode SPEF=$$spef LABEL=copy SDCS="$(INTEGRATION_BUILD)/flat_sdc/$$corner/dsc_top.$$mode.sdc",tests/integration/block.tcl,$(INTEGRATION_BUILD)/copy_$${mode}_$$corner.log) || exit 1; \
 	done; done
-	@python3 tests/integration/compare.py $(INTEGRATION_BUILD)/*.log > $(INTEGRATION_BUILD)/comparison.txt
-	@cat $(INTEGRATION_BUILD)/comparison.txt
+	@python3 tests/integration/compare.py $(INTEGRATION_BUILD)/*.log > $(INTEGRATION_BUILD)/comparison.txt; \
+	  status=$$?; cat $(INTEGRATION_BUILD)/comparison.txt; exit $$status
 	@python3 tests/integration/compare_lef.py $(TOP_LEF) $(HANDOFF)/dsc_top/dsc_top.lef > $(INTEGRATION_BUILD)/abstract.txt; \
 	  status=$$?; cat $(INTEGRATION_BUILD)/abstract.txt; exit $$status
 

@@ -34,8 +34,16 @@ def abstract(level):
     return width, height, edges, supplies, obstructions
 
 
-def clock_latency(level, corner):
-    text = read("%s/%s_%s.lib" % (level, level, corner))
+def revision(level, mode, corner):
+    text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
+    match = re.search(r"Cell library sg13g2_stdcell revision ([\d.]+)", text[:2000])
+    if not match:
+        sys.exit("handoff readme: %s %s %s view names no cell library revision" % (level, mode, corner))
+    return match.group(1)
+
+
+def clock_latency(level, mode, corner):
+    text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
     found = {}
     for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
         for kind in ("min", "max"):
@@ -68,7 +76,7 @@ files = [
     ("LEVEL.odb, LEVEL.def", "routed database of the router and its DEF"),
     ("LEVEL.gds", "merged layout; the top's holds the lanes' layout and the SRAMs"),
     ("LEVEL.lef", "abstract: pins on the edges, obstructions by layer, supply pins"),
-    ("LEVEL_slow.lib, _typ.lib, _fast.lib", "timing view of the functional mode, one session a corner"),
+    ("LEVEL_MODE_CORNER.lib", "timing view of the func or shift mode at slow, typ or fast"),
     ("LEVEL.v", "routed netlist with the scan chains, fill cells left out"),
     ("parasitics/CORNER.spef", "parasitics at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C"),
     ("LEVEL.MODE.CORNER.sdc", "constraints of the func and shift modes for one corner"),
@@ -95,23 +103,31 @@ say("")
 say("Timing views")
 say("------------")
 say("")
-say("The Liberty views model the functional mode (test_mode and scan_en low). Each is written in a")
-say("session that loads its corner alone, from the constraints without their driving cells. The")
-say("lane's and the top's views are timed on their corner's SPEF above, the top with the lanes by")
-say("their own views. Both carry their clock latency as")
-say("min_clock_tree_path and max_clock_tree_path arcs. At the first table point (in ns):")
+revisions = sorted({revision(level, mode, corner) for level in ("dsc_lane", "dsc_top")
+                    for mode in ("func", "shift") for corner in ("slow", "typ", "fast")})
+say("The Liberty views are written on the kit's sg13g2_stdcell Liberty, revision %s, which each" % ", ".join(revisions))
+say("view names in its second line. The func views model the functional mode (test_mode and")
+say("scan_en low) on clk_core and hclk. The shift views model scan shift (test_mode and scan_en")
+say("high) on clk_scan, which the lane takes on its clk_core pin. Each view is written in a session")
+say("that loads its mode and corner alone, from the constraints without their driving cells, on")
+say("its corner's SPEF above. The top's views time the lanes by the lanes' views of the same mode.")
+say("Both levels carry their clock latency as min_clock_tree_path and max_clock_tree_path arcs.")
+say("At the first table point (in ns):")
 say("")
 for level in ("dsc_lane", "dsc_top"):
-    for corner in ("slow", "typ", "fast"):
-        for pin, latency in sorted(clock_latency(level, corner).items()):
-            say("  %-9s %-5s %-9s min %.3f  max %.3f" % (level, corner, pin, latency.get("min", 0), latency.get("max", 0)))
+    for mode in ("func", "shift"):
+        for corner in ("slow", "typ", "fast"):
+            for pin, latency in sorted(clock_latency(level, mode, corner).items()):
+                say("  %-9s %-5s %-5s %-9s min %.3f  max %.3f" % (level, mode, corner, pin, latency.get("min", 0), latency.get("max", 0)))
 say("")
-say("The reset pins' checks in dsc_top's views are not to be used. The reset paths have a")
-say("maximum-delay bound with -to in the constraints, which the model writer leaves out, so the")
-say("views read up to 2.8 ns more setup slack on core_rst_n and hresetn than the routed block has.")
-say("Reset timing is signed off on the block itself.")
+say("core_rst_n and hresetn are asynchronous resets, synchronised inside the top. In the func")
+say("constraints each is bounded by a maximum delay of 8.68 ns to the registers, with clock latency")
+say("ignored. The model writer drops that bound and credits the clock latency, so the written setup")
+say("arcs of both pins are raised to the block's own figure at zero slew, and count no latency. Time")
+say("the pins with the constraints' bound (the set_max_delay on both pins) and these arcs. In shift")
+say("mode both pins pass the synchronisers and are timed against clk_scan like the data ports.")
+say("")
 
-say("")
 say("Abstracts")
 say("---------")
 for level in ("dsc_lane", "dsc_top"):

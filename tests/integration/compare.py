@@ -1,5 +1,8 @@
 import sys
 
+# Largest difference allowed between the view and flat timing, in ns.
+TOLERANCE = 0.010
+
 slacks = {}
 groups = {}
 for log in sys.argv[1:]:
@@ -22,6 +25,18 @@ def difference(view, flat):
     if view == "-" or flat == "-":
         return "-"
     return "%+.3f" % (float(view) - float(flat))
+
+
+misses = []
+
+
+def judge(first, mode, corner, group, check, one, other):
+    if first != "view":
+        return
+    if (one == "-") != (other == "-"):
+        misses.append("%s %s %s %s: timed in one of view and flat only (%s, %s)" % (mode, corner, group, check, one, other))
+    elif one != "-" and abs(float(one) - float(other)) > TOLERANCE:
+        misses.append("%s %s %s %s: view %s, flat %s, %+.3f ns" % (mode, corner, group, check, one, other, float(one) - float(other)))
 
 
 pairs = [
@@ -48,7 +63,14 @@ for first, second, text in pairs:
                 other = slacks.get((second, mode, corner, group))
                 if one is None or other is None:
                     sys.exit("compare: %s %s %s is missing from the %s or the %s run" % (mode, corner, group, first, second))
-                for index in (0, 1):
+                for index, check in enumerate(("setup", "hold")):
                     row += " | %6s %6s %7s" % (one[index], other[index], difference(one[index], other[index]))
+                    judge(first, mode, corner, group, check, one[index], other[index])
             print(row)
     print()
+
+for miss in misses:
+    print("FAIL view against flat beyond %.3f ns: %s" % (TOLERANCE, miss))
+if misses:
+    sys.exit(1)
+print("compare: every port slack of the view within %.3f ns of flat timing" % TOLERANCE)

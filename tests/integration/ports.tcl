@@ -9,14 +9,16 @@ set port_groups(func) {
   ahb_out   to   {ahb_readyout ahb_rdata[*] ahb_resp}
   scan_in   from {scan_in[*]}
   scan_out  to   {scan_out[*]}
-  reset_in  from {core_rst_n hresetn}
+  core_rst  from {core_rst_n}
+  hresetn   from {hresetn}
 }
 set port_groups(shift) {
   data_in   from {west_data[*] west_valid[*] east_ready ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}
   data_out  to   {west_ready[*] east_data[*] east_valid east_last ahb_readyout ahb_rdata[*] ahb_resp}
   scan_in   from {scan_in[*]}
   scan_out  to   {scan_out[*]}
-  reset_in  from {core_rst_n hresetn}
+  core_rst  from {core_rst_n}
+  hresetn   from {hresetn}
 }
 
 # SLACK

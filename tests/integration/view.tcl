@@ -14,7 +14,7 @@ set cell_liberty [dict create \
   fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib]
 define_corners $corner
 read_liberty -corner $corner [dict get $cell_liberty $corner]
-read_liberty -corner $corner $handoff/dsc_top/dsc_top_$corner.lib
+read_liberty -corner $corner $handoff/dsc_top/dsc_top_${mode}_$corner.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $handoff/dsc_top/dsc_top.lef
