@@ -1,7 +1,7 @@
 # TARGET CHECKS
 # The targets that sign-off does not measure, each a short session on the
 # built layouts and sign-off's own outputs.
-.PHONY: check-targets check-flat-timing check-clock-targets check-offsets check-hold-buffers \
+.PHONY: check-targets check-flat-timing check-flat-timing-kit check-clock-targets check-offsets check-hold-buffers \
 	check-floorplan-targets check-ir-sum test-check-targets
 
 CHECKS_BUILD := $(BUILD)/checks
@@ -29,6 +29,13 @@ FLOORPLAN_LEVELS ?= lane top
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 
+# CELL LIBRARY
+# platform: the flow platform's copy of the cell Liberty, which sign-off reads.
+# kit: the PDK's own copy, a later revision, which the chip is timed on.
+CELL_LIBRARY ?= platform
+KIT_CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+library_suffix = $(if $(filter platform,$(CELL_LIBRARY)),,_$(CELL_LIBRARY))
+
 # TIMING SCOPE
 # flat: the top's netlist linked through the lane's, each level with the
 # parasitics that sign-off extracted. lane: the lane alone.
@@ -40,21 +47,25 @@ scope_flat = DESIGN=dsc_top BLOCKS="$(LANE_INSTANCES)" SRAMS=14 \
 scope_lane = DESIGN=dsc_lane BLOCKS= SRAMS=3 NETLISTS=$(LANE_SIGNOFF)/layout/final.v \
 	PARASITICS="- $(LANE_SIGNOFF)/parasitics" OFFSET_TABLES="- $(LANE_OFFSET_TABLE)"
 check_env = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(CHECK_LANE_FLOW)/views/dsc_lane.lef
-timing_env = $(check_env) SDC_DIR=$(CHECK_SDC_DIR) $(scope_$(TIMING_SCOPE))
+timing_env = $(check_env) SDC_DIR=$(CHECK_SDC_DIR) CELL_LIBRARY=$(CELL_LIBRARY) KIT_CELL_LIB_DIR=$(KIT_CELL_LIB_DIR) \
+	$(scope_$(TIMING_SCOPE))
 
 # run_check NAME, COMMAND
 # A check passes only on exit 0 with results and no FAIL among them.
 run_check = mkdir -p $(CHECKS_BUILD) && { $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; code=$$?; \
-	grep -E '^(TARGET|not measured|Error)' $(CHECKS_BUILD)/$(1).log; \
+	grep -E '^(cell library|TARGET|not measured|Error)' $(CHECKS_BUILD)/$(1).log; \
 	[ $$code -eq 0 ] && grep -q '^TARGET' $(CHECKS_BUILD)/$(1).log && ! grep -q ' FAIL$$' $(CHECKS_BUILD)/$(1).log; }
 
 # CHECKS
 # Every session runs even when an earlier one fails, so one call shows all misses.
 check-flat-timing:
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  $(call run_check,flat_timing_$(TIMING_SCOPE)_$${mode}_$$corner,MODE=$$mode CORNERS=$$corner $(timing_env) \
-	    $(CHECK_TCL) checks/flat_timing.tcl) || status=1; \
+	  $(call run_check,flat_timing_$(TIMING_SCOPE)$(library_suffix)_$${mode}_$$corner,MODE=$$mode CORNERS=$$corner \
+	    $(timing_env) $(CHECK_TCL) checks/flat_timing.tcl) || status=1; \
 	done; done; exit $$status
+
+check-flat-timing-kit:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-timing CELL_LIBRARY=kit
 
 check-clock-targets:
 	@$(call run_check,clock_targets_$(TIMING_SCOPE),MODE=func CORNERS="slow fast" $(timing_env) \
@@ -83,7 +94,7 @@ check-ir-sum:
 	  $(JSON_TCL) checks/ir_sum.tcl)
 
 CHECK_TARGETS := check-floorplan-targets check-hold-buffers check-offsets check-clock-targets \
-	check-flat-timing check-ir-sum
+	check-flat-timing check-flat-timing-kit check-ir-sum
 
 check-targets:
 	@status=0; for target in $(CHECK_TARGETS); do \

@@ -8,17 +8,50 @@ set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
 # Corners carry the names of the parasitics files that sign-off writes.
 set corner_name(slow) slow_1p08V_125C
 set corner_name(fast) fast_1p32V_m40C
-set liberty(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+
+# Cell Liberty: the platform's copy, which sign-off reads, or the kit's own,
+# a later revision. The SRAM's views are the kit's either way.
+set cell_library platform
+if {[info exists ::env(CELL_LIBRARY)] && $::env(CELL_LIBRARY) ne ""} {
+  set cell_library $::env(CELL_LIBRARY)
+}
+switch $cell_library {
+  platform { set cell_lib_dir $platform/lib }
+  kit { set cell_lib_dir $::env(KIT_CELL_LIB_DIR) }
+  default { error "unknown cell library '$cell_library' (platform or kit)" }
+}
+set liberty(slow) [list $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_name}_slow_1p08V_125C.lib]
-set liberty(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+set liberty(fast) [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram_name}_fast_1p32V_m55C.lib]
+
+# The timer keeps no revision, so it is read from the library group's header.
+proc liberty_revision {file} {
+  set channel [open $file]
+  set revision unknown
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      break
+    }
+    if {[regexp {^\s*revision\s*:\s*"?(?:\$Revision:)?\s*([^"$;]*?)\s*\$?"?\s*;} $line -> revision]} {
+      break
+    }
+  }
+  close $channel
+  return $revision
+}
 
 set corners $::env(CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $liberty($corner) {
+    if {![file readable $lib]} {
+      error "missing input $lib"
+    }
     read_liberty -corner $corner $lib
   }
+  set cell_lib [lindex $liberty($corner) 0]
+  puts "cell library $cell_library revision [liberty_revision $cell_lib] $corner $cell_lib"
 }
 
 # NETLISTS
