@@ -131,19 +131,21 @@ handoff: layout-eco views-lane $(ECO_LEF) $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HA
 	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files from commit $(HANDOFF_COMMIT) in $(HANDOFF)"
 
 # INTEGRATOR'S CHECK
-# The top as an integrator reads it: its abstract and Liberty under a chip-level wrapper,
-# with the port copy of the constraints. A session fails on an unconstrained endpoint or on
-# a constraint that matches nothing. The flat sessions time both levels' netlists and
-# parasitics from the hand-off folder against the same budgets, for the comparison. The top's
-# abstract must keep release 1.0's size, pins, shapes, obstructions and pin order.
+# The top as an integrator reads it: its abstract and the Liberty of each mode under a
+# chip-level wrapper, with the port copy of that mode's constraints. A session fails on an
+# unconstrained endpoint or on a constraint that matches nothing. The flat sessions time
+# both levels' netlists and parasitics from the hand-off folder against the same budgets, in
+# both modes, for the comparison. The top's abstract must keep release 1.0's size, pins,
+# shapes, obstructions and pin order.
 INTEGRATION_BUILD := $(BUILD)/tests/integration
 INTEGRATION_SDC_DIR ?= $(HANDOFF)/dsc_top
-# The timing views model the functional mode alone, so the wrapper is timed in that mode
-# and only reads the shift constraints; the flat sessions time both modes.
-INTEGRATION_VIEW_MODES := func
+INTEGRATION_LIBERTY_DIR ?= $(HANDOFF)/dsc_top
 INTEGRATION_FLAT_CORNERS := slow fast
+INTEGRATION_FLAT_LOGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(INTEGRATION_FLAT_CORNERS),\
+	$(INTEGRATION_BUILD)/flat_$(mode)_$(corner).log))
 
-view_env = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$(HANDOFF) SDC_DIR=$(INTEGRATION_SDC_DIR)
+view_env = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$(HANDOFF) SDC_DIR=$(INTEGRATION_SDC_DIR) \
+	LIBERTY_DIR=$(INTEGRATION_LIBERTY_DIR)
 flat_env = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$(HANDOFF)
 
 # Every mode and corner of the view, each in a fresh session of OpenROAD, the open tool an
@@ -155,7 +157,7 @@ view-sessions:
 	@mkdir -p $(INTEGRATION_VIEW_DIR)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  echo "view $$mode $$corner"; log=$(INTEGRATION_VIEW_DIR)/view_$${mode}_$$corner.log; \
-	  $(view_env) TIMED_MODES="$(INTEGRATION_VIEW_MODES)" MODE=$$mode CORNERS=$$corner \
+	  $(view_env) MODE=$$mode CORNERS=$$corner \
 	    $(VIEW_TCL) tests/integration/view.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	  ! grep -E "$(SDC_MISMATCH)" $$log || exit 1; \
 	  grep -h "^view:" $$log; \
@@ -188,18 +190,39 @@ check-handoff: handoff
 
 # Each case under tests/integration/cases spoils the top's constraints by a sed script,
 # whose first line gives the message that must stop the view sessions. Each case under
-# tests/integration/lef_cases spoils the top's abstract, which the comparison with release
-# 1.0's abstract must refuse.
+# tests/integration/view_cases is a shell script run in a copy of the top's Liberty, with the
+# flow's own views of the top in FLOW_VIEWS; the view sessions, or the comparison with the
+# flat timing of the last check-handoff in the same build, must refuse the spoiled copy with
+# the message of its first line. Each case under tests/integration/lef_cases spoils the top's
+# abstract, which the comparison with release 1.0's abstract must refuse.
 INTEGRATION_CASES := $(sort $(wildcard tests/integration/cases/*.sed))
+VIEW_CASES := $(sort $(wildcard tests/integration/view_cases/*.sh))
 LEF_CASES := $(sort $(wildcard tests/integration/lef_cases/*.sed))
 
-test-check-handoff: handoff
+test-check-handoff: handoff $(foreach corner,$(HANDOFF_CORNERS),$(ECO_FLOW)/views/dsc_top_$(corner).lib)
+	@for log in $(INTEGRATION_FLAT_LOGS); do \
+	  test -f $$log || { echo "test-check-handoff: no flat timing in $$log, so the view cases cannot be judged; run make check-handoff first"; exit 1; }; \
+	done
 	@for case in $(INTEGRATION_CASES); do \
 	  name=$$(basename $$case .sed); folder=$(INTEGRATION_BUILD)/cases/$$name; log=$$folder.log; \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
 	  rm -rf $$folder && mkdir -p $$folder/sdc; \
 	  for file in $(HANDOFF)/dsc_top/dsc_top.*.sdc; do sed -f $$case $$file > $$folder/sdc/$$(basename $$file); done; \
 	  if $(MAKE) --no-print-directory view-sessions INTEGRATION_SDC_DIR=$$folder/sdc INTEGRATION_VIEW_DIR=$$folder > $$log 2>&1; then \
+	    echo "FAIL $$name: the check passed it"; exit 1; \
+	  elif ! grep -q "$$expect" $$log; then \
+	    echo "FAIL $$name: refused, but without '$$expect'"; tail -20 $$log; exit 1; \
+	  else \
+	    echo "ok   $$name: $$(grep -m1 "$$expect" $$log)"; \
+	  fi; \
+	done
+	@for case in $(VIEW_CASES); do \
+	  name=$$(basename $$case .sh); folder=$(INTEGRATION_BUILD)/view_cases/$$name; log=$$folder.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$folder && mkdir -p $$folder/views && cp $(HANDOFF)/dsc_top/dsc_top_*.lib $$folder/views/; \
+	  (cd $$folder/views && FLOW_VIEWS=$(abspath $(ECO_FLOW)/views) sh $(CURDIR)/$$case) || exit 1; \
+	  if { $(MAKE) --no-print-directory view-sessions INTEGRATION_LIBERTY_DIR=$$folder/views INTEGRATION_VIEW_DIR=$$folder && \
+	       python3 tests/integration/compare.py $$folder/view_*.log $(INTEGRATION_FLAT_LOGS); } > $$log 2>&1; then \
 	    echo "FAIL $$name: the check passed it"; exit 1; \
 	  elif ! grep -q "$$expect" $$log; then \
 	    echo "FAIL $$name: refused, but without '$$expect'"; tail -20 $$log; exit 1; \

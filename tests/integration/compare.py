@@ -43,13 +43,13 @@ pairs = [
     ("view", "flat", "the top's Liberty under the wrapper against both levels' netlists and parasitics"),
     ("copy", "source", "the hand-off copy against the source constraints, on the top with the lanes by their views"),
 ]
+labels = {key[0] for key in slacks}
 for first, second, text in pairs:
+    # A bad view case gives the view and flat logs alone.
+    if first not in labels and second not in labels:
+        continue
     print("Worst port slack in ns, %s: %s, %s, and %s minus %s." % (text, first, second, first, second))
     for mode in groups:
-        if not any(key[0] == first and key[1] == mode for key in slacks):
-            print()
-            print("%s: no %s timing, since the views model the functional mode alone" % (mode, first))
-            continue
         print()
         header = "%-5s %-9s" % (mode, "ports")
         for corner in corners:

@@ -1,5 +1,8 @@
 # PORT GROUPS
 # Each group names the ports of one interface and whether its paths start or end there.
+# The reset groups count paths into registers alone. In both modes hresetn also reaches
+# ahb_readyout through logic, and that path, timed with the outputs, would hide the reset
+# arcs. Both modes hold scan_en and test_mode constant, so their group stays untimed.
 set port_groups(func) {
   west_in   from {west_data[*] west_valid[*]}
   west_out  to   {west_ready[*]}
@@ -9,25 +12,37 @@ set port_groups(func) {
   ahb_out   to   {ahb_readyout ahb_rdata[*] ahb_resp}
   scan_in   from {scan_in[*]}
   scan_out  to   {scan_out[*]}
-  core_rst  from {core_rst_n}
-  hresetn   from {hresetn}
+  core_rst  into {core_rst_n}
+  hresetn   into {hresetn}
+  test      from {scan_en test_mode}
 }
 set port_groups(shift) {
   data_in   from {west_data[*] west_valid[*] east_ready ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}
   data_out  to   {west_ready[*] east_data[*] east_valid east_last ahb_readyout ahb_rdata[*] ahb_resp}
   scan_in   from {scan_in[*]}
   scan_out  to   {scan_out[*]}
-  core_rst  from {core_rst_n}
-  hresetn   from {hresetn}
+  core_rst  into {core_rst_n}
+  hresetn   into {hresetn}
+  test      from {scan_en test_mode}
 }
 
 # SLACK
 
-# Worst slack of the paths that start or end at the ports, or "-" if none is timed.
+# Worst slack of the paths that start or end at the ports, or "-" if none is timed. With
+# "into" the paths start at the ports and those that end at a port are skipped, so each
+# path group is searched deep enough to pass every output.
 proc port_slack {direction ports side corner} {
-  set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $side -scenes $corner -group_path_count 1]
+  if {$direction eq "into"} {
+    set paths [find_timing_paths -from [get_ports $ports] -path_delay $side -scenes $corner \
+      -group_path_count [expr {[llength [all_outputs]] + 1}] -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $side -scenes $corner -group_path_count 1]
+  }
   set worst ""
   foreach path $paths {
+    if {$direction eq "into" && [get_ports -quiet [get_full_name [get_property $path endpoint]]] ne ""} {
+      continue
+    }
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack

@@ -6,7 +6,7 @@ set here [file dirname [info script]]
 
 # VIEWS
 # The kit's cells are read for the ports' driving cell alone; the block is its abstract
-# and its Liberty of the corner.
+# and its Liberty of the mode and corner.
 set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set cell_liberty [dict create \
   slow $cells/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -14,7 +14,7 @@ set cell_liberty [dict create \
   fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib]
 define_corners $corner
 read_liberty -corner $corner [dict get $cell_liberty $corner]
-read_liberty -corner $corner $handoff/dsc_top/dsc_top_${mode}_$corner.lib
+read_liberty -corner $corner $::env(LIBERTY_DIR)/dsc_top_${mode}_$corner.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $handoff/dsc_top/dsc_top.lef
@@ -25,12 +25,6 @@ link_design dsc_chip
 read_sdc $::env(SDC_DIR)/dsc_top.$mode.$corner.sdc
 
 # CHECKS
-# The views model the functional mode alone. In another mode the constraints are read, so
-# each object they name must be found, but the model's endpoints are not judged.
-if {$mode ni $::env(TIMED_MODES)} {
-  puts "view: $mode $corner, constraints read, endpoints not judged"
-  exit
-}
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
 if {[string trim $unconstrained] ne ""} {
   puts [string trim $unconstrained]
