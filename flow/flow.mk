@@ -213,7 +213,9 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 include flow/eco.mk
 
 # HAND-OFF VIEWS
-# The views of both levels for chip integration are built by flow/handoff.mk.
+# The coupled parasitics and the views of both levels for chip integration are built by
+# flow/parasitics.mk and flow/handoff.mk.
+include flow/parasitics.mk
 include flow/handoff.mk
 
 # PICTURE

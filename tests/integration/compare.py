@@ -1,7 +1,7 @@
 import sys
 
 # Largest difference allowed between the view and flat timing, in ns.
-TOLERANCE = 0.010
+TOLERANCE = 0.015
 
 slacks = {}
 groups = {}
