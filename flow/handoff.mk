@@ -8,7 +8,7 @@ HANDOFF_CORNERS := slow typ fast
 # CI runs the integrator's check and its bad cases.
 CI_HANDOFF := check-handoff test-check-handoff
 
-# Release 1.2: the lane of release 1.0 and the top after the rounding ECO.
+# Release 1.3: release 1.2's layout, the lane of release 1.0 and the top after the rounding ECO.
 HANDOFF_RELEASE := 1.3
 handoff_flow_dsc_lane = $(LANE_FLOW)
 handoff_flow_dsc_top = $(ECO_FLOW)
@@ -28,10 +28,11 @@ $(STAMPS)/handoff_commit.txt: FORCE
 	@echo "$(HANDOFF_COMMIT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# PARASITICS AND TOP VIEWS
-# The lane's parasitics are written in flow/flow.mk, since its views read them. The top's
-# views are built for release 1.0's top and for the ECO's. Each corner's Liberty comes from a
-# session of its own, on that corner's parasitics; the slow session also writes the abstract.
+# FLOW'S TOP VIEWS
+# The flow's functional views of release 1.0's top and of the ECO's, as releases 1.0 to 1.2
+# handed them off. The lane's are written in flow/flow.mk, since the top's layout reads them.
+# Each corner's Liberty comes from a session of its own, on the grounded parasitics of
+# flow/spef.tcl; the slow session also writes the abstract, which the hand-off keeps.
 # top_views FLOW, ENVIRONMENT
 define top_views
 $(1)/parasitics/$(spef_name_typ).spef: $(1)/final.odb $(call stamp,flow/spef.tcl)
