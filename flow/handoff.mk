@@ -122,7 +122,7 @@ handoff_copy = folder=$(HANDOFF)/$(1); flow=$(handoff_flow_$(1)); \
 	cp $$flow/sdc/$(1).*.sdc $$folder/ && \
 	cp $$flow/reports/offsets.txt $$folder/$(1)_offsets.txt
 
-handoff: layout-eco views-lane $(ECO_LEF) $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call stamp,flow/handoff_readme.py)
+handoff: layout-eco views-lane $(TOP_LEF) $(ECO_LEF) $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(call stamp,flow/handoff_readme.py)
 	rm -rf $(HANDOFF)
 	$(call handoff_copy,dsc_lane)
 	$(call handoff_copy,dsc_top)
