@@ -81,7 +81,9 @@ while ``test_mode`` is high. The block has no divided or generated clock.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which sign-off measures flat through both levels. The neighbours must clock their
-own registers at that arrival, or the difference comes off the budgets. It is:
+own registers at that arrival, or the difference comes off the budgets. Sign-off
+gives, for releases 1.0 to 1.3 alike (run record *Release 1.3: hand-off views of
+both modes, reset bound and coupled parasitics*):
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +94,22 @@ own registers at that arrival, or the difference comes off the budgets. It is:
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 2.984 ns
-     - 1.849 ns
-     - 1.199 ns
+     - 3.069 ns
+     - 1.942 ns
+     - 1.293 ns
    * - ``hclk``
-     - 2.889 ns
-     - 1.814 ns
-     - 1.229 ns
+     - 2.890 ns
+     - 1.825 ns
+     - 1.242 ns
+   * - ``clk_scan`` (shift)
+     - 3.126 ns
+     - 1.969 ns
+     - 1.305 ns
+
+The hand-off constraints of release 1.3 resolve the budgets within 0.018 ns of
+these figures. Those of releases 1.0 to 1.2, and this table until release 1.3,
+were up to 0.094 ns early, because the flow's parasitics carry a tenth of the
+technology's via resistance.
 
 The top's timing views carry the same latency as clock tree arcs. We budgeted
 2.3 ns of insertion delay from the top's ``clk_core`` pin to a partition's clock
@@ -203,6 +214,16 @@ slow and fast corners with 0.05 ns. The west inputs carry hold delay inside the
 block for their 0 ns minimum delay. The AHB slave's wait states vary with the
 phase of the two clocks, and a master must allow any number.
 
+Both reset pins take the 3.9 ns budget on their own clock. Inside the block each
+is bounded by a maximum delay of 8.68 ns to the registers that it reaches, with
+clock latency ignored, since the synchronisers take up the release. The hand-off
+constraints carry that bound on both pins. With the top's timing view under a
+wrapper, ``all_registers`` takes in the block, so the bound applies at its reset
+pins, whose setup arcs in the view count no clock latency. In release 1.3 the
+core reset keeps 0.489 ns of the bound at the slow corner and ``hresetn``
+0.562 ns, in flat timing on the hand-off parasitics. In shift mode both pins
+pass the synchronisers and are timed against ``clk_scan`` like the data ports.
+
 The worst port slacks of the routed block are in the run record of the
 integrator's check, for the top's views and for flat timing of both levels.
 
@@ -278,17 +299,21 @@ with a manifest of their checksums and the commit they came from.
        pins on their edges, obstructions by layer, supply pins (TopMetal1 for
        the lane, TopMetal2 for the top)
    * - Liberty
-     - each level's timing view of the functional mode at the slow, typical and
-       fast corners, each written in a session that loads its corner alone, on
-       that corner's parasitics, from the constraints without their driving
-       cells. The top's is timed with the lanes by their own views, and carries
-       its port timing against ``clk_core`` and ``hclk`` and its clock latency
+     - each level's timing views of the functional and shift modes at the slow,
+       typical and fast corners, each written in a session that loads its mode
+       and corner alone, on that corner's SPEF, from the constraints without
+       their driving cells, on the kit's cell Liberty (revision 0.1.4), which
+       each view names in its header. The top's views time the lanes by the
+       lanes' views of the same mode. They carry the top's port timing against
+       ``clk_core`` and ``hclk``, or ``clk_scan`` in shift mode, its clock
+       latency, and on the reset pins the bound of section Interface timing
    * - netlist
      - the routed Verilog netlist of each level with its scan chains
    * - SPEF
-     - the nominal extraction of each level, and slow and fast files with every
-       capacitance scaled by 1.12 and 0.88, as sign-off derives its corners
-       from the same single-corner rules
+     - the extraction of each level with the kit's rules and the technology
+       LEF's via resistances, with coupling capacitors, at the typical corner,
+       and slow and fast files with every capacitance scaled by 1.12 and 0.88,
+       as sign-off derives its corners from the same single-corner rules
    * - SDC
      - each level's constraints for the functional and shift modes, one file a
        corner. They are generated from the project's constraints and stand
@@ -299,11 +324,120 @@ with a manifest of their checksums and the commit they came from.
    * - offsets
      - the SRAM clock offset table of each level
 
+The hand-off parasitics and sign-off's own extraction of the same layout compare
+as follows at the typical corner (in pF, each coupling capacitor counted once,
+and the per-net figure adding it to both its nets). Slow and fast differ by the
+same factors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level and extraction
+     - ground
+     - coupling
+     - per net
+     - nets
+   * - ``dsc_lane``, hand-off
+     - 67.553
+     - 26.208
+     - 119.970
+     - 16,780
+   * - ``dsc_lane``, sign-off
+     - 87.968
+     - 13.646
+     - 115.259
+     - 16,774
+   * - ``dsc_top``, hand-off
+     - 82.534
+     - 45.119
+     - 172.773
+     - 15,432
+   * - ``dsc_top``, sign-off
+     - 126.459
+     - 21.897
+     - 170.253
+     - 15,431
+
+The hand-off extraction gives each net 0.13 to 0.5 fF more than sign-off's,
+whatever its size, which is 4.1% in all on the lane and 1.5% on the top, whose
+nets are longer. It also grounds each pair of nets whose coupling sums to less
+than 0.1 fF, where sign-off keeps such pairs, so it holds about twice as much
+coupling. We found no extraction setting that closes either difference. The six
+extra nets of the lane are unrouted ports. The releases before 1.3 handed off the
+same per-net totals with every capacitor grounded, and with the flow's via
+resistances, a tenth of the technology's from Via1 up.
+
 ``make check-handoff`` reads the top's LEF, Liberty and hand-off SDC in a fresh
-OpenROAD session against a wrapper that instantiates ``dsc_top``. It finds every
-object that the constraints name and no unconstrained endpoint, and compares the
-port slacks with flat timing of both levels' netlists and parasitics. It also
-compares the top's abstract with release 1.0's.
+OpenROAD session against a wrapper that instantiates ``dsc_top``, in both modes
+at every corner. It finds every object that the constraints name and no
+unconstrained endpoint. It then compares the worst slack of each port group, and
+of each reset pin, with flat timing of both levels' netlists and hand-off
+parasitics at the slow and fast corners, on the cell revision that the views were
+written on, and fails on a difference of more than 0.015 ns. On the coupled
+parasitics the largest difference was 0.010 ns (``scan_out`` setup in shift mode
+at slow, the view pessimistic), and the largest optimistic one 0.005 ns. Both
+come from the pins: the view lumps the wire between a pin and its first cell into
+the pin's capacitance and delay tables, where flat timing sees the RC net. The
+tolerance keeps half as much again as that largest difference. It is a tenth of
+the 0.15 ns by which port slacks moved between the two cell revisions. The check
+also compares the top's abstract with release 1.0's, and its bad inputs include
+release 1.2's functional views and shift views without their scan arcs.
+
+
+Release 1.2
+-----------
+
+Release 1.2 rounds the pixel counts to the nearest count, with the scaled count
+kept in quarter counts (*Mistletoe-DSC specification*, section Changes after
+release 1.0). It is an ECO of 526 cells on the routed top of release 1.0, and it
+replaces release 1.1, which was not signed off. The lane is release 1.0's. ``make
+handoff`` builds the views of release 1.2: the ECO'd top's database, GDS, LEF,
+Liberty, netlist, SPEF, SDC and offset table, with release 1.0's lane views.
+
+For the chip, the block is the same as in release 1.0. The ports, the pins, their
+shapes and order, the outline, the obstructions and every placed cell of release
+1.0 are unchanged, as sign-off's ``frozen`` check and the abstract comparison in
+``make check-handoff`` show. The clock tree gains two leaf buffers and four
+registers of the pixel datapath, and scan chain 17 grows from 547 to 551 flops
+(``scan_in[17]`` to ``scan_out[17]``). The antenna figures of two pins,
+``ahb_wdata[30]`` and ``core_rst_n``, differ from release 1.0's, because the
+router rerouted their nets next to the new cells. The constraints are unchanged,
+and the timing views and offsets are written anew from the ECO'd database. The
+figures in the sections above are release 1.0's. Those of release 1.2 are in the
+README's target table, and each release's are in *Mistletoe-DSC release
+history*.
+
+
+What was not checked
+--------------------
+
+* The integrator's check compares the worst slack of each port group, not of
+  each port. A probe of single ports found one, ``scan_in[17]``, whose view
+  differs from flat timing by up to 0.021 ns in setup and 0.018 ns in hold, the
+  hold optimistic, from the lumped pin wire described above.
+* ``scan_en`` and ``test_mode`` are held constant by each mode's constraints, so
+  no view and no check times ``scan_en`` as it changes between shift and
+  capture. A chip that switches it on ``clk_scan`` must budget that itself.
+* The views and flat timing count each coupling capacitor as ground at both
+  ends. No crosstalk analysis was run at either level.
+* The hand-off parasitics differ from sign-off's own extraction by the figures
+  in section Hand-off views.
+* Sign-off and the project's checks of the targets time on the flow platform's
+  copy of the cell Liberty (revision 0.1.3). Flat timing of both levels on the
+  kit's revision 0.1.4, which the chip is timed on, runs beside them in ``make
+  signoff`` and passes: its worst setup slack is 0.306 ns (the ECO'd top's weight
+  stage at slow) and its worst hold slack 0.060 ns (release 1.0's top at fast).
+* The lane's timing views that the top's layout and sign-off read were written
+  on the flow's grounded parasitics, with the flow's via resistances. Flat timing
+  of both levels on sign-off's extraction, which uses the technology's, passes.
+* The SRAM timing, function and power rest on the kit's Liberty views and
+  behavioural model of the macro. Collisions of a read and a write on one
+  address are kept out by the design and checked by a testbench assertion on
+  every macro, not by the model.
+* DRC ran without the density rules. A stricter copy of the kit's antenna deck
+  ran by hand on the top's merged GDS of releases 1.0, 1.1 and 1.2, and not as
+  part of the sign-off. Release 1.3's GDS equals release 1.2's.
 
 
 Release 1.2
@@ -349,4 +483,22 @@ What was not checked
   every macro, not by the model.
 * DRC ran without the density rules. A stricter copy of the kit's antenna deck
   ran by hand on the top's merged GDS of releases 1.0, 1.1 and 1.2, and not as
-  part of the sign-off.
+  part of the sign-off. Release 1.3's GDS equals release 1.2's.
+
+
+Release 1.3
+-----------
+
+Release 1.3 changes the hand-off views alone. The layout of both levels is
+release 1.2's: databases, DEF, GDS, netlists and LEF are equal, and so are the
+constraints. What changed:
+
+* Each level has timing views of the shift mode beside the functional ones,
+  named by mode (``dsc_top_shift_slow.lib`` and so on).
+* The top's functional views carry the reset bound. The views of releases 1.0
+  to 1.2 read up to 2.8 ns more setup slack on ``core_rst_n`` and ``hresetn``
+  than the block has, because the model writer drops the bound and credits the
+  clock latency. Their arcs are now raised to the block's own figures.
+* The parasitics carry coupling capacitors and the technology's via
+  resistances, and the views are written on them.
+* Each view names the cell revision it was written on, 0.1.4.

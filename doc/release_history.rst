@@ -1,11 +1,90 @@
 Mistletoe-DSC release history
 =============================
 
-Every release after 1.0 is an ECO on the routed top of release 1.0. The lane
-partition and the committed RTL, constraints and layout scripts are release
-1.0's in every release, and ``make`` still builds them. The arithmetic of each
-release is given in *Mistletoe-DSC specification*, section Changes after
-release 1.0.
+Releases 1.1 and 1.2 are ECOs on the routed top of release 1.0, and release 1.3
+hands off the layout of release 1.2 with new views. The lane partition and the
+committed RTL, constraints and layout scripts are release 1.0's in every
+release, and ``make`` still builds them. The arithmetic of each release is given
+in *Mistletoe-DSC specification*, section Changes after release 1.0.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is the commit that records its clean run, named in the README, and
+its build inputs are those of commit 3d4d664. It changes the hand-off alone. The databases, DEF, GDS, netlists and LEF of both
+levels equal release 1.2's, and so do the RTL patch, the constraints, the ECO
+stage and the sign-off configurations.
+
+What changed:
+
+* Both levels have timing views of the shift mode at slow, typical and fast,
+  beside the functional ones, named by mode. The top's shift views time the
+  lanes by the lanes' shift views.
+* The top's functional views carry the reset pins' bound, a maximum delay of
+  8.68 ns to the registers with clock latency ignored. ``flow/handoff_views.tcl``
+  raises the setup arcs of ``core_rst_n`` and ``hresetn``, which the model
+  writer had credited with 2.6 to 2.8 ns of clock latency at slow, to the
+  block's own figures.
+* The hand-off SPEF carries coupling capacitors from the kit's rules and the
+  technology's via resistances. The views and the constraint copies are written
+  on it, and ``make capacitance-report`` sets its totals beside sign-off's.
+* Each view names the cell revision it was written on, 0.1.4. The integrator's
+  check times the wrapper in both modes, compares each reset pin, and fails on a
+  view that differs from flat timing on the same revision by more than 0.015 ns.
+  Release 1.2's views and shift views without scan arcs are among its bad inputs.
+* ``make signoff`` also times both tops flat on the kit's revision 0.1.4, beside
+  the flow platform's 0.1.3.
+
+All figures come from one run: ``make signoff THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit 3d4d664 with an empty
+``build/`` (41 min 49 s), followed by ``make handoff check-handoff
+test-check-handoff capacitance-report`` on the same build (2 min 11 s), recorded
+in run record *Release 1.3: hand-off views of both modes, reset bound and coupled
+parasitics*. The lane, release 1.0's top and the ECO'd top gave SIGNOFF PASS with
+release 1.2's figures, the simulator's run time aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - target
+     - limit or goal
+     - release 1.3
+   * - sign-off verdicts
+     - SIGNOFF PASS
+     - PASS for the lane, release 1.0's top and the ECO'd top
+   * - layout files against release 1.2
+     - equal
+     - DEF, netlists and LEF by sha256, GDS by ``strmcmp``, all equal
+   * - top's view against flat timing, func and shift, slow and fast
+     - within 0.015 ns a port group
+     - largest 0.010 ns (``scan_out``, shift setup, slow)
+   * - reset pins, view against flat setup slack
+     - within 0.015 ns, never more optimistic
+     - ``core_rst_n`` 0.487 / 0.489 ns slow, ``hresetn`` 0.560 / 0.562 ns
+       (release 1.2: 3.371 / 0.586)
+   * - hand-off capacitance per net against sign-off's extraction
+     - stated
+     - +4.09% lane, +1.48% top, coupling 26.2 and 45.1 pF
+   * - flat timing on cell revision 0.1.4, ECO'd top
+     - >= 0 ns
+     - setup +0.306 ns slow, hold +0.078 ns fast (func)
+   * - flat timing on cell revision 0.1.4, release 1.0's top
+     - >= 0 ns
+     - setup +0.530 ns slow, hold +0.060 ns fast (func)
+
+Excerpts of that run are in ``runs/excerpts/`` (``signoff_1_3.txt``,
+``layout_1_3.txt``, ``handoff_check_1_3.txt`` and ``flat_timing_1_3.txt``).
+
+To rebuild release 1.3, check out its commit into a fresh clone:
+
+.. code-block:: sh
+
+   git checkout 3d4d664  # the build inputs of release 1.3
+   ln -s /path/to/an/empty/folder build
+   make signoff          # both levels, the ECO and three sign-off runs, 42 minutes on 15 cores
+   make handoff          # the hand-off views under build/handoff/
 
 
 Release 1.2

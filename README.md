@@ -11,11 +11,11 @@ counts. The block is built in IHP SG13G2 at 115.2 MHz as two hardened levels: th
 lane partition `dsc_lane`, placed four times, and the top `dsc_top`, with 14 SRAM
 macros in all. Release 1.2 rounds the pixel counts to the nearest count, with the
 scaled count kept in quarter counts, as an ECO on the routed top of release 1.0.
+Release 1.3 keeps that layout and hands it off with timing views of both modes,
+the reset pins' bound in the views, and coupled parasitics.
 
-Release 1.2 is commit ccdfe2d, whose build inputs are those of commit 46a3066.
-Its release sign-off (`signoff run signoff/eco/dsc_top.toml --release`, at
-ccdfe2d on the build of the run below) gave SIGNOFF PASS with nothing open: 33
-checks passed, the lock, goals, planted faults and recorded figures included.
+Release 1.3 is the commit that records its clean run, and its build inputs are
+those of commit 3d4d664. Its layout files equal release 1.2's (commit ccdfe2d).
 The details of each release, with its commit, its runs and how to rebuild it,
 are in [doc/release_history.rst](doc/release_history.rst).
 
@@ -30,15 +30,16 @@ floorplan section.
 ## Targets and results
 
 All figures come from one run: `make signoff THREADS=4 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 46a3066 with an empty
-`build/`, followed by `make handoff check-handoff test-check-handoff` (run record
-*Release 1.2: quarter-count rounding ECO on the released top*). The lane, release
-1.0's top and the ECO'd top of release 1.2 each gave SIGNOFF PASS, and the
-project's checks passed on both tops. The lane is release 1.0's and its figures
-equal release 1.0's. Flat figures time both levels' netlists together, each with
-the parasitics extracted by sign-off.
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 3d4d664 with an empty
+`build/`, followed by `make handoff check-handoff test-check-handoff
+capacitance-report` (run record *Release 1.3: hand-off views of both modes,
+reset bound and coupled parasitics*). The lane, release 1.0's top and the ECO'd
+top each gave SIGNOFF PASS, and the project's checks passed on both tops. Every
+sign-off figure equals release 1.2's, and the lane's release 1.0's. Flat figures
+time both levels' netlists together, each with the parasitics extracted by
+sign-off, on its cell Liberty (revision 0.1.3) unless the kit's 0.1.4 is named.
 
-| target | limit or goal | `dsc_lane` | `dsc_top` (release 1.2) |
+| target | limit or goal | `dsc_lane` | `dsc_top` (releases 1.2 and 1.3) |
 | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS (the ECO's configuration, 31 checks) |
 | mean pixel-count error (bench workload) | at most 500 thousandths either way | | +145 (release 1.1: -514, release 1.0: -8423) |
@@ -48,6 +49,7 @@ the parasitics extracted by sign-off.
 | die area (outline goal) | <= 1,356,000 / 7,850,000 um2 | 1,354,032 um2 | 7,833,636 um2 |
 | setup slack, func, slow | >= 0 ns at 8.68 ns | +1.019 ns | +0.546 ns (flat +0.573) |
 | hold slack, func, fast | >= 0 ns | +0.096 ns | +0.130 ns (flat +0.101) |
+| flat timing on cell revision 0.1.4, func | >= 0 ns | | setup +0.306 ns slow, hold +0.078 ns fast |
 | setup / hold slack, shift | >= 0 ns at 40 ns | +4.142 / +0.096 ns | +17.486 / +0.142 ns (flat +17.145 / +0.086) |
 | setup and hold uncertainty | 260 ps / 50 ps | in SDC, sign-off `sdc` check passes | same |
 | port budgets: west in 3.5 ns, east out 3.9 ns, AHB 9 ns on hclk | as stated, from mean register arrival | partition budgets 3.8 / 4.2 ns | sign-off `sdc` check passes |
@@ -67,10 +69,13 @@ the parasitics extracted by sign-off.
 | RTL lines / branches covered | 90% / 90% | 100% / 99.3% | 99.5% / 99.4% |
 | scan shift, reset X check | every chain, no unknown control output | pass | 20 chains (chain 17 now 551 flops), XPROP PASS |
 | hand-off abstract | release 1.0's | | size, pins, shapes, obstructions and order equal; two pins with other antenna figures |
+| hand-off views against flat timing (1.3) | func and shift, within 0.015 ns a port group | | largest 0.010 ns; reset pins 0.002 ns (1.2: 2.785 ns) |
+| hand-off parasitics (1.3) | coupled, totals against sign-off's | | coupling kept; per net +4.09% lane, +1.48% top |
 
-Excerpts of that run are in `runs/excerpts/` (`dsc_top_eco_1_2_signoff.txt`,
-`eco_1_2_stage.txt`, `eco_1_2_checks.txt` and `handoff_check_1_2.txt`), and its
-recorded figures in `runs/signoff.csv`.
+Excerpts of that run are in `runs/excerpts/` (`signoff_1_3.txt`,
+`layout_1_3.txt`, `handoff_check_1_3.txt` and `flat_timing_1_3.txt`, with the
+ECO's stage and checks in the release 1.2 files), and its recorded figures in
+`runs/signoff.csv`.
 
 ## Status
 
@@ -86,6 +91,10 @@ recorded figures in `runs/signoff.csv`.
 - Closed for release 1.2: the quarter-count patch with its tests, the ECO on
   release 1.0's routed top with its own sign-off (SIGNOFF PASS, error +145), the
   project's checks on the ECO'd top, and the hand-off views of release 1.2.
+- Closed for release 1.3: hand-off views of both modes, the reset pins' bound in
+  the top's views, coupled hand-off parasitics, one cell revision in each
+  comparison of the integrator's check, which now fails beyond 0.015 ns, and
+  flat timing of both tops on the kit's cell revision 0.1.4 in `make signoff`.
 - RTL freeze: the RTL is frozen at commit b08b510. Changes after release 1.0 come as
   patches in `eco/`, applied to a copy.
 - Open, and listed as weaknesses rather than misses:
@@ -102,21 +111,28 @@ recorded figures in `runs/signoff.csv`.
   - Three top mutants survive. None is visible in the functional mode, and each
     shows only as a change that the interface leaves free (run record *Mutation
     check and the bench's answers*).
-  - The core reset's path into its synchroniser keeps 0.59 ns under its 8.68 ns
-    bound.
-  - The top's timing views read up to 2.8 ns too much setup slack on the reset
-    pins, because the model writer leaves out the reset bound. The integration notes
-    say so, and reset timing is signed off on the block.
+  - The core reset's path into its synchroniser keeps 0.546 ns under its 8.68 ns
+    bound in sign-off, and 0.489 ns in flat timing on the hand-off parasitics.
+  - The integrator's check compares the worst slack of each port group. One port,
+    `scan_in[17]`, differs from flat timing by up to 0.021 ns, its hold in the
+    view 0.018 ns optimistic. `scan_en` is held constant in both modes, so its
+    switching between shift and capture is timed nowhere.
+  - The hand-off extraction gives 4.09% (lane) and 1.48% (top) more capacitance a
+    net than sign-off's own extraction of the same layout, and twice as much of it
+    as coupling. No crosstalk analysis was run.
   - The SRAM timing views are the kit's, with slow, typical and fast corners; the
     kit's DRC ran without the density rules, and the lanes and SRAMs are black boxes
     in the top's DRC and LVS (the lane by its own passing run). A stricter copy of
     the kit's antenna deck ran once by hand on the merged GDS of the tops of
-    releases 1.0, 1.1 and 1.2 and found nothing. It is not part of `make signoff`.
+    releases 1.0, 1.1 and 1.2 and found nothing (release 1.3's GDS equals 1.2's).
+    It is not part of `make signoff`.
   - Equivalence of the lane's netlists runs with the checker's control rule off.
     One attempt to keep it on failed on the lane's registered reset
     ([tools/README.rst](tools/README.rst)).
-  - The flow and the views use the kit's cell Liberty (revision 0.1.4), sign-off
-    and the flat checks the flow platform's copy (revision 0.1.3).
+  - Sign-off times on the flow platform's cell Liberty (revision 0.1.3), and the
+    flow, the views and the flat check beside it on the kit's (0.1.4). The lane's
+    views that the top's layout and sign-off read keep the flow's grounded
+    parasitics and its via resistances, a tenth of the technology's.
 
 ## Building
 
@@ -129,11 +145,12 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels and on the ECO's patched copy, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.2 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (8 minutes on 15 cores) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels and on the ECO's patched copy, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (8 minutes on 15 cores) |
 | `make layout` | both levels of release 1.0 from synthesis to routed database, GDS and timing views |
 | `make layout-eco` | release 1.2: the patched copy and its synthesis, the added logic synthesized on its own against the routed top's port timing, and the ECO on release 1.0's routed top, to GDS |
-| `make handoff` | release 1.2: databases, GDS, LEF, Liberty at three corners, netlists, parasitics, stand-alone constraints and offset tables of the lane and the ECO'd top, with a manifest, under `build/handoff/` |
-| `make check-handoff` | the top's views under a chip wrapper, with no unmatched object or unconstrained endpoint, against flat timing, and the top's abstract against release 1.0's |
+| `make handoff` | release 1.3: databases, GDS, LEF, Liberty of both modes at three corners, netlists, coupled parasitics, stand-alone constraints and offset tables of the lane and the ECO'd top, with a manifest, under `build/handoff/` |
+| `make check-handoff` | the top's views of both modes under a chip wrapper, with no unmatched object or unconstrained endpoint, against flat timing within 0.015 ns, and the top's abstract against release 1.0's |
+| `make capacitance-report` | the hand-off parasitics' capacitance totals beside sign-off's extraction, after `make signoff` |
 | `make signoff` | both levels and the ECO from a clean checkout to GDS, the whole sign-off of the lane, release 1.0's top and the ECO'd top, and the project's target, scan shift and reset X checks on both tops |
 
 Outputs go under `build/`. The documents are in `doc/`: the specification
