@@ -11,8 +11,8 @@ in *Mistletoe-DSC specification*, section Changes after release 1.0.
 Release 1.3
 -----------
 
-Release 1.3 is the commit that records its clean run, named in the README, and
-its build inputs are those of commit 3d4d664. It changes the hand-off alone. The databases, DEF, GDS, netlists and LEF of both
+Release 1.3 is commit 3b552b3, whose build inputs are those of commit 3d4d664. It
+changes the hand-off alone. The databases, DEF, GDS, netlists and LEF of both
 levels equal release 1.2's, and so do the RTL patch, the constraints, the ECO
 stage and the sign-off configurations.
 
@@ -77,11 +77,18 @@ release 1.2's figures, the simulator's run time aside.
 Excerpts of that run are in ``runs/excerpts/`` (``signoff_1_3.txt``,
 ``layout_1_3.txt``, ``handoff_check_1_3.txt`` and ``flat_timing_1_3.txt``).
 
+The records of that run were committed as 3b552b3, which changes no input of the
+build. At 3b552b3 in the working repository, with ``build/`` linked to the clean
+run's build, ``signoff run signoff/eco/dsc_top.toml -j 12 --release`` gave
+SIGNOFF PASS with nothing open, 33 checks passing, among them ``lock`` (the
+locked limits included), ``goals``, ``faults`` and ``record``
+(``runs/excerpts/dsc_top_eco_1_3_release.txt``). Release 1.3 is signed off.
+
 To rebuild release 1.3, check out its commit into a fresh clone:
 
 .. code-block:: sh
 
-   git checkout 3d4d664  # the build inputs of release 1.3
+   git checkout 3b552b3  # release 1.3; ccdfe2d for 1.2
    ln -s /path/to/an/empty/folder build
    make signoff          # both levels, the ECO and three sign-off runs, 42 minutes on 15 cores
    make handoff          # the hand-off views under build/handoff/

@@ -15,6 +15,11 @@ top*).
 Sign-off and the layout
 -----------------------
 
+The records of the run were committed as 3b552b3, the release commit. There, with
+``build/`` linked to the run's build, ``signoff run signoff/eco/dsc_top.toml -j 12
+--release`` gave SIGNOFF PASS with nothing open, 33 checks passing, ``lock`` included
+(``runs/excerpts/dsc_top_eco_1_3_release.txt``).
+
 The lane, release 1.0's top and the ECO'd top each gave SIGNOFF PASS, with 29, 29 and 31
 checks passing (``lock`` is not applicable in a clone). Every figure of the three
 ``report.json`` files equals the release 1.2 run's but the simulator's run time, and

@@ -27,3 +27,4 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 26,15_handoff_1_3.rst,3d4d664,dsc_lane,sign-off,1.019,0,0.096,0,0,285104,"SIGNOFF PASS, make signoff from a fresh clone, layout files equal to release 1.2's"
 27,15_handoff_1_3.rst,3d4d664,dsc_top,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS, same run, release 1.0's top rebuilt unchanged"
 28,15_handoff_1_3.rst,3d4d664,dsc_top_eco,sign-off,0.546,0,0.130,0,0,234067,"SIGNOFF PASS, same run; hand-off views of both modes within 0.010 ns of flat timing, reset pins within 0.002 ns; flat on cell revision 0.1.4 +0.306 / +0.078 ns"
+29,15_handoff_1_3.rst,3b552b3,dsc_top_eco,release,0.546,0,0.130,0,0,234067,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; release 1.3 signed off"

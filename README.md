@@ -14,8 +14,11 @@ scaled count kept in quarter counts, as an ECO on the routed top of release 1.0.
 Release 1.3 keeps that layout and hands it off with timing views of both modes,
 the reset pins' bound in the views, and coupled parasitics.
 
-Release 1.3 is the commit that records its clean run, and its build inputs are
-those of commit 3d4d664. Its layout files equal release 1.2's (commit ccdfe2d).
+Release 1.3 is commit 3b552b3, whose build inputs are those of commit 3d4d664.
+Its layout files equal release 1.2's (commit ccdfe2d). Its release sign-off
+(`signoff run signoff/eco/dsc_top.toml --release`, at 3b552b3 on the build of
+the run below) gave SIGNOFF PASS with nothing open: 33 checks passed, the lock,
+goals, planted faults and recorded figures included.
 The details of each release, with its commit, its runs and how to rebuild it,
 are in [doc/release_history.rst](doc/release_history.rst).
 
