@@ -409,6 +409,24 @@ README's target table, and each release's are in *Mistletoe-DSC release
 history*.
 
 
+Release 1.3
+-----------
+
+Release 1.3 changes the hand-off views alone. The layout of both levels is
+release 1.2's: databases, DEF, GDS, netlists and LEF are equal, and so are the
+constraints. What changed:
+
+* Each level has timing views of the shift mode beside the functional ones,
+  named by mode (``dsc_top_shift_slow.lib`` and so on).
+* The top's functional views carry the reset bound. The views of releases 1.0
+  to 1.2 read up to 2.8 ns more setup slack on ``core_rst_n`` and ``hresetn``
+  than the block has, because the model writer drops the bound and credits the
+  clock latency. Their arcs are now raised to the block's own figures.
+* The parasitics carry coupling capacitors and the technology's via
+  resistances, and the views are written on them.
+* Each view names the cell revision it was written on, 0.1.4.
+
+
 What was not checked
 --------------------
 
@@ -438,67 +456,3 @@ What was not checked
 * DRC ran without the density rules. A stricter copy of the kit's antenna deck
   ran by hand on the top's merged GDS of releases 1.0, 1.1 and 1.2, and not as
   part of the sign-off. Release 1.3's GDS equals release 1.2's.
-
-
-Release 1.2
------------
-
-Release 1.2 rounds the pixel counts to the nearest count, with the scaled count
-kept in quarter counts (*Mistletoe-DSC specification*, section Changes after
-release 1.0). It is an ECO of 526 cells on the routed top of release 1.0, and it
-replaces release 1.1, which was not signed off. The lane is release 1.0's. ``make
-handoff`` builds the views of release 1.2: the ECO'd top's database, GDS, LEF,
-Liberty, netlist, SPEF, SDC and offset table, with release 1.0's lane views.
-
-For the chip, the block is the same as in release 1.0. The ports, the pins, their
-shapes and order, the outline, the obstructions and every placed cell of release
-1.0 are unchanged, as sign-off's ``frozen`` check and the abstract comparison in
-``make check-handoff`` show. The clock tree gains two leaf buffers and four
-registers of the pixel datapath, and scan chain 17 grows from 547 to 551 flops
-(``scan_in[17]`` to ``scan_out[17]``). The antenna figures of two pins,
-``ahb_wdata[30]`` and ``core_rst_n``, differ from release 1.0's, because the
-router rerouted their nets next to the new cells. The constraints are unchanged,
-and the timing views and offsets are written anew from the ECO'd database. The
-figures in the sections above are release 1.0's. Those of release 1.2 are in the
-README's target table, and each release's are in *Mistletoe-DSC release
-history*.
-
-
-What was not checked
---------------------
-
-* The top's timing views read up to 2.8 ns more setup slack on ``core_rst_n``
-  and ``hresetn`` than the block has. The reset paths carry a maximum delay with
-  a target, which the model writer leaves out. Reset timing is signed off on the
-  block itself and must not be taken from the views.
-* The views model the functional mode only. Shift mode is timed on the block.
-* The hand-off SPEF holds grounded capacitance without coupling, and has about
-  4% more total capacitance than sign-off's own extraction of the lane.
-* The flow and the views use the kit's cell Liberty (revision 0.1.4), and
-  sign-off and the project's flat checks the flow platform's copy (revision
-  0.1.3). Port slacks differed by up to 0.15 ns between the two.
-* The SRAM timing, function and power rest on the kit's Liberty views and
-  behavioural model of the macro. Collisions of a read and a write on one
-  address are kept out by the design and checked by a testbench assertion on
-  every macro, not by the model.
-* DRC ran without the density rules. A stricter copy of the kit's antenna deck
-  ran by hand on the top's merged GDS of releases 1.0, 1.1 and 1.2, and not as
-  part of the sign-off. Release 1.3's GDS equals release 1.2's.
-
-
-Release 1.3
------------
-
-Release 1.3 changes the hand-off views alone. The layout of both levels is
-release 1.2's: databases, DEF, GDS, netlists and LEF are equal, and so are the
-constraints. What changed:
-
-* Each level has timing views of the shift mode beside the functional ones,
-  named by mode (``dsc_top_shift_slow.lib`` and so on).
-* The top's functional views carry the reset bound. The views of releases 1.0
-  to 1.2 read up to 2.8 ns more setup slack on ``core_rst_n`` and ``hresetn``
-  than the block has, because the model writer drops the bound and credits the
-  clock latency. Their arcs are now raised to the block's own figures.
-* The parasitics carry coupling capacitors and the technology's via
-  resistances, and the views are written on them.
-* Each view names the cell revision it was written on, 0.1.4.
