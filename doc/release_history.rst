@@ -83,6 +83,9 @@ run's build, ``signoff run signoff/eco/dsc_top.toml -j 12 --release`` gave
 SIGNOFF PASS with nothing open, 33 checks passing, among them ``lock`` (the
 locked limits included), ``goals``, ``faults`` and ``record``
 (``runs/excerpts/dsc_top_eco_1_3_release.txt``). Release 1.3 is signed off.
+The integration notes at 3b552b3 repeat release 1.2's section and the list of
+unchecked items of release 1.2 after the new list. Commit 2e17101 takes the
+repeat out and changes nothing else.
 
 To rebuild release 1.3, check out its commit into a fresh clone:
 
