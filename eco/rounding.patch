@@ -223,7 +223,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
    function automatic void scoreboard_reset();
      received.delete();
      pixel_shown.delete();
-@@ -2073,11 +2118,15 @@
+@@ -2147,11 +2192,15 @@
        end
    endtask
  
@@ -240,7 +240,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      watchdog_edges = 420000;
  
      // Reset values
-@@ -2108,6 +2157,8 @@
+@@ -2182,6 +2231,8 @@
      deadtime_content[0] = 32'h0000_6FFF;
      // A steep slope and a small factor in interval 16 of segment 3, where lanes 2 and 3 land
      deadtime_content[3 * 64 + 16] = 32'hFFFF_0800;
@@ -249,7 +249,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      load_tables(64);
      for (int i = 0; i < 512; i++) begin
        check_register(DEADTIME_BASE + 16'(4 * i), deadtime_content[i], $sformatf("DEADTIME[%0d]", i));
-@@ -2146,6 +2197,62 @@
+@@ -2220,6 +2271,62 @@
      check_register(CTRL, 32'd1, "CTRL with reserved bits written");
      wait_ready();
  
@@ -312,7 +312,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      // Interval 63 of segment 0 (lane 0) and segment 7 (lane 1); lanes 2 and 3 saturate bin 1 of
      // one pixel segment, whose total then lies in interval 16
      start = edge_count + 4;
-@@ -2166,10 +2273,34 @@
+@@ -2240,10 +2347,34 @@
          offer_event(k, 6, 3, 0, stamp(start + 66710, 0), start + 66710);
        dropped_traffic(k, start + 66720, 65600);
      end
@@ -348,7 +348,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      settle(4000);
      for (int k = 0; k < 4; k++)
        check_register(DROPPED_BASE + 16'(4 * k), 32'd65535, $sformatf("DROPPED[%0d] after 65,600 dropped words", k));
-@@ -2178,7 +2309,7 @@
+@@ -2252,7 +2383,7 @@
      start = edge_count + 4;
      for (int k = 0; k < 4; k++) begin
        random_traffic(k, start, start + 600, 90, 20, 15);
@@ -357,7 +357,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      end
      planned_write.weight = 0;
      planned_write.index = 2 * 64;
-@@ -2392,6 +2523,11 @@
+@@ -2466,6 +2597,11 @@
      worst_pixel_latency = 0;
      worst_event_latency = 0;
      latency_frames = 0;
@@ -369,7 +369,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      first_number = random_below(256);
      stamp_base = random_below(1 << 20);
      foreach (offering[k]) offering[k] = 0;
-@@ -2426,6 +2562,9 @@
+@@ -2500,6 +2636,9 @@
      end
      $display("WINDOW_DEPTH %0d", depth);
      model = new(depth);
@@ -379,7 +379,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      model.reset(edge_count);
      foreach (model.lanes[k]) begin
        model.lanes[k].entry_latency = ENTRY_LATENCY;
-@@ -2463,6 +2602,10 @@
+@@ -2537,6 +2676,10 @@
        $display("FIGURE events_per_cycle %0.3f", real'(counted_events) / real'(count_to - count_from));
        $display("FIGURE pixel_latency_cycles %0d", worst_pixel_latency);
        $display("FIGURE event_latency_margin_cycles %0d", 9 + depth - worst_event_latency);

@@ -1033,15 +1033,56 @@ module dsc_tb;
     return -1;
   endfunction
 
+  localparam int ROUND_WAIT_EDGES = 12;            // hclk edges a kind waits for its first round
+
+  // Dead-time read and write, weight read and write held one cycle, then the controls, a dead-time
+  // read and a weight write
+  function automatic int table_kind(table_access_t item);
+    return item.hold_wanted ? 2 * item.weight + item.write : 4 + item.weight;
+  endfunction
+
+  function automatic int table_port_edge(bit write, real start);
+    return core_edge_after(start + 10.0 + (write ? 20.0 : 0.0)) + REQUEST_TO_TABLE_PORT;
+  endfunction
+
+  // In round 0 a hold of one cycle changes the hclk edge that ends the access, in round 1 a second one
+  function automatic bit round_fits(bit write, bit round, int port_edge);
+    return access_end_time(write, port_edge + 1 + round) - access_end_time(write, port_edge + round) >= 1.0;
+  endfunction
+
+  // Whether the round fits the timing of an access started at one of the coming falling hclk edges
+  function automatic bit round_coming(bit write, bit round);
+    for (int m = 0; m < ROUND_WAIT_EDGES; m++)
+      if (round_fits(write, round, table_port_edge(write, $realtime + 20.0 * m)))
+        return 1;
+    return 0;
+  endfunction
+
+  // Times an access of the kind started at this falling hclk edge, or returns 0 if it does not fit here
+  function automatic bit table_plan(int kind, bit round, output table_access_t item, output int reader);
+    int word;
+    item.weight = kind == 2 || kind == 3 || kind == 5;
+    item.write = kind == 1 || kind == 3 || kind == 5;
+    item.hold_wanted = kind < 4;
+    item.port_edge = table_port_edge(item.write, $realtime);
+    word = port_a_word(item.weight, item.hold_wanted ? item.port_edge : item.port_edge - 2, reader);
+    if (word < 0 || item.port_edge - 2 <= edge_count || !round_fits(item.write, round, item.port_edge))
+      return 0;
+    item.index = word;
+    return 1;
+  endfunction
+
   // While one sent frame drains with east_ready high, AHB accesses are started at the hclk edges
-  // where port A reads the accessed word at the access's table port edge. The rounds of six are
-  // timed in turn so that a hold of one cycle, or a second one, would change the hclk edge that ends
-  // the access. Controls take the word read two edges earlier. Weight words that lane 3 reads get new
+  // where port A reads the accessed word at the access's table port edge. At every edge the kinds
+  // are tried with the fewest accesses timed as planned first, and the first that fits is started,
+  // so that no kind waits for a turn that the phase of the two clocks may never give (8 ns against
+  // 20 ns takes only two phases). A held kind takes first the round it has fewer of, and controls
+  // round 0. Controls take the word read two edges earlier. Weight words that lane 3 reads get new
   // values, since no later read of the frame uses them.
   task automatic table_holds(int frame_index);
-    int kind;
-    bit round;
     int held [6];
+    int visible [6];
+    bit table_round [$];
     int reader;
     drained_index = frame_index;
     while (!pixel_shown.exists(128 * frame_index))
@@ -1052,51 +1093,78 @@ module dsc_tb;
     reference_time = core_rise_time;
     reference_edge = core_rise_edge;
     table_accesses.delete();
-    kind = 0;
-    round = 0;
     while (!pixel_shown.exists(128 * frame_index + 120)) begin
       table_access_t item;
       response_t response;
-      real request_time;
-      int word;
-      bit later;
+      int planned [6];
+      int rounds [6][2];
+      int order [6];
+      bit found;
       @(negedge hclk);
       if (table_accesses.size() > 0 &&
           $realtime < table_accesses[table_accesses.size() - 1].end_time + 20.0 * HANDSHAKE_IDLE)
         continue;
 
-      // Kinds in turn: dead-time read and write, weight read and write, then the controls, a
-      // dead-time read and a weight write
-      item.weight = kind == 2 || kind == 3 || kind == 5;
-      item.write = kind == 1 || kind == 3 || kind == 5;
-      item.hold_wanted = kind < 4;
-      request_time = $realtime + 10.0 + (item.write ? 20.0 : 0.0);
-      item.port_edge = core_edge_after(request_time) + REQUEST_TO_TABLE_PORT;
-      word = port_a_word(item.weight, item.hold_wanted ? item.port_edge : item.port_edge - 2, reader);
-      if (word < 0 || item.port_edge - 2 <= edge_count)
+      // Accesses timed as planned so far, as the pixel words seen by now place the reads of port A
+      foreach (planned[k]) begin
+        planned[k] = 0;
+        rounds[k] = '{0, 0};
+      end
+      foreach (table_accesses[i]) begin
+        int kind;
+        kind = table_kind(table_accesses[i]);
+        rounds[kind][table_round[i]]++;
+        if ((port_a_word(table_accesses[i].weight, table_accesses[i].port_edge, reader) == table_accesses[i].index) ==
+            table_accesses[i].hold_wanted)
+          planned[kind]++;
+      end
+      foreach (order[n]) begin
+        int m;
+        m = n;
+        while (m > 0 && planned[order[m - 1]] > planned[n]) begin
+          order[m] = order[m - 1];
+          m--;
+        end
+        order[m] = n;
+      end
+
+      // First kind and round that fit at this edge. A kind waits for its first round if that round
+      // fits the timing within ROUND_WAIT_EDGES, and no kind behind it is tried meanwhile.
+      found = 0;
+      foreach (order[n]) begin
+        int kind;
+        bit round;
+        kind = order[n];
+        round = kind < 4 && rounds[kind][1] < rounds[kind][0];
+        found = table_plan(kind, round, item, reader);
+        if (!found && round_coming(kind == 1 || kind == 3 || kind == 5, round))
+          break;
+        if (!found) begin
+          round = !round;
+          found = table_plan(kind, round, item, reader);
+        end
+        if (found) begin
+          table_round.push_back(round);
+          break;
+        end
+      end
+      if (!found)
         continue;
-      later = item.hold_wanted && round;
-      if (access_end_time(item.write, item.port_edge + 1 + later) -
-          access_end_time(item.write, item.port_edge + later) < 1.0)
-        continue;
-      item.index = word;
-      item.value = item.weight ? model.weight[word] : model.deadtime[word];
+
+      item.value = item.weight ? model.weight[item.index] : model.deadtime[item.index];
       if (item.write && item.weight && reader >= 96)
         item.value = item.value ^ 32'h0F0F_0F0F;
-      ahb_transfer(item.write, (item.weight ? WEIGHT_BASE : DEADTIME_BASE) + 16'(4 * word), item.value, 3'd2, 1'b1,
-                   item.read_data, response);
+      ahb_transfer(item.write, (item.weight ? WEIGHT_BASE : DEADTIME_BASE) + 16'(4 * item.index), item.value, 3'd2,
+                   1'b1, item.read_data, response);
       item.end_time = $realtime;
       if (response != RESPONSE_OKAY)
-        fail($sformatf("table access to word %0d during the drain ended in %s", word, response.name()));
+        fail($sformatf("table access to word %0d during the drain ended in %s", item.index, response.name()));
       if (!item.write && item.read_data !== item.value)
         fail($sformatf("%s word %0d read %h during the drain, expected %h", item.weight ? "weight" : "dead-time",
-                       word, item.read_data, item.value));
+                       item.index, item.read_data, item.value));
       if (item.write)
-        model.write_table(item.weight, word, item.value);
+        model.write_table(item.weight, item.index, item.value);
       table_accesses.push_back(item);
-      kind = (kind + 1) % 6;
-      if (kind == 0)
-        round = !round;
     end
 
     // Holds as the frame's seen pixel words place the reads of port A
@@ -1123,6 +1191,12 @@ module dsc_tb;
     $display("table accesses during the drain: %0d, held one cycle: dead-time read %0d, write %0d, ",
              table_accesses.size(), held[0], held[1],
              "weight read %0d, write %0d; not held: %0d, %0d", held[2], held[3], held[4], held[5]);
+    foreach (visible[k]) visible[k] = 0;
+    foreach (table_accesses[i])
+      if (round_fits(table_accesses[i].write, 1'b0, table_accesses[i].port_edge))
+        visible[table_kind(table_accesses[i])]++;
+    $display("of these, a hold of one cycle would change the end of %0d, %0d, %0d, %0d; %0d, %0d",
+             visible[0], visible[1], visible[2], visible[3], visible[4], visible[5]);
     foreach (held[k])
       if (held[k] < 2)
         fail($sformatf("only %0d table accesses of kind %0d were timed as planned", held[k], k));
