@@ -1,25 +1,11 @@
-# The top's modes, macros, port budgets, crossings and inserted logic, which release 1.0
-# and the ECO of release 1.1 share.
-[[mode]]
-name = "func"
-sdc = ["constraints/dsc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsc_top.shift.sdc"]
-
+# What the top's configurations share: the SRAM, port budgets, crossings and inserted
+# logic. Each configuration names its own modes and lane views.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # The kit's model with the port rule of review item R1, which binds itself to every instance.
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
          "tb/dsc_sram_check.sv"]
-
-[[macro]]
-name = "dsc_lane"
-lef = "build/flow/dsc_lane/views/dsc_lane.lef"
-gds = "build/flow/dsc_lane/final.gds"
-lib = { slow = "build/flow/dsc_lane/views/dsc_lane_slow.lib", typical = "build/flow/dsc_lane/views/dsc_lane_typ.lib", fast = "build/flow/dsc_lane/views/dsc_lane_fast.lib" }
 
 # Ports that the specification's budgets leave out: scan, clocks, resets and test pins.
 [[timing.port]]

@@ -8,6 +8,20 @@ synth = "build/synth/dsc_top_eco/synth.v"
 def = "build/flow/dsc_top_eco/final.def"
 gds = "build/flow/dsc_top_eco/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_top.shift.sdc"]
+
+[[macro]]
+name = "dsc_lane"
+lef = "build/flow/dsc_lane/views/dsc_lane.lef"
+gds = "build/flow/dsc_lane/final.gds"
+lib = { slow = "build/flow/dsc_lane/views/dsc_lane_slow.lib", typical = "build/flow/dsc_lane/views/dsc_lane_typ.lib", fast = "build/flow/dsc_lane/views/dsc_lane_fast.lib" }
+
 [frozen]
 start = "build/flow/dsc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
