@@ -3,7 +3,7 @@ THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco eco-src equiv-lane equiv-lane-placed check-design check-lane check-top check-eco eco-checks \
+.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco synth-125 eco-src g125-src check-125 equiv-lane equiv-lane-placed check-design check-lane check-top check-eco eco-checks \
 	early early-lane early-top clean FORCE
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -39,6 +39,29 @@ SYNTH_BOXES_dsc_top_eco := dsc_lane
 SYNTH_LIBS_dsc_top_eco :=
 ECO_SYNTH := $(BUILD)/synth/dsc_top_eco/synth.v
 
+# 125 MHZ GRADE
+# The grade's copy is the patched copy of release 1.2 with the grade's own patches,
+# eco/g125/*.patch, applied after the quarter-count patch. Its design descriptions are
+# written from the released ones by designs/g125.py. Its levels are synthesized as
+# dsc_lane_125 and dsc_top_125 against the grade's constraints.
+G125_PERIOD := 8.0
+G125_SRC := $(BUILD)/g125/src
+G125_DESIGN := $(G125_SRC)/design.json
+G125_LANE_DESIGN := $(G125_SRC)/dsc_lane.json
+G125_PATCHES := $(sort $(wildcard eco/g125/*.patch))
+SYNTH_TOP_dsc_lane_125 := dsc_lane
+SYNTH_RTL_dsc_lane_125 = $(addprefix $(G125_SRC)/,$(SYNTH_RTL_dsc_lane))
+SYNTH_SDC_dsc_lane_125 := constraints/g125/dsc_lane.func.sdc
+SYNTH_BOXES_dsc_lane_125 :=
+SYNTH_LIBS_dsc_lane_125 :=
+SYNTH_TOP_dsc_top_125 := dsc_top
+SYNTH_RTL_dsc_top_125 = $(addprefix $(G125_SRC)/,$(SYNTH_RTL_dsc_top))
+SYNTH_SDC_dsc_top_125 := constraints/g125/dsc_top.func.sdc
+SYNTH_BOXES_dsc_top_125 := dsc_lane
+SYNTH_LIBS_dsc_top_125 :=
+LANE_125_SYNTH := $(BUILD)/synth/dsc_lane_125/synth.v
+TOP_125_SYNTH := $(BUILD)/synth/dsc_top_125/synth.v
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
@@ -58,6 +81,20 @@ $(ECO_DESIGN): $(call stamp,$(ECO_INPUTS))
 	@echo "eco: $(words $(ECO_PATCHES)) patch(es) applied in $(ECO_SRC)"
 
 $(BUILD)/synth/dsc_top_eco/inputs.md5: $(ECO_DESIGN)
+
+# GRADE COPY
+# Rebuilt with the patched copy or when the grade's patches or its description writer change.
+$(G125_DESIGN): $(ECO_DESIGN) $(call stamp,$(G125_PATCHES) designs/g125.py designs/dsc_lane.json)
+	rm -rf $(G125_SRC) && mkdir -p $(G125_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(G125_SRC)/
+	for patch in $(G125_PATCHES); do patch -p1 -s -N -d $(G125_SRC) < $$patch || exit 1; done
+	python3 designs/g125.py --source $(G125_SRC) --period $(G125_PERIOD) design.json designs/dsc_lane.json
+	@echo "g125: $(words $(G125_PATCHES)) patch(es) of the grade applied in $(G125_SRC)"
+
+$(G125_LANE_DESIGN): $(G125_DESIGN) ;
+$(BUILD)/synth/dsc_lane_125/inputs.md5 $(BUILD)/synth/dsc_top_125/inputs.md5: $(G125_DESIGN)
+
+g125-src: $(G125_DESIGN)
 
 # The layout's rules may name a placed lane netlist and placed databases for the early checks;
 # without them the checks fall back to the synthesized netlists.
@@ -87,6 +124,7 @@ synth: synth-lane synth-top
 synth-lane: $(LANE_SYNTH)
 synth-top: $(TOP_SYNTH)
 synth-eco: $(ECO_SYNTH)
+synth-125: $(LANE_125_SYNTH) $(TOP_125_SYNTH)
 
 # EQUIVALENCE
 equiv-lane: $(BUILD)/synth/dsc_lane/equiv/passed
@@ -104,6 +142,12 @@ check-top:
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top
 check-eco: $(ECO_DESIGN)
 	signoff run signoff/eco/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_eco
+
+# The grade's configurations, on what needs no layout.
+G125_GROUPS := lock,design
+check-125: $(G125_DESIGN)
+	signoff run signoff/g125/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $(G125_GROUPS) --out $(BUILD)/signoff/ci/dsc_lane_125
+	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(G125_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_125
 
 early: early-lane early-top
 early-lane: $(LANE_EARLY_DATABASE)
@@ -151,12 +195,13 @@ eco-checks:
 # build steps, at a pinned number of jobs and threads. Each step runs even when one before it
 # failed, keeps its log in build/ci, and the last line counts the verdicts.
 CI_SIGNOFF_JOBS ?= 4
-CI_CHECKS := check-lane check-top check-eco
+CI_CHECKS := check-lane check-top check-eco check-125
 CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@$(MAKE) --no-print-directory g125-src > $(CI_RESULTS)/sources.log 2>&1 || { cat $(CI_RESULTS)/sources.log; exit 1; }
 	@$(MAKE) --no-print-directory -j 4 $(addprefix ci-step-,$(CI_CHECKS)) ci-chain
 	@passed=0; failed=0; \
 	for step in $(CI_CHECKS) $(CI_CHAIN); do \

@@ -32,10 +32,10 @@ STAMPS := $(BUILD)/stamps
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
 .PRECIOUS: $(STAMPS)/%.md5
 
+# Each make writes its own temporary file, since CI runs several side by side.
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $* > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # A constraint that matches nothing stops the stage as an error would.
 SDC_MISMATCH := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing| is left out)
@@ -211,6 +211,7 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 
 # RELEASE 1.1
 include flow/eco.mk
+
 
 # HAND-OFF VIEWS
 # The coupled parasitics and the views of both levels for chip integration are built by
