@@ -34,6 +34,14 @@ def abstract(level):
     return width, height, edges, supplies, obstructions
 
 
+def reset_bound():
+    bounds = set(re.findall(r"set_max_delay (\S+) -ignore_clock_latency -from \[get_ports \{core_rst_n hresetn\}\]",
+                            read("dsc_top/dsc_top.func.slow.sdc")))
+    if len(bounds) != 1:
+        sys.exit("handoff_readme: %d reset bounds in the top's func constraints" % len(bounds))
+    return bounds.pop()
+
+
 def revision(level, mode, corner):
     text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
     match = re.search(r"Cell library sg13g2_stdcell revision ([\d.]+)", text[:2000])
@@ -125,7 +133,7 @@ for level in ("dsc_lane", "dsc_top"):
                 say("  %-9s %-5s %-5s %-9s min %.3f  max %.3f" % (level, mode, corner, pin, latency.get("min", 0), latency.get("max", 0)))
 say("")
 say("core_rst_n and hresetn are asynchronous resets, synchronised inside the top. In the func")
-say("constraints each is bounded by a maximum delay of 8.68 ns to the registers, with clock latency")
+say("constraints each is bounded by a maximum delay of %s ns to the registers, with clock latency" % reset_bound())
 say("ignored. The model writer drops that bound and credits the clock latency, so the written setup")
 say("arcs of both pins are raised to the block's own figure at zero slew, and count no latency. Time")
 say("the pins with the constraints' bound (the set_max_delay on both pins) and these arcs. In shift")

@@ -38,10 +38,14 @@ LANE_LENGTHS := $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0)
 TOP_LENGTHS = $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0 4 8 12); \
 	$(call stitched_lengths,$(TOP_CHAIN_LOGS),0)
 
+# A grade's clk_core period, given as CORE_PERIOD_NS, replaces the benches' default.
+CORE_PERIOD_NS ?=
+bench_period = $(if $(CORE_PERIOD_NS),CORE_PERIOD=$(CORE_PERIOD_NS))
+
 # scan_shift LOG, NETLISTS, TOP LEVEL, CHAINS, LENGTHS COMMAND
 scan_shift = mkdir -p $(SCAN_BUILD) && lengths="$$($(5))" && \
 	{ [ $$(echo $$lengths | wc -w) -eq $(4) ] || { echo "no $(4) chain lengths in the stitching logs"; exit 1; }; } && \
-	$(call gate_sim_run,scan_shift_tb,$(CELL_MODELS),$(2) $(SCAN_BENCH),TOP_LEVEL=$(3),$$lengths,$(1))
+	$(call gate_sim_run,scan_shift_tb,$(CELL_MODELS),$(2) $(SCAN_BENCH),TOP_LEVEL=$(3) $(bench_period),$$lengths,$(1))
 
 scan-shift: scan-shift-lane scan-shift-top
 
@@ -86,9 +90,9 @@ XPROP_LANE_NETLIST ?= $(LANE_SYNTH)
 
 xprop-top: $(XPROP_RTL) $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP_BENCH) $(CELL_MODELS)
 	@mkdir -p $(XPROP_BUILD)
-	@$(call run_or_show,$(XPROP_BUILD)/rtl.log,$(call sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_RTL) $(XPROP_BENCH),,,$(XPROP_BUILD)/rtl.log))
+	@$(call run_or_show,$(XPROP_BUILD)/rtl.log,$(call sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_RTL) $(XPROP_BENCH),$(bench_period),,$(XPROP_BUILD)/rtl.log))
 	@grep -h "checked from\|west_ready all\|samples\|XPROP PASS" $(XPROP_BUILD)/rtl.log | sed 's/^/rtl: /'
-	@$(call run_or_show,$(XPROP_BUILD)/synth.log,$(call gate_sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP_BENCH),,,$(XPROP_BUILD)/synth.log))
+	@$(call run_or_show,$(XPROP_BUILD)/synth.log,$(call gate_sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP_BENCH),$(bench_period),,$(XPROP_BUILD)/synth.log))
 	@grep -h "checked from\|west_ready all\|samples\|XPROP PASS" $(XPROP_BUILD)/synth.log | sed 's/^/netlist: /'
 
 # Each listed output in turn is forced unknown for a few cycles of the RTL run.

@@ -7,7 +7,7 @@ module scan_shift_tb;
   parameter int MAX_LENGTH = 2048;
 
   localparam real SCAN_PERIOD = 40.0;
-  localparam real CORE_PERIOD = 8.68;
+  parameter real CORE_PERIOD = 8.68;          // the grade's clk_core period
   localparam real BUS_PERIOD = 20.0;
 
   // CLOCKS

@@ -4,7 +4,7 @@ module xprop_tb;
 
   parameter int CORE_CYCLES = 1200;
 
-  localparam real CORE_PERIOD = 8.68;
+  parameter real CORE_PERIOD = 8.68;          // the grade's clk_core period
   localparam real BUS_PERIOD = 20.0;
   localparam real SCAN_PERIOD = 40.0;
 
