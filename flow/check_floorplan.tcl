@@ -95,7 +95,12 @@ if {$level eq "lane"} {
   }
   close $source
   set measured [expr {$cell_area / ($core_width * $core_height)}]
-  report [near $measured 0.52 0.02] [format "utilisation at floorplan %.1f%% (wanted 52 +- 2)" [expr {100 * $measured}]]
+  set tolerance 0.02
+  if {[info exists ::env(UTILISATION_TOLERANCE)]} {
+    set tolerance $::env(UTILISATION_TOLERANCE)
+  }
+  report [near $measured 0.52 $tolerance] [format "utilisation at floorplan %.1f%% (wanted 52 +- %g)" \
+    [expr {100 * $measured}] [expr {100 * $tolerance}]]
   set shape [expr {$core_width / $core_height}]
   report [near $shape 1.6 0.05] [format "core %.1f x %.1f um, aspect %.3f east-west (wanted 1.6 +- 0.05)" \
     $core_width $core_height $shape]

@@ -212,6 +212,9 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 # RELEASE 1.1
 include flow/eco.mk
 
+# RELEASE 1.4
+include flow/g125.mk
+
 
 # HAND-OFF VIEWS
 # The coupled parasitics and the views of both levels for chip integration are built by
