@@ -1,6 +1,57 @@
 // Self-checking top-level testbench of dsc_top, scored by the reference model in dsc_model.
 `timescale 1ns/1ps
 
+// TABLE PORT B
+// Every SRAM macro enrols its instance path, and records the accesses of port B while the bench
+// watches it.
+package dsc_table_port;
+  typedef struct {
+    int macro;
+    realtime at;
+    bit write;
+    logic [8:0] address;
+  } port_access_t;
+
+  string paths [$];                                // by macro number
+  bit watching = 1'b0;
+  int watched [int];                               // macro number to table, 0 dead-time, 1 weight
+  port_access_t accesses [$];
+
+  function automatic int enrol(string path);
+    paths.push_back(path);
+    return paths.size() - 1;
+  endfunction
+endpackage
+
+module dsc_table_port_monitor (
+  input       B_CLK,
+  input       B_MEN,
+  input       B_WEN,
+  input       B_REN,
+  input [8:0] B_ADDR,
+  input       B_BIST_EN
+);
+
+  int macro;
+
+  initial macro = dsc_table_port::enrol($sformatf("%m"));
+
+  always @(posedge B_CLK)
+    if (dsc_table_port::watching && dsc_table_port::watched.exists(macro) && B_MEN === 1'b1 &&
+        B_BIST_EN === 1'b0 && (B_WEN === 1'b1 || B_REN === 1'b1))
+      dsc_table_port::accesses.push_back('{macro, $realtime, B_WEN === 1'b1, B_ADDR});
+
+endmodule
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist dsc_table_port_monitor u_table_port_monitor (
+  .B_CLK     (B_CLK),
+  .B_MEN     (B_MEN),
+  .B_WEN     (B_WEN),
+  .B_REN     (B_REN),
+  .B_ADDR    (B_ADDR),
+  .B_BIST_EN (B_BIST_EN)
+);
+
 module dsc_tb;
   import dsc_model::*;
 
@@ -194,6 +245,9 @@ module dsc_tb;
   int access_start_edge;
   int access_end_edge;
   int address_holds;                               // cycles the last address phase waited for HREADY
+  int port_b_first [$];                            // port B accesses recorded during each table access
+  int port_b_last [$];
+  int core_edge_at [longint];                      // rising clk_core edges by time in ps, while port B is watched
 
   logic [15:0] unmapped [14] = '{16'h1018, 16'h101C, 16'h1040, 16'h104C, 16'h1050, 16'h10FC,
                                  16'h1180, 16'h11FC, 16'h1200, 16'h2000, 16'h4000, 16'h8000,
@@ -357,6 +411,8 @@ module dsc_tb;
   always @(posedge clk_core) begin
     core_rise_time = $realtime;
     core_rise_edge = edge_count;
+    if (dsc_table_port::watching)
+      core_edge_at[longint'($realtime * 1000.0)] = edge_count;
   end
 
   always @(posedge clk_core)
@@ -1072,16 +1128,51 @@ module dsc_tb;
     return 1;
   endfunction
 
+  // Table of an SRAM macro by its instance path, 0 dead-time, 1 weight, else -1. The name after dut
+  // is u_deadtime_ram or u_weight_ram. A flattened netlist escapes the path below dut as one name
+  // (\u_u_weight_ram.u_macro ), so backslashes and blanks are dropped and leading u_ are taken off.
+  function automatic int table_of_macro(string path);
+    string names [$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= path.len(); i++)
+      if (i == path.len() || path[i] == ".") begin
+        string name;
+        name = "";
+        for (int j = from; j < i; j++)
+          if (path[j] != "\\" && path[j] != " ")
+            name = {name, path.substr(j, j)};
+        names.push_back(name);
+        from = i + 1;
+      end
+    foreach (names[n])
+      if (names[n] == "dut" && n + 2 < names.size() && names[n + 2] == "u_macro") begin
+        string name;
+        name = names[n + 1];
+        while (name.len() > 2 && name.substr(0, 1) == "u_")
+          name = name.substr(2, name.len() - 1);
+        return name == "deadtime_ram" ? 0 : name == "weight_ram" ? 1 : -1;
+      end
+    return -1;
+  endfunction
+
   // While one sent frame drains with east_ready high, AHB accesses are started at the hclk edges
   // where port A reads the accessed word at the access's table port edge. At every edge the kinds
   // are tried with the fewest accesses timed as planned first, and the first that fits is started,
   // so that no kind waits for a turn that the phase of the two clocks may never give (8 ns against
   // 20 ns takes only two phases). A held kind takes first the round it has fewer of, and controls
   // round 0. Controls take the word read two edges earlier. Weight words that lane 3 reads get new
-  // values, since no later read of the frame uses them.
+  // values, since no later read of the frame uses them. Besides the end of each access, the edge at
+  // which it enables port B of its table is checked, because at 8 ns a read held one cycle ends at
+  // the same hclk edge as one not held.
   task automatic table_holds(int frame_index);
     int held [6];
     int visible [6];
+    int at_port [6];
+    int on_time;
+    int during;
+    int macros [2];
+    int watched [int];
     bit table_round [$];
     int reader;
     drained_index = frame_index;
@@ -1093,6 +1184,26 @@ module dsc_tb;
     reference_time = core_rise_time;
     reference_edge = core_rise_edge;
     table_accesses.delete();
+
+    // Port B of both tables, watched while the accesses run
+    dsc_table_port::accesses.delete();
+    dsc_table_port::watched.delete();
+    foreach (dsc_table_port::paths[m])
+      if (table_of_macro(dsc_table_port::paths[m]) >= 0)
+        dsc_table_port::watched[m] = table_of_macro(dsc_table_port::paths[m]);
+    watched = dsc_table_port::watched;
+    macros = '{0, 0};
+    foreach (watched[m])
+      macros[watched[m]]++;
+    foreach (macros[t])
+      if (macros[t] != 1)
+        fail($sformatf("%0d SRAM macros found as the %s table, expected one", macros[t],
+                       t ? "weight" : "dead-time"));
+    core_edge_at.delete();
+    port_b_first.delete();
+    port_b_last.delete();
+    dsc_table_port::watching = 1'b1;
+
     while (!pixel_shown.exists(128 * frame_index + 120)) begin
       table_access_t item;
       response_t response;
@@ -1154,9 +1265,11 @@ module dsc_tb;
       item.value = item.weight ? model.weight[item.index] : model.deadtime[item.index];
       if (item.write && item.weight && reader >= 96)
         item.value = item.value ^ 32'h0F0F_0F0F;
+      port_b_first.push_back(dsc_table_port::accesses.size());
       ahb_transfer(item.write, (item.weight ? WEIGHT_BASE : DEADTIME_BASE) + 16'(4 * item.index), item.value, 3'd2,
                    1'b1, item.read_data, response);
       item.end_time = $realtime;
+      port_b_last.push_back(dsc_table_port::accesses.size());
       if (response != RESPONSE_OKAY)
         fail($sformatf("table access to word %0d during the drain ended in %s", item.index, response.name()));
       if (!item.write && item.read_data !== item.value)
@@ -1166,16 +1279,24 @@ module dsc_tb;
         model.write_table(item.weight, item.index, item.value);
       table_accesses.push_back(item);
     end
+    dsc_table_port::watching = 1'b0;
+    dsc_table_port::watched.delete();
 
     // Holds as the frame's seen pixel words place the reads of port A
     while (!pixel_shown.exists(128 * frame_index + 127))
       @(posedge clk_core);
     foreach (held[k]) held[k] = 0;
+    foreach (at_port[k]) at_port[k] = 0;
+    on_time = 0;
+    during = 0;
     foreach (table_accesses[i]) begin
       table_access_t item;
       bit hold;
       real expected_end;
       int kind_index;
+      string access_name;
+      dsc_table_port::port_access_t seen;
+      longint seen_ps;
       item = table_accesses[i];
       hold = port_a_word(item.weight, item.port_edge, reader) == item.index;
       expected_end = access_end_time(item.write, item.port_edge + hold);
@@ -1187,7 +1308,39 @@ module dsc_tb;
                        item.weight ? "weight" : "dead-time", item.write ? "write" : "read", item.index,
                        item.port_edge, hold ? "against a port A read" : "with no port A read",
                        item.end_time, expected_end));
+
+      // Port B at the edge of the hold
+      access_name = $sformatf("%s %s of word %0d at port edge %0d %s", item.weight ? "weight" : "dead-time",
+                              item.write ? "write" : "read", item.index, item.port_edge,
+                              hold ? "against a port A read" : "with no port A read");
+      during += port_b_last[i] - port_b_first[i];
+      if (port_b_last[i] - port_b_first[i] != 1) begin
+        fail($sformatf("%s: %0d accesses at port B of the tables during it, expected one", access_name,
+                       port_b_last[i] - port_b_first[i]));
+        continue;
+      end
+      seen = dsc_table_port::accesses[port_b_first[i]];
+      seen_ps = longint'(seen.at * 1000.0);
+      if (watched[seen.macro] != item.weight || seen.write != item.write || seen.address !== 9'(item.index)) begin
+        fail($sformatf("%s: port B of the %s table %s word %0d", access_name,
+                       watched[seen.macro] ? "weight" : "dead-time", seen.write ? "wrote" : "read", seen.address));
+        continue;
+      end
+      at_port[kind_index]++;
+
+      // A netlist's clock gates and buffers have no delay, so the macro's edge falls in the same
+      // picosecond as the clk_core edge that drives it.
+      if (!core_edge_at.exists(seen_ps))
+        fail($sformatf("%s: port B enabled at %0.3f ns, at no rising clk_core edge", access_name, seen.at));
+      else if (core_edge_at[seen_ps] != item.port_edge + hold)
+        fail($sformatf("%s: port B enabled at edge %0d, expected %0d", access_name, core_edge_at[seen_ps],
+                       item.port_edge + hold));
+      else
+        on_time++;
     end
+    if (dsc_table_port::accesses.size() != during)
+      fail($sformatf("%0d accesses at port B of the tables between the drain's accesses",
+                     dsc_table_port::accesses.size() - during));
     $display("table accesses during the drain: %0d, held one cycle: dead-time read %0d, write %0d, ",
              table_accesses.size(), held[0], held[1],
              "weight read %0d, write %0d; not held: %0d, %0d", held[2], held[3], held[4], held[5]);
@@ -1197,6 +1350,8 @@ module dsc_tb;
         visible[table_kind(table_accesses[i])]++;
     $display("of these, a hold of one cycle would change the end of %0d, %0d, %0d, %0d; %0d, %0d",
              visible[0], visible[1], visible[2], visible[3], visible[4], visible[5]);
+    $display("checked at port B of their table: %0d, %0d, %0d, %0d; %0d, %0d, of which %0d at the edge expected",
+             at_port[0], at_port[1], at_port[2], at_port[3], at_port[4], at_port[5], on_time);
     foreach (held[k])
       if (held[k] < 2)
         fail($sformatf("only %0d table accesses of kind %0d were timed as planned", held[k], k));
