@@ -150,7 +150,7 @@ diff -ruN a/tb/dsc_model.sv b/tb/dsc_model.sv
 diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
 --- a/tb/dsc_tb.sv
 +++ b/tb/dsc_tb.sv
-@@ -216,6 +216,11 @@
+@@ -165,6 +165,11 @@
    int worst_pixel_latency;
    int worst_event_latency;
    int latency_frames;
@@ -162,7 +162,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
  
    // TABLE CONTENTS
    int unsigned deadtime_content [512];
-@@ -523,6 +528,13 @@
+@@ -472,6 +477,13 @@
        fail($sformatf("no east_last on the 128th word of output frame %0d", frames_received));
      if (receive_index != 127 && last)
        fail($sformatf("east_last on word %0d of output frame %0d", receive_index, frames_received));
@@ -176,7 +176,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      item.data = data;
      item.shown = shown;
      received.push_back(item);
-@@ -555,6 +567,8 @@
+@@ -504,6 +516,8 @@
                         item.data[63:48], item.data[47:32], item.data[31:16], item.data[15:0]));
        if (compare_index == 0)
          measure_latency(frame, item.shown);
@@ -185,7 +185,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
        compare_index++;
        if (compare_index == 128) begin
          compare_index = 0;
-@@ -633,6 +647,37 @@
+@@ -582,6 +596,37 @@
      end
    endfunction
  
@@ -223,7 +223,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
    function automatic void scoreboard_reset();
      received.delete();
      pixel_shown.delete();
-@@ -2302,11 +2347,15 @@
+@@ -2251,11 +2296,15 @@
        end
    endtask
  
@@ -240,7 +240,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      watchdog_edges = 420000;
  
      // Reset values
-@@ -2337,6 +2386,8 @@
+@@ -2286,6 +2335,8 @@
      deadtime_content[0] = 32'h0000_6FFF;
      // A steep slope and a small factor in interval 16 of segment 3, where lanes 2 and 3 land
      deadtime_content[3 * 64 + 16] = 32'hFFFF_0800;
@@ -249,7 +249,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      load_tables(64);
      for (int i = 0; i < 512; i++) begin
        check_register(DEADTIME_BASE + 16'(4 * i), deadtime_content[i], $sformatf("DEADTIME[%0d]", i));
-@@ -2375,6 +2426,62 @@
+@@ -2324,6 +2375,62 @@
      check_register(CTRL, 32'd1, "CTRL with reserved bits written");
      wait_ready();
  
@@ -312,7 +312,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      // Interval 63 of segment 0 (lane 0) and segment 7 (lane 1); lanes 2 and 3 saturate bin 1 of
      // one pixel segment, whose total then lies in interval 16
      start = edge_count + 4;
-@@ -2395,10 +2502,34 @@
+@@ -2344,10 +2451,34 @@
          offer_event(k, 6, 3, 0, stamp(start + 66710, 0), start + 66710);
        dropped_traffic(k, start + 66720, 65600);
      end
@@ -348,7 +348,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      settle(4000);
      for (int k = 0; k < 4; k++)
        check_register(DROPPED_BASE + 16'(4 * k), 32'd65535, $sformatf("DROPPED[%0d] after 65,600 dropped words", k));
-@@ -2407,7 +2538,7 @@
+@@ -2356,7 +2487,7 @@
      start = edge_count + 4;
      for (int k = 0; k < 4; k++) begin
        random_traffic(k, start, start + 600, 90, 20, 15);
@@ -357,7 +357,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      end
      planned_write.weight = 0;
      planned_write.index = 2 * 64;
-@@ -2621,6 +2752,11 @@
+@@ -2570,6 +2701,11 @@
      worst_pixel_latency = 0;
      worst_event_latency = 0;
      latency_frames = 0;
@@ -369,7 +369,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      first_number = random_below(256);
      stamp_base = random_below(1 << 20);
      foreach (offering[k]) offering[k] = 0;
-@@ -2655,6 +2791,9 @@
+@@ -2604,6 +2740,9 @@
      end
      $display("WINDOW_DEPTH %0d", depth);
      model = new(depth);
@@ -379,7 +379,7 @@ diff -ruN a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      model.reset(edge_count);
      foreach (model.lanes[k]) begin
        model.lanes[k].entry_latency = ENTRY_LATENCY;
-@@ -2692,6 +2831,10 @@
+@@ -2641,6 +2780,10 @@
        $display("FIGURE events_per_cycle %0.3f", real'(counted_events) / real'(count_to - count_from));
        $display("FIGURE pixel_latency_cycles %0d", worst_pixel_latency);
        $display("FIGURE event_latency_margin_cycles %0d", 9 + depth - worst_event_latency);

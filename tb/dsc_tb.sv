@@ -1,57 +1,6 @@
 // Self-checking top-level testbench of dsc_top, scored by the reference model in dsc_model.
 `timescale 1ns/1ps
 
-// TABLE PORT B
-// Every SRAM macro enrols its instance path, and records the accesses of port B while the bench
-// watches it.
-package dsc_table_port;
-  typedef struct {
-    int macro;
-    realtime at;
-    bit write;
-    logic [8:0] address;
-  } port_access_t;
-
-  string paths [$];                                // by macro number
-  bit watching = 1'b0;
-  int watched [int];                               // macro number to table, 0 dead-time, 1 weight
-  port_access_t accesses [$];
-
-  function automatic int enrol(string path);
-    paths.push_back(path);
-    return paths.size() - 1;
-  endfunction
-endpackage
-
-module dsc_table_port_monitor (
-  input       B_CLK,
-  input       B_MEN,
-  input       B_WEN,
-  input       B_REN,
-  input [8:0] B_ADDR,
-  input       B_BIST_EN
-);
-
-  int macro;
-
-  initial macro = dsc_table_port::enrol($sformatf("%m"));
-
-  always @(posedge B_CLK)
-    if (dsc_table_port::watching && dsc_table_port::watched.exists(macro) && B_MEN === 1'b1 &&
-        B_BIST_EN === 1'b0 && (B_WEN === 1'b1 || B_REN === 1'b1))
-      dsc_table_port::accesses.push_back('{macro, $realtime, B_WEN === 1'b1, B_ADDR});
-
-endmodule
-
-bind RM_IHPSG13_2P_512x32_c2_bm_bist dsc_table_port_monitor u_table_port_monitor (
-  .B_CLK     (B_CLK),
-  .B_MEN     (B_MEN),
-  .B_WEN     (B_WEN),
-  .B_REN     (B_REN),
-  .B_ADDR    (B_ADDR),
-  .B_BIST_EN (B_BIST_EN)
-);
-
 module dsc_tb;
   import dsc_model::*;
 
