@@ -353,3 +353,94 @@ quarter-count rounding ECO on the released top*.
        patched RTL, and checked against the patched RTL.
      - sign-off ``equiv`` (proof) and ``rtl`` (260 of 6,224 points on random
        runs) of the ECO's configuration
+
+The 125 MHz grade
+-----------------
+
+The plan of the second speed grade (*Mistletoe-DSC specification*, section The
+125 MHz grade) was reviewed before any work by an engineer who had no part in it,
+from the requirements, the plan and the released project, with the bench run once
+at 8.0 ns on the patched RTL. The runs named in the last column are described in
+run record *Release 1.4, part 1: the 125 MHz grade through global route*. Rows
+whose check needs the routed layout are covered in part by that run and in full
+only by the grade's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The lane's floorplan sizes its core from the netlist's cell area, and keeps
+       release 1.0's outline only for a cell area between 225,321 and 225,545 um2.
+       A synthesis at 8.0 ns lands outside that window, and the die goals,
+       ``frozen`` outline and pins, and the top's rows would all fail.
+     - serious
+     - The grade's floorplans read die, core, pin shapes and macro places from
+       release 1.0's DEF of each level. Utilisation is an outcome: the floorplan
+       stage stops outside 52 +- 1%, and the floorplan check holds the same band.
+     - floorplan check of the grade's lane (52.1%, PASS) and top (PASS); pins of
+       both levels equal release 1.0's; ``frozen`` and ``goals`` in part 2
+   * - G2
+     - The hand-off constraint writer resolves only plain ``set`` lines in the
+       SDC. A period variable with a default of 8.68 would give the grade's
+       hand-off constraints 8.68 ns bounds beside views at 8.0 ns.
+     - serious
+     - The grade has constraint files of its own, ``constraints/g125/``, with
+       literal figures: ``clk_core`` at 8.000 ns and every bound of one period at
+       8.000 ns. The released files are unchanged.
+     - early sign-off of both levels (``sdc``, ``constrained``, ``exceptions``);
+       the integrator's check on the grade's views in part 2
+   * - G3
+     - A lane description generated from the released one has the unpatched top
+       and bench around the lane, which prints no error figure and fails the
+       typed-in cases of the 1.2 bench.
+     - serious
+     - ``designs/g125.py`` writes both descriptions of the grade with the RTL and
+       bench of the grade's patched copy; the error goal stands on the grade's top
+       alone.
+     - ``design`` of both configurations (PASS); ``bench`` of both in part 2
+   * - G4
+     - An RTL change of the grade in ``eco/`` would also be applied to release
+       1.2's copy and break its equivalence with the released layout.
+     - moderate
+     - The grade's own patches are ``eco/g125/*.patch``, applied after the
+       quarter-count patch to the grade's copy only. Placement and global route
+       called for none, so there are none.
+     - release 1.2's copy unchanged; release 1.3's sign-off figures after the
+       change; ``equiv`` and ``rtl`` of the grade in part 2
+   * - G5
+     - An included file can't be overridden, so a shared file holding the lane
+       macro and the modes would time the grade's top against the 115.2 MHz lane.
+     - moderate
+     - ``signoff/dsc_top.common.toml`` keeps the SRAM, port budgets, crossings,
+       inserted logic and allowed items. The modes and the lane macro are in each
+       of the three top configurations.
+     - sign-off of the lane, release 1.0's top and the ECO'd top after the split
+       (SIGNOFF PASS, figures recorded); ``design`` of the grade's top
+   * - G6
+     - The hand-off notes writer prints a bound of 8.68 ns, and the scan-shift and
+       reset X benches fix ``CORE_PERIOD`` at 8.68 ns.
+     - moderate
+     - The notes writer reads the reset pins' bound from the hand-off
+       constraints. Both benches take ``CORE_PERIOD`` as a parameter, which
+       ``CORE_PERIOD_NS`` sets.
+     - ``make xprop-125`` and ``make scan-shift-125`` at 8.0 ns (both pass); the
+       grade's hand-off notes in part 2
+   * - G7
+     - At 8.0 ns, and at 7.99, 7.999, 7.9995 and 8.01 ns, ``counter_hits``
+       starts too few table accesses during the drain, since its planner relies
+       on the phase drift of 8.68 ns against 20 ns.
+     - serious
+     - The planner tries every kind and both hold depths at each hclk edge, the
+       kinds with the fewest accesses timed as planned first, so it takes
+       whatever phases the two clocks have. At 8.0 ns a read's one-cycle hold
+       cannot move its end at the bus, so each access is also checked at port B
+       of its table, at the edge its hold calls for.
+     - ``counter_hits`` at 8.68 and 8.0 ns and the other periods (counts in the
+       run record), and failing at 8.0 ns on a copy that never holds reads;
+       ``bench`` of both grades

@@ -427,6 +427,20 @@ constraints. What changed:
 * Each view names the cell revision it was written on, 0.1.4.
 
 
+The 125 MHz grade
+-----------------
+
+The grade runs ``clk_core`` at 8.000 ns and is a drop-in for release 1.3's
+outline and pins. Both levels keep release 1.0's die, core, pin shapes and pin
+order, which the grade's floorplans read from release 1.0's layout, so the chip
+floorplan, the top's place in it and every pin position stay as they are. The
+lanes and tables of the top stand where they stood. Port budgets are the same in
+nanoseconds, and the reset pins and crossings are bounded by one period, now
+8.000 ns. The grade is laid out through global route. Its routed layout, views,
+parasitics and sign-off follow, and until then the figures of this note are release
+1.3's.
+
+
 What was not checked
 --------------------
 

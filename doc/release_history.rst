@@ -2,10 +2,22 @@ Mistletoe-DSC release history
 =============================
 
 Releases 1.1 and 1.2 are ECOs on the routed top of release 1.0, and release 1.3
-hands off the layout of release 1.2 with new views. The lane partition and the
+hands off the layout of release 1.2 with new views. Release 1.4, which is open,
+adds a second speed grade. The lane partition and the
 committed RTL, constraints and layout scripts are release 1.0's in every
 release, and ``make`` still builds them. The arithmetic of each release is given
 in *Mistletoe-DSC specification*, section Changes after release 1.0.
+
+
+Release 1.4 (open)
+------------------
+
+Release 1.4 adds a 125 MHz grade of the block (*Mistletoe-DSC specification*,
+section The 125 MHz grade), built again from RTL at 8.000 ns in release 1.0's
+outline and pins. It is not released. Its first part, up to global route, is
+described in run record *Release 1.4, part 1: the 125 MHz grade through global
+route*. The bench now judges any ``clk_core`` period, and release 1.3's layout,
+sign-off figures and hand-off are unchanged by it.
 
 
 Release 1.3

@@ -1097,8 +1097,9 @@ either way). The model of release 1.1 kept the arithmetic of release 1.0 behind
      - both halves of one counter word hit 0, 1 and 2 cycles apart, hits on
        one pixel segment inside the window, a pixel count saturating at 65535,
        and AHB table accesses timed to meet the datapath's read of the same
-       word, each held one cycle
-     - R1, R2
+       word, each held one cycle, checked at the bus and at port B of the
+       table, at any ``clk_core`` period
+     - R1, R2, G7
    * - bank_swap
      - a marker between two hits on one counter with no idle cycle, and two
        markers back to back inside the window with partners on either side
@@ -1310,3 +1311,88 @@ width, and release 1.2 adds the two 2-bit registers of the quarters. The pixel
 word, the ports, the registers of the address map and the throughput do not
 change. Because the rounding adds no pipeline cycle, the first pixel word still
 leaves 38 cycles after a frame's last counter write (section Latency budgets).
+
+The 125 MHz grade
+-----------------
+
+A second speed grade serves processors whose readout aggregator sends 40-bit words
+at 5.0 Gb/s per lane. It runs ``clk_core`` at 125 MHz (8.000 ns) in place of
+115.2 MHz (8.680 ns). The 115.2 MHz grade stays as released, with its RTL,
+constraints, flow settings, layout and figures.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+- Function, cycle for cycle at the ports: release 1.2's RTL with the quarter-count
+  patch. Both latency bounds are counted in cycles, so the first pixel word still
+  leaves exactly 38 cycles after a frame's last counter write, the event latency
+  margin stays 3 cycles and throughput 4 events a cycle.
+- ``hclk`` at 20 ns, asynchronous, and ``clk_scan`` at 40 ns in shift mode; the
+  modes, uncertainties (260 ps setup, 50 ps hold), derates and corners.
+- Port budgets in nanoseconds from the mean register arrival (west 3.5 ns, east
+  3.9 ns, AHB 9 ns on ``hclk``), since the aggregator's clock-to-output and the
+  packetizer's setup do not scale with the period. The partition budgets of
+  section Partition port budgets stay too.
+- The limits of section Clocks, skew and scan: insertion delay at most 5.1 ns,
+  skew within 0.7 ns, SRAM offsets within 1.2 ns, hold buffers under 10% of cell
+  area, static IR drop at most 1.5% a level.
+
+What changes
+~~~~~~~~~~~~
+
+- Both levels are built again from RTL at 8.000 ns: synthesis, scan, floorplan,
+  grid, placement, trees and routing. The grade is not an ECO of the released
+  layout.
+- Every bound of one ``clk_core`` period becomes 8.000 ns: the reset pins'
+  maximum delay and the crossings' maximum delays. The grade has constraint files
+  of its own with literal figures.
+- Placement, trees and repair use the technology LEF's via resistances, which
+  sign-off extracts with, where the released flow keeps the platform's tenth.
+- The reset synchronisers of the top stand in a region beside the reset pins, each
+  pin behind a buffer of its own by the pin, and the test-mode bypass of the
+  synchronisers behind a second buffer. Their clock is taken early from the tree,
+  0.25 ns or more before the register mean at the slow corner, so that the pins'
+  removal check in shift mode holds without delaying the pins' paths, whose
+  functional bound ignores the capture clock.
+- An RTL change that timing needs would be a patch of the grade's own, applied to
+  the grade's copy after the quarter-count patch. Placement and global route
+  called for none.
+
+Footprint
+~~~~~~~~~
+
+The grade is a drop-in for the chip floorplan of release 1.3. Its floorplans read
+die, core, pin shapes and pin order, and the places of the macros, from release
+1.0's layout of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - ``dsc_lane``
+     - ``dsc_top``
+   * - die
+     - 1,462.08 x 926.10 um, as release 1.0
+     - 2,062.08 x 3,798.90 um, as release 1.0
+   * - core
+     - 1,441.92 x 903.42 um
+     - 2,041.92 x 3,776.22 um
+   * - pins
+     - 165 shapes, each equal to release 1.0's
+     - 372 shapes, each equal to release 1.0's
+   * - macros
+     - the FIFO and the two counter banks, placed and turned as in release 1.0
+     - four lanes and two tables, as in release 1.0
+   * - synthesized standard-cell area
+     - 226,522 um2 (release 1.0: 225,406)
+     - 178,500 um2 (release 1.2's patched top: 178,488)
+   * - utilisation at floorplan
+     - 52.1%, held to 52 +- 1% by the floorplan check
+     -
+
+The grade's sign-off configurations are ``signoff/g125/dsc_lane.toml`` and
+``signoff/g125/dsc_top.toml`` (``dsc_lane_125``, ``dsc_top_125``). Each holds the
+``clk_core`` period figure at 8.000 ns at most, and keeps release 1.0's ports,
+pins, pin order and outline. The grade's builds are ``build/*/dsc_lane_125`` and
+``build/*/dsc_top_125``.
