@@ -28,3 +28,7 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 27,15_handoff_1_3.rst,3d4d664,dsc_top,sign-off,0.545,0,0.130,0,0,228623,"SIGNOFF PASS, same run, release 1.0's top rebuilt unchanged"
 28,15_handoff_1_3.rst,3d4d664,dsc_top_eco,sign-off,0.546,0,0.130,0,0,234067,"SIGNOFF PASS, same run; hand-off views of both modes within 0.010 ns of flat timing, reset pins within 0.002 ns; flat on cell revision 0.1.4 +0.306 / +0.078 ns"
 29,15_handoff_1_3.rst,3b552b3,dsc_top_eco,release,0.546,0,0.130,0,0,234067,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; release 1.3 signed off"
+30,16_g125_global_route.rst,689fc03,dsc_lane_125,placement,-0.159,-9.386,,,,276384,"125 MHz grade at 8.0 ns, fresh clone; flow's estimate at placement, ideal clocks; technology via resistances"
+31,16_g125_global_route.rst,689fc03,dsc_lane_125,global route,0.497,0,0.105,0 (2 edges into the adjustment's reserve),,285504,"offsets 1.008 to 1.177 ns; hold cells 0.25%; all groups meet in both modes"
+32,16_g125_global_route.rst,689fc03,dsc_top_125,placement,-0.236,-0.238,,,,220059,"125 MHz grade at 8.0 ns, same run; reset synchronisers in a region by the pins"
+33,16_g125_global_route.rst,689fc03,dsc_top_125,global route,0.174,0,0.101,0 (26 edges into the adjustment's reserve),,229880,"reset pins +0.150 ns; shift-mode hold misses on 48 bus-to-core crossing endpoints at fast (-0.193 ns), left to the routed stages"

@@ -12,7 +12,8 @@ lane partition `dsc_lane`, placed four times, and the top `dsc_top`, with 14 SRA
 macros in all. Release 1.2 rounds the pixel counts to the nearest count, with the
 scaled count kept in quarter counts, as an ECO on the routed top of release 1.0.
 Release 1.3 keeps that layout and hands it off with timing views of both modes,
-the reset pins' bound in the views, and coupled parasitics.
+the reset pins' bound in the views, and coupled parasitics. Release 1.4 adds a
+125 MHz grade of the same block in release 1.0's outline and pins; it is open.
 
 Release 1.3 is commit 3b552b3, whose build inputs are those of commit 3d4d664.
 Its layout files equal release 1.2's (commit ccdfe2d). Its release sign-off
@@ -98,6 +99,15 @@ ECO's stage and checks in the release 1.2 files), and its recorded figures in
   the top's views, coupled hand-off parasitics, one cell revision in each
   comparison of the integrator's check, which now fails beyond 0.015 ns, and
   flat timing of both tops on the kit's cell revision 0.1.4 in `make signoff`.
+- Open, release 1.4: the 125 MHz grade (`clk_core` at 8.000 ns) has reached
+  global route on both levels, with release 1.0's die, pins and macro places and
+  no setup or functional hold miss there (worst setup +0.497 ns lane, +0.174 ns
+  top, at slow). Figures are from a fresh clone of commit 689fc03 (run record
+  *Release 1.4, part 1: the 125 MHz grade through global route*). The bench
+  judges any period, and checks the table holds at the SRAM too. Still to come:
+  detailed routing, the top's shift-mode hold on the bus-to-core crossings
+  (48 endpoints at fast after global route), the grade's sign-off, hand-off
+  views and release.
 - RTL freeze: the RTL is frozen at commit b08b510. Changes after release 1.0 come as
   patches in `eco/`, applied to a copy.
 - Open, and listed as weaknesses rather than misses:
@@ -148,12 +158,13 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels and on the ECO's patched copy, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (8 minutes on 15 cores) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels and on the ECO's patched copy, the lock and design checks of the 125 MHz grade's two configurations, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (8 minutes on 15 cores) |
 | `make layout` | both levels of release 1.0 from synthesis to routed database, GDS and timing views |
 | `make layout-eco` | release 1.2: the patched copy and its synthesis, the added logic synthesized on its own against the routed top's port timing, and the ECO on release 1.0's routed top, to GDS |
 | `make handoff` | release 1.3: databases, GDS, LEF, Liberty of both modes at three corners, netlists, coupled parasitics, stand-alone constraints and offset tables of the lane and the ECO'd top, with a manifest, under `build/handoff/` |
 | `make check-handoff` | the top's views of both modes under a chip wrapper, with no unmatched object or unconstrained endpoint, against flat timing within 0.015 ns, and the top's abstract against release 1.0's |
 | `make capacitance-report` | the hand-off parasitics' capacitance totals beside sign-off's extraction, after `make signoff` |
+| `make synth-125 route-lane-125 route-top-125` | release 1.4's 125 MHz grade: both levels synthesized at 8.000 ns and laid out through global route in release 1.0's outline (`make groups-125`, `early-lane-125`, `early-top-125`, `picture-125`, `xprop-125` and `scan-shift-125` report on it) |
 | `make signoff` | both levels and the ECO from a clean checkout to GDS, the whole sign-off of the lane, release 1.0's top and the ECO'd top, and the project's target, scan shift and reset X checks on both tops |
 
 Outputs go under `build/`. The documents are in `doc/`: the specification
