@@ -2,8 +2,8 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 # Worst setup and hold path of each group of one mode and corner, on a stage's
-# database with parasitics from its placement or its global routes. One corner a
-# session, as sign-off times them.
+# database with parasitics from its placement, its global routes or, once routed,
+# its extraction. One corner a session, as sign-off times them.
 set stage $::env(STAGE)
 set mode $::env(MODE)
 if {[llength $corners] != 1} {
@@ -14,6 +14,10 @@ load_design $stage
 if {[string match 4_* $stage]} {
   load_constraints $::env(MODE_SDC)
   estimate_parasitics -placement
+} elseif {$stage eq "final"} {
+  set ::clock_tree_built 1
+  load_constraints $::env(MODE_SDC)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 } else {
   set ::clock_tree_built 1
   load_constraints $::env(MODE_SDC)
