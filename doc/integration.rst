@@ -441,6 +441,48 @@ parasitics and sign-off follow, and until then the figures of this note are rele
 1.3's.
 
 
+Known weaknesses
+----------------
+
+These stay open, and are listed as weaknesses rather than misses.
+
+* The ECO's two new leaf buffers of the path clock and the four new registers are
+  under ``[frozen]`` ``except``. Every leaf of that clock already drove 8
+  registers, the fanout limit, so the new registers could not join their
+  neighbours' leaves.
+* In the ECO's ``rtl`` check, 177 of 6,224 compare points of the product registers
+  rest on random runs. ``equiv`` proves the ECO's netlist against the synthesized
+  patched RTL.
+* Sign-off's own draw of mutants holds none in the changed logic. A hand probe of
+  380 mutants of it, outside sign-off, left 66, each of which changes only bits
+  that the sum stages never carry from.
+* Three top mutants survive. None is visible in the functional mode, and each
+  shows only as a change that the interface leaves free (run record *Mutation
+  check and the bench's answers*).
+* The core reset's path into its synchroniser keeps 0.546 ns under its 8.68 ns
+  bound in sign-off, and 0.489 ns in flat timing on the hand-off parasitics.
+* The integrator's check compares the worst slack of each port group. One port,
+  ``scan_in[17]``, differs from flat timing by up to 0.021 ns, its hold in the
+  view 0.018 ns optimistic. ``scan_en`` is held constant in both modes, so its
+  switching between shift and capture is timed nowhere.
+* The hand-off extraction gives 4.09% (lane) and 1.48% (top) more capacitance a
+  net than sign-off's own extraction of the same layout, and twice as much of it
+  as coupling. No crosstalk analysis was run.
+* The SRAM timing views are the kit's, with slow, typical and fast corners; the
+  kit's DRC ran without the density rules, and the lanes and SRAMs are black boxes
+  in the top's DRC and LVS (the lane by its own passing run). A stricter copy of
+  the kit's antenna deck ran once by hand on the merged GDS of the tops of
+  releases 1.0, 1.1 and 1.2 and found nothing (release 1.3's GDS equals 1.2's). It
+  is not part of ``make signoff``.
+* Equivalence of the lane's netlists runs with the checker's control rule off. One
+  attempt to keep it on failed on the lane's registered reset
+  (``tools/README.rst``).
+* Sign-off times on the flow platform's cell Liberty (revision 0.1.3), and the
+  flow, the views and the flat check beside it on the kit's (0.1.4). The lane's
+  views that the top's layout and sign-off read keep the flow's grounded
+  parasitics and its via resistances, a tenth of the technology's.
+
+
 What was not checked
 --------------------
 

@@ -5,8 +5,10 @@ Releases 1.1 and 1.2 are ECOs on the routed top of release 1.0, and release 1.3
 hands off the layout of release 1.2 with new views. Release 1.4, which is open,
 adds a second speed grade. The lane partition and the
 committed RTL, constraints and layout scripts are release 1.0's in every
-release, and ``make`` still builds them. The arithmetic of each release is given
-in *Mistletoe-DSC specification*, section Changes after release 1.0.
+release, and ``make`` still builds them. The RTL is frozen at commit b08b510.
+Changes after release 1.0 come as patches in ``eco/``, applied to a copy. The
+arithmetic of each release is given in *Mistletoe-DSC specification*, section
+Changes after release 1.0.
 
 
 Release 1.4 (open)
@@ -48,13 +50,22 @@ What changed:
 * ``make signoff`` also times both tops flat on the kit's revision 0.1.4, beside
   the flow platform's 0.1.3.
 
+Closed for release 1.3: hand-off views of both modes, the reset pins' bound in
+the top's views, coupled hand-off parasitics, one cell revision in each
+comparison of the integrator's check, which now fails beyond 0.015 ns, and flat
+timing of both tops on the kit's cell revision 0.1.4 in ``make signoff``.
+
 All figures come from one run: ``make signoff THREADS=4 SIGNOFF_JOBS=12
 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 3d4d664 with an empty
 ``build/`` (41 min 49 s), followed by ``make handoff check-handoff
 test-check-handoff capacitance-report`` on the same build (2 min 11 s), recorded
 in run record *Release 1.3: hand-off views of both modes, reset bound and coupled
 parasitics*. The lane, release 1.0's top and the ECO'd top gave SIGNOFF PASS with
-release 1.2's figures, the simulator's run time aside.
+release 1.2's figures, the simulator's run time aside, and the project's checks
+passed on both tops. Every sign-off figure equals release 1.2's, and the lane's
+release 1.0's. Flat figures time both levels' netlists together, each with the
+parasitics extracted by sign-off, on its cell Liberty (revision 0.1.3) unless the
+kit's 0.1.4 is named.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +97,145 @@ release 1.2's figures, the simulator's run time aside.
      - >= 0 ns
      - setup +0.530 ns slow, hold +0.060 ns fast (func)
 
+The same run gives these figures of both levels of the 115.2 MHz grade, the lane
+beside the ECO'd top of releases 1.2 and 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - limit or goal
+     - ``dsc_lane``
+     - ``dsc_top`` (releases 1.2 and 1.3)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS
+     - PASS (the ECO's configuration, 31 checks)
+   * - mean pixel-count error (bench workload)
+     - at most 500 thousandths either way
+     -
+     - +145 (release 1.1: -514, release 1.0: -8423)
+   * - planted faults of the change
+     - the bench fails on each
+     -
+     - 3 of 3
+   * - cells added by the ECO
+     - <= 560
+     -
+     - 526; none removed, resized or moved
+   * - kept from release 1.0 (``frozen``)
+     - ports, pins, pin order, outline, placement, clock tree, but for the new
+       registers and their leaf buffers
+     -
+     - all kept; 6 clock-tree changes excepted
+   * - die area (outline goal)
+     - <= 1,356,000 / 7,850,000 um2
+     - 1,354,032 um2
+     - 7,833,636 um2
+   * - setup slack, func, slow
+     - >= 0 ns at 8.68 ns
+     - +1.019 ns
+     - +0.546 ns (flat +0.573)
+   * - hold slack, func, fast
+     - >= 0 ns
+     - +0.096 ns
+     - +0.130 ns (flat +0.101)
+   * - flat timing on cell revision 0.1.4, func
+     - >= 0 ns
+     -
+     - setup +0.306 ns slow, hold +0.078 ns fast
+   * - setup / hold slack, shift
+     - >= 0 ns at 40 ns
+     - +4.142 / +0.096 ns
+     - +17.486 / +0.142 ns (flat +17.145 / +0.086)
+   * - setup and hold uncertainty
+     - 260 ps / 50 ps
+     - in SDC, sign-off ``sdc`` check passes
+     - same
+   * - port budgets: west in 3.5 ns, east out 3.9 ns, AHB 9 ns on hclk
+     - as stated, from mean register arrival
+     - partition budgets 3.8 / 4.2 ns
+     - sign-off ``sdc`` check passes
+   * - insertion delay from the top clock port (flat)
+     - <= 5.1 ns
+     - 1.728 ns inside the lane
+     - 3.133 ns slow, 1.393 ns fast
+   * - skew among unscheduled registers (flat)
+     - <= 0.7 ns
+     - 0.106 ns
+     - 0.146 ns slow, 0.143 ns fast
+   * - scheduled SRAM clock offsets (flat)
+     - <= 1.2 ns
+     - 1.065 to 1.074 ns slow
+     - tables 1.105 to 1.107 ns slow
+   * - hold buffers
+     - < 10% of cell area
+     - 0.25%
+     - 1.74%
+   * - partition shape and starting utilisation
+     - 1.6:1, 52%
+     - core 1,441.9 x 903.4 um (1.60:1), 52.0%
+     -
+   * - channels between partitions
+     - <= 30 um
+     -
+     - 22.7 um
+   * - static IR drop per rail
+     - 1.5% each level, 3% summed
+     - 0.027%
+     - 0.036% (sum 0.062%)
+   * - throughput (bench)
+     - >= 4.0 events per cycle
+     - 4.000
+     - 4.000
+   * - event latency margin (bench)
+     - >= 0 cycles, >= 3 for the ECO
+     - 3
+     - 3
+   * - first pixel word after the last counter write (bench)
+     - <= 48 cycles, exactly 38 for the ECO
+     - 38
+     - 38
+   * - synthesized cells
+     - 32,000 lane, 24,000 top
+     - 13,490
+     - 11,655 (patched top)
+   * - equivalence
+     - netlist to synthesized RTL, and to RTL
+     - proved
+     - ``equiv`` proved; ``rtl`` passes with 177 of 6,224 points on random runs
+   * - mutants caught (all / control)
+     - 85% / 70%
+     - 30 of 30 / 20 of 20
+     - 29 of 30 / 18 of 20
+   * - RTL lines / branches covered
+     - 90% / 90%
+     - 100% / 99.3%
+     - 99.5% / 99.4%
+   * - scan shift, reset X check
+     - every chain, no unknown control output
+     - pass
+     - 20 chains (chain 17 now 551 flops), XPROP PASS
+   * - hand-off abstract
+     - release 1.0's
+     -
+     - size, pins, shapes, obstructions and order equal; two pins with other antenna
+       figures
+   * - hand-off views against flat timing (1.3)
+     - func and shift, within 0.015 ns a port group
+     -
+     - largest 0.010 ns; reset pins 0.002 ns (1.2: 2.785 ns)
+   * - hand-off parasitics (1.3)
+     - coupled, totals against sign-off's
+     -
+     - coupling kept; per net +4.09% lane, +1.48% top
+
+
 Excerpts of that run are in ``runs/excerpts/`` (``signoff_1_3.txt``,
-``layout_1_3.txt``, ``handoff_check_1_3.txt`` and ``flat_timing_1_3.txt``).
+``layout_1_3.txt``, ``handoff_check_1_3.txt`` and ``flat_timing_1_3.txt``, with
+the ECO's stage and checks in the release 1.2 files), and its recorded figures in
+``runs/signoff.csv``.
 
 The records of that run were committed as 3b552b3, which changes no input of the
 build. At 3b552b3 in the working repository, with ``build/`` linked to the clean
@@ -145,6 +293,10 @@ placement of every released cell and clock trees apart from the new leaves,
 the throughput, both latencies (the first pixel word 38 cycles after a frame's
 last counter write), and the ECO's goals on the error figure, the throughput and
 the latencies.
+
+Closed for release 1.2: the quarter-count patch with its tests, the ECO on
+release 1.0's routed top with its own sign-off (SIGNOFF PASS, error +145), the
+project's checks on the ECO'd top, and the hand-off views of release 1.2.
 
 .. image:: images/dsc_top_eco_1_2_cells.png
    :alt: New cells of the release 1.2 ECO
@@ -398,6 +550,13 @@ included) and the project's checks passed again, and ``make handoff
 check-handoff test-check-handoff`` built and checked the hand-off views (run
 record *Clean sign-off of both levels at one commit*).
 
+Closed for release 1.0 (cf64acb): the specification and review table, the RTL at
+full size, the testbench and model with the SRAM port-rule assertion, constraints
+for both modes, both levels through GDS with scan, early SRAM clocks, the
+hand-off views of both levels with the integrator's check, whole sign-off of both
+levels at one commit, and the project's checks of the targets that sign-off does
+not measure.
+
 All figures in this section come from one run: ``make signoff THREADS=4
 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 7afee38 with
 an empty ``build/``, followed by ``make handoff check-handoff test-check-handoff``
@@ -501,8 +660,8 @@ Short excerpts of the sign-off reports, the project's checks and the offset
 tables of that run are in ``runs/excerpts/``, its figures in ``runs/signoff.csv``
 and ``runs/runs.csv``, and each run that decided something has a record in
 ``runs/``. Everything that sign-off and the project's checks judge is closed for
-release 1.0, and the weaknesses that stay open are listed under Status in the
-README. To rebuild release 1.0:
+release 1.0, and the weaknesses that stay open are listed in *Mistletoe-DSC
+integration notes*, section Known weaknesses. To rebuild release 1.0:
 
 .. code-block:: sh
 
