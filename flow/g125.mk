@@ -151,7 +151,7 @@ $(TOP_125_FLOW)/6_global_route.def: $(TOP_125_FLOW)/6_global_route.odb ;
 # After the detailed route, the released top's stages: the clock trim and the repair round in
 # both modes (FINE_CLOCK_PADS for the trim), then fill and checks.
 $(TOP_125_FLOW)/6_route.odb: $(TOP_125_FLOW)/6_global_route.odb $(call stamp,$(G125_FLOW_DIR)/top/route.tcl)
-	$(call run_stage,$(top_125_env),$(G125_FLOW_DIR)/top/route.tcl,$(TOP_125_FLOW)/logs/6_route.log)
+	$(call run_stage,$(top_125_env) FINE_CLOCK_PADS=1,$(G125_FLOW_DIR)/top/route.tcl,$(TOP_125_FLOW)/logs/6_route.log)
 
 $(TOP_125_FLOW)/7_eco.odb: $(TOP_125_FLOW)/6_route.odb $(call stamp,$(TOP_125_SHIFT_SDC)) $(call stamp,flow/top/eco.tcl)
 	$(call run_stage,$(top_125_env) FINE_CLOCK_PADS=1,flow/top/eco.tcl,$(TOP_125_FLOW)/logs/7_eco.log)

@@ -40,19 +40,24 @@ dict for {clock_name clock_pins} $branches {
   set target [expr {[mean_clock_arrival $clock_name slow] - $reset_clock_lead}]
   set before [clock_arrival $clock_name [lindex $clock_pins 0] slow]
 
-  # Up the tree, buffer by buffer, to a net early enough for a branch buffer and
-  # its pads, with a load to spare under the fanout limit of 8.
+  # Up the tree, cell by cell, to a net early enough for a branch buffer and its
+  # pads, with a load to spare under the fanout limit of 8. A net driven by a
+  # clock pad does not serve, since the clock trim after routing takes the pads
+  # out and the branch would then lose their delay.
   set net [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet]
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       error "route: no clock buffer upstream of [get_full_name [lindex $clock_pins 0]] early enough"
     }
     set input [lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     set net [$input getNet]
     set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "route: no clock buffer upstream of [get_full_name [lindex $clock_pins 0]] early enough"
+    }
     set early [clock_arrival $clock_name [[$driver getInst] getName]/[[$driver getMTerm] getName] slow]
-    if {$early < $target - 0.3 && [llength [$net getITerms]] < 8} {
+    if {$early < $target - 0.3 && [llength [$net getITerms]] < 8 && ![string match clock_pad* [[$driver getInst] getName]]} {
       break
     }
   }
