@@ -476,8 +476,8 @@ Global route
 
 Global route ran with the released layer adjustments on both levels, and ended with no
 overflow of the tracks themselves, which would stop the stage. Some gcell edges use part of
-the room that the adjustments keep for the detailed router (GRT-9010, "all have free
-tracks"): on the lane 2 after the first route and none reported after the repairs, on the
+the room that the adjustments keep for the detailed router (the router's own message says
+that all have free tracks; it is quoted in ``tools/excerpts.txt``): on the lane 2 after the first route and none reported after the repairs, on the
 top 29 and then 26. Release 1.0 had 1 and 21 then 20, and routed clean. The tightest area is
 88% (lane) and 94% (top) of what the detailed router can fill, with none of the die above
 100%.
