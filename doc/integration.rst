@@ -281,7 +281,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views under ``build/handoff/``, one folder a level,
-with a manifest of their checksums and the commit they came from.
+with a manifest of their checksums and the commit they came from. The 125 MHz
+grade has a hand-off folder of its own (section The 125 MHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +307,9 @@ with a manifest of their checksums and the commit they came from.
        each view names in its header. The top's views time the lanes by the
        lanes' views of the same mode. They carry the top's port timing against
        ``clk_core`` and ``hclk``, or ``clk_scan`` in shift mode, its clock
-       latency, and on the reset pins the bound of section Interface timing
+       latency, and on the reset pins the bound of section Interface timing.
+       The arcs of inputs with a long pin wire are corrected for the wire's
+       resistance, as described below
    * - netlist
      - the routed Verilog netlist of each level with its scan chains
    * - SPEF
@@ -371,18 +374,53 @@ resistances, a tenth of the technology's from Via1 up.
 ``make check-handoff`` reads the top's LEF, Liberty and hand-off SDC in a fresh
 OpenROAD session against a wrapper that instantiates ``dsc_top``, in both modes
 at every corner. It finds every object that the constraints name and no
-unconstrained endpoint. It then compares the worst slack of each port group, and
-of each reset pin, with flat timing of both levels' netlists and hand-off
-parasitics at the slow and fast corners, on the cell revision that the views were
-written on, and fails on a difference of more than 0.015 ns. On the coupled
-parasitics the largest difference was 0.010 ns (``scan_out`` setup in shift mode
-at slow, the view pessimistic), and the largest optimistic one 0.005 ns. Both
-come from the pins: the view lumps the wire between a pin and its first cell into
-the pin's capacitance and delay tables, where flat timing sees the RC net. The
-tolerance keeps half as much again as that largest difference. It is a tenth of
-the 0.15 ns by which port slacks moved between the two cell revisions. The check
-also compares the top's abstract with release 1.0's, and its bad inputs include
-release 1.2's functional views and shift views without their scan arcs.
+unconstrained endpoint. It then compares the setup and hold slack of every port
+with flat timing of both levels' netlists and hand-off parasitics at the slow
+and fast corners, on the cell revision that the views were written on, and fails
+on any port whose two slacks differ by more than 0.015 ns or which only one of
+them times. The tolerance is a tenth of the 0.15 ns by which port slacks moved
+between the two cell revisions. The check also compares the top's abstract with
+release 1.0's, and its bad inputs include release 1.2's functional views, shift
+views without their scan arcs, and a view with the setup arcs of one west input
+0.02 ns too large, which leaves the worst slack of its group as it was.
+
+Up to release 1.3 the check compared the worst slack of each port group, and
+that hid one port. The model writer lumps the wire from an input pin to its
+first cells into the pin's capacitance, so a driver outside the block sees the
+wire without its resistance and comes out slower than on the routed wire, while
+the view's arcs already hold the wire's own delay. ``scan_in[17]`` has 1.3 mm of
+wire to its first cell, 112 fF and 690 ohm. Into that load lumped, the
+constraints' ``sg13g2_buf_4`` took 0.019 ns longer at slow than into the routed
+wire, which left the view 0.022 ns pessimistic in setup and 0.019 ns optimistic
+in hold. ``flow/handoff_views.tcl`` now times each input from the constraints'
+driving cell, once on the routed wire and once with the wire's resistance
+shorted, and moves the arcs from the pin by the difference: setup and delay arcs
+down by the late figure, hold arcs up by the early one. Differences under 0.0005 ns are left alone. Each corrected pin
+says so in the view, with its figures, and the hand-off notes list the pins.
+The figures hold for that driving cell alone. No lane pin needs more than
+0.0005 ns, and the clock pins are not corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - largest port difference, view minus flat (ns)
+     - release 1.3
+     - 125 MHz grade
+   * - before the correction
+     - -0.022 setup and +0.019 hold, ``scan_in[17]``, func, slow, and 4 ports
+       beyond 0.015 ns
+     - -0.024 setup and +0.024 hold, ``scan_in[18]``, func, slow, and 10
+       ports beyond 0.015 ns
+   * - after it, inputs
+     - -0.007 hold, ``ahb_addr[13]``, func, slow (``scan_in[17]`` -0.006 hold,
+       shift, fast)
+     - -0.007 hold, ``ahb_addr[0]``, func, slow (``scan_in[18]`` +0.007 hold,
+       func, slow)
+   * - after it, every port
+     - -0.014 setup, ``west_ready[1]``, shift, slow
+     - -0.014 setup, ``ahb_rdata[26]``, func, slow, and ``west_ready[2]`` and
+       ``scan_out[0]``, shift, slow
 
 
 Release 1.2
@@ -434,11 +472,80 @@ The grade runs ``clk_core`` at 8.000 ns and is a drop-in for release 1.3's
 outline and pins. Both levels keep release 1.0's die, core, pin shapes and pin
 order, which the grade's floorplans read from release 1.0's layout, so the chip
 floorplan, the top's place in it and every pin position stay as they are. The
-lanes and tables of the top stand where they stood. Port budgets are the same in
-nanoseconds, and the reset pins and crossings are bounded by one period, now
-8.000 ns. The grade is laid out through global route. Its routed layout, views,
-parasitics and sign-off follow, and until then the figures of this note are release
-1.3's.
+lanes and tables of the top stand where they stood. Both levels were built again
+from RTL, so the grade is no ECO of release 1.3, and its top holds the
+quarter-count rounding of release 1.2 in its netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - pin
+     - period
+     - against release 1.3
+   * - ``clk_core``
+     - 8.000 ns
+     - 8.680 ns in release 1.3
+   * - ``hclk``
+     - 20.0 ns
+     - unchanged
+   * - ``clk_scan``
+     - 40.0 ns
+     - unchanged, shift only
+
+For the integrator nothing changes at the boundary but the period and the views.
+The ports, modes, port budgets in nanoseconds, port drivers and loads,
+uncertainties and derates are release 1.3's. Every bound of one ``clk_core``
+period, the reset pins' maximum delay and the crossings' inside the block, is
+8.000 ns, and the hand-off constraints give it as a literal figure. The
+databases, netlists, parasitics, views, constraint copies and offset tables are
+the grade's own. The integrator's check compares the grade's top abstract with
+release 1.0's and finds size, pins, shapes, obstructions and pin order equal.
+Only the pins' antenna figures differ (355 of 374 pins), since every net was
+routed again.
+
+``make handoff`` builds the grade's hand-off under ``build/handoff_125/``, beside
+release 1.3's ``build/handoff/``, with the same folders and file names. Its notes
+(``README.txt``) and manifest name the grade, release 1.4, ``clk_core`` at 8.000
+ns and the commit. ``make check-handoff`` and ``make test-check-handoff`` run the
+integrator's check and its bad inputs on both grades, and ``make handoff-125
+check-handoff-125 test-check-handoff-125`` on the grade alone.
+
+The port budgets count from the mean clock arrival at the grade's registers, as
+in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``
+     - 3.071 ns
+     - 1.948 ns
+     - 1.311 ns
+   * - ``hclk``
+     - 3.049 ns
+     - 1.921 ns
+     - 1.301 ns
+   * - ``clk_scan`` (shift)
+     - 3.116 ns
+     - 1.969 ns
+     - 1.317 ns
+
+These figures are not sign-off's. They come from the grade's hand-off
+constraints, which ``make handoff`` resolves on the routed top with the
+hand-off's coupled parasitics and the technology's via resistances, with the
+lanes timed by their views. For release 1.3 the same method lies within 0.018 ns
+of sign-off. Sign-off's flat figures will replace them once the grade is signed
+off. Against release 1.3's hand-off constraints, resolved the same way, ``hclk``
+arrives 0.141 ns later at slow, 0.088 ns at typical and 0.054 ns at fast, and
+the other two clocks move by 0.021 ns or less.
+
+In flat timing on the grade's hand-off parasitics at slow, the core reset keeps
+0.497 ns of its 8.000 ns bound and ``hresetn`` 0.386 ns.
 
 
 Known weaknesses
@@ -461,10 +568,19 @@ These stay open, and are listed as weaknesses rather than misses.
   check and the bench's answers*).
 * The core reset's path into its synchroniser keeps 0.546 ns under its 8.68 ns
   bound in sign-off, and 0.489 ns in flat timing on the hand-off parasitics.
-* The integrator's check compares the worst slack of each port group. One port,
-  ``scan_in[17]``, differs from flat timing by up to 0.021 ns, its hold in the
-  view 0.018 ns optimistic. ``scan_en`` is held constant in both modes, so its
-  switching between shift and capture is timed nowhere.
+* The integrator's check compares every port with flat timing, and the largest
+  remaining difference is 0.014 ns in both grades, the view pessimistic, on
+  outputs timed on ``hclk`` or ``clk_scan``. That leaves 0.001 ns of the
+  tolerance. The clock pins keep their lumped wire, about 32 fF on ``hclk`` and
+  ``clk_scan``, which puts 0.004 ns more driver delay on ``hclk`` in the view at
+  slow. The rest of that difference lies in the block's own arcs and was not
+  traced. ``scan_en`` is held constant in both modes, so its switching between
+  shift and capture is timed nowhere.
+* The correction of the input arcs for their pin wire holds for the hand-off
+  constraints' driving cell, ``sg13g2_buf_4``. The largest are on ``scan_in[17]``
+  and ``scan_in[18]``, 0.020 and 0.012 ns at slow in release 1.3 and 0.021 and
+  0.019 ns in the 125 MHz grade. A chip that drives these pins with another
+  cell should time them from its own driver.
 * The hand-off extraction gives 4.09% (lane) and 1.48% (top) more capacitance a
   net than sign-off's own extraction of the same layout, and twice as much of it
   as coupling. No crosstalk analysis was run.
@@ -486,10 +602,12 @@ These stay open, and are listed as weaknesses rather than misses.
 What was not checked
 --------------------
 
-* The integrator's check compares the worst slack of each port group, not of
-  each port. A probe of single ports found one, ``scan_in[17]``, whose view
-  differs from flat timing by up to 0.021 ns in setup and 0.018 ns in hold, the
-  hold optimistic, from the lumped pin wire described above.
+* The integrator's check compares every port at the slow and fast corners. At
+  the typical corner the views are read under the wrapper but not compared with
+  flat timing. The pin-wire correction was checked with the hand-off's driving
+  cell alone.
+* The 125 MHz grade's clock arrivals come from its hand-off constraints, not
+  from a sign-off run.
 * ``scan_en`` and ``test_mode`` are held constant by each mode's constraints, so
   no view and no check times ``scan_en`` as it changes between shift and
   capture. A chip that switches it on ``clk_scan`` must budget that itself.

@@ -50,6 +50,14 @@ def revision(level, mode, corner):
     return match.group(1)
 
 
+def clock_periods():
+    periods = {}
+    for mode in ("func", "shift"):
+        for name, period in re.findall(r"create_clock -name (\S+) -period ([\d.]+)", read("dsc_top/dsc_top.%s.slow.sdc" % mode)):
+            periods[name] = float(period)
+    return periods
+
+
 def clock_latency(level, mode, corner):
     text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
     found = {}
@@ -61,21 +69,49 @@ def clock_latency(level, mode, corner):
     return found
 
 
+def wire_corrections(level, mode, corner):
+    text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
+    found = {}
+    pattern = r'pin\("([^"]+)"\) \{\n(?:\s*/\* Asynchronous reset.*\n)?\s*/\* Arcs from this pin corrected for the resistance of its wire with a (\S+) driver: ' \
+        r'setup and delay arcs less ([\d.]+)/([\d.]+) ns'
+    for pin, driver, rise, fall in re.findall(pattern, text):
+        found[pin] = (driver, max(float(rise), float(fall)))
+    return found
+
+
 lines = []
 say = lines.append
 
 say("Mistletoe-DSC hand-off views")
 say("============================")
 say("")
-say("Release %s, built by 'make handoff' from commit %s. MANIFEST holds the sha256 of every" % (args.release, args.commit))
-say("file; 'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
-say("")
-say("The layout is release 1.2's. The lane is release 1.0's, and the top is release 1.0's routed")
-say("top after the ECO of release 1.2, which rounds the pixel counts to the nearest, with the")
-say("scaled count kept in quarter counts (the specification's section Changes after release 1.0).")
-say("Release 1.3 adds the shift-mode views, the reset bound in the func views, and the coupled")
-say("parasitics.")
-say("")
+if args.release == "1.3":
+    say("Release %s, built by 'make handoff' from commit %s. MANIFEST holds the sha256 of every" % (args.release, args.commit))
+    say("file; 'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
+    say("")
+    say("The layout is release 1.2's. The lane is release 1.0's, and the top is release 1.0's routed")
+    say("top after the ECO of release 1.2, which rounds the pixel counts to the nearest, with the")
+    say("scaled count kept in quarter counts (the specification's section Changes after release 1.0).")
+    say("Release 1.3 adds the shift-mode views, the reset bound in the func views, and the coupled")
+    say("parasitics.")
+    say("")
+elif args.release == "1.4":
+    periods = clock_periods()
+    core = periods["clk_core"]
+    say("Release %s, the %.0f MHz grade, built by 'make handoff' from commit %s. MANIFEST holds the" % (args.release, 1000 / core, args.commit))
+    say("sha256 of every file; 'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
+    say("")
+    say("clk_core runs at %.3f ns (%.0f MHz), hclk at %.1f ns and clk_scan at %.1f ns in shift mode." % (
+        core, 1000 / core, periods["hclk"], periods["clk_scan"]))
+    say("Both levels were built again from release 1.2's RTL with the quarter-count rounding (the")
+    say("specification's sections Changes after release 1.0 and The 125 MHz grade), so the top is no")
+    say("ECO. The grade keeps release 1.0's die, pin shapes and pin order at both levels, and its")
+    say("ports, modes and port budgets in ns are release 1.3's, so it is a drop-in for release 1.3.")
+    say("Every bound of one clk_core period, the reset pins' and the crossings', is %.3f ns." % core)
+    say("The views, parasitics and constraints are written as for release 1.3.")
+    say("")
+else:
+    sys.exit("handoff_readme: no description of release %s" % args.release)
 say("Each level has a folder of its own, dsc_lane and dsc_top. The top contains four dsc_lane")
 say("instances and two table SRAMs, each lane three more, 14 RM_IHPSG13_2P_512x32_c2_bm_bist in all.")
 say("")
@@ -140,6 +176,19 @@ say("the pins with the constraints' bound (the set_max_delay on both pins) and t
 say("mode both pins pass the synchronisers and are timed against clk_scan like the data ports.")
 say("scan_en and test_mode have no arcs in either mode, since each mode's constraints hold them")
 say("constant.")
+say("")
+corrections = wire_corrections("dsc_top", "func", "slow")
+drivers = sorted({driver for driver, _ in corrections.values()})
+say("The model writer lumps the wire from each input pin to its first cells into the pin's")
+say("capacitance, so a driver outside sees that wire without its resistance and comes out slower")
+say("than on the routed wire, while the arcs already hold the wire's own delay. Where the")
+say("difference for the constraints' driving cell (%s) reaches 0.0005 ns, the arcs from" % ", ".join(drivers or ["sg13g2_buf_4"]))
+say("the pin are moved by it: setup and delay arcs down, hold arcs up. Each such pin names its")
+say("figures in a comment, and with another driving cell the figures differ. The top's pins at")
+say("slow in the func mode, by the larger late figure:")
+say("")
+for pin, (driver, move) in sorted(corrections.items(), key=lambda item: -item[1][1]):
+    say("  %-15s %.4f ns" % (pin, move))
 say("")
 
 say("Abstracts")

@@ -91,6 +91,112 @@ set lines [split [read -nonewline $channel] \n]
 close $channel
 file delete $raw
 
+# PIN WIRES
+# The model writer lumps the wire from each input pin to its first cells into the pin's
+# capacitance, so a driver outside sees that wire without its resistance and comes out
+# slower than on the routed wire (by 0.019 ns on the 1.3 mm wire of scan_in[17] of release
+# 1.3 at slow), while the arcs already hold the wire's own delay. The constraints' driving
+# cell is timed into each input's routed wire and into the same wire with its resistance
+# shorted, and each arc from the pin is moved by the difference: setup and delay arcs down
+# by the late one, hold arcs up by the early one. The figures hold for that driving cell
+# alone, which each corrected pin names in the view.
+set drivers {}
+set channel [open $::env(MODE_SDC) r]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(set_driving_cell\s.*)$} $line -> command]} {
+    lappend drivers $command
+  }
+}
+close $channel
+if {[llength $drivers] == 0} {
+  error "views: no driving cell in $::env(MODE_SDC)"
+}
+foreach command $drivers {
+  eval $command
+}
+regexp -- {-lib_cell\s+(\S+)} [lindex $drivers 0] -> driver
+
+# {rise max, rise min, fall max, fall min} arrival of each input that starts a timed path,
+# the arrival after the driving cell.
+proc input_arrivals {inputs} {
+  set found [dict create]
+  foreach port $inputs {
+    set arrivals {}
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set paths [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1]
+        if {[llength $paths] == 0} {
+          break
+        }
+        lappend arrivals [get_property [lindex [get_property [lindex $paths 0] points] 0] arrival]
+      }
+    }
+    if {[llength $arrivals] == 4} {
+      dict set found [get_full_name $port] $arrivals
+    }
+  }
+  return $found
+}
+
+set inputs [all_inputs -no_clocks]
+set routed [input_arrivals $inputs]
+
+# The inputs' nets again, with every resistance a millionth of its value.
+set names [dict create]
+foreach port $inputs {
+  dict set names [get_full_name $port] 1
+}
+set shorted_spef $view.wires.spef
+set source [open $::env(SPEF) r]
+set channel [open $shorted_spef w]
+set indices [dict create]
+set keep 1
+set section ""
+while {[gets $source line] >= 0} {
+  if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && [dict exists $names $name]} {
+    dict set indices $index 1
+  }
+  if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+    set keep [expr {[dict exists $indices $net] || [dict exists $names $net]}]
+  }
+  if {!$keep} {
+    continue
+  }
+  if {[string index $line 0] eq "*"} {
+    regexp {^\S+} $line section
+  } elseif {$section eq "*RES" && [regexp {^(.*\s)(\S+)$} $line -> head ohms]} {
+    set line "$head[expr {$ohms * 1e-6}]"
+  }
+  puts $channel $line
+}
+close $source
+close $channel
+read_spef $shorted_spef
+file delete $shorted_spef
+set shorted [input_arrivals $inputs]
+
+# Moves below half a picosecond are left out, so views of short pin wires stay as written.
+set wires [dict create]
+dict for {name arrivals} $routed {
+  if {![dict exists $shorted $name]} {
+    continue
+  }
+  set moves {}
+  foreach before $arrivals after [dict get $shorted $name] {
+    lappend moves [expr {$after - $before}]
+  }
+  if {[tcl::mathfunc::max {*}[lmap move $moves {expr {abs($move)}}]] >= 0.0005} {
+    lassign $moves rise_max rise_min fall_max fall_min
+    dict set wires $name [dict create rise [dict create max $rise_max min $rise_min] \
+      fall [dict create max $fall_max min $fall_min]]
+  }
+}
+foreach name [lsort -dictionary [dict keys $wires]] {
+  set moves [dict get $wires $name]
+  puts [format "views: %s pin wire with %s, late %.4f/%.4f ns, early %.4f/%.4f ns (rise/fall)" $name $driver \
+    [dict get $moves rise max] [dict get $moves fall max] [dict get $moves rise min] [dict get $moves fall min]]
+}
+
 # Zero-slew index of each table template.
 set starts [dict create]
 set template ""
@@ -103,11 +209,42 @@ foreach line $lines {
   }
 }
 
+# Pin-wire move of a table: by the constrained pin's data edge for checks, by the
+# related pin's edges through the arc's sense for delays.
+proc wire_move {pin related type sense table edge} {
+  global wires
+  if {$table eq "constraint"} {
+    if {![dict exists $wires $pin]} {
+      return 0.0
+    }
+    if {[string match setup_* $type]} {
+      return [expr {-[dict get $wires $pin $edge max]}]
+    }
+    if {[string match hold_* $type]} {
+      return [dict get $wires $pin $edge min]
+    }
+    return 0.0
+  }
+  if {![dict exists $wires $related] || $type ni {combinational combinational_rise combinational_fall}} {
+    return 0.0
+  }
+  set other [expr {$edge eq "rise" ? "fall" : "rise"}]
+  switch $sense {
+    positive_unate {set move [dict get $wires $related $edge max]}
+    negative_unate {set move [dict get $wires $related $other max]}
+    default {set move [expr {max([dict get $wires $related rise max], [dict get $wires $related fall max])}]}
+  }
+  return [expr {-$move}]
+}
+
 set out {}
 set pin ""
 set related ""
 set type ""
+set sense ""
 set table ""
+set move 0.0
+set open 0
 set raised [dict create]
 foreach line $lines {
   if {[llength $out] == 1} {
@@ -118,10 +255,18 @@ foreach line $lines {
     if {[dict exists $bounds $pin]} {
       lappend out [format "      /* Asynchronous reset, synchronised inside the block. Its setup arcs carry the bound of the hand-off constraints, a maximum delay of %.3f ns to the registers with clock latency ignored, and count no clock latency. */" [dict get $bounds $pin]]
     }
+    if {[dict exists $wires $pin]} {
+      lappend out [format "      /* Arcs from this pin corrected for the resistance of its wire with a %s driver: setup and delay arcs less %.4f/%.4f ns, hold arcs plus %.4f/%.4f ns (rise/fall). */" \
+        $driver [dict get $wires $pin rise max] [dict get $wires $pin fall max] [dict get $wires $pin rise min] [dict get $wires $pin fall min]]
+    }
     continue
   }
   regexp {related_pin : "([^"]+)"} $line -> related
   regexp {timing_type : (\w+);} $line -> type
+  regexp {timing_sense : (\w+);} $line -> sense
+  if {[regexp {^\s*timing\(\) \{} $line]} {
+    set sense ""
+  }
   if {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
     set table ""
     if {$type eq "setup_rising" && [dict exists $wanted $pin $related $edge]} {
@@ -131,25 +276,45 @@ foreach line $lines {
       set table [list $pin $related $edge]
       set delta ""
     }
+    set move [wire_move $pin $related $type $sense constraint $edge]
+    set open 1
     lappend out $line
     continue
   }
-  if {$table ne "" && [regexp {"} $line]} {
-    set numbers [regexp -all -inline {[-0-9.e]+} [lindex [split $line \"] 1]]
-    if {$delta eq ""} {
-      set delta [expr {max(0.0, [dict get $wanted {*}$table] - [lindex $numbers 0])}]
-      dict set raised {*}$table $delta
-      set first_row $numbers
+  if {[regexp {^\s*cell_(rise|fall)\((\w+)\)} $line -> edge template]} {
+    set table ""
+    set move [wire_move $pin $related $type $sense delay $edge]
+    set open 1
+    lappend out $line
+    continue
+  }
+  if {$open && [regexp {"} $line]} {
+    if {[string match {*);*} $line]} {
+      set open 0
     }
-    # Rows follow the clock's transition, which changes only the latency that the
-    # bound ignores, so each row takes the zero-transition row.
-    set numbers $first_row
+    if {$table eq "" && $move == 0} {
+      lappend out $line
+      continue
+    }
+    set numbers [regexp -all -inline {[-0-9.e]+} [lindex [split $line \"] 1]]
+    set raise 0.0
+    if {$table ne ""} {
+      if {$delta eq ""} {
+        set delta [expr {max(0.0, [dict get $wanted {*}$table] - [lindex $numbers 0])}]
+        dict set raised {*}$table $delta
+        set first_row $numbers
+      }
+      # Rows follow the clock's transition, which changes only the latency that the
+      # bound ignores, so each row takes the zero-transition row.
+      set numbers $first_row
+      set raise $delta
+    }
     set shifted {}
     foreach number $numbers {
-      lappend shifted [format %.5f [expr {$number + $delta}]]
+      lappend shifted [format %.5f [expr {$number + $raise + $move}]]
     }
     set line [regsub {"[^"]*"} $line "\"[join $shifted ,]\""]
-    if {[string match {*);*} $line]} {
+    if {!$open} {
       set table ""
     }
   }

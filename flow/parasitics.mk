@@ -1,8 +1,8 @@
 # COUPLED PARASITICS
 # Release 1.3 hands off the lane's and the ECO'd top's parasitics with the couplings of the
-# kit's extraction rules. They are written under handoff/parasitics of each level, apart from
-# the grounded files that the views are timed with, so that the views and the top's layout
-# stay as they are.
+# kit's extraction rules, and the 125 MHz grade those of its own two levels. They are written
+# under handoff/parasitics of each level, apart from the grounded files that the views are
+# timed with, so that the views and the top's layout stay as they are.
 KIT_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 COUPLED_CORNERS := typ slow fast
 CAPACITANCE_REPORT := $(BUILD)/handoff_capacitance.txt
@@ -22,6 +22,8 @@ endef
 
 $(eval $(call coupled_spef,$(LANE_FLOW),$$(lane_env)))
 $(eval $(call coupled_spef,$(ECO_FLOW),$$(eco_env)))
+$(eval $(call coupled_spef,$(LANE_125_FLOW),$$(lane_125_env)))
+$(eval $(call coupled_spef,$(TOP_125_FLOW),$$(top_125_env)))
 
 handoff-spef: $(call coupled_spefs,$(LANE_FLOW)) $(call coupled_spefs,$(ECO_FLOW))
 

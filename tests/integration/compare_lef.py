@@ -69,8 +69,12 @@ for edge in sorted(set(reference_order) | set(candidate_order)):
         print("lef: %-5s edge %3d pins in the same order" % (edge, len(reference_order[edge])))
 
 changed = [name for name in reference[3] if reference[3][name] != candidate[3].get(name)]
-for name in changed:
-    print("lef: antenna figures of %s differ (its wires were routed again)" % name)
+if len(changed) <= 10:
+    for name in changed:
+        print("lef: antenna figures of %s differ (its wires were routed again)" % name)
+else:
+    print("lef: antenna figures of %d pins differ (their wires were routed again), %s among them"
+          % (len(changed), ", ".join(changed[:5])))
 print("lef: %d pins, size %g x %g um; shapes, obstructions and order compared; %d pins with other antenna figures"
       % (len(candidate[2]), candidate[0], candidate[1], len(changed)))
 

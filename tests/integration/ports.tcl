@@ -28,15 +28,15 @@ set port_groups(shift) {
 
 # SLACK
 
-# Worst slack of the paths that start or end at the ports, or "-" if none is timed. With
-# "into" the paths start at the ports and those that end at a port are skipped, so each
+# Worst slack of the paths that start or end at one port, or "-" if none is timed. With
+# "into" the paths start at the port and those that end at a port are skipped, so each
 # path group is searched deep enough to pass every output.
-proc port_slack {direction ports side corner} {
+proc port_slack {direction port side corner} {
   if {$direction eq "into"} {
-    set paths [find_timing_paths -from [get_ports $ports] -path_delay $side -scenes $corner \
+    set paths [find_timing_paths -from $port -path_delay $side -scenes $corner \
       -group_path_count [expr {[llength [all_outputs]] + 1}] -endpoint_path_count 1]
   } else {
-    set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $side -scenes $corner -group_path_count 1]
+    set paths [find_timing_paths -$direction $port -path_delay $side -scenes $corner -group_path_count 1]
   }
   set worst ""
   foreach path $paths {
@@ -51,11 +51,18 @@ proc port_slack {direction ports side corner} {
   return [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
 }
 
-# One line a group: "PORTS view|flat MODE CORNER GROUP SETUP HOLD".
+# One line a port: "PORT view|flat|copy|source MODE CORNER GROUP PORT SETUP HOLD".
 proc report_port_slacks {label mode corner} {
   global port_groups
   foreach {group direction ports} $port_groups($mode) {
-    puts [format "PORTS %-4s %-5s %-4s %-9s %8s %8s" $label $mode $corner $group \
-      [port_slack $direction $ports max $corner] [port_slack $direction $ports min $corner]]
+    set members {}
+    foreach port [get_ports $ports] {
+      lappend members [list [get_full_name $port] $port]
+    }
+    foreach member [lsort -dictionary -index 0 $members] {
+      lassign $member name port
+      puts [format "PORT %-6s %-5s %-4s %-9s %-15s %8s %8s" $label $mode $corner $group $name \
+        [port_slack $direction $port max $corner] [port_slack $direction $port min $corner]]
+    }
   }
 }

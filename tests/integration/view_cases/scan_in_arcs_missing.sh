@@ -1,2 +1,2 @@
-# expect: shift slow scan_in setup: timed in one of view and flat only
+# expect: shift slow scan_in\[[0-9]*\] setup: timed in one of view and flat only
 sed -i '/^    pin("scan_in\[[0-9]*\]") {$/,/^    }$/{/^      timing() {$/,/^      }$/d}' dsc_top_shift_*.lib
