@@ -143,8 +143,9 @@ check-top:
 check-eco: $(ECO_DESIGN)
 	signoff run signoff/eco/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_eco
 
-# The grade's configurations, on what needs no layout.
-G125_GROUPS := lock,design
+# The grade's configurations, on what needs no layout: the released levels' groups, so the
+# locked bench, its coverage and the mutants run on the grade's RTL.
+G125_GROUPS := $(CI_GROUPS)
 check-125: $(G125_DESIGN)
 	signoff run signoff/g125/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $(G125_GROUPS) --out $(BUILD)/signoff/ci/dsc_lane_125
 	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(G125_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_125
@@ -197,9 +198,10 @@ eco-checks:
 	exit $$status
 
 # CI
-# The sign-off groups need only the sources, so both levels' and the ECO's groups run beside the chain of
-# build steps, at a pinned number of jobs and threads. Each step runs even when one before it
-# failed, keeps its log in build/ci, and the last line counts the verdicts.
+# The sign-off groups need only the sources, so those of both levels, the ECO and the 125 MHz
+# grade run beside the chain of build steps, at a pinned number of jobs and threads. Each step
+# runs even when one before it failed, keeps its log in build/ci, and the last line counts the
+# verdicts.
 CI_SIGNOFF_JOBS ?= 4
 CI_CHECKS := check-lane check-top check-eco check-125
 CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift test-scan-shift

@@ -70,14 +70,14 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels and on the ECO's patched copy, the lock and design checks of the 125 MHz grade's two configurations, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (8 minutes on 15 cores) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels, on the ECO's patched copy and on the 125 MHz grade's two configurations, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (15 minutes on 15 cores) |
 | `make layout` | both levels of release 1.0 to routed database, GDS and timing views |
 | `make layout-eco` | release 1.2's ECO on release 1.0's routed top, from the patched copy to GDS |
 | `make layout-125` | both levels of the 125 MHz grade to GDS |
 | `make synth-125 route-lane-125 route-top-125` | the 125 MHz grade synthesized and laid out through global route (`make groups-125`, `early-lane-125`, `early-top-125`, `picture-125`, `xprop-125` and `scan-shift-125` report on it) |
 | `make signoff` | the lane, release 1.0's top, the ECO'd top and both levels of the 125 MHz grade from a clean checkout to GDS, their whole sign-off, and the project's target, scan shift and reset X checks on every top |
-| `make handoff` | the hand-off views of release 1.3 and of the 125 MHz grade, with a manifest, under `build/handoff/` |
-| `make check-handoff` | the top's views of both modes under a chip wrapper, against flat timing within 0.015 ns, and its abstract against release 1.0's |
+| `make handoff` | the hand-off views of release 1.3 under `build/handoff/` and of the 125 MHz grade under `build/handoff_125/`, each with a manifest |
+| `make check-handoff` | each grade's top views of both modes under a chip wrapper, against flat timing port by port within 0.015 ns, and its abstract against release 1.0's |
 | `make capacitance-report` | the hand-off capacitance totals beside sign-off's extraction, after `make signoff` |
 
 Outputs go under `build/`. The specification, the ports and registers, the
