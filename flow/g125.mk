@@ -192,7 +192,7 @@ groups-lane-125: $(LANE_125_FLOW)/final.odb $(call stamp,$(G125_FLOW_DIR)/groups
 	@$(call groups,$(lane_125_env),lane,$(LANE_125_FLOW),4_place 6_global_route final,$(LANE_125_SDC),$(LANE_125_SHIFT_SDC))
 
 groups-top-125: $(TOP_125_FLOW)/final.odb $(call stamp,$(G125_FLOW_DIR)/groups.tcl)
-	@$(call groups,$(top_125_env),top,$(TOP_125_FLOW),4_place 6_global_route final,$(TOP_125_SDC),$(TOP_125_SHIFT_SDC))
+	@$(call groups,$(top_125_env),top,$(TOP_125_FLOW),4_place 6_global_route 6_route final,$(TOP_125_SDC),$(TOP_125_SHIFT_SDC))
 
 groups-lane-released: $(LANE_FLOW)/6_route.odb $(call stamp,$(G125_FLOW_DIR)/groups.tcl)
 	@$(call groups,$(lane_env),lane,$(LANE_FLOW),4_place 6_2_global_repair,$(LANE_SDC),constraints/dsc_lane.shift.sdc)
@@ -243,7 +243,8 @@ xprop-125: $(G125_DESIGN) $(LANE_125_FLOW)/final.v $(TOP_125_FLOW)/final.v
 	  XPROP_TOP_NETLIST=$(TOP_125_FLOW)/final.v XPROP_LANE_NETLIST=$(LANE_125_FLOW)/final.v XPROP_BUILD=$(TEST_BUILD)/xprop_125
 
 scan-shift-125: $(LANE_125_FLOW)/final.v $(TOP_125_FLOW)/final.v
-	@$(MAKE) --no-print-directory scan-shift CORE_PERIOD_NS=$(G125_PERIOD) LANE_FLOW=$(LANE_125_FLOW) TOP_FLOW=$(TOP_125_FLOW) \
+	@$(MAKE) --no-print-directory scan-shift CORE_PERIOD_NS=$(G125_PERIOD) \
+	  LANE_CHAIN_LOG=$(LANE_125_FLOW)/logs/4_place.log TOP_CHAIN_LOGS=$(TOP_125_FLOW)/logs/4_place.log \
 	  LANE_SCAN_NETLIST=$(LANE_125_FLOW)/final.v TOP_SCAN_NETLIST=$(TOP_125_FLOW)/final.v \
 	  SCAN_BUILD=$(TEST_BUILD)/scan_125
 

@@ -33,9 +33,10 @@ run_or_show = $(2) || { tail -30 $(1); exit 1; }
 stitched_lengths = awk -v first="$(2)" '/^scan: chain / { count = split(first, base, " "); \
 	for (i = 1; i <= count; i++) chain_length[$$3 + base[i]] = $$5 } \
 	END { for (chain in chain_length) printf "+length%d=%d ", chain, chain_length[chain] }' $(1)
+LANE_CHAIN_LOG ?= $(LANE_FLOW)/logs/4_place.log
 TOP_CHAIN_LOGS ?= $(TOP_FLOW)/logs/4_place.log
-LANE_LENGTHS := $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0)
-TOP_LENGTHS = $(call stitched_lengths,$(LANE_FLOW)/logs/4_place.log,0 4 8 12); \
+LANE_LENGTHS = $(call stitched_lengths,$(LANE_CHAIN_LOG),0)
+TOP_LENGTHS = $(call stitched_lengths,$(LANE_CHAIN_LOG),0 4 8 12); \
 	$(call stitched_lengths,$(TOP_CHAIN_LOGS),0)
 
 # A grade's clk_core period, given as CORE_PERIOD_NS, replaces the benches' default.

@@ -14,7 +14,7 @@ load_design $stage
 if {[string match 4_* $stage]} {
   load_constraints $::env(MODE_SDC)
   estimate_parasitics -placement
-} elseif {$stage eq "final"} {
+} elseif {![string match *global* $stage]} {
   set ::clock_tree_built 1
   load_constraints $::env(MODE_SDC)
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
