@@ -15,6 +15,23 @@ dsc_lane,setup_slack_ns,1.01882
 dsc_lane,synth_cells,13490
 dsc_lane,timed_endpoints,11560
 dsc_lane,wire_length_um,825334
+dsc_lane_125,bench_event_latency_margin_cycles,3
+dsc_lane_125,bench_events_per_cycle,4
+dsc_lane_125,bench_pixel_error_mcounts,145
+dsc_lane_125,bench_pixel_latency_cycles,38
+dsc_lane_125,cell_area_um2,285431
+dsc_lane_125,core_area_um2,1.30266e+06
+dsc_lane_125,die_area_um2,1.35403e+06
+dsc_lane_125,excepted_endpoints,1534
+dsc_lane_125,exceptions,6
+dsc_lane_125,hold_slack_ns,0.122168
+dsc_lane_125,max_delays_ns,8
+dsc_lane_125,period_ns,8
+dsc_lane_125,power_mw,20.0252
+dsc_lane_125,setup_slack_ns,0.634276
+dsc_lane_125,synth_cells,13571
+dsc_lane_125,timed_endpoints,11560
+dsc_lane_125,wire_length_um,787106
 dsc_top,bench_event_latency_margin_cycles,3
 dsc_top,bench_events_per_cycle,4
 dsc_top,bench_pixel_latency_cycles,38
@@ -31,6 +48,23 @@ dsc_top,setup_slack_ns,0.544665
 dsc_top,synth_cells,11261
 dsc_top,timed_endpoints,8390
 dsc_top,wire_length_um,1.17465e+06
+dsc_top_125,bench_event_latency_margin_cycles,3
+dsc_top_125,bench_events_per_cycle,4
+dsc_top_125,bench_pixel_error_mcounts,145
+dsc_top_125,bench_pixel_latency_cycles,38
+dsc_top_125,cell_area_um2,233809
+dsc_top_125,core_area_um2,7.71074e+06
+dsc_top_125,die_area_um2,7.83364e+06
+dsc_top_125,excepted_endpoints,188
+dsc_top_125,exceptions,16
+dsc_top_125,hold_slack_ns,0.078163
+dsc_top_125,max_delays_ns,8
+dsc_top_125,period_ns,8
+dsc_top_125,power_mw,86.295
+dsc_top_125,setup_slack_ns,0.474771
+dsc_top_125,synth_cells,11641
+dsc_top_125,timed_endpoints,8406
+dsc_top_125,wire_length_um,1.17299e+06
 dsc_top_eco,bench_event_latency_margin_cycles,3
 dsc_top_eco,bench_events_per_cycle,4
 dsc_top_eco,bench_pixel_error_mcounts,145
