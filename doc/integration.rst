@@ -308,8 +308,9 @@ grade has a hand-off folder of its own (section The 125 MHz grade).
        lanes' views of the same mode. They carry the top's port timing against
        ``clk_core`` and ``hclk``, or ``clk_scan`` in shift mode, its clock
        latency, and on the reset pins the bound of section Interface timing.
-       The arcs of inputs with a long pin wire are corrected for the wire's
-       resistance, as described below
+       The arcs of inputs with a long pin wire, and the arcs related to the
+       top's clock pins, are corrected for the resistance of the pin's wire, as
+       described below
    * - netlist
      - the routed Verilog netlist of each level with its scan chains
    * - SPEF
@@ -398,7 +399,78 @@ shorted, and moves the arcs from the pin by the difference: setup and delay arcs
 down by the late figure, hold arcs up by the early one. Differences under 0.0005 ns are left alone. Each corrected pin
 says so in the view, with its figures, and the hand-off notes list the pins.
 The figures hold for that driving cell alone. No lane pin needs more than
-0.0005 ns, and the clock pins are not corrected.
+0.0005 ns.
+
+The top's clock pins have the same lumped wire, and the clock arcs behind them
+take the pin's slew as a ramp into the routed wire. Under the wrapper the
+driving cell therefore sees the lumped wire and is slower, and its slower edge
+also reaches the first clock buffer. On ``hclk`` of the 125 MHz grade at slow,
+``ahb_rdata[0]`` was 0.016 ns pessimistic in setup (view 8.510, flat 8.526 ns),
+and its arrival breaks down as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ``hclk`` to ``ahb_rdata[0]``, func, slow, late
+     - view
+     - flat
+     - difference
+   * - driving cell into the pin wire
+     - 0.0666
+     - 0.0625
+     - +0.0041
+   * - slew at the first clock buffer, as the arcs were written
+     - 0.1131
+     - 0.1016
+     - +0.0029 ns of arc
+   * - late delay arc against the model session's own late timing
+     - 5.0290
+     - 5.0209
+     - +0.0081
+   * - arrival at the port
+     - 5.0955
+     - 5.0805
+     - +0.0150
+
+The first two rows are the pin's wire. ``flow/handoff_views.tcl`` now times the
+clock's arrival after the cells that each clock pin of the top drives, with the
+constraints' driving cell on the routed wire, and again as the view builds it:
+the driver into the shorted wire, then a ramp of the slew that it gives into the
+routed wire. Every arc related to the pin moves by the difference, delay and
+hold arcs down by the late figure, setup arcs up by the early one, and the pin's
+clock tree arcs down. The reset pins' bounded setup arcs count no clock latency
+and keep their figure. Shorting the wire alone would not do, since it also drops
+the wire's own delay (0.009 ns on ``hclk``), which the arcs keep. Each corrected
+pin names its figures in the view, and the hand-off notes list them. The lanes'
+clock pins are driven by the top's clock tree, never by the driving cell, so
+they are left alone (``clk_core`` of the lane would take 0.0025 ns at slow).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock pin
+     - mode
+     - release 1.3, late and early at slow (ns)
+     - 125 MHz grade, late and early at slow (ns)
+   * - ``hclk``
+     - func
+     - 0.0069 and 0.0060
+     - 0.0069 and 0.0060
+   * - ``clk_core``
+     - func
+     - 0.0017 and 0.0013
+     - 0.0017 and 0.0013
+   * - ``clk_scan``
+     - shift
+     - 0.0054 and 0.0048
+     - 0.0054 and 0.0048
+
+The third row of the first table is not corrected. The model writer's late
+delay arcs lie above the late timing of the session that wrote them, by 0.001
+to 0.009 ns depending on the output, while its early arcs match that timing
+exactly.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +491,11 @@ The figures hold for that driving cell alone. No lane pin needs more than
        func, slow)
    * - after it, every port
      - -0.014 setup, ``west_ready[1]``, shift, slow
-     - -0.014 setup, ``ahb_rdata[26]``, func, slow, and ``west_ready[2]`` and
-       ``scan_out[0]``, shift, slow
+     - -0.014 setup, ``ahb_rdata[26]``, func, slow, then -0.016 setup on
+       ``ahb_rdata[0]`` on the grade's current layout
+   * - after the clock pins' correction, every port
+     - -0.008 setup, ``west_ready[0]``, shift, slow
+     - -0.009 setup, ``ahb_rdata[0]``, func, slow
 
 
 Release 1.2
@@ -512,7 +587,7 @@ integrator's check and its bad inputs on both grades, and ``make handoff-125
 check-handoff-125 test-check-handoff-125`` on the grade alone.
 
 The port budgets count from the mean clock arrival at the grade's registers, as
-in release 1.3:
+in release 1.3. Sign-off of the grade's top gives:
 
 .. list-table::
    :header-rows: 1
@@ -523,26 +598,23 @@ in release 1.3:
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 3.071 ns
-     - 1.948 ns
-     - 1.311 ns
+     - 3.068 ns
+     - 1.945 ns
+     - 1.307 ns
    * - ``hclk``
-     - 3.049 ns
-     - 1.921 ns
-     - 1.301 ns
+     - 3.023 ns
+     - 1.904 ns
+     - 1.290 ns
    * - ``clk_scan`` (shift)
-     - 3.116 ns
-     - 1.969 ns
-     - 1.317 ns
+     - 3.135 ns
+     - 1.979 ns
+     - 1.324 ns
 
-These figures are not sign-off's. They come from the grade's hand-off
-constraints, which ``make handoff`` resolves on the routed top with the
-hand-off's coupled parasitics and the technology's via resistances, with the
-lanes timed by their views. For release 1.3 the same method lies within 0.018 ns
-of sign-off. Sign-off's flat figures will replace them once the grade is signed
-off. Against release 1.3's hand-off constraints, resolved the same way, ``hclk``
-arrives 0.141 ns later at slow, 0.088 ns at typical and 0.054 ns at fast, and
-the other two clocks move by 0.021 ns or less.
+Against release 1.3's sign-off, ``hclk`` arrives 0.133 ns later at slow, 0.079 ns
+at typical and 0.048 ns at fast, ``clk_scan`` 0.009 to 0.019 ns later, and
+``clk_core`` within 0.014 ns. The hand-off constraints resolve the same
+reference on the routed top with the hand-off's coupled parasitics and the lanes
+timed by their views; their figures are in the constraint copies.
 
 In flat timing on the grade's hand-off parasitics at slow, the core reset keeps
 0.497 ns of its 8.000 ns bound and ``hresetn`` 0.386 ns.
@@ -569,18 +641,18 @@ These stay open, and are listed as weaknesses rather than misses.
 * The core reset's path into its synchroniser keeps 0.546 ns under its 8.68 ns
   bound in sign-off, and 0.489 ns in flat timing on the hand-off parasitics.
 * The integrator's check compares every port with flat timing, and the largest
-  remaining difference is 0.014 ns in both grades, the view pessimistic, on
-  outputs timed on ``hclk`` or ``clk_scan``. That leaves 0.001 ns of the
-  tolerance. The clock pins keep their lumped wire, about 32 fF on ``hclk`` and
-  ``clk_scan``, which puts 0.004 ns more driver delay on ``hclk`` in the view at
-  slow. The rest of that difference lies in the block's own arcs and was not
-  traced. ``scan_en`` is held constant in both modes, so its switching between
-  shift and capture is timed nowhere.
-* The correction of the input arcs for their pin wire holds for the hand-off
-  constraints' driving cell, ``sg13g2_buf_4``. The largest are on ``scan_in[17]``
-  and ``scan_in[18]``, 0.020 and 0.012 ns at slow in release 1.3 and 0.021 and
-  0.019 ns in the 125 MHz grade. A chip that drives these pins with another
-  cell should time them from its own driver.
+  remaining difference is 0.009 ns in the 125 MHz grade and 0.008 ns in release
+  1.3, the view pessimistic in setup, on outputs timed on ``hclk`` or
+  ``clk_scan``. Most of it is the model writer's late delay arcs, which lie up
+  to 0.009 ns above the late timing of the session that wrote them, and which
+  the views do not correct. ``scan_en`` is held constant in both modes, so its
+  switching between shift and capture is timed nowhere.
+* The correction of the input and clock arcs for their pin wire holds for the
+  hand-off constraints' driving cell, ``sg13g2_buf_4``. The largest input
+  corrections are on ``scan_in[17]`` and ``scan_in[18]``, 0.020 and 0.012 ns at
+  slow in release 1.3 and 0.021 and 0.019 ns in the 125 MHz grade, and the
+  largest clock one is 0.0069 ns on ``hclk``. A chip that drives these pins
+  with another cell should time them from its own driver.
 * The hand-off extraction gives 4.09% (lane) and 1.48% (top) more capacitance a
   net than sign-off's own extraction of the same layout, and twice as much of it
   as coupling. No crosstalk analysis was run.
@@ -604,10 +676,8 @@ What was not checked
 
 * The integrator's check compares every port at the slow and fast corners. At
   the typical corner the views are read under the wrapper but not compared with
-  flat timing. The pin-wire correction was checked with the hand-off's driving
-  cell alone.
-* The 125 MHz grade's clock arrivals come from its hand-off constraints, not
-  from a sign-off run.
+  flat timing. The pin-wire correction of inputs and clock pins was checked with
+  the hand-off's driving cell alone.
 * ``scan_en`` and ``test_mode`` are held constant by each mode's constraints, so
   no view and no check times ``scan_en`` as it changes between shift and
   capture. A chip that switches it on ``clk_scan`` must budget that itself.
@@ -620,9 +690,11 @@ What was not checked
   kit's revision 0.1.4, which the chip is timed on, runs beside them in ``make
   signoff`` and passes: its worst setup slack is 0.306 ns (the ECO'd top's weight
   stage at slow) and its worst hold slack 0.060 ns (release 1.0's top at fast).
-* The lane's timing views that the top's layout and sign-off read were written
-  on the flow's grounded parasitics, with the flow's via resistances. Flat timing
-  of both levels on sign-off's extraction, which uses the technology's, passes.
+* The 115.2 MHz lane's timing views that the top's layout and sign-off read were
+  written on the flow's grounded parasitics, with the flow's via resistances. The
+  125 MHz lane's were written on grounded parasitics with the technology's via
+  resistances. Flat timing of both levels of each grade on sign-off's extraction,
+  which uses the technology's, passes.
 * The SRAM timing, function and power rest on the kit's Liberty views and
   behavioural model of the macro. Collisions of a read and a write on one
   address are kept out by the design and checked by a testbench assertion on

@@ -79,6 +79,16 @@ def wire_corrections(level, mode, corner):
     return found
 
 
+def clock_wire_corrections(level, mode, corner):
+    text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
+    found = {}
+    pattern = r'pin\("([^"]+)"\) \{\n\s*/\* Arcs related to this clock pin corrected for the resistance of its wire with a (\S+) driver: ' \
+        r'delay and hold arcs less ([-\d.]+)/([-\d.]+) ns, setup arcs plus ([-\d.]+)/([-\d.]+) ns'
+    for pin, driver, late_rise, late_fall, early_rise, early_fall in re.findall(pattern, text):
+        found[pin] = (driver, max(float(late_rise), float(late_fall)), max(float(early_rise), float(early_fall)))
+    return found
+
+
 lines = []
 say = lines.append
 
@@ -189,6 +199,17 @@ say("slow in the func mode, by the larger late figure:")
 say("")
 for pin, (driver, move) in sorted(corrections.items(), key=lambda item: -item[1][1]):
     say("  %-15s %.4f ns" % (pin, move))
+say("")
+say("The clock pins' wires are lumped in the same way, and the model's clock arcs take the pin's")
+say("slew as a ramp into the routed wire, so under the driving cell the clock reaches the registers")
+say("later in the view than on the routed wire. Where that lag reaches 0.0005 ns, every arc related")
+say("to the clock pin is moved by it: delay and hold arcs down by the late figure, setup arcs up by")
+say("the early one, and the pin's clock tree arcs down. The reset pins' bounded setup arcs keep")
+say("their figure. The top's clock pins at slow, late and early figures:")
+say("")
+for mode in ("func", "shift"):
+    for pin, (driver, late, early) in sorted(clock_wire_corrections("dsc_top", mode, "slow").items()):
+        say("  %-6s %-15s %.4f %.4f ns" % (mode, pin, late, early))
 say("")
 
 say("Abstracts")

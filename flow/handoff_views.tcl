@@ -91,6 +91,93 @@ set lines [split [read -nonewline $channel] \n]
 close $channel
 file delete $raw
 
+# CLOCK PIN RAMPS
+# Arrival behind each clock pin under a bare ramp at the pin, as the model's clock arcs
+# take it. This goes before the driving cells, which the session cannot take back, and
+# which replace the ramps with a warning. Only the top's clock pins are measured, since a
+# lane's clock pin is driven by the top's clock tree and never by the driving cell.
+set clocks {}
+if {$design eq "dsc_top"} {
+  set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $data_inputs} {
+      lappend clocks $port
+    }
+  }
+}
+
+# Arrival and slew of each clock after the cells its pin drives, or at those cells with
+# "loads", by the pin's edge and side and counted from the pin's own edge. Several cells
+# behind one pin are averaged.
+proc clock_arrivals {clocks {at outputs}} {
+  set found [dict create]
+  foreach port $clocks {
+    set name [get_full_name $port]
+    set points {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"] {
+      if {$at eq "loads"} {
+        lappend points $load positive_unate
+        continue
+      }
+      foreach out [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+        set senses [lsort -unique [lmap arc [get_timing_edges -from $load -to $out] {get_property $arc sense}]]
+        if {$senses ni {positive_unate negative_unate}} {
+          error "views: [get_full_name $load] behind clock pin $name is not unate ($senses)"
+        }
+        lappend points $out $senses
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set arrival 0.0
+        set slew 0.0
+        foreach {point sense} $points {
+          set point_edge $edge
+          if {$sense eq "negative_unate"} {
+            set point_edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+          }
+          set arrival [expr {$arrival + [get_property $point arrival_${side}_$point_edge] - [get_property $port arrival_${side}_$edge]}]
+          set slew [expr {$slew + [get_property $point slew_${side}_$point_edge]}]
+        }
+        set count [expr {[llength $points] / 2}]
+        dict set found $name arrival $edge $side [expr {$arrival / $count}]
+        dict set found $name slew $edge $side [expr {$slew / $count}]
+      }
+    }
+  }
+  return $found
+}
+
+set ramp_slews {}
+for {set step 0} {$step <= 30} {incr step} {
+  lappend ramp_slews [expr {$step * 0.02}]
+}
+set ramps [dict create]
+if {[llength $clocks] > 0} {
+  foreach slew $ramp_slews {
+    set_input_transition $slew $clocks
+    dict set ramps $slew [clock_arrivals $clocks]
+  }
+  set_input_transition 0 $clocks
+}
+
+# Arrival of a ramp of the given slew, linear between the measured ones.
+proc ramp_arrival {clock edge side slew} {
+  global ramps ramp_slews
+  if {$slew > [lindex $ramp_slews end]} {
+    error "views: clock pin $clock takes a $edge slew of $slew ns, beyond the measured ramps"
+  }
+  set index [expr {max(1, int(ceil($slew / 0.02)))}]
+  set low [lindex $ramp_slews [expr {$index - 1}]]
+  set high [lindex $ramp_slews $index]
+  set below [dict get $ramps $low $clock arrival $edge $side]
+  set above [dict get $ramps $high $clock arrival $edge $side]
+  return [expr {$below + ($above - $below) * ($slew - $low) / ($high - $low)}]
+}
+
 # PIN WIRES
 # The model writer lumps the wire from each input pin to its first cells into the pin's
 # capacitance, so a driver outside sees that wire without its resistance and comes out
@@ -141,38 +228,41 @@ proc input_arrivals {inputs} {
 set inputs [all_inputs -no_clocks]
 set routed [input_arrivals $inputs]
 
-# The inputs' nets again, with every resistance a millionth of its value.
-set names [dict create]
-foreach port $inputs {
-  dict set names [get_full_name $port] 1
+# The nets of the named ports again, with every resistance a millionth of its value.
+proc read_shorted_wires {ports file} {
+  set names [dict create]
+  foreach port $ports {
+    dict set names [get_full_name $port] 1
+  }
+  set source [open $::env(SPEF) r]
+  set channel [open $file w]
+  set indices [dict create]
+  set keep 1
+  set section ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && [dict exists $names $name]} {
+      dict set indices $index 1
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+      set keep [expr {[dict exists $indices $net] || [dict exists $names $net]}]
+    }
+    if {!$keep} {
+      continue
+    }
+    if {[string index $line 0] eq "*"} {
+      regexp {^\S+} $line section
+    } elseif {$section eq "*RES" && [regexp {^(.*\s)(\S+)$} $line -> head ohms]} {
+      set line "$head[expr {$ohms * 1e-6}]"
+    }
+    puts $channel $line
+  }
+  close $source
+  close $channel
+  read_spef $file
+  file delete $file
 }
-set shorted_spef $view.wires.spef
-set source [open $::env(SPEF) r]
-set channel [open $shorted_spef w]
-set indices [dict create]
-set keep 1
-set section ""
-while {[gets $source line] >= 0} {
-  if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && [dict exists $names $name]} {
-    dict set indices $index 1
-  }
-  if {[regexp {^\*D_NET (\S+)} $line -> net]} {
-    set keep [expr {[dict exists $indices $net] || [dict exists $names $net]}]
-  }
-  if {!$keep} {
-    continue
-  }
-  if {[string index $line 0] eq "*"} {
-    regexp {^\S+} $line section
-  } elseif {$section eq "*RES" && [regexp {^(.*\s)(\S+)$} $line -> head ohms]} {
-    set line "$head[expr {$ohms * 1e-6}]"
-  }
-  puts $channel $line
-}
-close $source
-close $channel
-read_spef $shorted_spef
-file delete $shorted_spef
+
+read_shorted_wires $inputs $view.wires.spef
 set shorted [input_arrivals $inputs]
 
 # Moves below half a picosecond are left out, so views of short pin wires stay as written.
@@ -195,6 +285,40 @@ foreach name [lsort -dictionary [dict keys $wires]] {
   set moves [dict get $wires $name]
   puts [format "views: %s pin wire with %s, late %.4f/%.4f ns, early %.4f/%.4f ns (rise/fall)" $name $driver \
     [dict get $moves rise max] [dict get $moves fall max] [dict get $moves rise min] [dict get $moves fall min]]
+}
+
+# CLOCK PIN WIRES
+# The clock pins' wires are lumped in the same way, and the model's clock arcs take the
+# pin's slew as a ramp into the routed wire. Under the wrapper the driving cell sees the
+# lumped wire and is slower, and its slower edge reaches the first cell behind the pin
+# (0.004 and 0.003 ns on hclk of the 125 MHz grade at slow). The clock's arrival after the
+# cells that each pin drives is taken with the driving cell on the routed wire, and again as
+# the view builds it, the driver into the shorted wire followed by the ramp of the slew it
+# gives. Every arc related to the pin moves by the lag: delay and hold arcs down by the late
+# one, setup arcs up by the early one. The reset pins' bounded setup arcs count no clock
+# latency and stay.
+set routed_clocks [clock_arrivals $clocks]
+if {[llength $clocks] > 0} {
+  read_shorted_wires $clocks $view.clocks.spef
+}
+set lumped_clocks [clock_arrivals $clocks loads]
+
+set clock_wires [dict create]
+dict for {name routed_clock} $routed_clocks {
+  set lags [dict create]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set slew [dict get $lumped_clocks $name slew $edge $side]
+      set built [expr {[dict get $lumped_clocks $name arrival $edge $side] + [ramp_arrival $name $edge $side $slew]}]
+      dict set lags $edge $side [expr {$built - [dict get $routed_clock arrival $edge $side]}]
+    }
+  }
+  set largest [tcl::mathfunc::max {*}[lmap {edge side} {rise max rise min fall max fall min} {expr {abs([dict get $lags $edge $side])}}]]
+  if {$largest >= 0.0005} {
+    dict set clock_wires $name $lags
+    puts [format "views: %s clock pin wire with %s, late %.4f/%.4f ns, early %.4f/%.4f ns (rise/fall)" $name $driver \
+      [dict get $lags rise max] [dict get $lags fall max] [dict get $lags rise min] [dict get $lags fall min]]
+  }
 }
 
 # Zero-slew index of each table template.
@@ -237,6 +361,27 @@ proc wire_move {pin related type sense table edge} {
   return [expr {-$move}]
 }
 
+# Clock-pin move of a table, by the clock's edge: the pin's own clock tree arcs by their
+# side, arcs related to a clock by the check or delay that they are.
+proc clock_move {pin related type edge} {
+  global clock_wires
+  if {$type in {min_clock_tree_path max_clock_tree_path}} {
+    if {![dict exists $clock_wires $pin]} {
+      return 0.0
+    }
+    return [expr {-[dict get $clock_wires $pin $edge [string range $type 0 2]]}]
+  }
+  if {![dict exists $clock_wires $related] || ![regexp {_(rising|falling)$|^(rising|falling)_edge$} $type -> check delay]} {
+    return 0.0
+  }
+  set clock_edge [expr {"$check$delay" eq "rising" ? "rise" : "fall"}]
+  switch -glob $type {
+    setup_* - recovery_* {return [dict get $clock_wires $related $clock_edge min]}
+    hold_* - removal_* - *_edge {return [expr {-[dict get $clock_wires $related $clock_edge max]}]}
+  }
+  return 0.0
+}
+
 set out {}
 set pin ""
 set related ""
@@ -254,6 +399,10 @@ foreach line $lines {
     lappend out $line
     if {[dict exists $bounds $pin]} {
       lappend out [format "      /* Asynchronous reset, synchronised inside the block. Its setup arcs carry the bound of the hand-off constraints, a maximum delay of %.3f ns to the registers with clock latency ignored, and count no clock latency. */" [dict get $bounds $pin]]
+    }
+    if {[dict exists $clock_wires $pin]} {
+      lappend out [format "      /* Arcs related to this clock pin corrected for the resistance of its wire with a %s driver: delay and hold arcs less %.4f/%.4f ns, setup arcs plus %.4f/%.4f ns (rise/fall). */" \
+        $driver [dict get $clock_wires $pin rise max] [dict get $clock_wires $pin fall max] [dict get $clock_wires $pin rise min] [dict get $clock_wires $pin fall min]]
     }
     if {[dict exists $wires $pin]} {
       lappend out [format "      /* Arcs from this pin corrected for the resistance of its wire with a %s driver: setup and delay arcs less %.4f/%.4f ns, hold arcs plus %.4f/%.4f ns (rise/fall). */" \
@@ -277,13 +426,16 @@ foreach line $lines {
       set delta ""
     }
     set move [wire_move $pin $related $type $sense constraint $edge]
+    if {$table eq ""} {
+      set move [expr {$move + [clock_move $pin $related $type $edge]}]
+    }
     set open 1
     lappend out $line
     continue
   }
   if {[regexp {^\s*cell_(rise|fall)\((\w+)\)} $line -> edge template]} {
     set table ""
-    set move [wire_move $pin $related $type $sense delay $edge]
+    set move [expr {[wire_move $pin $related $type $sense delay $edge] + [clock_move $pin $related $type $edge]}]
     set open 1
     lappend out $line
     continue
