@@ -363,7 +363,9 @@ from the requirements, the plan and the released project, with the bench run onc
 at 8.0 ns on the patched RTL. The runs named in the last column are described in
 run record *Release 1.4, part 1: the 125 MHz grade through global route*. Rows
 whose check needs the routed layout are covered in part by that run and in full
-only by the grade's sign-off.
+only by the grade's sign-off. Rows G8 on are findings of the grade's own runs
+after global route (run record *Release 1.4, part 2: the 125 MHz grade routed,
+signed off and handed off*).
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +446,37 @@ only by the grade's sign-off.
      - ``counter_hits`` at 8.68 and 8.0 ns and the other periods (counts in the
        run record), and failing at 8.0 ns on a copy that never holds reads;
        ``bench`` of both grades
+   * - G8
+     - After routing, the lane's bank branches are clocked 1.160 ns ahead of the
+       register mean and the FIFO's 0.998 ns, outside the flow's 1.05 +- 0.02 ns:
+       the branches are padded on placement estimates, and the delay cells come
+       in steps of about 0.1 ns at slow.
+     - moderate
+     - The lane's detailed-route stage trims each branch on the extracted wires,
+       in two rounds: a branch clocked too late loses a branch buffer, and the
+       last step tries each cell as one more pad, in place of the last pad, or as
+       a branch buffer's size. Offsets 1.056, 1.048 and 1.041 ns.
+     - the flow's offset tables; ``check-offsets`` (1.051 to 1.073 ns on
+       sign-off's parasitics); ``slack`` of the grade's sign-off
+   * - G9
+     - The top's hclk synchronisers hang from a pad of the hclk tree, which
+       release 1.0's clock trim after routing takes out, so they end 1.6 ns
+       ahead of the hclk registers and ``port_skew`` fails (1.604 ns against
+       0.6 ns at slow).
+     - serious
+     - The synchronisers' branch never hangs from a clock pad, and the
+       detailed-route stage sets a branch again on the extracted wires where it
+       lies less than 0.25 ns ahead of the ``clk_core`` register mean.
+     - ``clocks`` of the grade's top (0.235 ns); shift-mode removal in
+       ``slack`` (+0.078 ns at fast) and in flat timing on both cell revisions
+   * - G10
+     - The integrator's check compares the worst slack of each port group, so a
+       port beyond the 0.015 ns tolerance passes when another port of its group
+       is worse: release 1.3's ``scan_in[17]`` is 0.019 ns optimistic in hold.
+       The view lumps the pin's 1.3 mm wire into its capacitance.
+     - moderate
+     - The check compares every port. The view writer moves each input's arcs by
+       the difference of the constraints' driving cell on the routed and on a
+       shorted wire, and names the correction in the view.
+     - ``check-handoff`` of both grades; the bad case
+       ``west_input_arc_shifted``, which the group comparison passed

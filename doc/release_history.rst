@@ -2,24 +2,160 @@ Mistletoe-DSC release history
 =============================
 
 Releases 1.1 and 1.2 are ECOs on the routed top of release 1.0, and release 1.3
-hands off the layout of release 1.2 with new views. Release 1.4, which is open,
-adds a second speed grade. The lane partition and the
-committed RTL, constraints and layout scripts are release 1.0's in every
-release, and ``make`` still builds them. The RTL is frozen at commit b08b510.
+hands off the layout of release 1.2 with new views. Release 1.4 adds a second
+speed grade, built again from the same RTL at 125 MHz. The lane partition and the
+committed RTL, constraints and layout scripts of the 115.2 MHz grade are release
+1.0's in every release, and ``make`` still builds them. The RTL is frozen at commit b08b510.
 Changes after release 1.0 come as patches in ``eco/``, applied to a copy. The
 arithmetic of each release is given in *Mistletoe-DSC specification*, section
 Changes after release 1.0.
 
 
-Release 1.4 (open)
-------------------
+Release 1.4
+-----------
 
-Release 1.4 adds a 125 MHz grade of the block (*Mistletoe-DSC specification*,
-section The 125 MHz grade), built again from RTL at 8.000 ns in release 1.0's
-outline and pins. It is not released. Its first part, up to global route, is
-described in run record *Release 1.4, part 1: the 125 MHz grade through global
-route*. The bench now judges any ``clk_core`` period, and release 1.3's layout,
-sign-off figures and hand-off are unchanged by it.
+Release 1.4's build inputs are those of commit 3956d99. It adds a 125 MHz grade of the block (*Mistletoe-DSC specification*, section The
+125 MHz grade): both levels built again from RTL with ``clk_core`` at 8.000 ns,
+in release 1.0's die, core, pins and pin order, so that the grade is a drop-in for
+release 1.3's place in the chip. The 115.2 MHz grade stays buildable from the same
+checkout with release 1.3's layout files and sign-off figures.
+
+What changed:
+
+* The grade's constraints, design descriptions, sign-off configurations
+  (``dsc_lane_125``, ``dsc_top_125``) and flow (``flow/g125/``), with the
+  technology LEF's via resistances from placement on. Run record *Release 1.4,
+  part 1: the 125 MHz grade through global route* covers the bench at any
+  period, the configuration, and the layout through global route.
+* Detailed routing of both levels, the lane's SRAM branches trimmed to 1.05 ns on
+  the extracted wires, the top laid out again on the routed lane's views, the
+  reset synchronisers' early clock kept through release 1.0's clock trim, and the
+  top's shift-mode hold repaired by release 1.0's repair round (run record
+  *Release 1.4, part 2: the 125 MHz grade routed, signed off and handed off*).
+* ``make signoff`` builds and signs off both grades, five configurations, and runs
+  the project's checks on every top (``g125-checks`` for the grade).
+* The grade's hand-off in ``build/handoff_125/``. The integrator's check compares
+  every port rather than each port group's worst, and the views of both grades
+  correct the arcs of long input pin wires and of the top's clock pins for the
+  wire's resistance under the constraints' driving cell.
+* CI runs the bench, coverage and mutants of the grade's two configurations.
+* The README was shortened; release 1.3's full table and the list of weaknesses
+  moved here and to the integration notes.
+
+Closed for release 1.4: the 125 MHz grade at both levels, signed off in both
+modes at both corners with nothing open, handed off and checked port by port, and
+the 115.2 MHz grade unchanged beside it.
+
+All figures come from one run: ``make signoff THREADS=4 SIGNOFF_JOBS=12`` in a
+fresh clone of commit 3956d99 with an empty ``build/`` (79 min 49 s), followed by
+``make handoff check-handoff test-check-handoff capacitance-report picture-125``
+in the same clone pulled to 2984cd9, which changes the view writer alone (4 min
+22 s), recorded in run record *Release 1.4, part 2: the 125 MHz grade routed,
+signed off and handed off*. All five configurations gave SIGNOFF PASS: the
+115.2 MHz lane, release 1.0's top and the ECO'd top with release 1.3's figures,
+and the grade's lane and top with the figures below. The project's checks passed
+on every top, 402 target lines among them. Excerpts of that run are in
+``runs/excerpts/`` (``signoff_1_4.txt``, ``g125_routed.txt``,
+``offsets_g125.txt``, ``targets_g125.txt`` and ``handoff_check_1_4.txt``), and
+the grade's recorded figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - limit or goal
+     - ``dsc_lane`` at 125 MHz
+     - ``dsc_top`` at 125 MHz
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 32 checks
+     - PASS, 33 checks
+   * - period of ``clk_core`` (goal)
+     - <= 8.0 ns
+     - 8.0 ns
+     - 8.0 ns
+   * - kept from release 1.0 (``frozen``)
+     - ports, pins, pin order, outline
+     - all kept
+     - all kept
+   * - die area (outline goal)
+     - <= 1,356,000 / 7,850,000 um2
+     - 1,354,032 um2
+     - 7,833,636 um2
+   * - setup slack, func, slow
+     - >= 0 ns at 8.0 ns
+     - +0.634 ns
+     - +0.475 ns (flat +0.475, kit 0.1.4 +0.440), the reset bound
+   * - hold slack, func, fast
+     - >= 0 ns
+     - +0.122 ns
+     - +0.148 ns (flat +0.076, kit 0.1.4 +0.047)
+   * - setup / hold slack, shift
+     - >= 0 ns at 40 ns
+     - +3.445 / +0.122 ns
+     - +17.169 / +0.078 ns (flat +16.792 / +0.077)
+   * - reset pins
+     - bound of 8.000 ns met; shift-mode removal met
+     -
+     - bound +0.475 ns slow; removal +0.078 ns fast
+   * - insertion delay / skew
+     - <= 5.1 / 0.7 ns
+     - 1.686 / 0.073 ns inside the lane
+     - 3.135 / 0.380 ns flat, slow
+   * - SRAM clock offsets, flat, slow
+     - <= 1.2 ns
+     - 1.051 to 1.073 ns
+     - 0.996 to 1.002 ns
+   * - hold buffers
+     - < 10% of cell area
+     - 0.25%
+     - 2.15%
+   * - static IR drop
+     - 1.5% a level, 3% summed
+     - 0.029%
+     - 0.039% (sum 0.068%)
+   * - bench at 8.0 ns: events a cycle, first pixel word, latency margin, error
+     - 4.0, <= 48 (38), >= 0 (3), +-500
+     - 4.000, 38, 3, +145
+     - 4.000, 38, 3, +145
+   * - planted faults
+     - the bench fails on each
+     - 1 of 1
+     - 3 of 3
+   * - equivalence
+     - netlist to RTL
+     - ``equiv`` and ``rtl`` proved
+     - ``equiv`` proved; ``rtl`` with 167 of 1,732 registers on random runs
+   * - mutants caught (all / control)
+     - 85% / 70%
+     - 30 of 30 / 20 of 20
+     - 29 of 30 / 18 of 20
+   * - RTL lines / branches covered
+     - 90% / 90%
+     - 100% / 99.3%
+     - 99.5% / 99.4%
+   * - scan shift, reset X check at 8.0 ns
+     - every chain, no unknown control output
+     - 4 chains
+     - 20 chains, XPROP PASS
+   * - floorplan
+     - utilisation 52 +- 1%, channels <= 30 um
+     - 52.09%
+     - channels 11.3 to 29.8 um
+   * - hand-off views against flat timing
+     - within 0.015 ns a port
+     -
+     - 0.009 ns (release 1.3's views: 0.008 ns)
+
+To rebuild release 1.4, check out its commit into a fresh clone:
+
+.. code-block:: sh
+
+   git checkout 3956d99  # the build inputs of release 1.4
+   ln -s /path/to/an/empty/folder build
+   make signoff          # both grades, five sign-off runs and the project's checks, 80 minutes on 15 cores
+   make handoff          # the hand-off views under build/handoff/ and build/handoff_125/
 
 
 Release 1.3

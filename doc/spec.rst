@@ -1354,9 +1354,12 @@ What changes
   0.25 ns or more before the register mean at the slow corner, so that the pins'
   removal check in shift mode holds without delaying the pins' paths, whose
   functional bound ignores the capture clock.
+- The SRAM branches of the lane are trimmed on the extracted wires after routing,
+  to the flow's 1.05 ns within 0.02 ns, and the synchronisers' early branch is set
+  again there, since the top's clock trim after routing moves the hclk tree.
 - An RTL change that timing needs would be a patch of the grade's own, applied to
-  the grade's copy after the quarter-count patch. Placement and global route
-  called for none.
+  the grade's copy after the quarter-count patch. The layout called for none, so
+  the grade's RTL is release 1.2's.
 
 Footprint
 ~~~~~~~~~

@@ -32,3 +32,7 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 31,16_g125_global_route.rst,689fc03,dsc_lane_125,global route,0.497,0,0.105,0 (2 edges into the adjustment's reserve),,285504,"offsets 1.008 to 1.177 ns; hold cells 0.25%; all groups meet in both modes"
 32,16_g125_global_route.rst,689fc03,dsc_top_125,placement,-0.236,-0.238,,,,220059,"125 MHz grade at 8.0 ns, same run; reset synchronisers in a region by the pins"
 33,16_g125_global_route.rst,689fc03,dsc_top_125,global route,0.174,0,0.101,0 (26 edges into the adjustment's reserve),,229880,"reset pins +0.150 ns; shift-mode hold misses on 48 bus-to-core crossing endpoints at fast (-0.193 ns), left to the routed stages"
+34,17_g125_routed.rst,3956d99,dsc_lane_125,routed,0.566,0,0.097,0 (2 edges into the adjustment's reserve),0,285431,"flow's extraction after the trim; SRAM offsets 1.041 to 1.056 ns (target 1.05 +- 0.02)"
+35,17_g125_routed.rst,3956d99,dsc_top_125,routed,0.462,0,0.134,0 (20 then 14 edges into the adjustment's reserve),0,233809,"shift-mode hold repaired in 7_eco (457 cells, 2.15% hold cells); reset synchronisers' branch set again after routing"
+36,17_g125_routed.rst,3956d99,dsc_lane_125,signoff,0.634,0,0.122,,0,285431,"clean make signoff: SIGNOFF PASS, 32 checks, record against the working build's figures"
+37,17_g125_routed.rst,3956d99,dsc_top_125,signoff,0.475,0,0.148,,0,233809,"clean make signoff: SIGNOFF PASS, 33 checks; shift hold at fast +0.078 ns (reset removal)"

@@ -25,39 +25,42 @@ reset pins' bound in the views, and coupled parasitics.
 The 115.2 MHz figures are release 1.3's, with the ECO'd top of releases 1.2 and
 1.3 as the top. The full table, the run it comes from and its excerpts are
 in [*Mistletoe-DSC release history*](doc/release_history.rst), section Release 1.3.
+The 125 MHz figures come from the clean run of release 1.4 (commit 3956d99), in run
+record *Release 1.4, part 2: the 125 MHz grade routed, signed off and handed off*.
 
 | target | goal | 115.2 MHz lane | 115.2 MHz top | 125 MHz lane | 125 MHz top |
 | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | tbd | tbd |
-| die area (um2) | <= 1,356,000 / 7,850,000 | 1,354,032 | 7,833,636 | tbd | tbd |
-| setup slack, func, slow | >= 0 ns at the period | +1.019 ns | +0.546 ns | tbd | tbd |
-| hold slack, func, fast | >= 0 ns | +0.096 ns | +0.130 ns | tbd | tbd |
-| setup / hold slack, shift | >= 0 ns at 40 ns | +4.142 / +0.096 ns | +17.486 / +0.142 ns | tbd | tbd |
-| insertion delay / skew (flat, slow) | <= 5.1 / 0.7 ns | 1.728 / 0.106 ns | 3.133 / 0.146 ns | tbd | tbd |
-| SRAM clock offsets (flat, slow) | <= 1.2 ns | 1.065 to 1.074 ns | 1.105 to 1.107 ns | tbd | tbd |
-| hold buffers | < 10% of cell area | 0.25% | 1.74% | tbd | tbd |
-| static IR drop per rail | 1.5% a level | 0.027% | 0.036% | tbd | tbd |
-| throughput (bench) | >= 4.0 events a cycle | 4.000 | 4.000 | tbd | tbd |
-| event latency margin (bench) | >= 0 cycles | 3 | 3 | tbd | tbd |
-| first pixel word after the last counter write | <= 48 cycles | 38 | 38 | tbd | tbd |
-| mean pixel-count error (bench) | at most 500 thousandths either way | | +145 | tbd | tbd |
-| equivalence | netlist to RTL | proved | `equiv` proved; `rtl` with 177 of 6,224 points on random runs | tbd | tbd |
-| mutants caught (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | 29 of 30 / 18 of 20 | tbd | tbd |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.3% | 99.5% / 99.4% | tbd | tbd |
-| scan shift, reset X check | every chain, no unknown control output | pass | 20 chains, XPROP PASS | tbd | tbd |
-| hand-off views against flat timing | within 0.015 ns | | 0.010 ns | tbd | tbd |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| die area (um2) | <= 1,356,000 / 7,850,000 | 1,354,032 | 7,833,636 | 1,354,032 | 7,833,636 |
+| setup slack, func, slow | >= 0 ns at the period | +1.019 ns | +0.546 ns | +0.634 ns | +0.475 ns |
+| hold slack, func, fast | >= 0 ns | +0.096 ns | +0.130 ns | +0.122 ns | +0.148 ns |
+| setup / hold slack, shift | >= 0 ns at 40 ns | +4.142 / +0.096 ns | +17.486 / +0.142 ns | +3.445 / +0.122 ns | +17.169 / +0.078 ns |
+| insertion delay / skew (flat, slow) | <= 5.1 / 0.7 ns | 1.728 / 0.106 ns | 3.133 / 0.146 ns | 1.686 / 0.073 ns | 3.135 / 0.380 ns |
+| SRAM clock offsets (flat, slow) | <= 1.2 ns | 1.065 to 1.074 ns | 1.105 to 1.107 ns | 1.051 to 1.073 ns | 0.996 to 1.002 ns |
+| hold buffers | < 10% of cell area | 0.25% | 1.74% | 0.25% | 2.15% |
+| static IR drop per rail | 1.5% a level | 0.027% | 0.036% | 0.029% | 0.039% |
+| throughput (bench) | >= 4.0 events a cycle | 4.000 | 4.000 | 4.000 | 4.000 |
+| event latency margin (bench) | >= 0 cycles | 3 | 3 | 3 | 3 |
+| first pixel word after the last counter write | <= 48 cycles | 38 | 38 | 38 | 38 |
+| mean pixel-count error (bench) | at most 500 thousandths either way | | +145 | +145 | +145 |
+| equivalence | netlist to RTL | proved | `equiv` proved; `rtl` with 177 of 6,224 points on random runs | proved | `equiv` proved; `rtl` with 167 of 1,732 registers on random runs |
+| mutants caught (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | 29 of 30 / 18 of 20 | 30 of 30 / 20 of 20 | 29 of 30 / 18 of 20 |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.3% | 99.5% / 99.4% | 100% / 99.3% | 99.5% / 99.4% |
+| scan shift, reset X check | every chain, no unknown control output | pass | 20 chains, XPROP PASS | pass | 20 chains, XPROP PASS |
+| hand-off views against flat timing | within 0.015 ns | | 0.010 ns a port group (1.3), 0.008 ns a port (1.4's views) | | 0.009 ns a port |
 
 ## Status
 
-The 115.2 MHz grade is released as 1.3 at commit 3b552b3. Its release sign-off
-gave SIGNOFF PASS with nothing open. Release 1.4, with the 125 MHz grade, is
-open. Both its levels have reached global route, and detailed routing, sign-off
-and the hand-off views are to come (run record *Release 1.4, part 1: the 125 MHz
-grade through global route*). Each release's commit, runs and rebuild steps, the
-older releases included, are in [*Mistletoe-DSC release
-history*](doc/release_history.rst). The weaknesses that stay open are listed in
-[*Mistletoe-DSC integration notes*](doc/integration.rst), section Known
-weaknesses.
+Release 1.4 adds the 125 MHz grade, and both grades build from one checkout.
+The grade's lane and top each gave SIGNOFF PASS in the clean run of commit
+3956d99, and the grade's hand-off passes the integrator's check port by port.
+Its release runs (`signoff run --release`) follow on that build. In the same run
+the 115.2 MHz grade's lane, release 1.0's top and the ECO'd top gave SIGNOFF PASS
+with release 1.3's figures; its layout is release 1.3's (commit 3b552b3), and
+its hand-off views gain the pin-wire corrections of release 1.4. Each release's commit, runs and
+rebuild steps are in [*Mistletoe-DSC release history*](doc/release_history.rst).
+The weaknesses that stay open are listed in [*Mistletoe-DSC integration
+notes*](doc/integration.rst), section Known weaknesses.
 
 ## Building
 
