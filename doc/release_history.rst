@@ -14,7 +14,10 @@ Changes after release 1.0.
 Release 1.4
 -----------
 
-Release 1.4's build inputs are those of commit 3956d99. It adds a 125 MHz grade of the block (*Mistletoe-DSC specification*, section The
+Release 1.4 is commit b18d442. Its layout and sign-off inputs are those of
+commit 3956d99, and its hand-off's those of 2984cd9, which changes the view
+writer alone. It adds a 125 MHz grade of the block (*Mistletoe-DSC
+specification*, section The
 125 MHz grade): both levels built again from RTL with ``clk_core`` at 8.000 ns,
 in release 1.0's die, core, pins and pin order, so that the grade is a drop-in for
 release 1.3's place in the chip. The 115.2 MHz grade stays buildable from the same
@@ -58,6 +61,16 @@ on every top, 402 target lines among them. Excerpts of that run are in
 ``runs/excerpts/`` (``signoff_1_4.txt``, ``g125_routed.txt``,
 ``offsets_g125.txt``, ``targets_g125.txt`` and ``handoff_check_1_4.txt``), and
 the grade's recorded figures in ``runs/signoff.csv``.
+
+The records of that run were committed as b18d442, which changes no input of the
+build. At b18d442 in the clean clone, on its build, ``signoff run
+signoff/g125/dsc_lane.toml -j 12 --release`` and then ``signoff run
+signoff/g125/dsc_top.toml -j 12 --release`` gave SIGNOFF PASS with nothing open,
+32 and 33 checks passing, among them ``lock`` (the locked limits and bench
+included), ``goals``, ``faults`` and ``record``
+(``runs/excerpts/g125_1_4_release.txt``). In the release runs sign-off did not
+run the kit's extra DRC rules, as it does not for a release of over 10,000 cells;
+they ran and passed in the clean run. Release 1.4 is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +165,7 @@ To rebuild release 1.4, check out its commit into a fresh clone:
 
 .. code-block:: sh
 
-   git checkout 3956d99  # the build inputs of release 1.4
+   git checkout b18d442  # release 1.4; 3b552b3 for 1.3
    ln -s /path/to/an/empty/folder build
    make signoff          # both grades, five sign-off runs and the project's checks, 80 minutes on 15 cores
    make handoff          # the hand-off views under build/handoff/ and build/handoff_125/

@@ -318,6 +318,23 @@ In the same run the lane, release 1.0's top and the ECO'd top of release 1.3 eac
 SIGNOFF PASS with ``record`` passing against release 1.3's figures, and their layout files
 are release 1.3's.
 
+Release sign-off
+----------------
+
+The records of the clean run were committed as b18d442, which changes no input of the
+build. At b18d442 in the clean clone, on its build, ``signoff run signoff/g125/dsc_lane.toml
+-j 12 --release`` (8 min 21 s) and then ``signoff run signoff/g125/dsc_top.toml -j 12
+--release`` (11 min 57 s) gave (``runs/excerpts/g125_1_4_release.txt``)::
+
+   SIGNOFF PASS dsc_lane_125: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dsc_top_125: 33 passed; not applicable: rebuilt
+
+Nothing was open, and ``lock``, ``goals``, ``faults`` and ``record`` (19 figures each) passed.
+Two notes of the release runs are not in the clean run's: sign-off did not run the kit's extra
+DRC rules, as it does not for a release of over 10,000 cells (they ran and passed in the clean
+run), and the top's ``rtl`` check reports 264 of 6,224 compare points on 20,000 random
+cycles, where the clean run counted 167 of 1,732 registers on 64 random runs.
+
 Project checks
 --------------
 

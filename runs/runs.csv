@@ -36,3 +36,5 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 35,17_g125_routed.rst,3956d99,dsc_top_125,routed,0.462,0,0.134,0 (20 then 14 edges into the adjustment's reserve),0,233809,"shift-mode hold repaired in 7_eco (457 cells, 2.15% hold cells); reset synchronisers' branch set again after routing"
 36,17_g125_routed.rst,3956d99,dsc_lane_125,signoff,0.634,0,0.122,,0,285431,"clean make signoff: SIGNOFF PASS, 32 checks, record against the working build's figures"
 37,17_g125_routed.rst,3956d99,dsc_top_125,signoff,0.475,0,0.148,,0,233809,"clean make signoff: SIGNOFF PASS, 33 checks; shift hold at fast +0.078 ns (reset removal)"
+38,17_g125_routed.rst,b18d442,dsc_lane_125,release,0.634,0,0.122,,0,285431,"signoff run --release: SIGNOFF PASS, nothing open, 32 checks pass"
+39,17_g125_routed.rst,b18d442,dsc_top_125,release,0.475,0,0.148,,0,233809,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; release 1.4 signed off"

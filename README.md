@@ -51,13 +51,14 @@ record *Release 1.4, part 2: the 125 MHz grade routed, signed off and handed off
 
 ## Status
 
-Release 1.4 adds the 125 MHz grade, and both grades build from one checkout.
-The grade's lane and top each gave SIGNOFF PASS in the clean run of commit
-3956d99, and the grade's hand-off passes the integrator's check port by port.
-Its release runs (`signoff run --release`) follow on that build. In the same run
-the 115.2 MHz grade's lane, release 1.0's top and the ECO'd top gave SIGNOFF PASS
-with release 1.3's figures; its layout is release 1.3's (commit 3b552b3), and
-its hand-off views gain the pin-wire corrections of release 1.4. Each release's commit, runs and
+Release 1.4 is commit b18d442, and both grades build from it. The 125 MHz
+grade's lane and top each gave SIGNOFF PASS in the clean run of commit 3956d99
+and in their release runs (`signoff run --release`) at b18d442 on that build,
+with nothing open, and the grade's hand-off passes the integrator's check port
+by port. In the same run the 115.2 MHz grade's lane, release 1.0's top and the
+ECO'd top gave SIGNOFF PASS with release 1.3's figures; its layout is release
+1.3's (commit 3b552b3), and its hand-off views gain the pin-wire corrections of
+release 1.4. Each release's commit, runs and
 rebuild steps are in [*Mistletoe-DSC release history*](doc/release_history.rst).
 The weaknesses that stay open are listed in [*Mistletoe-DSC integration
 notes*](doc/integration.rst), section Known weaknesses.
