@@ -616,8 +616,11 @@ at typical and 0.048 ns at fast, ``clk_scan`` 0.009 to 0.019 ns later, and
 reference on the routed top with the hand-off's coupled parasitics and the lanes
 timed by their views; their figures are in the constraint copies.
 
-In flat timing on the grade's hand-off parasitics at slow, the core reset keeps
-0.497 ns of its 8.000 ns bound and ``hresetn`` 0.386 ns.
+In flat timing on the grade's hand-off parasitics, on the kit's cell revision
+0.1.4, the core reset keeps 0.494 ns of its 8.000 ns bound at slow and
+``hresetn`` 0.434 ns. In shift mode at fast the core reset's removal at its
+synchroniser keeps 0.042 ns, the thinnest reset margin of the grade (sign-off
++0.078 ns on revision 0.1.3).
 
 
 Known weaknesses

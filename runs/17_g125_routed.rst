@@ -477,8 +477,9 @@ Open and weaknesses
 -------------------
 
 * The top's shift-mode removal at the core reset synchroniser keeps +0.078 ns in sign-off at
-  fast (+0.07 ns flat on the kit's revision), the grade's thinnest margin; the reset bound keeps
-  +0.475 ns.
+  fast, +0.07 ns flat on the kit's revision, and +0.042 ns in the integrator's flat timing on
+  the hand-off's coupled parasitics and the kit's revision, the grade's thinnest margin; the
+  reset bound keeps +0.475 ns.
 * The top's tables are trimmed to release 1.0's 0.95 ns in the flow, which sign-off's
   extraction reads as 0.996 to 1.002 ns; the lane's branches to 1.05 ns, read as 1.051 to
   1.073 ns. No offset is closer than 0.127 ns to the 1.2 ns cap.
