@@ -643,6 +643,18 @@ These stay open, and are listed as weaknesses rather than misses.
   check and the bench's answers*).
 * The core reset's path into its synchroniser keeps 0.546 ns under its 8.68 ns
   bound in sign-off, and 0.489 ns in flat timing on the hand-off parasitics.
+* In the 125 MHz grade the core reset's shift-mode removal at its synchroniser
+  keeps 0.078 ns in sign-off at fast, and 0.042 ns in flat timing on the hand-off
+  parasitics and the kit's revision 0.1.4. Its bound keeps 0.475 ns at slow.
+* In the 125 MHz grade's ``rtl`` check, 264 of 6,224 compare points of the top
+  rest on random cycles, as in the ECO's; ``equiv`` proves the routed netlist
+  against the synthesized patched RTL. The same three top mutants survive at
+  8.0 ns as at 8.68 ns.
+* At exactly 8.0 ns ``clk_core`` and ``hclk`` take two phases only, and the
+  bench cannot offset ``hclk``, so the table-hold cases of ``counter_hits`` run
+  in those two phases alone. The port check of those cases takes the edge at
+  which it expects each access from the bench's own hold computation, and does
+  not record port A.
 * The integrator's check compares every port with flat timing, and the largest
   remaining difference is 0.009 ns in the 125 MHz grade and 0.008 ns in release
   1.3, the view pessimistic in setup, on outputs timed on ``hclk`` or
