@@ -3,7 +3,8 @@ THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco synth-125 eco-src g125-src check-125 equiv-lane equiv-lane-placed check-design check-lane check-top check-eco eco-checks \
+.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco synth-125 synth-lp eco-src g125-src lp-src check-125 check-lane-125 check-top-125 \
+	check-lp check-lane-lp check-top-lp equiv-lane equiv-lane-placed check-design check-lane check-top check-eco eco-checks \
 	early early-lane early-top clean FORCE
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -62,11 +63,34 @@ SYNTH_LIBS_dsc_top_125 :=
 LANE_125_SYNTH := $(BUILD)/synth/dsc_lane_125/synth.v
 TOP_125_SYNTH := $(BUILD)/synth/dsc_top_125/synth.v
 
+# LOW-POWER REVISION
+# Release 1.2 at 115.2 MHz with clock gates, in release 1.0's outline and pins. Its copy is the
+# patched copy of release 1.2 with the revision's patches, eco/lp/*.patch, applied after the
+# quarter-count patch, and designs/lp.py writes its design descriptions. Its levels are
+# synthesized as dsc_lane_lp and dsc_top_lp against the released constraints.
+LP_SRC := $(BUILD)/lp/src
+LP_DESIGN := $(LP_SRC)/design.json
+LP_LANE_DESIGN := $(LP_SRC)/dsc_lane.json
+LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+SYNTH_TOP_dsc_lane_lp := dsc_lane
+SYNTH_RTL_dsc_lane_lp = $(addprefix $(LP_SRC)/,$(SYNTH_RTL_dsc_lane))
+SYNTH_SDC_dsc_lane_lp := $(SYNTH_SDC_dsc_lane)
+SYNTH_BOXES_dsc_lane_lp :=
+SYNTH_LIBS_dsc_lane_lp :=
+SYNTH_TOP_dsc_top_lp := dsc_top
+SYNTH_RTL_dsc_top_lp = $(addprefix $(LP_SRC)/,$(SYNTH_RTL_dsc_top))
+SYNTH_SDC_dsc_top_lp := $(SYNTH_SDC_dsc_top)
+SYNTH_BOXES_dsc_top_lp := dsc_lane
+SYNTH_LIBS_dsc_top_lp :=
+LANE_LP_SYNTH := $(BUILD)/synth/dsc_lane_lp/synth.v
+TOP_LP_SYNTH := $(BUILD)/synth/dsc_top_lp/synth.v
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include tests/tests.mk
 include checks/checks.mk
+include flow/lp.mk
 
 # PATCHED COPY
 # Rebuilt when the content of the committed RTL, bench or patches changes. A patch that does
@@ -95,6 +119,25 @@ $(G125_LANE_DESIGN): $(G125_DESIGN) ;
 $(BUILD)/synth/dsc_lane_125/inputs.md5 $(BUILD)/synth/dsc_top_125/inputs.md5: $(G125_DESIGN)
 
 g125-src: $(G125_DESIGN)
+
+# REVISION COPY
+# Rebuilt with the patched copy, on a change of the revision's patches, of its description
+# writer or of the released descriptions. The list of patches has a stamp of its own, so
+# that a patch taken out rebuilds the copy too.
+$(BUILD)/lp/patches: FORCE
+	@mkdir -p $(@D) && echo '$(LP_PATCHES)' > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(LP_DESIGN): $(ECO_DESIGN) $(BUILD)/lp/patches $(call stamp,$(LP_PATCHES) designs/lp.py design.json designs/dsc_lane.json)
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -p1 -s -N -d $(LP_SRC) < $$patch || exit 1; done
+	python3 designs/lp.py --source $(LP_SRC) design.json designs/dsc_lane.json
+	@echo "lp: $(words $(LP_PATCHES)) patch(es) of the revision applied in $(LP_SRC)"
+
+$(LP_LANE_DESIGN): $(LP_DESIGN) ;
+$(BUILD)/synth/dsc_lane_lp/inputs.md5 $(BUILD)/synth/dsc_top_lp/inputs.md5: $(LP_DESIGN)
+
+lp-src: $(LP_DESIGN)
 
 # The layout's rules may name a placed lane netlist and placed databases for the early checks;
 # without them the checks fall back to the synthesized netlists.
@@ -125,6 +168,7 @@ synth-lane: $(LANE_SYNTH)
 synth-top: $(TOP_SYNTH)
 synth-eco: $(ECO_SYNTH)
 synth-125: $(LANE_125_SYNTH) $(TOP_125_SYNTH)
+synth-lp: $(LANE_LP_SYNTH) $(TOP_LP_SYNTH)
 
 # EQUIVALENCE
 equiv-lane: $(BUILD)/synth/dsc_lane/equiv/passed
@@ -143,12 +187,21 @@ check-top:
 check-eco: $(ECO_DESIGN)
 	signoff run signoff/eco/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_eco
 
-# The grade's configurations, on what needs no layout: the released levels' groups, so the
-# locked bench, its coverage and the mutants run on the grade's RTL.
+# The grade's and the revision's configurations, on what needs no layout: the released levels'
+# groups, so the locked bench, its coverage and the mutants run on their RTL. Each configuration
+# is a target of its own, so that CI can run them side by side.
 G125_GROUPS := $(CI_GROUPS)
-check-125: $(G125_DESIGN)
+check-125: check-lane-125 check-top-125
+check-lane-125: $(G125_DESIGN)
 	signoff run signoff/g125/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $(G125_GROUPS) --out $(BUILD)/signoff/ci/dsc_lane_125
+check-top-125: $(G125_DESIGN)
 	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(G125_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_125
+
+check-lp: check-lane-lp check-top-lp
+check-lane-lp: $(LP_DESIGN)
+	signoff run signoff/lp/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_lane_lp
+check-top-lp: $(LP_DESIGN)
+	signoff run signoff/lp/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_lp
 
 early: early-lane early-top
 early-lane: $(LANE_EARLY_DATABASE)
@@ -198,19 +251,20 @@ eco-checks:
 	exit $$status
 
 # CI
-# The sign-off groups need only the sources, so those of both levels, the ECO and the 125 MHz
-# grade run beside the chain of build steps, at a pinned number of jobs and threads. Each step
-# runs even when one before it failed, keeps its log in build/ci, and the last line counts the
-# verdicts.
-CI_SIGNOFF_JOBS ?= 4
-CI_CHECKS := check-lane check-top check-eco check-125
+# The sign-off groups need only the sources, so those of both levels, the ECO, the 125 MHz
+# grade and the low-power revision run beside the chain of build steps, one configuration a
+# step, at a pinned number of jobs and threads. The tops' steps take about twice as long as
+# the lanes', so they start first. Each step runs even when one before it failed, keeps its
+# log in build/ci, and the last line counts the verdicts.
+CI_SIGNOFF_JOBS ?= 3
+CI_CHECKS := check-top check-eco check-top-125 check-top-lp check-lane check-lane-125 check-lane-lp
 CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@$(MAKE) --no-print-directory g125-src > $(CI_RESULTS)/sources.log 2>&1 || { cat $(CI_RESULTS)/sources.log; exit 1; }
-	@$(MAKE) --no-print-directory -j 4 $(addprefix ci-step-,$(CI_CHECKS)) ci-chain
+	@$(MAKE) --no-print-directory g125-src lp-src > $(CI_RESULTS)/sources.log 2>&1 || { cat $(CI_RESULTS)/sources.log; exit 1; }
+	@$(MAKE) --no-print-directory -j 8 $(addprefix ci-step-,$(CI_CHECKS)) ci-chain
 	@passed=0; failed=0; \
 	for step in $(CI_CHECKS) $(CI_CHAIN); do \
 	  if [ "$$(cat $(CI_RESULTS)/$$step.verdict 2>/dev/null)" = PASS ]; then \
