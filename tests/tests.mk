@@ -1,5 +1,5 @@
 # SIMULATION TESTS
-.PHONY: scan-shift scan-shift-lane scan-shift-top xprop-top test-scan-shift test-xprop
+.PHONY: scan-shift scan-shift-lane scan-shift-top xprop-top test-scan-shift test-xprop duty-table
 
 TEST_BUILD := $(BUILD)/tests
 comma := ,
@@ -101,3 +101,21 @@ test-xprop: $(XPROP_RTL) $(XPROP_BENCH) $(CELL_MODELS)
 	@mkdir -p $(XPROP_BUILD)
 	@$(foreach output,$(XPROP_OUTPUTS),$(call expect_failure,force_$(output),XPROP FAIL $(output)[^ ]* is x,$(XPROP_BUILD)/force_$(output).log,\
 	  $(call sim_run,xprop_tb,$(CELL_MODELS),$(XPROP_RTL) $(XPROP_BENCH),,+force_x=$(output),$(XPROP_BUILD)/force_$(output).log));)
+
+# POWER DUTY
+# The enable duty of every register group on the bench's workload, measured on release 1.2's
+# RTL with the monitor bound into the lanes and the top, and weighed against release 1.3's
+# routed netlists and sign-off power reports, so the 115.2 MHz sign-off must have run.
+DUTY_BUILD := $(TEST_BUILD)/duty
+DUTY_SOURCES = $(ECO_SRC)/tb/dsc_sram_check.sv $(SYNTH_RTL_dsc_top_eco) $(ECO_SRC)/tb/dsc_model.sv $(ECO_SRC)/tb/dsc_tb.sv tests/power/duty.sv
+DUTY_TABLE = python3 tests/power/duty_table.py --duty $(DUTY_BUILD)/workload.log
+
+duty-table: $(ECO_DESIGN) tests/power/duty.sv tests/power/duty_table.py $(CELL_MODELS)
+	@mkdir -p $(DUTY_BUILD)
+	@$(call run_or_show,$(DUTY_BUILD)/workload.log,$(call sim_run,dsc_tb,$(CELL_MODELS),$(DUTY_SOURCES),,+test=workload +period_ns=8.68,$(DUTY_BUILD)/workload.log))
+	@grep -q "BENCH PASS" $(DUTY_BUILD)/workload.log || { echo "duty: the workload run did not pass"; exit 1; }
+	$(DUTY_TABLE) --level lane --scope dsc_tb.dut.u_lane0.u_duty --netlist $(LANE_FLOW)/final.v \
+	  --power $(BUILD)/signoff/dsc_lane/power/instances.tsv > $(DUTY_BUILD)/lane.txt
+	$(DUTY_TABLE) --level top --scope dsc_tb.dut.u_duty --netlist $(BUILD)/flow/dsc_top_eco/final.v \
+	  --power $(BUILD)/signoff/dsc_top_eco/power/instances.tsv > $(DUTY_BUILD)/top.txt
+	@for level in lane top; do echo "$$level: $$(tail -n 1 $(DUTY_BUILD)/$$level.txt)"; done
