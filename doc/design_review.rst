@@ -480,3 +480,71 @@ signed off and handed off*).
        shorted wire, and names the correction in the view.
      - ``check-handoff`` of both grades; the bad case
        ``west_input_arc_shifted``, which the group comparison passed
+
+The low-power revision
+----------------------
+
+The plan of the low-power revision (*Mistletoe-DSC specification*, section The
+low-power revision) was reviewed before any work by an engineer who had no part
+in it, from the requirements, the plan, the released project and a sign-off power
+report of release 1.3's lane and top with its activity. Nothing was laid out. The
+runs named in the last column are described in run record *Release 1.5, part 1:
+the low-power revision through routing*; rows whose check needs the revision's
+whole sign-off are covered in part by that run and in full only by part 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan sized leaf clusters by slew. The kit's Liberty sets a default
+       fanout of 8, which sign-off's electrical check applies to clock nets, so a
+       gate driving one accidental segment's 24 counters, or a leaf of 20 to 30
+       loads, fails it.
+     - serious
+     - Leaves keep at most 8 loads, and a gate over 8 registers drives leaf
+       buffers below it. No saving is counted from the cluster size.
+     - the gates' subtrees in the run record (every gate drives one buffer, the
+       largest leaf 8 loads); ``electrical`` of both revision configurations in
+       part 2
+   * - L2
+     - The plan said a gate leads its registers by its own delay. The snapshot
+       gate leads by 0.78 ns at slow, 0.32 ns of it the gate, and an enable taken
+       after SRAM read data would keep about 2 ns.
+     - moderate
+     - Each enable is budgeted against the gate and its subtree, and no enable is
+       taken after SRAM read data.
+     - ``make gates-lp``: each gate's lead, enable path and gating slack at slow
+       and fast in both modes after global route and routed (run record);
+       ``slack`` in part 2
+   * - L3
+     - The plan called the workload full rate. The power run covers 33,332 cycles
+       with events on 63%, a drain on 3.1% and an accidental hit on 3.5%, and the
+       window is idle on 37% of them.
+     - moderate
+     - The workload is described as it is, and every group's enable duty is
+       measured on it, the window's included, before the gates are chosen.
+     - ``make duty-table`` (duty table of the run record); sign-off's power of
+       both routed levels
+   * - L4
+     - The plan named one offset target of 1.05 ns. At the top that target gave
+       1.203 and 1.208 ns at sign-off in release 1.0, and gated branches deepen
+       the register tree.
+     - moderate
+     - The released flow targets stay (lane 1.05 ns, top 0.95 ns), and the
+       1.2 ns cap is held on sign-off's figure.
+     - the flows' offset tables (run record); the project's offset check on
+       sign-off's parasitics in part 2
+   * - L5
+     - The top's tree script stops when a register's clock pin is driven by
+       anything but a clock buffer, so a gate by 8 or fewer registers with no
+       buffer between stops the stage.
+     - moderate
+     - The revision's tree script accepts a clock gate's output where it drives
+       at most 8 loads; a gate over 8 registers drives leaf buffers.
+     - the top's clock tree stage of the revision (``flow/lp/top/cts.tcl``)

@@ -623,6 +623,24 @@ synchroniser keeps 0.042 ns, the thinnest reset margin of the grade (sign-off
 +0.078 ns on revision 0.1.3).
 
 
+The low-power revision
+----------------------
+
+The low-power revision (release 1.5, open) is the 115.2 MHz grade with clock gates
+on its idle register groups. It is a drop-in for release 1.0's outline and pins at
+both levels: its floorplans read die, core, pin shapes and pin order, and the
+macros' places, from release 1.0's layout, as the 125 MHz grade's do, and sign-off
+keeps its ports, pins, pin order and outline against release 1.0's final layout.
+The function at the ports is release 1.2's, cycle for cycle, and the clocks,
+modes, port budgets, drivers, loads, uncertainties and derates are release 1.3's.
+Every gate is open in shift mode, since its test enable is ``scan_en``.
+
+The gates may move the clock arrivals at the top's registers, to which a chip
+balances its other blocks. The revision's arrivals at the top's clock ports, beside
+release 1.3's (``clk_core`` 3.069 ns at slow, 1.942 ns at typical, 1.293 ns at
+fast), come with the revision's sign-off.
+
+
 Known weaknesses
 ----------------
 

@@ -1399,3 +1399,114 @@ The grade's sign-off configurations are ``signoff/g125/dsc_lane.toml`` and
 ``clk_core`` period figure at 8.000 ns at most, and keeps release 1.0's ports,
 pins, pin order and outline. The grade's builds are ``build/*/dsc_lane_125`` and
 ``build/*/dsc_top_125``.
+
+The low-power revision
+----------------------
+
+The low-power revision (release 1.5) is the 115.2 MHz grade with clock gates on
+the register groups that the bench's workload leaves idle. Its power budget is 85%
+of release 1.3's sign-off figures on the same workload, rounded down: 15.97 mW for
+the lane and 68.75 mW for the top with its four revised lanes (release 1.3: 18.80
+and 80.89 mW). Releases 1.0 to 1.4 stay as released.
+
+What the revision keeps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function, cycle for cycle at the ports: release 1.2's RTL with the quarter-count
+  patch, 4 events a cycle, the first pixel word exactly 38 cycles after a frame's
+  last counter write, event latency margin 3 cycles, pixel error within 500
+  thousandths of a count.
+- ``clk_core`` at 8.680 ns, ``hclk`` and ``clk_scan``, the modes, uncertainties,
+  derates, port budgets and every limit of section Clocks, skew and scan, with
+  release 1.0's constraint files unchanged.
+- Release 1.0's die, core, pin shapes and pin order at both levels, as for the
+  125 MHz grade (section The 125 MHz grade, Footprint), with the utilisation
+  held to 52 +- 1%. The revision is a drop-in for release 1.0's floorplan.
+- The scheduled SRAM offsets with the flow's targets (lane 1.05 ns, top 0.95 ns)
+  and the 1.2 ns cap on sign-off's figure; the reset synchronisers, the SRAM
+  clock pins, which no gate drives, and the scan chains' order rules.
+- Clock tree leaves of at most 8 loads, which the kit's fanout limit sets on
+  clock nets too.
+
+What changes
+~~~~~~~~~~~~
+
+Each gate is a ``dsc_clock_gate`` (the kit's ``sg13g2_slgcp_1``) with ``scan_en``
+as its test enable, so every gate is open in shift mode. Its enable is the
+condition under which its registers load a new value, or a superset of it, so the
+registers hold exactly what they held before. Two groups also hold where the old
+RTL loaded values that nothing reads: the window's entries while the window is
+empty and no item enters, and the FIFO's item fields between items. Every enable
+comes from registers or shallow logic and never from SRAM read data. A gate over
+more than 8 registers drives leaf buffers, and the placer puts it among its
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_window.u_entries_gate``
+     - 1,142
+     - ``advance`` with an item entering or any entry occupied (open, counted,
+       marker or pending raise)
+   * - ``u_fifo.u_ram_port_gate``
+     - 50
+     - an SRAM write or read issued
+   * - ``u_fifo.u_slot_gate``
+     - 120
+     - a prefetch slot written or popped
+   * - ``u_fifo.u_queue_gate``
+     - 36
+     - a marker queued or taken
+   * - ``u_fifo.u_item_gate``
+     - 113
+     - an event or marker given to the window
+   * - ``u_accidental.live_segment[0..7].u_live_gate``
+     - 24 each
+     - a hit on the segment, or the frame close
+   * - ``u_accidental.u_read_gate``
+     - 24
+     - the selected snapshot differs from ``acc_count``
+   * - ``u_counter.u_held_gate``
+     - 22
+     - clearing, a marker passing or leaving the access stage, a drain's start or
+       end
+   * - ``u_drain.u_drain_gate``
+     - 160
+     - a drain starting or under way, a read in flight or a word in the slots
+   * - ``u_pixel_output.u_east_gate``
+     - 64
+     - a word entering the east register
+   * - ``u_pixel_output.u_queue0_gate``, ``u_queue1_gate``
+     - 65 each
+     - a word written to that queue entry
+   * - ``u_core_access.u_access_gate``
+     - 43
+     - a request taken in the idle state
+   * - ``u_core_access.u_response_gate``
+     - 32
+     - the table and register read states
+   * - ``u_sequencer.u_number_gate``
+     - 32
+     - a lane's frame number differs from its copy
+   * - ``u_config.u_counter_gate``
+     - 40
+     - a frame sent or discarded
+   * - ``u_config.u_read_gate``
+     - 32
+     - the addressed register word differs from ``read_data_q``
+
+The released gates stay: the snapshot gate of the accidental unit, the pixel
+path's gate and the configuration registers' gate. The AHB slave's registers on
+``hclk`` are not gated: the whole slave draws 0.17 mW, and its data registers sit
+on port paths, whose clock arrival is held to the port-skew bound.
+
+The gates are a patch of the revision's own, ``eco/lp/01_clock_gates.patch``,
+applied to a copy of the RTL after the quarter-count patch. The revision's sign-off
+configurations are ``signoff/lp/dsc_lane.toml`` and ``signoff/lp/dsc_top.toml``
+(``dsc_lane_lp``, ``dsc_top_lp``), with ``power_mw`` goals of 15.97 and 68.75 mW
+and, on the top, release 1.2's four bench goals. Its builds are
+``build/*/dsc_lane_lp`` and ``build/*/dsc_top_lp``.
