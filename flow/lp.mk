@@ -11,7 +11,8 @@ LP_TOP_CTS ?= $(or $(wildcard flow/lp/top/cts.tcl),flow/top/cts.tcl)
 
 .PHONY: place-lane-lp route-lane-lp layout-lane-lp views-lane-lp place-top-lp route-top-lp layout-top-lp layout-lp \
 	check-floorplan-lane-lp check-floorplan-top-lp check-floorplan-lp early-lane-lp early-top-lp \
-	groups-lp gates-lane-lp gates-top-lp gates-lp groups-lane-lp groups-top-lp picture-lp power-lane-lp power-top-lp
+	groups-lp gates-lane-lp gates-top-lp gates-lp groups-lane-lp groups-top-lp picture-lp power-lane-lp power-top-lp \
+	xprop-lp scan-shift-lp
 
 # The floorplans follow the synthesized netlists and release 1.0's DEFs by content, not date.
 # THREADS is part of the synthesis stamps, so a new value redoes synthesis, which by date would
@@ -225,3 +226,16 @@ power-lane-lp: layout-lane-lp $(LP_DESIGN)
 power-top-lp: layout-top-lp views-lane-lp power-lane-lp
 	signoff run signoff/lp/dsc_top.toml -j $(SIGNOFF_JOBS) --only power,ir -D lane_report=$(LANE_LP_POWER)/report.json \
 	  --out $(BUILD)/signoff/power/dsc_top_lp
+
+# SIMULATION CHECKS
+# The reset X check on the revision's RTL and routed netlists, and the scan shift through
+# every chain of its routed netlists, with every gate open by scan_en.
+xprop-lp: $(LP_DESIGN) $(LANE_LP_FLOW)/final.v $(TOP_LP_FLOW)/final.v
+	@$(MAKE) --no-print-directory xprop-top XPROP_RTL="$(SYNTH_RTL_dsc_top_lp)" \
+	  XPROP_TOP_NETLIST=$(TOP_LP_FLOW)/final.v XPROP_LANE_NETLIST=$(LANE_LP_FLOW)/final.v XPROP_BUILD=$(TEST_BUILD)/xprop_lp
+
+scan-shift-lp: $(LANE_LP_FLOW)/final.v $(TOP_LP_FLOW)/final.v
+	@$(MAKE) --no-print-directory scan-shift \
+	  LANE_CHAIN_LOG=$(LANE_LP_FLOW)/logs/4_place.log TOP_CHAIN_LOGS=$(TOP_LP_FLOW)/logs/4_place.log \
+	  LANE_SCAN_NETLIST=$(LANE_LP_FLOW)/final.v TOP_SCAN_NETLIST=$(TOP_LP_FLOW)/final.v \
+	  SCAN_BUILD=$(TEST_BUILD)/scan_lp
