@@ -11,6 +11,20 @@ arithmetic of each release is given in *Mistletoe-DSC specification*, section
 Changes after release 1.0.
 
 
+Release 1.5 (open)
+------------------
+
+Release 1.5 will be a low-power revision of the 115.2 MHz grade, with clock gates
+on the register groups that the bench's workload leaves idle, in release 1.0's
+outline and pins (*Mistletoe-DSC specification*, section The low-power revision).
+Its gates are the patch ``eco/lp/01_clock_gates.patch``, applied to a copy after
+the quarter-count patch; releases 1.0 to 1.4 stay as they are. Part 1 took both
+levels through routing at commit 16fa22a, with sign-off's power at 13.03 mW for
+the lane and 55.49 mW for the top (run record *Release 1.5, part 1: the low-power
+revision through routing*). The whole sign-off, the hand-off and the release are
+open.
+
+
 Release 1.4
 -----------
 

@@ -38,3 +38,7 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 37,17_g125_routed.rst,3956d99,dsc_top_125,signoff,0.475,0,0.148,,0,233809,"clean make signoff: SIGNOFF PASS, 33 checks; shift hold at fast +0.078 ns (reset removal)"
 38,17_g125_routed.rst,b18d442,dsc_lane_125,release,0.634,0,0.122,,0,285431,"signoff run --release: SIGNOFF PASS, nothing open, 32 checks pass"
 39,17_g125_routed.rst,b18d442,dsc_top_125,release,0.475,0,0.148,,0,233809,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; release 1.4 signed off"
+40,18_lp_routed.rst,16fa22a,dsc_lane_lp,global_route,0.553,0,0.102,0 (5 then 2 edges into the adjustment's reserve),,289914,"low-power revision, 16 new gates; flow's estimate on global routes; gating slack +1.532 ns or more at slow"
+41,18_lp_routed.rst,16fa22a,dsc_top_lp,global_route,0.707,0,0.100,0 (283 then 55 edges into the adjustment's reserve),,231815,"low-power revision, 8 new gates; shift-mode hold at fast -0.198 ns before the repair in 7_eco"
+42,18_lp_routed.rst,16fa22a,dsc_lane_lp,routed,0.640,0,0.076,,0,289804,"sign-off power 13.03 mW (goal 15.97; release 1.3: 18.80); SRAM offsets 1.042 to 1.067 ns; preview of slack, clocks, electrical: PASS"
+43,18_lp_routed.rst,16fa22a,dsc_top_lp,routed,1.005,0,0.135,,0,236645,"sign-off power 55.49 mW with four revised lanes (goal 68.75; release 1.3: 80.89); hold cells 2.52%; preview of slack, clocks, electrical: PASS"

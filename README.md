@@ -11,7 +11,8 @@ counts. The block is built in IHP SG13G2 as two hardened levels, the lane
 partition `dsc_lane`, placed four times, and the top `dsc_top`, with 14 SRAM
 macros in all. It comes in two grades: 115.2 MHz (`clk_core` at 8.680 ns,
 releases 1.0 to 1.3) and 125 MHz (8.000 ns, release 1.4, in release 1.0's
-outline and pins). Release 1.2 rounds the pixel counts to the nearest count, with
+outline and pins). A low-power revision of the 115.2 MHz grade, with clock gates
+on its idle register groups, is under way as release 1.5. Release 1.2 rounds the pixel counts to the nearest count, with
 the scaled count kept in quarter counts, as an ECO on the routed top of release
 1.0, and release 1.3 hands that layout off with timing views of both modes, the
 reset pins' bound in the views, and coupled parasitics.
@@ -63,6 +64,14 @@ rebuild steps are in [*Mistletoe-DSC release history*](doc/release_history.rst).
 The weaknesses that stay open are listed in [*Mistletoe-DSC integration
 notes*](doc/integration.rst), section Known weaknesses.
 
+The low-power revision (release 1.5) is open. Both levels are routed with no
+router marker, and sign-off's power on the workload is 13.03 mW for the lane
+(goal 15.97, release 1.3: 18.80) and 55.49 mW for the top with four revised lanes
+(goal 68.75, release 1.3: 80.89). Its locked bench, coverage and mutants pass;
+its whole sign-off, hand-off and release remain. The figures come from commit
+16fa22a, in run record *Release 1.5, part 1: the low-power revision through
+routing*.
+
 ## Building
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and KLayout for the
@@ -74,11 +83,12 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels, on the ECO's patched copy and on the 125 MHz grade's two configurations, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (15 minutes on 15 cores) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels, on the ECO's patched copy and on the two configurations of the 125 MHz grade and of the low-power revision, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (15 minutes on 15 cores) |
 | `make layout` | both levels of release 1.0 to routed database, GDS and timing views |
 | `make layout-eco` | release 1.2's ECO on release 1.0's routed top, from the patched copy to GDS |
 | `make layout-125` | both levels of the 125 MHz grade to GDS |
 | `make synth-125 route-lane-125 route-top-125` | the 125 MHz grade synthesized and laid out through global route (`make groups-125`, `early-lane-125`, `early-top-125`, `picture-125`, `xprop-125` and `scan-shift-125` report on it) |
+| `make layout-lp power-lane-lp power-top-lp` | both levels of the low-power revision to GDS, and sign-off's power of each (`make duty-table`, `gates-lp`, `groups-lp`, `xprop-lp` and `scan-shift-lp` report on it) |
 | `make signoff` | the lane, release 1.0's top, the ECO'd top and both levels of the 125 MHz grade from a clean checkout to GDS, their whole sign-off, and the project's target, scan shift and reset X checks on every top |
 | `make handoff` | the hand-off views of release 1.3 under `build/handoff/` and of the 125 MHz grade under `build/handoff_125/`, each with a manifest |
 | `make check-handoff` | each grade's top views of both modes under a chip wrapper, against flat timing port by port within 0.015 ns, and its abstract against release 1.0's |
