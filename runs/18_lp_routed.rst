@@ -15,7 +15,8 @@ THREADS=4`` (19 min with the power runs below, on a machine shared with other ru
 ``make power-lane-lp power-top-lp``, ``make gates-lp groups-lp check-floorplan-lp
 picture-lp xprop-lp scan-shift-lp`` and ``make check-lane-lp check-top-lp``. A ``make`` of
 the layout targets at that commit rebuilds nothing. Excerpts are in ``runs/excerpts/``
-(``lp_duty.txt``, ``lp_power.txt``, ``lp_gates.txt``, ``lp_groups.txt``).
+(``lp_duty.txt``, ``lp_power.txt``, ``lp_gates.txt``, ``lp_groups.txt``,
+``released_1_5.txt``).
 
 Where the power goes
 --------------------
@@ -406,6 +407,48 @@ the FIFO from 2.07 to 0.91 mW. The top's own logic falls from 5.71 to 3.37 mW, t
 output from 0.99 to 0.05 mW. Static IR drop is 0.042% on the lane and 0.047% on the top.
 The lane's run took LVS along, since the top counts a lane at its own run's figure only from
 a report that has read its GDS.
+
+Released configurations
+-----------------------
+
+The revision changes no released input. Each released configuration was signed off whole
+on the working build at commit a02a40d, one run at a time beside the revision's runs, and
+each gave SIGNOFF PASS with ``record`` passing against its recorded figures
+(``runs/excerpts/released_1_5.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - checks
+     - setup / hold (ns)
+     - power (mW)
+     - run time
+   * - ``dsc_lane``
+     - 31
+     - +1.019 / +0.096
+     - 18.80
+     - 14 min 54 s
+   * - ``dsc_top``
+     - 31
+     - +0.545 / +0.130
+     - 80.83
+     - 18 min 26 s
+   * - ``dsc_top_eco``
+     - 33
+     - +0.546 / +0.130
+     - 80.89
+     - 22 min 27 s
+   * - ``dsc_lane_125``
+     - 32
+     - +0.634 / +0.122
+     - 20.03
+     - 25 min 21 s
+   * - ``dsc_top_125``
+     - 33
+     - +0.475 / +0.078
+     - 86.30
+     - 28 min 55 s
 
 Failed on the way
 -----------------
