@@ -702,6 +702,11 @@ These stay open, and are listed as weaknesses rather than misses.
   flow, the views and the flat check beside it on the kit's (0.1.4). The lane's
   views that the top's layout and sign-off read keep the flow's grounded
   parasitics and its via resistances, a tenth of the technology's.
+* The low-power revision (open) keeps three surviving mutants outside its gates
+  (lane 96, top 7 and 109, run record *Release 1.5, part 1: the low-power revision
+  through routing*). Its top's register clock spread grows from 0.10 to 0.38 ns at
+  slow with the gated branches, and its core reset's removal in shift mode at
+  fast keeps +0.039 ns on the flow's extraction. Its whole sign-off is open.
 
 
 What was not checked

@@ -477,3 +477,7 @@ What part 2 must close
 - Survivors lane 96 and top 7 and 109 (above); the coverage misses are listed by sign-off.
 - The duty table's enable column gives the gate enables without the reset term that the
   patch adds; the reset adds only the reset cycles.
+- The thread count is part of synthesis's stamp, so ``THREADS`` other than 4 redoes
+  synthesis. The revision's floorplans follow the netlists and release 1.0's DEFs by
+  content, but the 125 MHz grade's follow dates, so ``make layout-125 THREADS=8`` would lay
+  out the released levels again too.
