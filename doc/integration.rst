@@ -636,9 +636,35 @@ modes, port budgets, drivers, loads, uncertainties and derates are release 1.3's
 Every gate is open in shift mode, since its test enable is ``scan_en``.
 
 The gates may move the clock arrivals at the top's registers, to which a chip
-balances its other blocks. The revision's arrivals at the top's clock ports, beside
-release 1.3's (``clk_core`` 3.069 ns at slow, 1.942 ns at typical, 1.293 ns at
-fast), come with the revision's sign-off.
+balances its other blocks. The first whole sign-off run of the revision's routed
+top (run record *Release 1.5, part 1: the low-power revision through routing*,
+section First whole sign-off runs; not yet a sign-off) gives these mean arrivals,
+with the difference from release 1.3's in brackets; part 2 may still move them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``
+     - 3.146 ns (+0.077)
+     - 1.998 ns (+0.056)
+     - 1.351 ns (+0.058)
+   * - ``hclk``
+     - 3.143 ns (+0.253)
+     - 1.983 ns (+0.158)
+     - 1.344 ns (+0.102)
+   * - ``clk_scan`` (shift)
+     - 3.239 ns (+0.113)
+     - 2.050 ns (+0.081)
+     - 1.380 ns (+0.075)
+
+The revision's layout scripts are the 125 MHz grade's, whose ``hclk`` tree waits
+for the ``clk_core`` register mean, as in that grade; in release 1.3 ``hclk``
+arrives 0.18 ns ahead of it at slow.
 
 
 Known weaknesses

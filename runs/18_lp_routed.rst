@@ -344,8 +344,12 @@ Clock trees
 
 Skew stays within the 0.7 ns budget, and insertion far under 5.1 ns. The top's spread
 grows from 0.10 to 0.38 ns: the gated branches' registers arrive up to 0.33 ns before the
-mean at slow. Sign-off's preview gives the top's ``clk_core`` arrival as 3.146, 1.998 and
-1.351 ns at slow, typical and fast, 0.077, 0.056 and 0.058 ns later than release 1.3's.
+mean at slow. The first whole sign-off run of the top (below) gives the mean arrivals at the
+top's clock ports at slow, typical and fast: ``clk_core`` 3.146, 1.998 and 1.351 ns, 0.077,
+0.056 and 0.058 ns later than release 1.3's; ``hclk`` 3.143, 1.983 and 1.344 ns, 0.253,
+0.158 and 0.102 ns later; ``clk_scan`` 3.239, 2.050 and 1.380 ns, 0.113, 0.081 and 0.075 ns
+later. The grade's layout scripts have the ``hclk`` tree wait for the ``clk_core`` register
+mean, which release 1.3's did not (there ``hclk`` arrives 0.18 ns ahead at slow).
 
 SRAM offsets at slow, flow extraction: lane 1.067, 1.042 and 1.048 ns (target 1.05 +-
 0.02; the route stage's trim took two rounds from 0.997, 0.995 and 0.999 ns and left one
@@ -450,6 +454,17 @@ each gave SIGNOFF PASS with ``record`` passing against its recorded figures
      - 86.30
      - 28 min 55 s
 
+First whole sign-off runs
+-------------------------
+
+Each revision configuration was run whole once on the working build (``signoff run
+signoff/lp/dsc_lane.toml``, then the top's), before any figure of the revision was
+recorded. The lane passed 31 checks and failed only ``record``, since ``runs/signoff.csv``
+has no row of ``dsc_lane_lp`` yet. The top passed 31 checks and failed ``record`` for the
+same reason and ``levels``, which reads the lane's report and so inherits the lane's
+``record`` failure. Neither run is a sign-off; recording the figures and the whole sign-off
+are part 2's. The clock arrivals above come from the top's run.
+
 Failed on the way
 -----------------
 
@@ -469,8 +484,8 @@ What part 2 must close
 
 - The whole sign-off of both revision configurations, the project's checks (offsets on
   sign-off's parasitics, targets, flat timing), the hand-off views in ``build/handoff_lp``
-  and the release; the revision's clock arrivals at the top's ports in the integration
-  notes.
+  and the release; the clock arrivals at the top's ports from that sign-off, in place of
+  the first run's in the integration notes.
 - The core reset's removal in shift mode at fast: +0.039 ns on the flow's extraction,
   +0.091 ns in sign-off's preview.
 - The top's 55 gcell edges into the router's reserve, and its clock spread of 0.38 ns.
