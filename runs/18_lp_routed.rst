@@ -5,8 +5,8 @@ The low-power revision is the 115.2 MHz grade with clock gates on the register g
 the bench's workload leaves idle, in release 1.0's outline and pins (*Mistletoe-DSC
 specification*, section The low-power revision). This part measures where the power goes,
 adds the gates as a patch of the revision's own, takes both levels through detailed routing
-and measures sign-off's power on each. Part 2 closes the whole sign-off, the hand-off views
-and the release.
+and measures sign-off's power on each; both levels then gave SIGNOFF PASS whole (section
+Whole sign-off). Part 2 closes the project's own checks, the hand-off views and the release.
 
 All figures below come from the working build at commit 16fa22a, in which the released
 levels are those of the clean run of release 1.4 (commit 3956d99) and the revision was built
@@ -16,7 +16,7 @@ THREADS=4`` (19 min with the power runs below, on a machine shared with other ru
 picture-lp xprop-lp scan-shift-lp`` and ``make check-lane-lp check-top-lp``. A ``make`` of
 the layout targets at that commit rebuilds nothing. Excerpts are in ``runs/excerpts/``
 (``lp_duty.txt``, ``lp_power.txt``, ``lp_gates.txt``, ``lp_groups.txt``,
-``released_1_5.txt``).
+``released_1_5.txt``, ``lp_signoff.txt``).
 
 Where the power goes
 --------------------
@@ -454,16 +454,47 @@ each gave SIGNOFF PASS with ``record`` passing against its recorded figures
      - 86.30
      - 28 min 55 s
 
-First whole sign-off runs
--------------------------
+Whole sign-off
+--------------
 
-Each revision configuration was run whole once on the working build (``signoff run
+Each revision configuration was first run whole once on the working build (``signoff run
 signoff/lp/dsc_lane.toml``, then the top's), before any figure of the revision was
 recorded. The lane passed 31 checks and failed only ``record``, since ``runs/signoff.csv``
-has no row of ``dsc_lane_lp`` yet. The top passed 31 checks and failed ``record`` for the
-same reason and ``levels``, which reads the lane's report and so inherits the lane's
-``record`` failure. Neither run is a sign-off; recording the figures and the whole sign-off
-are part 2's. The clock arrivals above come from the top's run.
+had no row of ``dsc_lane_lp``. The top passed 31 checks and failed ``record`` for the same
+reason and ``levels``, which reads the lane's report and so inherits the lane's failure.
+
+At commit 77a415a, a build made from empty by ``make -j3 THREADS=4 layout-lp power-lane-lp
+power-top-lp`` (13 min 9 s; it laid out release 1.0's levels first, whose DEFs the
+revision's floorplans read) gave the same layouts: the routed pictures are identical to the
+committed ones byte for byte, and the flow's slack and sign-off's power (13.031 and 55.491
+mW) are the figures above. On that build ``signoff run signoff/lp/dsc_lane.toml -j 10
+--record``, then the top's with ``-j 12 --record``, gave SIGNOFF PASS for both and wrote
+the revision's rows of ``runs/signoff.csv`` (``runs/excerpts/lp_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - checks
+     - setup / hold (ns)
+     - power (mW)
+     - run time
+   * - ``dsc_lane_lp``
+     - 31 (not applicable: rebuilt, levels, record)
+     - +0.771 / +0.119
+     - 13.03
+     - 24 min 38 s
+   * - ``dsc_top_lp``
+     - 32 (not applicable: rebuilt, record)
+     - +1.019 / +0.091
+     - 55.49
+     - 31 min 49 s
+
+``record`` was not applicable because these runs made the record; from now on it compares
+each run with these rows. The top's hold figure is the core reset's removal in shift mode at
+fast. The clock arrivals above are the same in both of the top's runs. This is the revision's
+sign-off on the working build; part 2 still has the project's own checks, the hand-off and
+the release run.
 
 Failed on the way
 -----------------
@@ -482,10 +513,9 @@ Failed on the way
 What part 2 must close
 ----------------------
 
-- The whole sign-off of both revision configurations, the project's checks (offsets on
-  sign-off's parasitics, targets, flat timing), the hand-off views in ``build/handoff_lp``
-  and the release; the clock arrivals at the top's ports from that sign-off, in place of
-  the first run's in the integration notes.
+- The project's checks on the revision (offsets on sign-off's parasitics, targets, flat
+  timing), the revision in ``make signoff``, the hand-off views in ``build/handoff_lp``
+  and the release run.
 - The core reset's removal in shift mode at fast: +0.039 ns on the flow's extraction,
   +0.091 ns in sign-off's preview.
 - The top's 55 gcell edges into the router's reserve, and its clock spread of 0.38 ns.

@@ -42,3 +42,5 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 41,18_lp_routed.rst,16fa22a,dsc_top_lp,global_route,0.707,0,0.100,0 (283 then 55 edges into the adjustment's reserve),,231815,"low-power revision, 8 new gates; shift-mode hold at fast -0.198 ns before the repair in 7_eco"
 42,18_lp_routed.rst,16fa22a,dsc_lane_lp,routed,0.640,0,0.076,,0,289804,"sign-off power 13.03 mW (goal 15.97; release 1.3: 18.80); SRAM offsets 1.042 to 1.067 ns; preview of slack, clocks, electrical: PASS"
 43,18_lp_routed.rst,16fa22a,dsc_top_lp,routed,1.005,0,0.135,,0,236645,"sign-off power 55.49 mW with four revised lanes (goal 68.75; release 1.3: 80.89); hold cells 2.52%; preview of slack, clocks, electrical: PASS"
+44,18_lp_routed.rst,77a415a,dsc_lane_lp,signoff,0.771,0,0.119,,0,289803,"build made from empty; signoff run --record: SIGNOFF PASS, 31 checks; power 13.03 mW; the revision's figures recorded"
+45,18_lp_routed.rst,77a415a,dsc_top_lp,signoff,1.019,0,0.091,,0,236645,"build made from empty; signoff run --record: SIGNOFF PASS, 32 checks; power 55.49 mW; hold is the core reset's shift-mode removal at fast"
