@@ -489,8 +489,9 @@ low-power revision) was reviewed before any work by an engineer who had no part
 in it, from the requirements, the plan, the released project and a sign-off power
 report of release 1.3's lane and top with its activity. Nothing was laid out. The
 runs named in the last column are described in run record *Release 1.5, part 1:
-the low-power revision through routing*; rows whose check needs the revision's
-whole sign-off are covered in part by that run and in full only by part 2.
+the low-power revision through routing*, whose section Whole sign-off gives
+SIGNOFF PASS for both revision configurations; the project's own checks on
+sign-off's parasitics come with part 2.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +511,8 @@ whole sign-off are covered in part by that run and in full only by part 2.
      - Leaves keep at most 8 loads, and a gate over 8 registers drives leaf
        buffers below it. No saving is counted from the cluster size.
      - the gates' subtrees in the run record (every gate drives one buffer, the
-       largest leaf 8 loads); ``electrical`` of both revision configurations in
-       part 2
+       largest leaf 8 loads); ``electrical`` of both revision configurations
+       (PASS in their whole sign-off)
    * - L2
      - The plan said a gate leads its registers by its own delay. The snapshot
        gate leads by 0.78 ns at slow, 0.32 ns of it the gate, and an enable taken
@@ -521,7 +522,7 @@ whole sign-off are covered in part by that run and in full only by part 2.
        taken after SRAM read data.
      - ``make gates-lp``: each gate's lead, enable path and gating slack at slow
        and fast in both modes after global route and routed (run record);
-       ``slack`` in part 2
+       ``slack`` of both revision configurations (PASS in their whole sign-off)
    * - L3
      - The plan called the workload full rate. The power run covers 33,332 cycles
        with events on 63%, a drain on 3.1% and an accidental hit on 3.5%, and the

@@ -636,10 +636,10 @@ modes, port budgets, drivers, loads, uncertainties and derates are release 1.3's
 Every gate is open in shift mode, since its test enable is ``scan_en``.
 
 The gates may move the clock arrivals at the top's registers, to which a chip
-balances its other blocks. The first whole sign-off run of the revision's routed
-top (run record *Release 1.5, part 1: the low-power revision through routing*,
-section First whole sign-off runs; not yet a sign-off) gives these mean arrivals,
-with the difference from release 1.3's in brackets; part 2 may still move them.
+balances its other blocks. The whole sign-off of the revision's routed top (run
+record *Release 1.5, part 1: the low-power revision through routing*, section
+Whole sign-off) gives these mean arrivals, with the difference from release 1.3's
+in brackets; they stand until the revision's release.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,9 @@ Its gates are the patch ``eco/lp/01_clock_gates.patch``, applied to a copy after
 the quarter-count patch; releases 1.0 to 1.4 stay as they are. Part 1 took both
 levels through routing at commit 16fa22a, with sign-off's power at 13.03 mW for
 the lane and 55.49 mW for the top (run record *Release 1.5, part 1: the low-power
-revision through routing*). The whole sign-off, the hand-off and the release are
-open.
+revision through routing*). Both revision configurations gave SIGNOFF PASS on a
+build made from empty at commit 77a415a, and their figures are recorded. The
+project's own checks on the revision, the hand-off and the release are open.
 
 
 Release 1.4

@@ -67,10 +67,10 @@ notes*](doc/integration.rst), section Known weaknesses.
 The low-power revision (release 1.5) is open. Both levels are routed with no
 router marker, and sign-off's power on the workload is 13.03 mW for the lane
 (goal 15.97, release 1.3: 18.80) and 55.49 mW for the top with four revised lanes
-(goal 68.75, release 1.3: 80.89). Its locked bench, coverage and mutants pass;
-its whole sign-off, hand-off and release remain. The figures come from commit
-16fa22a, in run record *Release 1.5, part 1: the low-power revision through
-routing*.
+(goal 68.75, release 1.3: 80.89). Both revision configurations gave SIGNOFF PASS
+on a build made from empty at commit 77a415a, which recorded their figures; the
+project's own checks on them, the hand-off and the release remain. The figures
+are in run record *Release 1.5, part 1: the low-power revision through routing*.
 
 ## Building
 
