@@ -466,8 +466,8 @@ Failed on the way
   a second ``sg13g2_buf_16`` in front of the first added 0.1 ns where the first had added
   0.03 ns. The fine steps were then allowed to resize the branch buffers.
 * The hclk synchronisers' branch and sign-off's ``port_skew``, above. A development sign-off
-  run of the top was stopped for it, and the stop by command name also ended a CI run of a
-  helper branch that was running the same configuration; that CI run was repeated and
+  run of the top was stopped for it, and the stop by command name also ended a CI run on
+  another branch that was running the same configuration; that CI run was repeated and
   passed.
 * The first port-by-port comparison of the grade passed on a build made before the reset
   branch change, with -0.014 ns at most, and failed on the final layout with -0.016 ns on
