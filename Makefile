@@ -254,10 +254,13 @@ eco-checks:
 # The sign-off groups need only the sources, so those of both levels, the ECO, the 125 MHz
 # grade and the low-power revision run beside the chain of build steps, one configuration a
 # step, at a pinned number of jobs and threads. The tops' steps take about twice as long as
-# the lanes', so they start first. Each step runs even when one before it failed, keeps its
-# log in build/ci, and the last line counts the verdicts.
-CI_SIGNOFF_JOBS ?= 3
-CI_CHECKS := check-top check-eco check-top-125 check-top-lp check-lane check-lane-125 check-lane-lp
+# the lanes', so they start first and run at 4 jobs, the lanes and the chain at 2: the tops,
+# which end last, then have most of the 15 cores. Each step runs even when one before it
+# failed, keeps its log in build/ci, and the last line counts the verdicts.
+CI_SIGNOFF_JOBS ?= 2
+CI_TOP_SIGNOFF_JOBS ?= 4
+CI_TOP_CHECKS := check-top check-eco check-top-125 check-top-lp
+CI_CHECKS := $(CI_TOP_CHECKS) check-lane check-lane-125 check-lane-lp
 CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
@@ -282,7 +285,7 @@ ci-chain:
 ci-step-%:
 	@echo "=== $* started"
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -j1 SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) $* > $(CI_RESULTS)/$*.log 2>&1; then \
+	if $(MAKE) --no-print-directory -j1 SIGNOFF_JOBS=$(if $(filter $*,$(CI_TOP_CHECKS)),$(CI_TOP_SIGNOFF_JOBS),$(CI_SIGNOFF_JOBS)) $* > $(CI_RESULTS)/$*.log 2>&1; then \
 	  verdict=PASS; \
 	else \
 	  verdict=FAIL; tail -40 $(CI_RESULTS)/$*.log; \
