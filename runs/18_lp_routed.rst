@@ -526,8 +526,11 @@ What part 2 must close
   synthesis. The revision's floorplans follow the netlists and release 1.0's DEFs by
   content, but the 125 MHz grade's follow dates, so ``make layout-125 THREADS=8`` would lay
   out the released levels again too.
-- CI's time is near its aim of 20 minutes. In clean clones with an empty ``HOME`` it took
-  15 min 43 s (commit 8affcf4), 18 min 53 s (30035ef) and 20 min 46 s (9ab68e8) with every
-  sign-off group at 3 jobs, and 19 min 13 s (4e0f7c5) with the tops at 4 jobs and the lanes
-  at 2; the last three used 209 to 219 minutes of CPU. The tops' mutants are the longest
-  steps, at 15 to 20 minutes each.
+- CI's time is at its aim of 20 minutes and over it in two runs of five. In clean clones
+  with an empty ``HOME`` it took 15 min 43 s (commit 8affcf4), 18 min 53 s (30035ef) and
+  20 min 46 s (9ab68e8) with every sign-off group at 3 jobs, and 19 min 13 s (4e0f7c5) and
+  20 min 57 s (ca6e218) with the tops at 4 jobs and the lanes at 2; the last four used 209
+  to 219 minutes of CPU, so the jobs' split changes little. Under full load the machine gave
+  about 12 cores' worth of work (15 busy processes each ran at 81% of the speed of one
+  alone), which puts the run at about 18 minutes at best. The tops' mutants are the longest steps,
+  at 15 to 20 minutes each.

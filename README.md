@@ -83,7 +83,7 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels, on the ECO's patched copy and on the two configurations of the 125 MHz grade and of the low-power revision, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (16 to 21 minutes on 15 cores in a clean clone, 19 minutes at commit 4e0f7c5) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels, on the ECO's patched copy and on the two configurations of the 125 MHz grade and of the low-power revision, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (16 to 21 minutes on 15 cores in a clean clone, 21 minutes at commit ca6e218; over its aim of 20 in two runs of five) |
 | `make layout` | both levels of release 1.0 to routed database, GDS and timing views |
 | `make layout-eco` | release 1.2's ECO on release 1.0's routed top, from the patched copy to GDS |
 | `make layout-125` | both levels of the 125 MHz grade to GDS |
