@@ -2,7 +2,11 @@ Clock gates of the low-power revision, applied to the revision's copy after the
 quarter-count patch. Every gate is a dsc_clock_gate with scan_en as its test
 enable, and each enable is the condition under which its registers load a new
 value, or a superset of it, so the function at the ports is unchanged. Gates of
-registers with a reset also open in reset.
+registers with a reset also open in reset. Where the enable is exactly the
+load condition, the gated registers load on every edge of their gated clock,
+with no branch that repeats the enable. The counter's bank states stay on the
+free clock, since each state waits for one event and a gate open for all of
+them would leave hold branches that never run.
 
 Called for by release 1.3's sign-off power reports on the bench's workload:
 
@@ -21,7 +25,7 @@ the power goes"):
   dsc_lane     u_fifo SRAM port registers  50 registers  0.27 mW  active  0%
   dsc_lane     u_fifo marker queue         36 registers  0.18 mW  active  0%
   dsc_lane     u_fifo item fields         113 registers  0.62 mW  active 63.0%
-  dsc_lane     u_counter held state        22 registers  0.10 mW  active  1.6%
+  dsc_lane     u_counter clear counter     10 registers  0.05 mW  active after reset only
   dsc_top_eco  u_pixel_output data        194 registers  0.94 mW  active  0 to 0.8%
   dsc_top_eco  u_core_access held access   75 registers  0.35 mW  active  0.1 to 1.7%
   dsc_top_eco  u_sequencer.number_q        32 registers  0.14 mW  active  0%
@@ -78,7 +82,7 @@ diff -ruN a/rtl/lane/dsc_accidental.v b/rtl/lane/dsc_accidental.v
 +          count <= 24'd0;
 +        end else if (frame_closed) begin
 +          count <= 24'd0;
-+        end else if (hit && (hit_segment == segment)) begin
++        end else begin
 +          count <= live_incremented;
          end
        end
@@ -139,44 +143,39 @@ diff -ruN a/rtl/lane/dsc_counter.v b/rtl/lane/dsc_counter.v
    input             advance,
    input             exit_event,
    input             exit_marker,
-@@ -124,10 +125,27 @@
+@@ -124,14 +125,30 @@
  
    assign collide = access_event & (access_addr == enter_addr) & (access_tag == enter_tag);
  
-+  // HELD STATE CLOCK
-+  // The clear after reset and the bank states change only while clearing or
-+  // on a marker or drain event. The gate stays open in reset, as the clock
-+  // edges in reset are what clear the registers in a simulation that starts
-+  // with the reset already low.
-+  wire held_enable;
-+  wire held_clock;
++  // CLEAR CLOCK
++  // The clear counter runs only in reset and for the clear after it. The gate
++  // stays open in reset, as the clock edges in reset are what clear the
++  // registers in a simulation that starts with the reset already low.
++  wire clear_enable;
++  wire clear_clock;
 +
-+  assign held_enable = ~reset_n | clearing | marker_pass | access_marker | drain_begin | drain_done;
++  assign clear_enable = ~reset_n | clearing;
 +
-+  dsc_clock_gate u_held_gate (
++  dsc_clock_gate u_clear_gate (
 +    .clk         (clk),
-+    .enable      (held_enable),
++    .enable      (clear_enable),
 +    .test_enable (scan_en),
-+    .gated_clk   (held_clock)
++    .gated_clk   (clear_clock)
 +  );
 +
    // CLEAR AFTER RESET
    reg [8:0] clear_addr;
  
 -  always @(posedge clk or negedge reset_n) begin
-+  always @(posedge held_clock or negedge reset_n) begin
++  always @(posedge clear_clock or negedge reset_n) begin
      if (!reset_n) begin
        clearing <= 1'b1;
        clear_addr <= 9'd0;
-@@ -265,7 +283,7 @@
-   // FRAME CLOSE
-   // The old bank closes as the marker leaves the access stage, at the edge of
-   // the last write that an event ahead of the marker makes.
--  always @(posedge clk or negedge reset_n) begin
-+  always @(posedge held_clock or negedge reset_n) begin
-     if (!reset_n) begin
-       active_tag <= 1'b0;
-       other_state <= FREE;
+-    end else if (clearing) begin
++    end else begin
+       clear_addr <= clear_addr + 9'd1;
+       if (clear_addr == 9'd511) begin
+         clearing <= 1'b0;
 diff -ruN a/rtl/lane/dsc_drain.v b/rtl/lane/dsc_drain.v
 --- a/rtl/lane/dsc_drain.v
 +++ b/rtl/lane/dsc_drain.v
@@ -327,11 +326,30 @@ diff -ruN a/rtl/lane/dsc_event_fifo.v b/rtl/lane/dsc_event_fifo.v
      if (queue_pop && (queue_count == 2'd2)) begin
        queue_position0 <= queue_position1;
        queue_number0 <= queue_number1;
-@@ -253,7 +292,21 @@
+@@ -253,26 +292,38 @@
      end
    end
  
 -  always @(posedge clk) begin
+-    if (advance) begin
+-      item_strip <= source[29:25];
+-      item_strip_above <= {1'b0, source[29:25]} + 6'd1;
+-      item_strip_below <= {1'b0, source[29:25]} - 6'd1;
+-      item_segment <= source[24:22];
+-      item_segment_above <= {1'b0, source[24:22]} + 4'd1;
+-      item_segment_below <= {1'b0, source[24:22]} - 4'd1;
+-      item_bin <= source[21:20];
+-      item_tag <= emit_tag;
+-      item_prompt_low <= prompt_low[19:0];
+-      item_prompt_wrap <= prompt_low[20];
+-      item_delayed_high <= delayed_high;
+-      item_delayed_low <= delayed_low;
+-      item_delayed_wrap <= delayed_wrap;
+-      if (take_queued_marker || take_new_marker) begin
+-        item_time <= {12'd0, marker_number};
+-      end else begin
+-        item_time <= source_time;
+-      end
 +  // The item fields load only with an item. A bubble keeps the fields before
 +  // it, which the window never reads without item_event or item_marker.
 +  wire item_enable;
@@ -347,9 +365,26 @@ diff -ruN a/rtl/lane/dsc_event_fifo.v b/rtl/lane/dsc_event_fifo.v
 +  );
 +
 +  always @(posedge item_clock) begin
-     if (advance) begin
-       item_strip <= source[29:25];
-       item_strip_above <= {1'b0, source[29:25]} + 6'd1;
++    item_strip <= source[29:25];
++    item_strip_above <= {1'b0, source[29:25]} + 6'd1;
++    item_strip_below <= {1'b0, source[29:25]} - 6'd1;
++    item_segment <= source[24:22];
++    item_segment_above <= {1'b0, source[24:22]} + 4'd1;
++    item_segment_below <= {1'b0, source[24:22]} - 4'd1;
++    item_bin <= source[21:20];
++    item_tag <= emit_tag;
++    item_prompt_low <= prompt_low[19:0];
++    item_prompt_wrap <= prompt_low[20];
++    item_delayed_high <= delayed_high;
++    item_delayed_low <= delayed_low;
++    item_delayed_wrap <= delayed_wrap;
++    if (take_queued_marker || take_new_marker) begin
++      item_time <= {12'd0, marker_number};
++    end else begin
++      item_time <= source_time;
+     end
+   end
+ 
 diff -ruN a/rtl/lane/dsc_lane.v b/rtl/lane/dsc_lane.v
 --- a/rtl/lane/dsc_lane.v
 +++ b/rtl/lane/dsc_lane.v
@@ -420,7 +455,7 @@ diff -ruN a/rtl/lane/dsc_window.v b/rtl/lane/dsc_window.v
    generate
      for (entry = 0; entry < DEPTH; entry = entry + 1) begin : raise
        wire [1:0] entry_bin;
-@@ -156,19 +174,25 @@
+@@ -156,22 +174,26 @@
      end
    endgenerate
  
@@ -428,16 +463,16 @@ diff -ruN a/rtl/lane/dsc_window.v b/rtl/lane/dsc_window.v
 +  always @(posedge entries_clock or negedge reset_n) begin
      if (!reset_n) begin
        pending <= {DEPTH{1'b0}};
--      exit_pending <= 1'b0;
-     end else if (advance) begin
-       pending <= {survivor[DEPTH-2:0], 1'b0};
++    end else begin
++      pending <= {survivor[DEPTH-2:0], 1'b0};
 +    end
 +  end
 +
 +  always @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
-+      exit_pending <= 1'b0;
-+    end else if (advance) begin
+       exit_pending <= 1'b0;
+     end else if (advance) begin
+-      pending <= {survivor[DEPTH-2:0], 1'b0};
        exit_pending <= survivor[DEPTH-1];
      end else begin
        exit_pending <= 1'b0;
@@ -445,11 +480,15 @@ diff -ruN a/rtl/lane/dsc_window.v b/rtl/lane/dsc_window.v
    end
  
 -  always @(posedge clk) begin
+-    if (advance) begin
+-      pending_bin <= item_bin;
+-    end
 +  always @(posedge entries_clock) begin
-     if (advance) begin
-       pending_bin <= item_bin;
-     end
-@@ -182,7 +206,7 @@
++    pending_bin <= item_bin;
+   end
+ 
+   assign exit_raise = exit_pending;
+@@ -182,40 +204,36 @@
  
    assign new_distance = any_partner ? {survivor[DEPTH-2:0], 1'b0} : {{(DEPTH-1){1'b0}}, item_event};
  
@@ -458,24 +497,53 @@ diff -ruN a/rtl/lane/dsc_window.v b/rtl/lane/dsc_window.v
      if (!reset_n) begin
        open <= {DEPTH{1'b0}};
        counts <= {DEPTH{1'b0}};
-@@ -194,7 +218,7 @@
+       marker <= {DEPTH{1'b0}};
+-    end else if (advance) begin
++    end else begin
+       open <= {open[DEPTH-2:0] & {(DEPTH-1){~item_marker}}, item_event};
+       counts <= {counts[DEPTH-2:0], item_event & ~any_partner};
+       marker <= {marker[DEPTH-2:0], item_marker};
      end
    end
  
 -  always @(posedge clk) begin
+-    if (advance) begin
+-      strip <= {strip[5*DEPTH-6:0], item_strip};
+-      segment <= {segment[3*DEPTH-4:0], item_segment};
+-      bin <= {raised_bin[2*DEPTH-3:0], item_bin};
+-      time_stamp <= {time_stamp[20*DEPTH-21:0], item_time};
+-      tag <= {tag[DEPTH-2:0], item_tag};
+-    end
 +  always @(posedge entries_clock) begin
-     if (advance) begin
-       strip <= {strip[5*DEPTH-6:0], item_strip};
-       segment <= {segment[3*DEPTH-4:0], item_segment};
-@@ -207,7 +231,7 @@
++    strip <= {strip[5*DEPTH-6:0], item_strip};
++    segment <= {segment[3*DEPTH-4:0], item_segment};
++    bin <= {raised_bin[2*DEPTH-3:0], item_bin};
++    time_stamp <= {time_stamp[20*DEPTH-21:0], item_time};
++    tag <= {tag[DEPTH-2:0], item_tag};
+   end
+ 
    integer target;
    integer step;
  
 -  always @(posedge clk) begin
+-    if (advance) begin
+-      for (step = 0; step < DEPTH; step = step + 1) begin
+-        distance[step] <= new_distance[step];
+-      end
+-      for (target = 1; target < DEPTH; target = target + 1) begin
+-        for (step = 0; step < DEPTH - target; step = step + 1) begin
+-          distance[distance_base(target) + step] <= distance[distance_base(target - 1) + step];
+-        end
 +  always @(posedge entries_clock) begin
-     if (advance) begin
-       for (step = 0; step < DEPTH; step = step + 1) begin
-         distance[step] <= new_distance[step];
++    for (step = 0; step < DEPTH; step = step + 1) begin
++      distance[step] <= new_distance[step];
++    end
++    for (target = 1; target < DEPTH; target = target + 1) begin
++      for (step = 0; step < DEPTH - target; step = step + 1) begin
++        distance[distance_base(target) + step] <= distance[distance_base(target - 1) + step];
+       end
+     end
+   end
 diff -ruN a/rtl/top/dsc_config.v b/rtl/top/dsc_config.v
 --- a/rtl/top/dsc_config.v
 +++ b/rtl/top/dsc_config.v
@@ -541,11 +609,17 @@ diff -ruN a/rtl/top/dsc_core_access.v b/rtl/top/dsc_core_access.v
    input             test_mode,
    input             bus_reset_n,          // hresetn pin, bus clock domain
  
-@@ -207,19 +208,50 @@
+@@ -207,19 +208,48 @@
    end
  
    // HELD ACCESS AND RESPONSE
 -  always @(posedge clk) begin
+-    if ((state == IDLE) & request_sync) begin
+-      address_q <= access_address[9:0];
+-      write_q <= access_write;
+-      data_q <= access_data;
+-      error_q <= 1'b0;
+-    end
 +  // The held access and the read data load only in the states that set them.
 +  wire access_enable;
 +  wire access_clock;
@@ -570,12 +644,9 @@ diff -ruN a/rtl/top/dsc_core_access.v b/rtl/top/dsc_core_access.v
 +  );
 +
 +  always @(posedge access_clock) begin
-     if ((state == IDLE) & request_sync) begin
-       address_q <= access_address[9:0];
-       write_q <= access_write;
-       data_q <= access_data;
--      error_q <= 1'b0;
-     end
++    address_q <= access_address[9:0];
++    write_q <= access_write;
++    data_q <= access_data;
 +  end
 +
 +  always @(posedge response_clock) begin
@@ -605,7 +676,7 @@ diff -ruN a/rtl/top/dsc_pixel_output.v b/rtl/top/dsc_pixel_output.v
  
    // PIXEL WORDS
    input         pixel_valid,
-@@ -50,9 +51,55 @@
+@@ -50,9 +51,53 @@
    assign push = pixel_valid & ~bypass;
    assign queue_head = read_pointer ? queue1 : queue0;
  
@@ -648,12 +719,10 @@ diff -ruN a/rtl/top/dsc_pixel_output.v b/rtl/top/dsc_pixel_output.v
 +  always @(posedge east_clock or negedge rst_n) begin
      if (!rst_n) begin
        east_data_q <= 64'd0;
-+    end else if (east_free) begin
-+      if (~queue_empty) begin
-+        east_data_q <= queue_head[63:0];
-+      end else if (bypass) begin
-+        east_data_q <= pixel_data;
-+      end
++    end else if (~queue_empty) begin
++      east_data_q <= queue_head[63:0];
++    end else begin
++      east_data_q <= pixel_data;
 +    end
 +  end
 +
@@ -662,7 +731,7 @@ diff -ruN a/rtl/top/dsc_pixel_output.v b/rtl/top/dsc_pixel_output.v
        east_valid_q <= 1'b0;
        east_last_q <= 1'b0;
        write_pointer <= 1'b0;
-@@ -62,12 +109,10 @@
+@@ -62,12 +107,10 @@
      end else begin
        if (east_free) begin
          if (~queue_empty) begin
@@ -675,21 +744,26 @@ diff -ruN a/rtl/top/dsc_pixel_output.v b/rtl/top/dsc_pixel_output.v
            east_last_q <= pixel_last;
            east_valid_q <= 1'b1;
          end else begin
-@@ -84,10 +129,13 @@
+@@ -84,13 +127,12 @@
    end
  
    // QUEUE ENTRIES
 -  always @(posedge clk) begin
+-    if (push & ~write_pointer) begin
+-      queue0 <= {pixel_last, pixel_data};
+-    end
+-    if (push & write_pointer) begin
+-      queue1 <= {pixel_last, pixel_data};
+-    end
 +  always @(posedge queue0_clock) begin
-     if (push & ~write_pointer) begin
-       queue0 <= {pixel_last, pixel_data};
-     end
++    queue0 <= {pixel_last, pixel_data};
 +  end
 +
 +  always @(posedge queue1_clock) begin
-     if (push & write_pointer) begin
-       queue1 <= {pixel_last, pixel_data};
-     end
++    queue1 <= {pixel_last, pixel_data};
+   end
+ 
+   // CREDIT
 diff -ruN a/rtl/top/dsc_sequencer.v b/rtl/top/dsc_sequencer.v
 --- a/rtl/top/dsc_sequencer.v
 +++ b/rtl/top/dsc_sequencer.v

@@ -82,10 +82,10 @@ module dsc_duty_lane (input clock);
      u_counter.request_addr, u_counter.request_half, u_counter.request_tag, u_counter.request_number,
      u_counter.access_addr, u_counter.access_half, u_counter.access_tag, u_counter.access_number,
      u_counter.update_addr, u_counter.update_half, u_counter.update_tag})
-  `DUTY_GROUP(counter_held, 22, 1'b1,
-    u_counter.clearing | u_counter.marker_pass | u_counter.access_marker | u_counter.drain_begin | u_counter.drain_done,
-    {u_counter.clearing, u_counter.clear_addr, u_counter.active_tag, u_counter.other_state,
-     u_counter.frame_toggle, u_counter.frame_number})
+  `DUTY_GROUP(counter_clear, 10, 1'b1, u_counter.clearing, {u_counter.clearing, u_counter.clear_addr})
+  `DUTY_GROUP(counter_state, 12, 1'b1,
+    u_counter.marker_pass | u_counter.access_marker | u_counter.drain_begin | u_counter.drain_done,
+    {u_counter.active_tag, u_counter.other_state, u_counter.frame_toggle, u_counter.frame_number})
   `DUTY_GROUP(counter_bank_ports, 40, 1'b1, 1'b1,
     {u_counter.bank_read, u_counter.bank_write, u_counter.bank_count_write, u_counter.bank_read_addr,
      u_counter.bank_write_addr})
