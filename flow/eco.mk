@@ -23,7 +23,7 @@ $(DELTA_SDC): $(TOP_FLOW)/final.odb $(call stamp,$(TOP_SDC)) $(call stamp,$(ECO_
 
 $(BUILD)/synth/dsc_rounding_delta/inputs.md5: $(DELTA_SDC)
 
-$(ECO_FLOW)/6_patch.odb: $(TOP_FLOW)/final.odb $(DELTA_SYNTH) $(call stamp,$(TOP_SDC)) $(call stamp,$(ECO_SCRIPTS)) \
+$(ECO_FLOW)/6_patch.odb: $(TOP_FLOW)/final.odb $(call stamp,$(DELTA_SYNTH)) $(call stamp,$(TOP_SDC)) $(call stamp,$(ECO_SCRIPTS)) \
 		$(call stamp,flow/top_eco/patch.tcl)
 	$(call run_stage,$(eco_env) DELTA_NETLIST=$(DELTA_SYNTH),flow/top_eco/patch.tcl,$(ECO_FLOW)/logs/6_patch.log)
 

@@ -37,6 +37,13 @@ $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $* > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+# Built inputs that a stage reads by content: the synthesized netlists, since the thread count
+# is part of synthesis's stamp and a new count gives the same netlist, and release 1.0's DEFs,
+# which the later grades' floorplans start from. Each is made before its stamp is taken.
+CONTENT_INPUTS := $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_125_SYNTH) $(TOP_125_SYNTH) $(LANE_LP_SYNTH) $(TOP_LP_SYNTH) \
+	$(BUILD)/synth/dsc_rounding_delta/synth.v $(LANE_FLOW)/final.def $(TOP_FLOW)/final.def
+$(foreach input,$(CONTENT_INPUTS),$(eval $(call stamp,$(input)): $(input)))
+
 # A constraint that matches nothing stops the stage as an error would.
 SDC_MISMATCH := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing| is left out)
 
@@ -47,7 +54,7 @@ run_stage = mkdir -p $(dir $(3)) && \
 	{ grep -h -A5 "^stage " $(3) || true; }
 
 # LANE
-$(LANE_FLOW)/1_floorplan.odb: $(LANE_SYNTH) $(call stamp,$(LANE_SDC)) $(call stamp,$(FLOW_COMMON)) $(call stamp,flow/lane/settings.tcl) $(call stamp,flow/lane/floorplan.tcl)
+$(LANE_FLOW)/1_floorplan.odb: $(call stamp,$(LANE_SYNTH)) $(call stamp,$(LANE_SDC)) $(call stamp,$(FLOW_COMMON)) $(call stamp,flow/lane/settings.tcl) $(call stamp,flow/lane/floorplan.tcl)
 	$(call run_stage,$(lane_env),flow/lane/floorplan.tcl,$(LANE_FLOW)/logs/1_floorplan.log)
 
 $(LANE_FLOW)/2_scan.odb: $(LANE_FLOW)/1_floorplan.odb $(call stamp,flow/scan.tcl) $(call stamp,flow/lane/scan.tcl)
@@ -130,7 +137,7 @@ layout-lane: $(LANE_FLOW)/final.def $(LANE_FLOW)/final.gds
 views-lane: $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB)
 
 # TOP
-$(TOP_FLOW)/1_floorplan.odb: $(TOP_SYNTH) $(call stamp,$(TOP_SDC)) $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) \
+$(TOP_FLOW)/1_floorplan.odb: $(call stamp,$(TOP_SYNTH)) $(call stamp,$(TOP_SDC)) $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) \
 		$(call stamp,$(FLOW_COMMON)) $(call stamp,flow/top/settings.tcl) $(call stamp,flow/top/floorplan.tcl)
 	$(call run_stage,$(top_env),flow/top/floorplan.tcl,$(TOP_FLOW)/logs/1_floorplan.log)
 

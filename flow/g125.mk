@@ -19,7 +19,7 @@ lane_125_env = FLOW_DIR=$(G125_FLOW_DIR) DESIGN=dsc_lane RESULTS_DIR=$(LANE_125_
 	NETLIST=$(LANE_125_SYNTH) SDC_FILE=$(LANE_125_SDC) REFERENCE_DEF=$(LANE_FLOW)/final.def
 
 # LANE
-$(LANE_125_FLOW)/1_floorplan.odb: $(LANE_125_SYNTH) $(LANE_FLOW)/final.def $(call stamp,$(LANE_125_SDC)) $(call stamp,$(G125_COMMON)) \
+$(LANE_125_FLOW)/1_floorplan.odb: $(call stamp,$(LANE_125_SYNTH) $(LANE_FLOW)/final.def) $(call stamp,$(LANE_125_SDC)) $(call stamp,$(G125_COMMON)) \
 		$(call stamp,flow/lane/settings.tcl $(G125_FLOW_DIR)/lane/settings.tcl $(G125_FLOW_DIR)/lane/floorplan.tcl)
 	$(call run_stage,$(lane_125_env),$(G125_FLOW_DIR)/lane/floorplan.tcl,$(LANE_125_FLOW)/logs/1_floorplan.log)
 
@@ -124,7 +124,7 @@ top_125_env = FLOW_DIR=$(G125_FLOW_DIR) DESIGN=dsc_top RESULTS_DIR=$(TOP_125_FLO
 	BLOCK_LIBS_SLOW=$(LANE_125_SLOW_LIB) BLOCK_LIBS_FAST=$(LANE_125_FAST_LIB) ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
 	REFERENCE_DEF=$(TOP_FLOW)/final.def
 
-$(TOP_125_FLOW)/1_floorplan.odb: $(TOP_125_SYNTH) $(TOP_FLOW)/final.def $(LANE_125_LEF) $(LANE_125_SLOW_LIB) $(LANE_125_FAST_LIB) \
+$(TOP_125_FLOW)/1_floorplan.odb: $(call stamp,$(TOP_125_SYNTH) $(TOP_FLOW)/final.def) $(LANE_125_LEF) $(LANE_125_SLOW_LIB) $(LANE_125_FAST_LIB) \
 		$(call stamp,$(TOP_125_SDC)) $(call stamp,$(G125_COMMON)) \
 		$(call stamp,flow/top/settings.tcl $(G125_FLOW_DIR)/top/settings.tcl $(G125_FLOW_DIR)/top/floorplan.tcl)
 	$(call run_stage,$(top_125_env),$(G125_FLOW_DIR)/top/floorplan.tcl,$(TOP_125_FLOW)/logs/1_floorplan.log)

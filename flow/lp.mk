@@ -14,18 +14,11 @@ LP_TOP_CTS ?= $(or $(wildcard flow/lp/top/cts.tcl),flow/top/cts.tcl)
 	groups-lp gates-lane-lp gates-top-lp gates-lp groups-lane-lp groups-top-lp picture-lp power-lane-lp power-top-lp \
 	xprop-lp scan-shift-lp
 
-# The floorplans follow the synthesized netlists and release 1.0's DEFs by content, not date.
-# THREADS is part of the synthesis stamps, so a new value redoes synthesis, which by date would
-# redo release 1.0's layout and the revision's. A released DEF that is missing is still built.
-reference_def = $(if $(wildcard $(1)),$(call stamp,$(1)),$(1))
-$(call stamp,$(LANE_LP_SYNTH)): $(LANE_LP_SYNTH)
-$(call stamp,$(TOP_LP_SYNTH)): $(TOP_LP_SYNTH)
-
 lane_lp_env = FLOW_DIR=$(G125_FLOW_DIR) DESIGN=dsc_lane RESULTS_DIR=$(LANE_LP_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(LANE_LP_SYNTH) SDC_FILE=$(LANE_SDC) REFERENCE_DEF=$(LANE_FLOW)/final.def
 
 # LANE
-$(LANE_LP_FLOW)/1_floorplan.odb: $(call stamp,$(LANE_LP_SYNTH)) $(call reference_def,$(LANE_FLOW)/final.def) \
+$(LANE_LP_FLOW)/1_floorplan.odb: $(call stamp,$(LANE_LP_SYNTH)) $(call stamp,$(LANE_FLOW)/final.def) \
 		$(call stamp,$(LANE_SDC)) $(call stamp,$(G125_COMMON)) \
 		$(call stamp,flow/lane/settings.tcl $(G125_FLOW_DIR)/lane/settings.tcl $(G125_FLOW_DIR)/lane/floorplan.tcl)
 	$(call run_stage,$(lane_lp_env),$(G125_FLOW_DIR)/lane/floorplan.tcl,$(LANE_LP_FLOW)/logs/1_floorplan.log)
@@ -104,7 +97,7 @@ top_lp_env = FLOW_DIR=$(G125_FLOW_DIR) DESIGN=dsc_top RESULTS_DIR=$(TOP_LP_FLOW)
 	BLOCK_LIBS_SLOW=$(LANE_LP_SLOW_LIB) BLOCK_LIBS_FAST=$(LANE_LP_FAST_LIB) ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
 	REFERENCE_DEF=$(TOP_FLOW)/final.def
 
-$(TOP_LP_FLOW)/1_floorplan.odb: $(call stamp,$(TOP_LP_SYNTH)) $(call reference_def,$(TOP_FLOW)/final.def) \
+$(TOP_LP_FLOW)/1_floorplan.odb: $(call stamp,$(TOP_LP_SYNTH)) $(call stamp,$(TOP_FLOW)/final.def) \
 		$(LANE_LP_LEF) $(LANE_LP_SLOW_LIB) $(LANE_LP_FAST_LIB) $(call stamp,$(TOP_SDC)) $(call stamp,$(G125_COMMON)) \
 		$(call stamp,flow/top/settings.tcl $(G125_FLOW_DIR)/top/settings.tcl $(G125_FLOW_DIR)/top/floorplan.tcl)
 	$(call run_stage,$(top_lp_env),$(G125_FLOW_DIR)/top/floorplan.tcl,$(TOP_LP_FLOW)/logs/1_floorplan.log)
