@@ -213,10 +213,11 @@ early-top: $(TOP_EARLY_DATABASE) $(TOP_EARLY_VIEWS)
 SIGNOFF_FLAGS ?=
 
 # Whole runs, each lane before its tops, since a top's check of its levels reads the lane's
-# verdict: the 115.2 MHz lane, release 1.0's top and the ECO of release 1.2 on it, then the
-# 125 MHz grade's lane and top. The project's own checks follow for every top: the targets
-# that sign-off does not measure, the scan shift through every chain and the reset X check.
-signoff: synth layout views-lane layout-eco synth-125 layout-125
+# verdict: the 115.2 MHz lane, release 1.0's top and the ECO of release 1.2 on it, the
+# 125 MHz grade's lane and top, then the low-power revision's. The project's own checks
+# follow for every top: the targets that sign-off does not measure, the scan shift through
+# every chain and the reset X check.
+signoff: synth layout views-lane layout-eco synth-125 layout-125 synth-lp layout-lp
 	@echo "signoff: layout done $$(date +%T), $(THREADS) threads"
 	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: dsc_lane done $$(date +%T), $(SIGNOFF_JOBS) jobs"
@@ -228,12 +229,18 @@ signoff: synth layout views-lane layout-eco synth-125 layout-125
 	@echo "signoff: dsc_lane_125 done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: dsc_top_125 done $$(date +%T), $(SIGNOFF_JOBS) jobs"
+	signoff run signoff/lp/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: dsc_lane_lp done $$(date +%T), $(SIGNOFF_JOBS) jobs"
+	signoff run signoff/lp/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: dsc_top_lp done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top
 	@echo "signoff: project checks of release 1.0 done $$(date +%T)"
 	$(MAKE) --no-print-directory -k eco-checks
 	@echo "signoff: project checks of the ECO done $$(date +%T)"
 	$(MAKE) --no-print-directory -k g125-checks
 	@echo "signoff: project checks of the 125 MHz grade done $$(date +%T)"
+	$(MAKE) --no-print-directory -k lp-checks
+	@echo "signoff: project checks of the low-power revision done $$(date +%T)"
 
 # The same checks on the ECO's top, with the 1.0 lanes. The chains keep the lengths that
 # release 1.0 stitched, but for those that the ECO stage lengthened, and the reset X check

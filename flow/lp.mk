@@ -12,7 +12,7 @@ LP_TOP_CTS ?= $(or $(wildcard flow/lp/top/cts.tcl),flow/top/cts.tcl)
 .PHONY: place-lane-lp route-lane-lp layout-lane-lp views-lane-lp place-top-lp route-top-lp layout-top-lp layout-lp \
 	check-floorplan-lane-lp check-floorplan-top-lp check-floorplan-lp early-lane-lp early-top-lp \
 	groups-lp gates-lane-lp gates-top-lp gates-lp groups-lane-lp groups-top-lp picture-lp power-lane-lp power-top-lp \
-	xprop-lp scan-shift-lp
+	xprop-lp scan-shift-lp lp-checks
 
 lane_lp_env = FLOW_DIR=$(G125_FLOW_DIR) DESIGN=dsc_lane RESULTS_DIR=$(LANE_LP_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(LANE_LP_SYNTH) SDC_FILE=$(LANE_SDC) REFERENCE_DEF=$(LANE_FLOW)/final.def
@@ -232,3 +232,18 @@ scan-shift-lp: $(LANE_LP_FLOW)/final.v $(TOP_LP_FLOW)/final.v
 	  LANE_CHAIN_LOG=$(LANE_LP_FLOW)/logs/4_place.log TOP_CHAIN_LOGS=$(TOP_LP_FLOW)/logs/4_place.log \
 	  LANE_SCAN_NETLIST=$(LANE_LP_FLOW)/final.v TOP_SCAN_NETLIST=$(TOP_LP_FLOW)/final.v \
 	  SCAN_BUILD=$(TEST_BUILD)/scan_lp
+
+# PROJECT CHECKS
+# The released levels' target checks on the revision's layouts and sign-off runs, with the
+# released constraints, then its floorplan check, scan shift and reset X check.
+LANE_LP_SIGNOFF := $(BUILD)/signoff/dsc_lane_lp
+TOP_LP_SIGNOFF := $(BUILD)/signoff/dsc_top_lp
+
+lp-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-targets LANE_SIGNOFF=$(LANE_LP_SIGNOFF) TOP_SIGNOFF=$(TOP_LP_SIGNOFF) \
+	  CHECK_LANE_FLOW=$(LANE_LP_FLOW) CHECK_TOP_FLOW=$(TOP_LP_FLOW) CHECKS_BUILD=$(CHECKS_BUILD)/lp || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-lp || status=1; \
+	$(MAKE) --no-print-directory scan-shift-lp || status=1; \
+	$(MAKE) --no-print-directory xprop-lp || status=1; \
+	exit $$status
