@@ -3,7 +3,7 @@ THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco synth-125 synth-lp eco-src g125-src lp-src check-125 check-lane-125 check-top-125 \
+.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco synth-125 synth-lp eco-src g125-src lp-src check-125 check-lane-125 check-top-125 check-top-125-ci test-same-design \
 	check-lp check-lane-lp check-top-lp equiv-lane equiv-lane-placed check-design check-lane check-top check-eco eco-checks \
 	early early-lane early-top clean FORCE
 
@@ -197,6 +197,38 @@ check-lane-125: $(G125_DESIGN)
 check-top-125: $(G125_DESIGN)
 	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(G125_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_125
 
+# The grade's top names the ECO'd top's RTL, bench, model and bench runs byte for byte, at
+# another period, so its mutants repeat those of the ECO on the same code. CI checks that
+# at every landing and then leaves the grade's top mutants to make signoff; without the
+# match they run here too. The grade's lane is tested through the ECO'd top and its model,
+# which release 1.0's lane is not, so its mutants always run.
+check-top-125-ci: $(G125_DESIGN) $(ECO_DESIGN)
+	@if python3 designs/same_design.py $(G125_DESIGN) $(ECO_DESIGN); then \
+	  groups=$(subst $(comma)mutants,,$(G125_GROUPS)); else groups=$(G125_GROUPS); fi; \
+	echo "check-top-125-ci: groups $$groups"; \
+	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) --only $$groups --out $(BUILD)/signoff/ci/dsc_top_125
+
+# The match must refuse a description whose RTL differs by one line, or whose bench runs
+# another test.
+SAME_BUILD := $(BUILD)/tests/same_design
+SAME_SPOILED := $(ECO_SRC)/rtl/top/dsc_pixel_output.v
+
+test-same-design: $(G125_DESIGN) $(ECO_DESIGN)
+	@rm -rf $(SAME_BUILD) && mkdir -p $(SAME_BUILD)
+	@sed '$$a // spoiled' $(SAME_SPOILED) > $(SAME_BUILD)/dsc_pixel_output.v
+	@sed 's|$(SAME_SPOILED)|$(SAME_BUILD)/dsc_pixel_output.v|' $(ECO_DESIGN) > $(SAME_BUILD)/rtl.json
+	@sed 's|+test=scatter|+test=workload|' $(ECO_DESIGN) > $(SAME_BUILD)/runs.json
+	@for case in rtl:differs runs:"bench runs"; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  if python3 designs/same_design.py $(G125_DESIGN) $(SAME_BUILD)/$$name.json > $(SAME_BUILD)/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the match passed it"; exit 1; \
+	  elif ! grep -q "$$expect" $(SAME_BUILD)/$$name.log; then \
+	    echo "FAIL $$name: refused, but without '$$expect'"; cat $(SAME_BUILD)/$$name.log; exit 1; \
+	  else \
+	    echo "ok   $$name: $$(head -1 $(SAME_BUILD)/$$name.log)"; \
+	  fi; \
+	done
+
 check-lp: check-lane-lp check-top-lp
 check-lane-lp: $(LP_DESIGN)
 	signoff run signoff/lp/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_lane_lp
@@ -266,9 +298,10 @@ eco-checks:
 # failed, keeps its log in build/ci, and the last line counts the verdicts.
 CI_SIGNOFF_JOBS ?= 2
 CI_TOP_SIGNOFF_JOBS ?= 4
-CI_TOP_CHECKS := check-top check-eco check-top-125 check-top-lp
+CI_TOP_CHECKS := check-top check-eco check-top-125-ci check-top-lp
 CI_CHECKS := $(CI_TOP_CHECKS) check-lane check-lane-125 check-lane-lp
-CI_CHAIN := synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift test-scan-shift
+CI_CHAIN := test-same-design synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift \
+	test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
 ci:
