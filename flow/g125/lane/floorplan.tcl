@@ -31,12 +31,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The outline is release 1.0's, so utilisation is an outcome: the synthesis is
-# revisited, not the floorplan, when it leaves 52 +- 1%.
+# The outline is release 1.0's, so utilisation is an outcome. Above 52 +- 1% the
+# synthesis is revisited, not the floorplan. Below it the cells fit with room to
+# spare, so the stage goes on and the floorplan check reports the miss.
 set measured [expr {($cell_area + $macro_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilisation %.1f%%" $cell_area $macro_area [expr {100.0 * $measured}]]
-if {abs($measured - $utilisation) > 0.01} {
-  error [format "floorplan: utilisation %.1f%% leaves %.0f +- 1%%" [expr {100.0 * $measured}] [expr {100.0 * $utilisation}]]
+if {$measured - $utilisation > 0.01} {
+  error [format "floorplan: utilisation %.1f%% is over %.0f +- 1%%" [expr {100.0 * $measured}] [expr {100.0 * $utilisation}]]
+}
+if {$utilisation - $measured > 0.01} {
+  puts [format "floorplan: utilisation %.1f%% is under %.0f +- 1%%, which the floorplan check reports" \
+    [expr {100.0 * $measured}] [expr {100.0 * $utilisation}]]
 }
 
 # KEEP-OUTS
