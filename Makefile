@@ -241,8 +241,10 @@ early-lane: $(LANE_EARLY_DATABASE)
 early-top: $(TOP_EARLY_DATABASE) $(TOP_EARLY_VIEWS)
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_DATABASE)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures, and
+# LP_SIGNOFF_FLAGS=--record renews the low-power revision's rows alone.
 SIGNOFF_FLAGS ?=
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Whole runs, each lane before its tops, since a top's check of its levels reads the lane's
 # verdict: the 115.2 MHz lane, release 1.0's top and the ECO of release 1.2 on it, the
@@ -261,9 +263,9 @@ signoff: synth layout views-lane layout-eco synth-125 layout-125 synth-lp layout
 	@echo "signoff: dsc_lane_125 done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: dsc_top_125 done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/lp/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/lp/dsc_lane.toml -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS)
 	@echo "signoff: dsc_lane_lp done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/lp/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/lp/dsc_top.toml -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS)
 	@echo "signoff: dsc_top_lp done $$(date +%T), $(SIGNOFF_JOBS) jobs"
 	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top
 	@echo "signoff: project checks of release 1.0 done $$(date +%T)"
