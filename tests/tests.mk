@@ -1,5 +1,6 @@
 # SIMULATION TESTS
-.PHONY: scan-shift scan-shift-lane scan-shift-top xprop-top test-scan-shift test-xprop duty-table
+.PHONY: scan-shift scan-shift-lane scan-shift-top xprop-top test-scan-shift test-xprop duty-table full-rate \
+	test-full-rate
 
 TEST_BUILD := $(BUILD)/tests
 comma := ,
@@ -119,3 +120,28 @@ duty-table: $(ECO_DESIGN) tests/power/duty.sv tests/power/duty_table.py $(CELL_M
 	$(DUTY_TABLE) --level top --scope dsc_tb.dut.u_duty --netlist $(BUILD)/flow/dsc_top_eco/final.v \
 	  --power $(BUILD)/signoff/dsc_top_eco/power/instances.tsv > $(DUTY_BUILD)/top.txt
 	@for level in lane top; do echo "$$level: $$(tail -n 1 $(DUTY_BUILD)/$$level.txt)"; done
+
+# POWER AT FULL EVENT RATE
+# The revision's lane and top with an event on every cycle, estimated from the committed duty
+# table and power by part. FULL_RATE_FROM=build reads sign-off's power reports of the
+# revision in the build instead, each with its power/instances.tsv.
+FULL_RATE = python3 tests/power/full_rate.py --lane-config signoff/lp/dsc_lane.toml --top-config signoff/lp/dsc_top.toml
+FULL_RATE_DUTY ?= runs/excerpts/lp_duty.txt
+ifeq ($(FULL_RATE_FROM),build)
+FULL_RATE_POWER = --lane-report $(LANE_LP_POWER)/report.json --top-report $(BUILD)/signoff/power/dsc_top_lp/report.json
+else
+FULL_RATE_POWER = --parts runs/excerpts/lp_power.txt
+endif
+
+full-rate: tests/power/full_rate.py tests/power/power_parts.py
+	@$(FULL_RATE) $(foreach table,$(FULL_RATE_DUTY),--duty $(table)) $(FULL_RATE_POWER)
+
+# A duty figure cut short, and a power report that is not there.
+test-full-rate: tests/power/full_rate.py runs/excerpts/lp_duty.txt runs/excerpts/lp_power.txt
+	@mkdir -p $(TEST_BUILD)/full_rate
+	@sed 's/ 63\.1% / 63.% /' runs/excerpts/lp_duty.txt > $(TEST_BUILD)/full_rate/cut_duty.txt
+	@$(call expect_failure,cut_duty,not a duty table row,$(TEST_BUILD)/full_rate/cut_duty.log,\
+	  $(FULL_RATE) --duty $(TEST_BUILD)/full_rate/cut_duty.txt --parts runs/excerpts/lp_power.txt > $(TEST_BUILD)/full_rate/cut_duty.log 2>&1)
+	@$(call expect_failure,no_report,full_rate: no ,$(TEST_BUILD)/full_rate/no_report.log,\
+	  $(FULL_RATE) --duty runs/excerpts/lp_duty.txt --lane-report $(TEST_BUILD)/full_rate/none/report.json \
+	  --top-report $(TEST_BUILD)/full_rate/none/report.json > $(TEST_BUILD)/full_rate/no_report.log 2>&1)
