@@ -1,10 +1,11 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_125 := $(BUILD)/handoff_125
+HANDOFF_LP := $(BUILD)/handoff_lp
 HANDOFF_LEVELS := dsc_lane dsc_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: views-top views-eco views-top-125 handoff-views check-handoff test-check-handoff view-sessions
+.PHONY: views-top views-eco views-top-125 views-top-lp handoff-views check-handoff test-check-handoff view-sessions
 
 # CI runs the integrator's check of release 1.3 and its bad cases.
 CI_HANDOFF := check-handoff-115 test-check-handoff-115
@@ -12,8 +13,9 @@ CI_HANDOFF := check-handoff-115 test-check-handoff-115
 # GRADES
 # Each grade has a hand-off folder of its own. Release 1.3 is the 115.2 MHz grade: release
 # 1.2's layout, the lane of release 1.0 and the top after the rounding ECO. Release 1.4 is
-# the 125 MHz grade, whose top holds the patched RTL and is no ECO.
-HANDOFF_GRADES := 115 125
+# the 125 MHz grade, whose top holds the patched RTL and is no ECO. Release 1.5 is the
+# low-power revision of the 115.2 MHz grade, both levels built again with clock gates.
+HANDOFF_GRADES := 115 125 lp
 
 handoff_folder_115 := $(HANDOFF)
 handoff_release_115 := 1.3
@@ -35,6 +37,16 @@ handoff_flow_125_dsc_top = $(TOP_125_FLOW)
 handoff_env_125_dsc_lane = $(lane_125_env)
 handoff_env_125_dsc_top = $(top_125_env) BLOCK_LIBS_TYP=$(LANE_125_TYP_LIB)
 
+handoff_folder_lp := $(HANDOFF_LP)
+handoff_release_lp := 1.5
+handoff_title_lp := hand-off file of the low-power revision (release 1.5, clock gates)
+handoff_layout_lp := layout-lp
+handoff_sdc_lp := constraints
+handoff_flow_lp_dsc_lane := $(lp_lane_folder)
+handoff_flow_lp_dsc_top := $(lp_top_folder)
+handoff_env_lp_dsc_lane = $(lane_lp_env)
+handoff_env_lp_dsc_top = $(top_lp_env) BLOCK_LIBS_TYP=$(LANE_LP_TYP_LIB)
+
 # COMMIT
 # The commit goes into the copies of the constraints and the manifest. Its stamp
 # changes with it, so a new commit writes the copies again.
@@ -48,10 +60,11 @@ $(STAMPS)/handoff_commit.txt: FORCE
 
 # FLOW'S TOP VIEWS
 # The flow's functional views of release 1.0's top and of the ECO's, as releases 1.0 to 1.2
-# handed them off, and of the 125 MHz grade's top. The lane's are written in flow/flow.mk
-# and flow/g125.mk, since the top's layout reads them. Each corner's Liberty comes from a
-# session of its own, on the grounded parasitics of flow/spef.tcl; the slow session also
-# writes the abstract, which the hand-off keeps.
+# handed them off, and of the tops of the 125 MHz grade and the low-power revision. The
+# lane's are written in flow/flow.mk, flow/g125.mk and flow/lp.mk, since the top's layout
+# reads them. Each corner's Liberty comes from a session of its own, on the grounded
+# parasitics of flow/spef.tcl; the slow session also writes the abstract, which the
+# hand-off keeps.
 # top_views FLOW, ENVIRONMENT, CONSTRAINTS, LANE FLOW
 define top_views
 $(1)/parasitics/$(spef_name_typ).spef: $(1)/final.odb $(call stamp,flow/spef.tcl)
@@ -74,13 +87,16 @@ endef
 $(eval $(call top_views,$(TOP_FLOW),$$(top_env),$(TOP_SDC),$(LANE_FLOW)))
 $(eval $(call top_views,$(ECO_FLOW),$$(eco_env),$(TOP_SDC),$(LANE_FLOW)))
 $(eval $(call top_views,$(TOP_125_FLOW),$$(top_125_env),$(TOP_125_SDC),$(LANE_125_FLOW)))
+$(eval $(call top_views,$(lp_top_folder),$$(top_lp_env),$(TOP_SDC),$(lp_lane_folder)))
 
 TOP_LEF := $(TOP_FLOW)/views/dsc_top.lef
 ECO_LEF := $(ECO_FLOW)/views/dsc_top.lef
 TOP_125_LEF := $(TOP_125_FLOW)/views/dsc_top.lef
+TOP_LP_LEF := $(lp_top_folder)/views/dsc_top.lef
 views-top: $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FLOW)/views/dsc_top_$(corner).lib)
 views-eco: $(ECO_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(ECO_FLOW)/views/dsc_top_$(corner).lib)
 views-top-125: $(TOP_125_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_125_FLOW)/views/dsc_top_$(corner).lib)
+views-top-lp: $(TOP_LP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(lp_top_folder)/views/dsc_top_$(corner).lib)
 
 # HAND-OFF VIEWS
 # The hand-off views are written apart from the flow's, which the top's layout and
@@ -155,8 +171,14 @@ $(foreach grade,$(HANDOFF_GRADES),$(eval handoff-$(grade): $(handoff_layout_$(gr
 	$(handoff_flow_$(grade)_dsc_top)/views/dsc_top.lef $(call handoff_views_of,$(grade)) $(call handoff_spefs_of,$(grade)) \
 	$(call handoff_sdcs_of,$(grade))))
 
-.PHONY: $(addprefix handoff-,$(HANDOFF_GRADES))
+.PHONY: $(addprefix handoff-,$(HANDOFF_GRADES)) lp-folders
 handoff: $(addprefix handoff-,$(HANDOFF_GRADES))
+
+handoff-lp: lp-folders
+
+lp-folders:
+	@test "$(lp_lane_folder) $(lp_top_folder)" = "$(LANE_LP_FLOW) $(TOP_LP_FLOW)" || \
+	  { echo "handoff: the revision's folders $(lp_lane_folder) $(lp_top_folder) are not flow/lp.mk's"; exit 1; }
 
 $(addprefix handoff-,$(HANDOFF_GRADES)): handoff-%: $(call stamp,flow/handoff_readme.py)
 	rm -rf $(handoff_folder_$*)
@@ -178,6 +200,7 @@ $(addprefix handoff-,$(HANDOFF_GRADES)): handoff-%: $(call stamp,flow/handoff_re
 INTEGRATION_BUILD := $(BUILD)/tests/integration
 integration_build_115 := $(INTEGRATION_BUILD)
 integration_build_125 := $(BUILD)/tests/integration_125
+integration_build_lp := $(BUILD)/tests/integration_lp
 INTEGRATION_HANDOFF ?= $(HANDOFF)
 INTEGRATION_SDC_DIR ?= $(INTEGRATION_HANDOFF)/dsc_top
 INTEGRATION_LIBERTY_DIR ?= $(INTEGRATION_HANDOFF)/dsc_top

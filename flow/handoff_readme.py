@@ -69,6 +69,10 @@ def clock_latency(level, mode, corner):
     return found
 
 
+def clock_gates(level):
+    return len(re.findall(r"^\s*sg13g2_slgcp_\d+ ", read("%s/%s.v" % (level, level)), re.M))
+
+
 def wire_corrections(level, mode, corner):
     text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
     found = {}
@@ -119,6 +123,29 @@ elif args.release == "1.4":
     say("ports, modes and port budgets in ns are release 1.3's, so it is a drop-in for release 1.3.")
     say("Every bound of one clk_core period, the reset pins' and the crossings', is %.3f ns." % core)
     say("The views, parasitics and constraints are written as for release 1.3.")
+    say("")
+elif args.release == "1.5":
+    periods = clock_periods()
+    core = periods["clk_core"]
+    gates = {level: clock_gates(level) for level in ("dsc_lane", "dsc_top")}
+    if not all(gates.values()):
+        sys.exit("handoff_readme: no clock gate in the netlist of %s" % " or ".join(level for level in gates if not gates[level]))
+    say("Release %s, the low-power revision of the %.1f MHz grade, built by 'make handoff' from" % (args.release, 1000 / core))
+    say("commit %s. MANIFEST holds the sha256 of every file; 'grep -v \"^#\" MANIFEST | sha256sum -c'" % args.commit)
+    say("checks them.")
+    say("")
+    say("clk_core runs at %.3f ns, hclk at %.1f ns and clk_scan at %.1f ns in shift mode." % (
+        core, periods["hclk"], periods["clk_scan"]))
+    say("The revision is release 1.2's function with clock gates on the register groups that are")
+    say("idle on most cycles. Both levels were built again from that RTL, so the top is no ECO. The")
+    say("revision keeps release 1.0's die, pin shapes and pin order at both levels, and its ports,")
+    say("modes, constraints and port budgets are release 1.3's, so it is a drop-in for release 1.3.")
+    say("The netlists hold the clock gates as sg13g2_slgcp cells, %d in dsc_lane.v and %d in" % (
+        gates["dsc_lane"], gates["dsc_top"]))
+    say("dsc_top.v, the gates that release 1.3 already had among them. Every gate has scan_en as its")
+    say("test enable and is open in shift mode. The gates move the clock arrivals at the")
+    say("registers, so the views' clock latency and the budgets' reference in the constraint copies")
+    say("are the revision's own. The views, parasitics and constraints are written as for release 1.3.")
     say("")
 else:
     sys.exit("handoff_readme: no description of release %s" % args.release)

@@ -1,8 +1,9 @@
 # COUPLED PARASITICS
 # Release 1.3 hands off the lane's and the ECO'd top's parasitics with the couplings of the
-# kit's extraction rules, and the 125 MHz grade those of its own two levels. They are written
-# under handoff/parasitics of each level, apart from the grounded files that the views are
-# timed with, so that the views and the top's layout stay as they are.
+# kit's extraction rules, and the 125 MHz grade and the low-power revision those of their own
+# two levels. They are written under handoff/parasitics of each level, apart from the
+# grounded files that the views are timed with, so that the views and the top's layout stay
+# as they are.
 KIT_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 COUPLED_CORNERS := typ slow fast
 CAPACITANCE_REPORT := $(BUILD)/handoff_capacitance.txt
@@ -24,6 +25,13 @@ $(eval $(call coupled_spef,$(LANE_FLOW),$$(lane_env)))
 $(eval $(call coupled_spef,$(ECO_FLOW),$$(eco_env)))
 $(eval $(call coupled_spef,$(LANE_125_FLOW),$$(lane_125_env)))
 $(eval $(call coupled_spef,$(TOP_125_FLOW),$$(top_125_env)))
+
+# flow/lp.mk is read after this file, so the revision's folders are named here as that file
+# names them. flow/handoff.mk stops the revision's hand-off if the two differ.
+lp_lane_folder := $(FLOW_BUILD)/dsc_lane_lp
+lp_top_folder := $(FLOW_BUILD)/dsc_top_lp
+$(eval $(call coupled_spef,$(lp_lane_folder),$$(lane_lp_env)))
+$(eval $(call coupled_spef,$(lp_top_folder),$$(top_lp_env)))
 
 handoff-spef: $(call coupled_spefs,$(LANE_FLOW)) $(call coupled_spefs,$(ECO_FLOW))
 
