@@ -272,6 +272,10 @@ test-check-handoff: $(addprefix test-check-handoff-,$(HANDOFF_GRADES))
 $(foreach grade,$(HANDOFF_GRADES),$(eval test-check-handoff-$(grade): \
 	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_flow_$(grade)_dsc_top)/views/dsc_top_$(corner).lib)))
 
+# A check named on the same command line runs first, since the cases read its flat timing
+# and under -j they would otherwise start beside it.
+$(foreach grade,$(HANDOFF_GRADES),$(eval test-check-handoff-$(grade): $(filter check-handoff check-handoff-$(grade),$(MAKECMDGOALS))))
+
 $(addprefix test-check-handoff-,$(HANDOFF_GRADES)): test-check-handoff-%: handoff-%
 	@echo "test-check-handoff: release $(handoff_release_$*) in $(handoff_folder_$*)"
 	@for log in $(call integration_flat_logs,$*); do \
