@@ -90,7 +90,6 @@ include tools/sim.mk
 include flow/flow.mk
 include tests/tests.mk
 include checks/checks.mk
-include flow/lp.mk
 
 # PATCHED COPY
 # Rebuilt when the content of the committed RTL, bench or patches changes. A patch that does

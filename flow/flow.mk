@@ -222,6 +222,9 @@ include flow/eco.mk
 # RELEASE 1.4
 include flow/g125.mk
 
+# RELEASE 1.5
+include flow/lp.mk
+
 
 # HAND-OFF VIEWS
 # The coupled parasitics and the views of both levels for chip integration are built by

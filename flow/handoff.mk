@@ -42,8 +42,8 @@ handoff_release_lp := 1.5
 handoff_title_lp := hand-off file of the low-power revision (release 1.5, clock gates)
 handoff_layout_lp := layout-lp
 handoff_sdc_lp := constraints
-handoff_flow_lp_dsc_lane := $(lp_lane_folder)
-handoff_flow_lp_dsc_top := $(lp_top_folder)
+handoff_flow_lp_dsc_lane := $(LANE_LP_FLOW)
+handoff_flow_lp_dsc_top := $(TOP_LP_FLOW)
 handoff_env_lp_dsc_lane = $(lane_lp_env)
 handoff_env_lp_dsc_top = $(top_lp_env) BLOCK_LIBS_TYP=$(LANE_LP_TYP_LIB)
 
@@ -87,16 +87,16 @@ endef
 $(eval $(call top_views,$(TOP_FLOW),$$(top_env),$(TOP_SDC),$(LANE_FLOW)))
 $(eval $(call top_views,$(ECO_FLOW),$$(eco_env),$(TOP_SDC),$(LANE_FLOW)))
 $(eval $(call top_views,$(TOP_125_FLOW),$$(top_125_env),$(TOP_125_SDC),$(LANE_125_FLOW)))
-$(eval $(call top_views,$(lp_top_folder),$$(top_lp_env),$(TOP_SDC),$(lp_lane_folder)))
+$(eval $(call top_views,$(TOP_LP_FLOW),$$(top_lp_env),$(TOP_SDC),$(LANE_LP_FLOW)))
 
 TOP_LEF := $(TOP_FLOW)/views/dsc_top.lef
 ECO_LEF := $(ECO_FLOW)/views/dsc_top.lef
 TOP_125_LEF := $(TOP_125_FLOW)/views/dsc_top.lef
-TOP_LP_LEF := $(lp_top_folder)/views/dsc_top.lef
+TOP_LP_LEF := $(TOP_LP_FLOW)/views/dsc_top.lef
 views-top: $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FLOW)/views/dsc_top_$(corner).lib)
 views-eco: $(ECO_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(ECO_FLOW)/views/dsc_top_$(corner).lib)
 views-top-125: $(TOP_125_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_125_FLOW)/views/dsc_top_$(corner).lib)
-views-top-lp: $(TOP_LP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(lp_top_folder)/views/dsc_top_$(corner).lib)
+views-top-lp: $(TOP_LP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_LP_FLOW)/views/dsc_top_$(corner).lib)
 
 # HAND-OFF VIEWS
 # The hand-off views are written apart from the flow's, which the top's layout and
@@ -171,14 +171,8 @@ $(foreach grade,$(HANDOFF_GRADES),$(eval handoff-$(grade): $(handoff_layout_$(gr
 	$(handoff_flow_$(grade)_dsc_top)/views/dsc_top.lef $(call handoff_views_of,$(grade)) $(call handoff_spefs_of,$(grade)) \
 	$(call handoff_sdcs_of,$(grade))))
 
-.PHONY: $(addprefix handoff-,$(HANDOFF_GRADES)) lp-folders
+.PHONY: $(addprefix handoff-,$(HANDOFF_GRADES))
 handoff: $(addprefix handoff-,$(HANDOFF_GRADES))
-
-handoff-lp: lp-folders
-
-lp-folders:
-	@test "$(lp_lane_folder) $(lp_top_folder)" = "$(LANE_LP_FLOW) $(TOP_LP_FLOW)" || \
-	  { echo "handoff: the revision's folders $(lp_lane_folder) $(lp_top_folder) are not flow/lp.mk's"; exit 1; }
 
 $(addprefix handoff-,$(HANDOFF_GRADES)): handoff-%: $(call stamp,flow/handoff_readme.py)
 	rm -rf $(handoff_folder_$*)

@@ -26,12 +26,8 @@ $(eval $(call coupled_spef,$(ECO_FLOW),$$(eco_env)))
 $(eval $(call coupled_spef,$(LANE_125_FLOW),$$(lane_125_env)))
 $(eval $(call coupled_spef,$(TOP_125_FLOW),$$(top_125_env)))
 
-# flow/lp.mk is read after this file, so the revision's folders are named here as that file
-# names them. flow/handoff.mk stops the revision's hand-off if the two differ.
-lp_lane_folder := $(FLOW_BUILD)/dsc_lane_lp
-lp_top_folder := $(FLOW_BUILD)/dsc_top_lp
-$(eval $(call coupled_spef,$(lp_lane_folder),$$(lane_lp_env)))
-$(eval $(call coupled_spef,$(lp_top_folder),$$(top_lp_env)))
+$(eval $(call coupled_spef,$(LANE_LP_FLOW),$$(lane_lp_env)))
+$(eval $(call coupled_spef,$(TOP_LP_FLOW),$$(top_lp_env)))
 
 handoff-spef: $(call coupled_spefs,$(LANE_FLOW)) $(call coupled_spefs,$(ECO_FLOW))
 
