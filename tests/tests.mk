@@ -123,12 +123,12 @@ duty-table: $(ECO_DESIGN) tests/power/duty.sv tests/power/duty_table.py $(CELL_M
 
 # POWER AT FULL EVENT RATE
 # The revision's lane and top with an event on every cycle, estimated from the committed duty
-# table and power by part. FULL_RATE_FROM=build reads sign-off's power reports of the
-# revision in the build instead, each with its power/instances.tsv.
+# table and power by part. FULL_RATE_FROM=build reads the revision's whole sign-off reports in
+# the build instead, each with its power/instances.tsv.
 FULL_RATE = python3 tests/power/full_rate.py --lane-config signoff/lp/dsc_lane.toml --top-config signoff/lp/dsc_top.toml
 FULL_RATE_DUTY ?= runs/excerpts/lp_duty.txt
 ifeq ($(FULL_RATE_FROM),build)
-FULL_RATE_POWER = --lane-report $(LANE_LP_POWER)/report.json --top-report $(BUILD)/signoff/power/dsc_top_lp/report.json
+FULL_RATE_POWER = --lane-report $(BUILD)/signoff/dsc_lane_lp/report.json --top-report $(BUILD)/signoff/dsc_top_lp/report.json
 else
 FULL_RATE_POWER = --parts runs/excerpts/lp_power.txt
 endif
