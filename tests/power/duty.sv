@@ -47,7 +47,7 @@ module dsc_duty_lane (input clock);
 
   // WINDOW
   `DUTY_GROUP(window_entries, 1118, u_window.advance,
-    u_window.advance & (u_window.item_event | u_window.item_marker | (|u_window.open) | (|u_window.counts)
+    ~u_window.reset_n | u_window.advance & (u_window.item_event | u_window.item_marker | (|u_window.open) | (|u_window.counts)
       | (|u_window.marker) | (|u_window.pending)),
     {u_window.open, u_window.counts, u_window.marker, u_window.strip, u_window.segment, u_window.bin,
      u_window.time_stamp, u_window.tag, u_window.distance, u_window.pending, u_window.pending_bin})
@@ -58,7 +58,7 @@ module dsc_duty_lane (input clock);
   `define DUTY_LIVE(SEGMENT) \
     `DUTY_GROUP(accidental_live``SEGMENT, 24, \
       u_accidental.frame_closed | (u_accidental.hit & (u_accidental.hit_segment == SEGMENT)), \
-      u_accidental.frame_closed | (u_accidental.hit & (u_accidental.hit_segment == SEGMENT)), \
+      ~u_accidental.reset_n | u_accidental.frame_closed | (u_accidental.hit & (u_accidental.hit_segment == SEGMENT)), \
       u_accidental.live[24 * SEGMENT +: 24])
   `DUTY_LIVE(0)
   `DUTY_LIVE(1)
@@ -71,7 +71,8 @@ module dsc_duty_lane (input clock);
   `DUTY_GROUP(accidental_snapshot, 192, u_accidental.frame_closed, u_accidental.frame_closed, u_accidental.snapshot)
   `DUTY_GROUP(accidental_select, 3, 1'b1, 1'b1, u_accidental.select)
   `DUTY_GROUP(accidental_read, 24, 1'b1,
-    u_accidental.acc_count != u_accidental.snapshot[24 * u_accidental.select +: 24], u_accidental.acc_count)
+    ~u_accidental.reset_n | (u_accidental.acc_count != u_accidental.snapshot[24 * u_accidental.select +: 24]),
+    u_accidental.acc_count)
 
   // COUNTER
   `DUTY_GROUP(counter_pipeline_valid, 7, 1'b1, 1'b1,
@@ -82,7 +83,7 @@ module dsc_duty_lane (input clock);
      u_counter.request_addr, u_counter.request_half, u_counter.request_tag, u_counter.request_number,
      u_counter.access_addr, u_counter.access_half, u_counter.access_tag, u_counter.access_number,
      u_counter.update_addr, u_counter.update_half, u_counter.update_tag})
-  `DUTY_GROUP(counter_clear, 10, 1'b1, u_counter.clearing, {u_counter.clearing, u_counter.clear_addr})
+  `DUTY_GROUP(counter_clear, 10, 1'b1, ~u_counter.reset_n | u_counter.clearing, {u_counter.clearing, u_counter.clear_addr})
   `DUTY_GROUP(counter_state, 12, 1'b1,
     u_counter.marker_pass | u_counter.access_marker | u_counter.drain_begin | u_counter.drain_done,
     {u_counter.active_tag, u_counter.other_state, u_counter.frame_toggle, u_counter.frame_number})
@@ -96,7 +97,7 @@ module dsc_duty_lane (input clock);
   // DRAIN
   `DUTY_GROUP(drain_start, 1, 1'b1, 1'b1, u_drain.start)
   `DUTY_GROUP(drain_unit, 160, 1'b1,
-    u_drain.drain_begin | u_drain.draining | u_drain.issued | u_drain.fetched | u_drain.valid,
+    ~u_drain.reset_n | u_drain.drain_begin | u_drain.draining | u_drain.issued | u_drain.fetched | u_drain.valid,
     {u_drain.draining, u_drain.next_addr, u_drain.issued, u_drain.issued_addr, u_drain.issued_last,
      u_drain.fetched, u_drain.fetched_last, u_drain.slot, u_drain.slot_count, u_drain.valid})
 endmodule
@@ -109,7 +110,7 @@ module dsc_duty_top (input clock);
   // PIXEL OUTPUT
   `DUTY_GROUP(output_east_data, 64,
     u_pixel_output.east_free & (~u_pixel_output.queue_empty | u_pixel_output.bypass),
-    u_pixel_output.east_free & (~u_pixel_output.queue_empty | u_pixel_output.bypass),
+    ~u_pixel_output.rst_n | u_pixel_output.east_free & (~u_pixel_output.queue_empty | u_pixel_output.bypass),
     u_pixel_output.east_data_q)
   `DUTY_GROUP(output_control, 9, 1'b1, 1'b1,
     {u_pixel_output.east_valid_q, u_pixel_output.east_last_q, u_pixel_output.write_pointer,
@@ -143,7 +144,8 @@ module dsc_duty_top (input clock);
 
   // SEQUENCER
   `DUTY_GROUP(sequencer_toggle, 4, 1'b1, 1'b1, u_sequencer.toggle_q)
-  `DUTY_GROUP(sequencer_number, 32, 1'b1, u_sequencer.frame_number != u_sequencer.number_q, u_sequencer.number_q)
+  `DUTY_GROUP(sequencer_number, 32, 1'b1, ~u_sequencer.rst_n | (u_sequencer.frame_number != u_sequencer.number_q),
+    u_sequencer.number_q)
   `DUTY_GROUP(sequencer_control, 48, 1'b1, 1'b1,
     {u_sequencer.state, u_sequencer.plan, u_sequencer.active, u_sequencer.send, u_sequencer.word_count,
      u_sequencer.seen_q, u_sequencer.drain_start_q, u_sequencer.drain_ready_q, u_sequencer.output_pending,
@@ -153,9 +155,10 @@ module dsc_duty_top (input clock);
   `DUTY_GROUP(config_fields, 19, u_config.config_enable, u_config.config_enable,
     {u_config.enable_q, u_config.window_q, u_config.delay_q})
   `DUTY_GROUP(config_counters, 40, u_config.frame_sent | u_config.frame_discarded,
-    u_config.frame_sent | u_config.frame_discarded,
+    ~u_config.rst_n | u_config.frame_sent | u_config.frame_discarded,
     {u_config.frames_sent_q, u_config.frames_discarded_q, u_config.last_sent_q})
-  `DUTY_GROUP(config_read_data, 32, 1'b1, u_config.read_word != u_config.read_data_q, u_config.read_data_q)
+  `DUTY_GROUP(config_read_data, 32, 1'b1, ~u_config.rst_n | (u_config.read_word != u_config.read_data_q),
+    u_config.read_data_q)
 endmodule
 
 module dsc_duty_bus (input clock);
