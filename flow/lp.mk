@@ -12,7 +12,7 @@ LP_TOP_CTS ?= $(or $(wildcard flow/lp/top/cts.tcl),flow/top/cts.tcl)
 .PHONY: place-lane-lp route-lane-lp layout-lane-lp views-lane-lp place-top-lp route-top-lp layout-top-lp layout-lp \
 	check-floorplan-lane-lp check-floorplan-top-lp check-floorplan-lp early-lane-lp early-top-lp \
 	groups-lp gates-lane-lp gates-top-lp gates-lp groups-lane-lp groups-top-lp picture-lp power-lane-lp power-top-lp \
-	xprop-lp scan-shift-lp lp-checks
+	xprop-lp scan-shift-lp lp-checks clock-groups-lp
 
 lane_lp_env = FLOW_DIR=$(G125_FLOW_DIR) DESIGN=dsc_lane RESULTS_DIR=$(LANE_LP_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(LANE_LP_SYNTH) SDC_FILE=$(LANE_SDC) REFERENCE_DEF=$(LANE_FLOW)/final.def
@@ -171,6 +171,14 @@ gates-top-lp: $(TOP_LP_FLOW)/final.odb $(call stamp,flow/lp/gates.tcl)
 	@$(call gates,$(top_lp_env),top,$(TOP_LP_FLOW),6_global_route final,$(TOP_SDC),$(TOP_SHIFT_SDC))
 
 gates-lp: gates-lane-lp gates-top-lp
+
+# CLOCK GROUPS
+# The routed top's register clock arrivals grouped by the gate above them, at slow and fast
+# on the flow's extraction.
+clock-groups-lp: $(TOP_LP_FLOW)/final.odb $(call stamp,flow/lp/clock_groups.tcl)
+	@$(top_lp_env) CORNERS="slow fast" REPORT=$(TOP_LP_FLOW)/reports/clock_groups.txt $(PNR) -exit flow/lp/clock_groups.tcl \
+	  > $(TOP_LP_FLOW)/logs/clock_groups.log 2>&1 || { tail -20 $(TOP_LP_FLOW)/logs/clock_groups.log; exit 1; }
+	@cat $(TOP_LP_FLOW)/reports/clock_groups.txt
 
 # FLOORPLAN CHECKS
 check-floorplan-lane-lp: $(LANE_LP_FLOW)/4_place.odb
