@@ -184,7 +184,7 @@ def main():
     owner, fanout = read_clock_drivers(args.netlist)
     registers = [name for name, (cell, _) in power.items() if REGISTER.match(cell) and "slgcp" not in cell]
 
-    print(f"{'unit':<13}{'group':<24}{'regs':>5}  {'enable':<40}{'active':>8}{'regs mW':>9}{'leaf mW':>9}"
+    print(f"{'unit':<13}{'group':<24}{'regs':>5}  {'enable':<48}{'active':>8}{'regs mW':>9}{'leaf mW':>9}"
           f"{'saving mW':>11}  decision")
     claimed = set()
     total_saving = 0.0
@@ -214,7 +214,7 @@ def main():
         counted = decision == "gated"
         if counted:
             total_saving += saving
-        print(f"{unit:<13}{group:<24}{len(members):>5}  {enable:<40}{100 * active:>7.1f}%{register_mw:>9.3f}"
+        print(f"{unit:<13}{group:<24}{len(members):>5}  {enable:<48}{100 * active:>7.1f}%{register_mw:>9.3f}"
               f"{leaf_mw:>9.3f}{saving if counted else 0.0:>11.3f}  {decision}: {reason}")
     left = [name for name in registers if name not in claimed]
     print(f"registers in no group: {len(left)} ({', '.join(sorted(set(n.split('[')[0].split('$')[0] for n in left))) or 'none'})")
