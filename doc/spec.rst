@@ -1421,7 +1421,9 @@ What the revision keeps
   release 1.0's constraint files unchanged.
 - Release 1.0's die, core, pin shapes and pin order at both levels, as for the
   125 MHz grade (section The 125 MHz grade, Footprint), with the utilisation
-  held to 52 +- 1%. The revision is a drop-in for release 1.0's floorplan.
+  band of 52 +- 1%. The revision is a drop-in for release 1.0's floorplan. Its
+  lane is at 50.0%, under the band, because the gated registers need no hold
+  multiplexer (section What changes), and the floorplan check reports that miss.
 - The scheduled SRAM offsets with the flow's targets (lane 1.05 ns, top 0.95 ns)
   and the 1.2 ns cap on sign-off's figure; the reset synchronisers, the SRAM
   clock pins, which no gate drives, and the scan chains' order rules.
@@ -1436,7 +1438,13 @@ as its test enable, so every gate is open in shift mode. Its enable is the
 condition under which its registers load a new value, or a superset of it, so the
 registers hold exactly what they held before. Two groups also hold where the old
 RTL loaded values that nothing reads: the window's entries while the window is
-empty and no item enters, and the FIFO's item fields between items. Every enable
+empty and no item enters, and the FIFO's item fields between items. Where the
+enable is exactly the load condition, the registers load on every edge of their
+gated clock, so their hold multiplexers are gone. This takes the lane's
+synthesized netlist from 13,668 to 10,207 cells and its cell area down by 12.5%
+(28,464 um2). The counter's bank
+states stay on the free clock, because each state waits for one event, and a
+gate open for all of them would leave hold branches that can never run. Every enable
 comes from registers or shallow logic and never from SRAM read data. A gate over
 more than 8 registers drives leaf buffers, and the placer puts it among its
 registers.
@@ -1470,10 +1478,9 @@ registers.
    * - ``u_accidental.u_read_gate``
      - 24
      - the selected snapshot differs from ``acc_count``
-   * - ``u_counter.u_held_gate``
-     - 22
-     - clearing, a marker passing or leaving the access stage, a drain's start or
-       end
+   * - ``u_counter.u_clear_gate``
+     - 10
+     - reset, and the clear of both banks after it
    * - ``u_drain.u_drain_gate``
      - 160
      - a drain starting or under way, a read in flight or a word in the slots
