@@ -36,19 +36,19 @@ dsc_lane_lp,bench_event_latency_margin_cycles,3
 dsc_lane_lp,bench_events_per_cycle,4
 dsc_lane_lp,bench_pixel_error_mcounts,145
 dsc_lane_lp,bench_pixel_latency_cycles,38
-dsc_lane_lp,cell_area_um2,289803
+dsc_lane_lp,cell_area_um2,258895
 dsc_lane_lp,core_area_um2,1.30266e+06
 dsc_lane_lp,die_area_um2,1.35403e+06
 dsc_lane_lp,excepted_endpoints,1558
 dsc_lane_lp,exceptions,6
-dsc_lane_lp,hold_slack_ns,0.119334
+dsc_lane_lp,hold_slack_ns,0.123609
 dsc_lane_lp,max_delays_ns,8.68
 dsc_lane_lp,period_ns,8.68
-dsc_lane_lp,power_mw,13.0311
-dsc_lane_lp,setup_slack_ns,0.77071
-dsc_lane_lp,synth_cells,13665
-dsc_lane_lp,timed_endpoints,11592
-dsc_lane_lp,wire_length_um,824987
+dsc_lane_lp,power_mw,12.5627
+dsc_lane_lp,setup_slack_ns,0.993797
+dsc_lane_lp,synth_cells,10204
+dsc_lane_lp,timed_endpoints,11590
+dsc_lane_lp,wire_length_um,728285
 dsc_top,bench_event_latency_margin_cycles,3
 dsc_top,bench_events_per_cycle,4
 dsc_top,bench_pixel_latency_cycles,38
@@ -103,16 +103,16 @@ dsc_top_lp,bench_event_latency_margin_cycles,3
 dsc_top_lp,bench_events_per_cycle,4
 dsc_top_lp,bench_pixel_error_mcounts,145
 dsc_top_lp,bench_pixel_latency_cycles,38
-dsc_top_lp,cell_area_um2,236645
+dsc_top_lp,cell_area_um2,232907
 dsc_top_lp,core_area_um2,7.71074e+06
 dsc_top_lp,die_area_um2,7.83364e+06
 dsc_top_lp,excepted_endpoints,188
 dsc_top_lp,exceptions,16
-dsc_top_lp,hold_slack_ns,0.090518
+dsc_top_lp,hold_slack_ns,0.055094
 dsc_top_lp,max_delays_ns,8.68
 dsc_top_lp,period_ns,8.68
-dsc_top_lp,power_mw,55.4911
-dsc_top_lp,setup_slack_ns,1.01923
-dsc_top_lp,synth_cells,11728
+dsc_top_lp,power_mw,53.6124
+dsc_top_lp,setup_slack_ns,0.919443
+dsc_top_lp,synth_cells,11324
 dsc_top_lp,timed_endpoints,8422
-dsc_top_lp,wire_length_um,1.20275e+06
+dsc_top_lp,wire_length_um,1.16273e+06
