@@ -44,3 +44,11 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 43,18_lp_routed.rst,16fa22a,dsc_top_lp,routed,1.005,0,0.135,,0,236645,"sign-off power 55.49 mW with four revised lanes (goal 68.75; release 1.3: 80.89); hold cells 2.52%; preview of slack, clocks, electrical: PASS"
 44,18_lp_routed.rst,77a415a,dsc_lane_lp,signoff,0.771,0,0.119,,0,289803,"build made from empty; signoff run --record: SIGNOFF PASS, 31 checks; power 13.03 mW; the revision's figures recorded"
 45,18_lp_routed.rst,77a415a,dsc_top_lp,signoff,1.019,0,0.091,,0,236645,"build made from empty; signoff run --record: SIGNOFF PASS, 32 checks; power 55.49 mW; hold is the core reset's shift-mode removal at fast"
+46,19_lp_release.rst,8c05270,dsc_lane_lp,global_route,0.903,0,0.101,0,,258982,"patch without the dead branches: 10,207 cells, utilisation 50.0% under the 52 +- 1% band"
+47,19_lp_release.rst,8c05270,dsc_top_lp,global_route,0.767,0,0.101,0 (265 then 40 edges into the adjustment's reserve),,228307,"patch without the dead branches; shift-mode hold left to the repair in 7_eco as before"
+48,19_lp_release.rst,8c05270,dsc_lane_lp,routed,0.888,0,0.094,,0,258895,"flow's extraction; hold cells 0.36%; SRAM offsets 1.048 to 1.063 ns"
+49,19_lp_release.rst,8c05270,dsc_top_lp,routed,0.909,0,0.138,,0,232907,"hold cells 2.58%; table offsets 0.985 and 0.906 ns; clock spread 0.319 ns, 0.098 ns without the reset synchronisers"
+50,19_lp_release.rst,8c05270,dsc_lane_lp,signoff,0.994,0,0.124,,0,258895,"clean make signoff with the revision's figures recorded: SIGNOFF PASS, 31 checks; power 12.56 mW; branches 99.3%"
+51,19_lp_release.rst,8c05270,dsc_top_lp,signoff,0.919,0,0.055,,0,232907,"clean make signoff with the revision's figures recorded: SIGNOFF PASS, 32 checks; power 53.61 mW; hold is the core reset's shift-mode removal at fast"
+52,19_lp_release.rst,7cfcdfb,dsc_lane_lp,release,0.994,0,0.124,,0,258895,"signoff run --release: SIGNOFF PASS, nothing open, 32 checks pass, record 19 of 19"
+53,19_lp_release.rst,7cfcdfb,dsc_top_lp,release,0.919,0,0.055,,0,232907,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; release 1.5 signed off"
