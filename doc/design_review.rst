@@ -490,8 +490,9 @@ in it, from the requirements, the plan, the released project and a sign-off powe
 report of release 1.3's lane and top with its activity. Nothing was laid out. The
 runs named in the last column are described in run record *Release 1.5, part 1:
 the low-power revision through routing*, whose section Whole sign-off gives
-SIGNOFF PASS for both revision configurations; the project's own checks on
-sign-off's parasitics come with part 2.
+SIGNOFF PASS for both revision configurations. Findings L6 to L9 came from the
+runs of part 2 and are covered in run record *Release 1.5, part 2: the low-power
+revision signed off, handed off and released*.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +550,40 @@ sign-off's parasitics come with part 2.
      - The revision's tree script accepts a clock gate's output where it drives
        at most 8 loads; a gate over 8 registers drives leaf buffers.
      - the top's clock tree stage of the revision (``flow/lp/top/cts.tcl``)
+   * - L6
+     - The patch kept, inside each gated block, the branch that repeats the
+       gate's enable, and gated the counter's bank states on any of six events.
+       With ``scan_en`` low, 10 branches of the lane and 5 of the top could then
+       never run, and branch coverage fell to 92.5% (lane) and 94.8% (top).
+     - moderate
+     - Gated registers load on every edge of their gated clock, the bank states
+       return to the free clock, and only the counter's clear is gated. The hold
+       multiplexers go with the branches.
+     - ``coverage`` of both revision configurations (only the released levels'
+       two uncovered branches remain); ``equiv``, ``rtl`` and ``gatesim`` of both
+   * - L7
+     - Without the hold multiplexers the revision's lane holds 198,962 um2 of
+       cells, 50.0% of release 1.0's outline, under the plan's band of 52 +- 1%.
+     - minor
+     - Kept and listed as a miss of the floorplan check. No logic is added to
+       reach a size, and the upper edge, which bounds the area, still holds.
+     - ``make check-floorplan-lp`` (FAIL on the lane's utilisation alone)
+   * - L8
+     - Part 1 put the top's clock spread of 0.376 ns at slow on the gated
+       branches. It comes from the three ``clk_core`` reset synchronisers, which
+       the grade's global-route stage clocks early on purpose; the gated
+       branches sit within 0.03 ns of the register mean.
+     - minor
+     - The record is corrected and the tree left as it is. Without the
+       synchronisers the spread is 0.098 ns at slow on release 1.5's layout.
+       ``make clock-groups-lp`` reports the arrivals by gate.
+     - ``make clock-groups-lp`` on the routed top; the project's skew check on
+       sign-off's parasitics
+   * - L9
+     - The power goals hold on the bench's workload, with events on 63% of the
+       cycles. With an event on every cycle the window's and the FIFO item
+       fields' gates open on every cycle.
+     - moderate
+     - The integration notes give an estimate of each level's power at that
+       rate, marked as an estimate with its derivation and what it leaves out.
+     - ``make full-rate`` on sign-off's power reports of the routed levels

@@ -264,6 +264,87 @@ all, from the top's TopMetal2 pins. The routed block drops 0.062% on ``VSS`` and
 0.048% on ``VDD`` in all, at sign-off's workload. The chip's own drop up to the
 TopMetal2 pins is outside this budget.
 
+Sign-off's power on the bench's workload (33,332 cycles at the typical corner,
+events on 63% of them) is 18.80 mW for the lane and 80.89 mW for the ECO'd top
+with four lanes in release 1.3, 20.03 and 86.30 mW in the 125 MHz grade, and
+12.56 and 53.61 mW in the low-power revision, against its goals of 15.97 and
+68.75 mW.
+
+Power at a full event rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's goals hold on the workload. A chip that keeps every lane busy
+clocks the window's entries and the FIFO's item fields on every cycle, and for
+that case we give an estimate, not a sign-off figure. ``make full-rate
+FULL_RATE_FROM=build`` derives it from the duty table and the power by part of
+sign-off's reports of the routed levels (run record *Release 1.5, part 2: the
+low-power revision signed off, handed off and released*, section Power).
+
+The window's gate opens for every item and while entries are pending, and the
+item fields load once for every item taken, so both follow the events one to one
+(63.1% and 63.0% of the cycles on the workload). Their registers and the leaves
+of their clock branches are scaled by the inverse of that duty, which keeps their
+power per clocked cycle as measured. Every other gate opens per frame, per access
+or not at all on the workload, whose frames already carry an event on every
+cycle, so it is kept at its measured duty, as is the top's own logic. The top
+counts four lanes at the lane's estimate.
+
+.. list-table:: Power at the workload and at an event on every cycle (mW, typical corner)
+   :header-rows: 1
+
+   * - part
+     - workload (sign-off)
+     - event on every cycle (estimate)
+     - goal
+   * - window entries, registers
+     - 4.47
+     - 7.09
+     -
+   * - window entries, clock leaves
+     - 0.90
+     - 1.43
+     -
+   * - FIFO item fields, registers and clock leaves
+     - 0.59
+     - 0.93
+     -
+   * - rest of the lane
+     - 6.60
+     - 6.60
+     -
+   * - lane
+     - 12.56
+     - **16.05**
+     - 15.97
+   * - top's own logic
+     - 3.37
+     - 3.37
+     -
+   * - top with four lanes
+     - 53.61
+     - **67.56**
+     - 68.75
+
+At an event on every cycle the lane is estimated 0.08 mW over its goal and the
+top 1.19 mW under its own. The estimate leaves out the following, each bounded by taking the
+whole part to follow the events one to one:
+
+* the data toggling of the free registers loaded with every event (input word,
+  FIFO counts, the counter's pipeline, bank ports and history), at most
+  +0.97 mW a lane,
+* the combinational logic and the counter's SRAMs, at most +0.82 and +0.79 mW a
+  lane,
+* the clock buffers between each gate and its leaves, which the script does not
+  count,
+* the top's own combinational logic, at most +0.21 mW,
+* glitch power, which sign-off's power leaves out on the workload as well.
+
+With the first, second and fourth bounds added, the lane is at most 18.62 mW
+and the top at most 78.05 mW.
+The estimate also holds the frame rate at the workload's. If frames follow each
+other with no gap, the per-frame groups rise by the same factor, the pixel path's
+by about 0.56 mW on the top.
+
 
 SRAM clock offsets
 ------------------
@@ -282,7 +363,8 @@ Hand-off views
 
 ``make handoff`` builds the views under ``build/handoff/``, one folder a level,
 with a manifest of their checksums and the commit they came from. The 125 MHz
-grade has a hand-off folder of its own (section The 125 MHz grade).
+grade and the low-power revision have hand-off folders of their own (sections The
+125 MHz grade and The low-power revision).
 
 .. list-table::
    :header-rows: 1
@@ -626,20 +708,39 @@ synchroniser keeps 0.042 ns, the thinnest reset margin of the grade (sign-off
 The low-power revision
 ----------------------
 
-The low-power revision (release 1.5, open) is the 115.2 MHz grade with clock gates
-on its idle register groups. It is a drop-in for release 1.0's outline and pins at
-both levels: its floorplans read die, core, pin shapes and pin order, and the
-macros' places, from release 1.0's layout, as the 125 MHz grade's do, and sign-off
-keeps its ports, pins, pin order and outline against release 1.0's final layout.
-The function at the ports is release 1.2's, cycle for cycle, and the clocks,
-modes, port budgets, drivers, loads, uncertainties and derates are release 1.3's.
-Every gate is open in shift mode, since its test enable is ``scan_en``.
+The low-power revision (release 1.5) is the 115.2 MHz grade with clock gates on
+its idle register groups. It is a drop-in for release 1.3 at both levels: its
+floorplans read die, core, pin shapes and pin order, and the macros' places, from
+release 1.0's layout, as the 125 MHz grade's do, and sign-off keeps its ports,
+pins, pin order and outline against release 1.0's final layout. The function at
+the ports is release 1.2's, cycle for cycle, and the clocks, modes, port budgets,
+drivers, loads, uncertainties and derates are release 1.3's.
 
-The gates may move the clock arrivals at the top's registers, to which a chip
-balances its other blocks. The whole sign-off of the revision's routed top (run
-record *Release 1.5, part 1: the low-power revision through routing*, section
-Whole sign-off) gives these mean arrivals, with the difference from release 1.3's
-in brackets; they stand until the revision's release.
+What differs for the integrator:
+
+* The netlists hold the clock gates as ``sg13g2_slgcp_1`` cells, 17 in the lane
+  and 10 in the top, the three released gates among them. Every gate has
+  ``scan_en`` as its test enable, so all are open in shift mode.
+* Sign-off's power on the bench's workload is 12.56 mW for the lane (goal
+  15.97, release 1.3: 18.80) and 53.61 mW for the top with four revised lanes
+  (goal 68.75, release 1.3: 80.89). Section Power gives an estimate at an event on
+  every cycle.
+* Nothing changes at the boundary. The integrator's check finds the top's
+  abstract equal to release 1.0's in size, pins, shapes, obstructions and pin
+  order, and only the pins' antenna figures differ (246 of 374 pins), since
+  every net was routed again.
+* The databases, netlists, parasitics, views, constraint copies and offset
+  tables are the revision's own.
+
+``make handoff`` builds the revision's hand-off under ``build/handoff_lp/``, with
+the same folders and file names as release 1.3's. Its notes (``README.txt``) and
+manifest name the revision, release 1.5 and the commit. ``make handoff-lp
+check-handoff-lp test-check-handoff-lp`` builds and checks it alone.
+
+The gates move the clock arrivals at the top's registers, to which a chip
+balances its other blocks. Sign-off of the revision's top in the clean run of
+release 1.5 gives these mean arrivals, with the difference from release 1.3's in
+brackets:
 
 .. list-table::
    :header-rows: 1
@@ -650,17 +751,17 @@ in brackets; they stand until the revision's release.
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 3.146 ns (+0.077)
-     - 1.998 ns (+0.056)
-     - 1.351 ns (+0.058)
+     - 3.244 ns (+0.175)
+     - 2.059 ns (+0.117)
+     - 1.389 ns (+0.096)
    * - ``hclk``
-     - 3.143 ns (+0.253)
-     - 1.983 ns (+0.158)
-     - 1.344 ns (+0.102)
+     - 3.226 ns (+0.336)
+     - 2.031 ns (+0.206)
+     - 1.375 ns (+0.133)
    * - ``clk_scan`` (shift)
-     - 3.239 ns (+0.113)
-     - 2.050 ns (+0.081)
-     - 1.380 ns (+0.075)
+     - 3.292 ns (+0.166)
+     - 2.081 ns (+0.112)
+     - 1.397 ns (+0.092)
 
 The revision's layout scripts are the 125 MHz grade's, whose ``hclk`` tree waits
 for the ``clk_core`` register mean, as in that grade; in release 1.3 ``hclk``
@@ -728,12 +829,29 @@ These stay open, and are listed as weaknesses rather than misses.
   flow, the views and the flat check beside it on the kit's (0.1.4). The lane's
   views that the top's layout and sign-off read keep the flow's grounded
   parasitics and its via resistances, a tenth of the technology's.
-* The low-power revision (open) keeps three surviving mutants outside its gates
-  (lane 96, top 7 and 109, run record *Release 1.5, part 1: the low-power revision
-  through routing*). Its top's register clock spread grows from 0.10 to 0.38 ns at
-  slow with the gated branches, and its core reset's removal in shift mode at
-  fast keeps +0.039 ns on the flow's extraction. Its whole sign-off is open.
-
+* The low-power revision's lane holds 198,962 um2 of cells in release 1.0's
+  outline, 50.0%, under the plan's utilisation band of 52 +- 1%, because the
+  gated registers lost their hold multiplexers. The floorplan check reports the
+  miss, and no logic is added to reach a size.
+* The revision keeps four surviving mutants (lane: ``u_fifo.ram_write`` stuck at
+  1, and the drain's fourth slot loaded on every fetch, which is likely
+  equivalent since that slot then holds no word; top: a request synchroniser's
+  first stage and ``u_pixel_path.factor_valid`` never reset). The locked bench
+  takes no new test.
+* The revision's power goals hold on the bench's workload, with events on 63%
+  of the cycles. At an event on every cycle the estimate is over both goals
+  (section Power).
+* The revision's top register clock spread is 0.319 ns at slow, set by the three
+  reset synchronisers' early branch, as in the 125 MHz grade. Without them it is
+  0.098 ns, release 1.3's figure. The core reset's removal at its synchroniser
+  in shift mode at fast keeps +0.055 ns in sign-off, and +0.008 ns in flat timing
+  on the kit's cell revision 0.1.4. The top's global route puts 40 gcell edges into the router's reserve of
+  its capacity adjustment, all with free tracks, and detailed routing ends with no
+  marker.
+* The revision's weight table clock lands 0.044 ns under the top's flow target of
+  0.95 ns on the flow's extraction after the table trim, which holds each table to
+  0.04 ns on the estimates. Sign-off's offsets of all 14 macros stay at most
+  1.088 ns, under the 1.2 ns bound.
 
 What was not checked
 --------------------
@@ -754,6 +872,8 @@ What was not checked
   kit's revision 0.1.4, which the chip is timed on, runs beside them in ``make
   signoff`` and passes: its worst setup slack is 0.306 ns (the ECO'd top's weight
   stage at slow) and its worst hold slack 0.060 ns (release 1.0's top at fast).
+  On the low-power revision they are 0.897 ns and 0.008 ns, the latter the core
+  reset's removal in shift mode at fast.
 * The 115.2 MHz lane's timing views that the top's layout and sign-off read were
   written on the flow's grounded parasitics, with the flow's via resistances. The
   125 MHz lane's were written on grounded parasitics with the technology's via

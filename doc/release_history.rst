@@ -3,7 +3,8 @@ Mistletoe-DSC release history
 
 Releases 1.1 and 1.2 are ECOs on the routed top of release 1.0, and release 1.3
 hands off the layout of release 1.2 with new views. Release 1.4 adds a second
-speed grade, built again from the same RTL at 125 MHz. The lane partition and the
+speed grade, built again from the same RTL at 125 MHz, and release 1.5 a
+low-power revision of the first, with clock gates. The lane partition and the
 committed RTL, constraints and layout scripts of the 115.2 MHz grade are release
 1.0's in every release, and ``make`` still builds them. The RTL is frozen at commit b08b510.
 Changes after release 1.0 come as patches in ``eco/``, applied to a copy. The
@@ -11,19 +12,145 @@ arithmetic of each release is given in *Mistletoe-DSC specification*, section
 Changes after release 1.0.
 
 
-Release 1.5 (open)
-------------------
+Release 1.5
+-----------
 
-Release 1.5 will be a low-power revision of the 115.2 MHz grade, with clock gates
-on the register groups that the bench's workload leaves idle, in release 1.0's
-outline and pins (*Mistletoe-DSC specification*, section The low-power revision).
-Its gates are the patch ``eco/lp/01_clock_gates.patch``, applied to a copy after
-the quarter-count patch; releases 1.0 to 1.4 stay as they are. Part 1 took both
-levels through routing at commit 16fa22a, with sign-off's power at 13.03 mW for
-the lane and 55.49 mW for the top (run record *Release 1.5, part 1: the low-power
-revision through routing*). Both revision configurations gave SIGNOFF PASS on a
-build made from empty at commit 77a415a, and their figures are recorded. The
-project's own checks on the revision, the hand-off and the release are open.
+Release 1.5 is commit 7cfcdfb. Its layout and sign-off inputs are those of
+commit 8c05270, and 7cfcdfb adds the revision's recorded figures. It adds a
+low-power revision of the 115.2 MHz grade, with clock gates on the register
+groups that the bench's workload leaves idle, in release 1.0's outline and pins
+(*Mistletoe-DSC specification*, section The low-power revision), so that it is a
+drop-in for release 1.3. Releases 1.0 to 1.4 build from the same checkout with
+their own layout files and sign-off figures.
+
+What changed:
+
+* The revision's gates are the patch ``eco/lp/01_clock_gates.patch``, applied to
+  a copy after the quarter-count patch: 16 gates in the lane and 8 in the top,
+  each with ``scan_en`` as its test enable. Gated registers load on every edge of
+  their gated clock, with no branch that repeats the gate's enable.
+* Its sign-off configurations (``dsc_lane_lp``, ``dsc_top_lp``) with the
+  ``power_mw`` goals, its design descriptions and its flow (``flow/lp.mk``, with
+  the 125 MHz grade's stage scripts and the revision's own top clock tree stage).
+  Run record *Release 1.5, part 1: the low-power revision through routing* covers
+  the duty measurement, the gates and the layout through routing.
+* Run record *Release 1.5, part 2: the low-power revision signed off, handed off
+  and released* covers the dead branches taken out, the layout done again, the
+  clean run, the project's checks, the release runs and the hand-off.
+* ``make signoff`` builds and signs off seven configurations and runs the
+  project's checks on every top (``lp-checks`` for the revision).
+* The revision's hand-off in ``build/handoff_lp/``.
+* Every grade's floorplan reads the synthesized netlists and release 1.0's DEFs by
+  content, so a new thread count redoes synthesis alone.
+* CI runs the revision's bench, coverage and mutants, and leaves the 125 MHz
+  top's mutants to ``make signoff`` while its RTL and bench equal the ECO'd top's.
+
+Closed for release 1.5: the low-power revision at both levels, signed off in
+both modes at both corners with nothing open, within its power goals on the
+workload, handed off and checked port by port, and releases 1.3 and 1.4 unchanged
+beside it. Listed and open: the lane's utilisation of 49.97% against the plan's
+band of 52 +- 1%, on which ``make signoff`` ends with exit 2 after every check has
+run, and the weaknesses in *Mistletoe-DSC integration notes*, section Known
+weaknesses.
+
+All figures come from one run: ``make -j3 signoff THREADS=4 SIGNOFF_JOBS=12
+LP_SIGNOFF_FLAGS=--record`` in a fresh clone of commit 8c05270 with an empty
+``build/`` (3 h 11 min), recorded in run record *Release 1.5, part 2: the
+low-power revision signed off, handed off and released*. All seven configurations
+gave SIGNOFF PASS, the five released ones with their recorded figures. The
+revision's figures were recorded in that run and committed as 7cfcdfb, which
+changes no input of the build. At 7cfcdfb on that build, ``signoff run
+signoff/lp/dsc_lane.toml --release`` and ``signoff run signoff/lp/dsc_top.toml
+--release`` gave SIGNOFF PASS with nothing open, 32 and 33 checks passing, among
+them ``lock``, ``goals``, ``faults`` and ``record`` (``runs/excerpts/lp_1_5_release.txt``).
+Release 1.5 is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - limit or goal
+     - ``dsc_lane_lp``
+     - ``dsc_top_lp``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 31 checks
+     - PASS, 32 checks
+   * - power on the workload (goal)
+     - <= 15.97 / 68.75 mW
+     - 12.563 mW
+     - 53.612 mW with four revised lanes
+   * - kept from release 1.0 (``frozen``)
+     - ports, pins, pin order, outline
+     - all kept
+     - all kept
+   * - setup slack, func, slow
+     - >= 0 ns at 8.68 ns
+     - +0.994 ns
+     - +0.919 ns (flat +0.920, kit 0.1.4 +0.897)
+   * - hold slack, func, fast
+     - >= 0 ns
+     - +0.124 ns
+     - +0.145 ns (flat +0.124)
+   * - setup / hold slack, shift
+     - >= 0 ns at 40 ns
+     - +4.755 / +0.124 ns
+     - +17.101 / +0.055 ns (flat +16.729 / +0.054, kit 0.1.4 hold +0.008)
+   * - insertion delay / skew
+     - <= 5.1 / 0.7 ns
+     - 1.745 / 0.087 ns inside the lane
+     - 3.289 / 0.333 ns flat, slow
+   * - SRAM clock offsets, flat, slow
+     - <= 1.2 ns
+     - 1.061 to 1.088 ns
+     - 0.977 to 1.053 ns
+   * - hold buffers
+     - < 10% of cell area
+     - 0.36%
+     - 2.58%
+   * - static IR drop
+     - 1.5% a level, 3% summed
+     - 0.023%
+     - 0.036% (sum 0.058%)
+   * - bench: events a cycle, first pixel word, latency margin, error
+     - 4.0, <= 48 (38), >= 0 (3), +-500
+     - 4.000, 38, 3, +145
+     - 4.000, 38, 3, +145
+   * - equivalence
+     - netlist to RTL
+     - ``equiv`` and ``rtl`` proved
+     - ``equiv`` proved; ``rtl`` with 1,474 of 1,732 registers proved, the rest on
+       64 random runs
+   * - mutants caught (all / control)
+     - 85% / 70%
+     - 30 of 30 / 18 of 20
+     - 29 of 30 / 19 of 20
+   * - RTL lines / branches covered
+     - 90% / 90%
+     - 100% / 99.3%
+     - 99.5% / 99.4%
+   * - scan shift, reset X check
+     - every chain, no unknown control output
+     - 4 chains
+     - 20 chains, XPROP PASS
+   * - floorplan
+     - utilisation 52 +- 1%, channels <= 30 um
+     - **49.97%, a listed miss**
+     - channels 11.3 to 29.8 um
+   * - hand-off views against flat timing
+     - within 0.015 ns a port
+     -
+     - 0.010 ns
+
+To rebuild release 1.5, check out its commit into a fresh clone:
+
+.. code-block:: sh
+
+   git checkout 7cfcdfb  # release 1.5; b18d442 for 1.4, 3b552b3 for 1.3
+   ln -s /path/to/an/empty/folder build
+   make signoff          # seven sign-off runs and the project's checks; ends on the lane utilisation miss
+   make handoff          # the hand-off views under build/handoff/, build/handoff_125/ and build/handoff_lp/
 
 
 Release 1.4

@@ -343,8 +343,10 @@ Clock trees
      - 1.388 / 0.179
 
 Skew stays within the 0.7 ns budget, and insertion far under 5.1 ns. The top's spread
-grows from 0.10 to 0.38 ns: the gated branches' registers arrive up to 0.33 ns before the
-mean at slow. The first whole sign-off run of the top (below) gives the mean arrivals at the
+grows from 0.10 to 0.38 ns. This record first put the growth on the gated branches, which
+was wrong: the three reset synchronisers of ``clk_core`` set it, on the early branch that the
+grade's global-route stage gives them (run record *Release 1.5, part 2: the low-power revision
+signed off, handed off and released*, section Top clock spread). The first whole sign-off run of the top (below) gives the mean arrivals at the
 top's clock ports at slow, typical and fast: ``clk_core`` 3.146, 1.998 and 1.351 ns, 0.077,
 0.056 and 0.058 ns later than release 1.3's; ``hclk`` 3.143, 1.983 and 1.344 ns, 0.253,
 0.158 and 0.102 ns later; ``clk_scan`` 3.239, 2.050 and 1.380 ns, 0.113, 0.081 and 0.075 ns
