@@ -130,18 +130,18 @@ FULL_RATE_DUTY ?= runs/excerpts/lp_duty.txt
 ifeq ($(FULL_RATE_FROM),build)
 FULL_RATE_POWER = --lane-report $(BUILD)/signoff/dsc_lane_lp/report.json --top-report $(BUILD)/signoff/dsc_top_lp/report.json
 else
-FULL_RATE_POWER = --parts runs/excerpts/lp_power.txt
+FULL_RATE_POWER = --parts runs/excerpts/lp_power_1_5.txt
 endif
 
 full-rate: tests/power/full_rate.py tests/power/power_parts.py
 	@$(FULL_RATE) $(foreach table,$(FULL_RATE_DUTY),--duty $(table)) $(FULL_RATE_POWER)
 
 # A duty figure cut short, and a power report that is not there.
-test-full-rate: tests/power/full_rate.py runs/excerpts/lp_duty.txt runs/excerpts/lp_power.txt
+test-full-rate: tests/power/full_rate.py runs/excerpts/lp_duty.txt runs/excerpts/lp_power_1_5.txt
 	@mkdir -p $(TEST_BUILD)/full_rate
 	@sed 's/ 63\.1% / 63.% /' runs/excerpts/lp_duty.txt > $(TEST_BUILD)/full_rate/cut_duty.txt
 	@$(call expect_failure,cut_duty,not a duty table row,$(TEST_BUILD)/full_rate/cut_duty.log,\
-	  $(FULL_RATE) --duty $(TEST_BUILD)/full_rate/cut_duty.txt --parts runs/excerpts/lp_power.txt > $(TEST_BUILD)/full_rate/cut_duty.log 2>&1)
+	  $(FULL_RATE) --duty $(TEST_BUILD)/full_rate/cut_duty.txt --parts runs/excerpts/lp_power_1_5.txt > $(TEST_BUILD)/full_rate/cut_duty.log 2>&1)
 	@$(call expect_failure,no_report,full_rate: no ,$(TEST_BUILD)/full_rate/no_report.log,\
 	  $(FULL_RATE) --duty runs/excerpts/lp_duty.txt --lane-report $(TEST_BUILD)/full_rate/none/report.json \
 	  --top-report $(TEST_BUILD)/full_rate/none/report.json > $(TEST_BUILD)/full_rate/no_report.log 2>&1)
