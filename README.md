@@ -9,13 +9,13 @@ the end of each frame sends dead-time corrected, weighted 64-bit pixel words eas
 An AHB-Lite slave loads the dead-time and weight tables and reads the accidental
 counts. The block is built in IHP SG13G2 as two hardened levels, the lane
 partition `dsc_lane`, placed four times, and the top `dsc_top`, with 14 SRAM
-macros in all. It comes in two grades: 115.2 MHz (`clk_core` at 8.680 ns,
-releases 1.0 to 1.3) and 125 MHz (8.000 ns, release 1.4, in release 1.0's
-outline and pins). A low-power revision of the 115.2 MHz grade, with clock gates
-on its idle register groups, is under way as release 1.5. Release 1.2 rounds the pixel counts to the nearest count, with
-the scaled count kept in quarter counts, as an ECO on the routed top of release
-1.0, and release 1.3 hands that layout off with timing views of both modes, the
-reset pins' bound in the views, and coupled parasitics.
+macros in all.
+
+Three forms are released, all in release 1.0's outline and pins: the 115.2 MHz
+grade (`clk_core` at 8.680 ns, release 1.3, whose top carries release 1.2's
+rounding ECO), the 125 MHz grade (8.000 ns, release 1.4), and the low-power
+revision of the 115.2 MHz grade, with clock gates on its idle register groups
+(release 1.5).
 
 ![Routed top](doc/images/dsc_top_routed.png)
 
@@ -23,54 +23,44 @@ reset pins' bound in the views, and coupled parasitics.
 
 ## Targets and results
 
-The 115.2 MHz figures are release 1.3's, with the ECO'd top of releases 1.2 and
-1.3 as the top. The full table, the run it comes from and its excerpts are
-in [*Mistletoe-DSC release history*](doc/release_history.rst), section Release 1.3.
-The 125 MHz figures come from the clean run of release 1.4 (commit 3956d99), in run
-record *Release 1.4, part 2: the 125 MHz grade routed, signed off and handed off*.
+Each column comes from its release's clean run: release 1.3 (115.2 MHz, the ECO'd
+top), release 1.4 (125 MHz, commit 3956d99) and release 1.5 (low power, LP,
+commit 8c05270). The release history gives each run, its excerpts and the rows
+that left this table.
 
-| target | goal | 115.2 MHz lane | 115.2 MHz top | 125 MHz lane | 125 MHz top |
-| --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| die area (um2) | <= 1,356,000 / 7,850,000 | 1,354,032 | 7,833,636 | 1,354,032 | 7,833,636 |
-| setup slack, func, slow | >= 0 ns at the period | +1.019 ns | +0.546 ns | +0.634 ns | +0.475 ns |
-| hold slack, func, fast | >= 0 ns | +0.096 ns | +0.130 ns | +0.122 ns | +0.148 ns |
-| setup / hold slack, shift | >= 0 ns at 40 ns | +4.142 / +0.096 ns | +17.486 / +0.142 ns | +3.445 / +0.122 ns | +17.169 / +0.078 ns |
-| insertion delay / skew (flat, slow) | <= 5.1 / 0.7 ns | 1.728 / 0.106 ns | 3.133 / 0.146 ns | 1.686 / 0.073 ns | 3.135 / 0.380 ns |
-| SRAM clock offsets (flat, slow) | <= 1.2 ns | 1.065 to 1.074 ns | 1.105 to 1.107 ns | 1.051 to 1.073 ns | 0.996 to 1.002 ns |
-| hold buffers | < 10% of cell area | 0.25% | 1.74% | 0.25% | 2.15% |
-| static IR drop per rail | 1.5% a level | 0.027% | 0.036% | 0.029% | 0.039% |
-| throughput (bench) | >= 4.0 events a cycle | 4.000 | 4.000 | 4.000 | 4.000 |
-| event latency margin (bench) | >= 0 cycles | 3 | 3 | 3 | 3 |
-| first pixel word after the last counter write | <= 48 cycles | 38 | 38 | 38 | 38 |
-| mean pixel-count error (bench) | at most 500 thousandths either way | | +145 | +145 | +145 |
-| equivalence | netlist to RTL | proved | `equiv` proved; `rtl` with 177 of 6,224 points on random runs | proved | `equiv` proved; `rtl` with 167 of 1,732 registers on random runs |
-| mutants caught (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | 29 of 30 / 18 of 20 | 30 of 30 / 20 of 20 | 29 of 30 / 18 of 20 |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.3% | 99.5% / 99.4% | 100% / 99.3% | 99.5% / 99.4% |
-| scan shift, reset X check | every chain, no unknown control output | pass | 20 chains, XPROP PASS | pass | 20 chains, XPROP PASS |
-| hand-off views against flat timing | within 0.015 ns | | 0.010 ns a port group (1.3), 0.008 ns a port (1.4's views) | | 0.009 ns a port |
+| target | goal | 115.2 lane | 115.2 top | 125 lane | 125 top | LP lane | LP top |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| power on the workload (mW) | in the LP columns | 18.80 | 80.89 | 20.03 | 86.30 | 12.56 (goal 15.97) | 53.61 (goal 68.75) |
+| setup slack, func, slow (ns) | >= 0 | +1.019 | +0.546 | +0.634 | +0.475 | +0.994 | +0.919 |
+| hold slack, fast, both modes (ns) | >= 0 | +0.096 | +0.130 | +0.122 | +0.078 | +0.124 | +0.055 |
+| insertion / skew, flat, slow (ns) | <= 5.1 / 0.7 | 1.728 / 0.106 | 3.133 / 0.146 | 1.686 / 0.073 | 3.135 / 0.380 | 1.745 / 0.087 | 3.289 / 0.333 |
+| SRAM clock offsets, flat, slow (ns) | <= 1.2 | 1.065-1.074 | 1.105-1.107 | 1.051-1.073 | 0.996-1.002 | 1.061-1.088 | 0.977-1.053 |
+| hold buffers (% of cell area) | < 10 | 0.25 | 1.74 | 0.25 | 2.15 | 0.36 | 2.58 |
+| static IR drop a rail (%) | <= 1.5 | 0.027 | 0.036 | 0.029 | 0.039 | 0.023 | 0.036 |
+| lane utilisation (%) | 52 +- 1 | 52.01 | | 52.09 | | 49.97, a miss | |
+| bench: events a cycle, latency, margin, error | 4.0, <= 48, >= 0, +-500 | 4.000, 38, 3 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 |
+| mutants caught (all / control) | 85% / 70% | 30 / 20 | 29 / 18 | 30 / 20 | 29 / 18 | 30 / 18 | 29 / 19 |
+| lines / branches covered (%) | 90 / 90 | 100 / 99.3 | 99.5 / 99.4 | 100 / 99.3 | 99.5 / 99.4 | 100 / 99.3 | 99.5 / 99.4 |
+| scan shift, reset X check | every chain, no unknown output | 4 chains | 20 chains, pass | 4 chains | 20 chains, pass | 4 chains | 20 chains, pass |
+| hand-off against flat timing (ns) | within 0.015 | | 0.008 | | 0.009 | | 0.010 |
 
 ## Status
 
-Release 1.4 is commit b18d442, and both grades build from it. The 125 MHz
-grade's lane and top each gave SIGNOFF PASS in the clean run of commit 3956d99
-and in their release runs (`signoff run --release`) at b18d442 on that build,
-with nothing open, and the grade's hand-off passes the integrator's check port
-by port. In the same run the 115.2 MHz grade's lane, release 1.0's top and the
-ECO'd top gave SIGNOFF PASS with release 1.3's figures; its layout is release
-1.3's (commit 3b552b3), and its hand-off views gain the pin-wire corrections of
-release 1.4. Each release's commit, runs and
-rebuild steps are in [*Mistletoe-DSC release history*](doc/release_history.rst).
-The weaknesses that stay open are listed in [*Mistletoe-DSC integration
-notes*](doc/integration.rst), section Known weaknesses.
-
-The low-power revision (release 1.5) is open. Both levels are routed with no
-router marker, and sign-off's power on the workload is 13.03 mW for the lane
-(goal 15.97, release 1.3: 18.80) and 55.49 mW for the top with four revised lanes
-(goal 68.75, release 1.3: 80.89). Both revision configurations gave SIGNOFF PASS
-on a build made from empty at commit 77a415a, which recorded their figures; the
-project's own checks on them, the hand-off and the release remain. The figures
-are in run record *Release 1.5, part 1: the low-power revision through routing*.
+Release 1.5 is commit 7cfcdfb, and all three forms build from it. In the clean
+run of commit 8c05270, `make signoff` gave SIGNOFF PASS for all seven
+configurations (the 115.2 MHz lane, release 1.0's top, the ECO'd top and both
+levels of the 125 MHz grade and of the low-power revision), and at 7cfcdfb on that
+build `signoff run --release` gave SIGNOFF PASS with nothing open for both
+revision configurations. The revision's hand-off passes the integrator's check
+port by port. Its one listed miss is the lane's utilisation of 49.97% against the
+plan's band of 52 +- 1%, left by the hold multiplexers that the gates made
+redundant, on which `make signoff` ends after every check has run. At an event on
+every cycle the revision's lane is estimated at 16.05 mW, 0.08 mW over its goal,
+which holds on the workload ([*Mistletoe-DSC integration notes*](doc/integration.rst),
+section Power). The other weaknesses that stay open are in the same notes, section
+Known weaknesses, and each release's commit, runs and rebuild steps in
+[*Mistletoe-DSC release history*](doc/release_history.rst).
 
 ## Building
 
@@ -83,16 +73,12 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off at both levels, on the ECO's patched copy and on the two configurations of the 125 MHz grade and of the low-power revision, beside synthesis, the lane's placement with its floorplan check and that check's bad cases, the early sign-off of both levels, equivalence of the placed lane, the reset X check's bad cases, the hand-off views of release 1.3 with the integrator's check and its bad cases, and the scan shift through every chain with its bad cases (16 to 21 minutes on 15 cores in a clean clone, 21 minutes at commit ca6e218; over its aim of 20 in two runs of five) |
-| `make layout` | both levels of release 1.0 to routed database, GDS and timing views |
-| `make layout-eco` | release 1.2's ECO on release 1.0's routed top, from the patched copy to GDS |
-| `make layout-125` | both levels of the 125 MHz grade to GDS |
-| `make synth-125 route-lane-125 route-top-125` | the 125 MHz grade synthesized and laid out through global route (`make groups-125`, `early-lane-125`, `early-top-125`, `picture-125`, `xprop-125` and `scan-shift-125` report on it) |
-| `make layout-lp power-lane-lp power-top-lp` | both levels of the low-power revision to GDS, and sign-off's power of each (`make duty-table`, `gates-lp`, `groups-lp`, `xprop-lp` and `scan-shift-lp` report on it) |
-| `make signoff` | the lane, release 1.0's top, the ECO'd top and both levels of the 125 MHz grade from a clean checkout to GDS, their whole sign-off, and the project's target, scan shift and reset X checks on every top |
-| `make handoff` | the hand-off views of release 1.3 under `build/handoff/` and of the 125 MHz grade under `build/handoff_125/`, each with a manifest |
-| `make check-handoff` | each grade's top views of both modes under a chip wrapper, against flat timing port by port within 0.015 ns, and its abstract against release 1.0's |
-| `make capacitance-report` | the hand-off capacitance totals beside sign-off's extraction, after `make signoff` |
+| `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the 125 MHz top's mutants left to `make signoff` while its RTL and bench equal the ECO'd top's, beside synthesis, the early sign-off, equivalence, the hand-off check of release 1.3 and the scan shift and reset X checks with their bad cases (13 minutes on 15 cores in a clean clone at commit 7cfcdfb, within its aim of 20) |
+| `make layout`, `layout-eco`, `layout-125`, `layout-lp` | release 1.0's levels, release 1.2's ECO on its top, the 125 MHz grade and the low-power revision, each to GDS |
+| `make signoff` | all seven configurations from a clean checkout to GDS, their whole sign-off, and the project's target, floorplan, scan shift and reset X checks on every top |
+| `make handoff` | the hand-off views of releases 1.3, 1.4 and 1.5 under `build/handoff/`, `handoff_125/` and `handoff_lp/`, each with a manifest |
+| `make check-handoff` | each release's top views of both modes under a chip wrapper, against flat timing port by port within 0.015 ns, and its abstract against release 1.0's |
+| `make duty-table`, `full-rate` | the revision's register groups' enable duty, and its power at an event on every cycle, an estimate |
 
 Outputs go under `build/`. The specification, the ports and registers, the
 integration notes, the review table and the release history are in `doc/`.
