@@ -3,7 +3,7 @@ THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco synth-125 synth-lp eco-src g125-src lp-src check-125 check-lane-125 check-top-125 check-top-125-ci test-same-design \
+.PHONY: all ci ci-chain signoff synth synth-lane synth-top synth-eco synth-125 synth-lp eco-src g125-src lp-src spare-src check-spare check-lane-spare check-top-spare check-lane-spare-ci check-top-spare-ci check-125 check-lane-125 check-top-125 check-top-125-ci test-same-design \
 	check-lp check-lane-lp check-top-lp equiv-lane equiv-lane-placed check-design check-lane check-top check-eco eco-checks \
 	early early-lane early-top clean FORCE
 
@@ -85,6 +85,14 @@ SYNTH_LIBS_dsc_top_lp :=
 LANE_LP_SYNTH := $(BUILD)/synth/dsc_lane_lp/synth.v
 TOP_LP_SYNTH := $(BUILD)/synth/dsc_top_lp/synth.v
 
+# SPARE-CELL BASE
+# The low-power revision laid out again with spare cells: the revision's copy and synthesized
+# netlists, with design descriptions of its own, written by designs/lp.py into a copy of the
+# revision's sources, so that sign-off's folders for the base name only the base.
+SPARE_SRC := $(BUILD)/spare/src
+SPARE_DESIGN := $(SPARE_SRC)/design.json
+SPARE_LANE_DESIGN := $(SPARE_SRC)/dsc_lane.json
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
@@ -137,6 +145,17 @@ $(LP_LANE_DESIGN): $(LP_DESIGN) ;
 $(BUILD)/synth/dsc_lane_lp/inputs.md5 $(BUILD)/synth/dsc_top_lp/inputs.md5: $(LP_DESIGN)
 
 lp-src: $(LP_DESIGN)
+
+# BASE COPY
+# The revision's patched sources, copied whole, with the base's own descriptions.
+$(SPARE_DESIGN): $(LP_DESIGN) $(call stamp,designs/lp.py design.json designs/dsc_lane.json)
+	rm -rf $(SPARE_SRC) && mkdir -p $(SPARE_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(SPARE_SRC)/
+	python3 designs/lp.py --source $(SPARE_SRC) design.json designs/dsc_lane.json
+
+$(SPARE_LANE_DESIGN): $(SPARE_DESIGN) ;
+
+spare-src: $(SPARE_DESIGN)
 
 # The layout's rules may name a placed lane netlist and placed databases for the early checks;
 # without them the checks fall back to the synthesized netlists.

@@ -106,6 +106,29 @@ if {$level eq "lane"} {
     $core_width $core_height $shape]
 }
 
+# SPARE CELLS
+# The utilisation above counts the logic alone. Spare clusters, where the
+# placement has them, are reported on top of it and not judged.
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr spare_count
+  }
+}
+if {$spare_count > 0} {
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  if {$level eq "lane"} {
+    puts [format "info utilisation at floorplan with %d spare cells %.1f%% (logic %.1f%%, spares %.0f um2)" \
+      $spare_count [expr {100 * ($cell_area + $spare_area) / ($core_width * $core_height)}] [expr {100 * $measured}] $spare_area]
+  } else {
+    puts [format "info %d spare cells, %.0f um2, %.2f%% of the core" $spare_count $spare_area [expr {100 * $spare_area / $core_area}]]
+  }
+}
+
 # MACROS
 
 # The side on which a macro's signal pins lie, read from where they are placed.

@@ -225,6 +225,9 @@ include flow/g125.mk
 # RELEASE 1.5
 include flow/lp.mk
 
+# RELEASE 1.6
+include flow/spare.mk
+
 
 # HAND-OFF VIEWS
 # The coupled parasitics and the views of both levels for chip integration are built by

@@ -46,6 +46,11 @@ gui::show {
     select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
     save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE)
   } else {
+    # Marked cells stand out only without the signal wiring over them.
+    if {[info exists ::env(PICTURE_MARK)]} {
+      gui::set_display_controls "Nets/Signal" visible false
+      select -type Inst -name $::env(PICTURE_MARK) -highlight 2
+    }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
   }
 } false
