@@ -1,11 +1,12 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_125 := $(BUILD)/handoff_125
 HANDOFF_LP := $(BUILD)/handoff_lp
+HANDOFF_SPARE := $(BUILD)/handoff_spare
 HANDOFF_LEVELS := dsc_lane dsc_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: views-top views-eco views-top-125 views-top-lp handoff-views check-handoff test-check-handoff view-sessions
+.PHONY: views-top views-eco views-top-125 views-top-lp views-top-spare handoff-views check-handoff test-check-handoff view-sessions
 
 # CI runs the integrator's check of release 1.3 and its bad cases.
 CI_HANDOFF := check-handoff-115 test-check-handoff-115
@@ -15,7 +16,8 @@ CI_HANDOFF := check-handoff-115 test-check-handoff-115
 # 1.2's layout, the lane of release 1.0 and the top after the rounding ECO. Release 1.4 is
 # the 125 MHz grade, whose top holds the patched RTL and is no ECO. Release 1.5 is the
 # low-power revision of the 115.2 MHz grade, both levels built again with clock gates.
-HANDOFF_GRADES := 115 125 lp
+# Release 1.6 is the spare-cell base, the revision laid out again with spare clusters.
+HANDOFF_GRADES := 115 125 lp spare
 
 handoff_folder_115 := $(HANDOFF)
 handoff_release_115 := 1.3
@@ -46,6 +48,16 @@ handoff_flow_lp_dsc_lane := $(LANE_LP_FLOW)
 handoff_flow_lp_dsc_top := $(TOP_LP_FLOW)
 handoff_env_lp_dsc_lane = $(lane_lp_env)
 handoff_env_lp_dsc_top = $(top_lp_env) BLOCK_LIBS_TYP=$(LANE_LP_TYP_LIB)
+
+handoff_folder_spare := $(HANDOFF_SPARE)
+handoff_release_spare := 1.6
+handoff_title_spare := hand-off file of the spare-cell base (release 1.6, spare cells for metal-only ECOs)
+handoff_layout_spare := layout-spare
+handoff_sdc_spare := constraints
+handoff_flow_spare_dsc_lane := $(LANE_SPARE_FLOW)
+handoff_flow_spare_dsc_top := $(TOP_SPARE_FLOW)
+handoff_env_spare_dsc_lane = $(lane_spare_env)
+handoff_env_spare_dsc_top = $(top_spare_env) BLOCK_LIBS_TYP=$(LANE_SPARE_TYP_LIB)
 
 # COMMIT
 # The commit goes into the copies of the constraints and the manifest. Its stamp
@@ -88,15 +100,18 @@ $(eval $(call top_views,$(TOP_FLOW),$$(top_env),$(TOP_SDC),$(LANE_FLOW)))
 $(eval $(call top_views,$(ECO_FLOW),$$(eco_env),$(TOP_SDC),$(LANE_FLOW)))
 $(eval $(call top_views,$(TOP_125_FLOW),$$(top_125_env),$(TOP_125_SDC),$(LANE_125_FLOW)))
 $(eval $(call top_views,$(TOP_LP_FLOW),$$(top_lp_env),$(TOP_SDC),$(LANE_LP_FLOW)))
+$(eval $(call top_views,$(TOP_SPARE_FLOW),$$(top_spare_env),$(TOP_SDC),$(LANE_SPARE_FLOW)))
 
 TOP_LEF := $(TOP_FLOW)/views/dsc_top.lef
 ECO_LEF := $(ECO_FLOW)/views/dsc_top.lef
 TOP_125_LEF := $(TOP_125_FLOW)/views/dsc_top.lef
 TOP_LP_LEF := $(TOP_LP_FLOW)/views/dsc_top.lef
+TOP_SPARE_LEF := $(TOP_SPARE_FLOW)/views/dsc_top.lef
 views-top: $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FLOW)/views/dsc_top_$(corner).lib)
 views-eco: $(ECO_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(ECO_FLOW)/views/dsc_top_$(corner).lib)
 views-top-125: $(TOP_125_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_125_FLOW)/views/dsc_top_$(corner).lib)
 views-top-lp: $(TOP_LP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_LP_FLOW)/views/dsc_top_$(corner).lib)
+views-top-spare: $(TOP_SPARE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_SPARE_FLOW)/views/dsc_top_$(corner).lib)
 
 # HAND-OFF VIEWS
 # The hand-off views are written apart from the flow's, which the top's layout and
@@ -195,6 +210,7 @@ INTEGRATION_BUILD := $(BUILD)/tests/integration
 integration_build_115 := $(INTEGRATION_BUILD)
 integration_build_125 := $(BUILD)/tests/integration_125
 integration_build_lp := $(BUILD)/tests/integration_lp
+integration_build_spare := $(BUILD)/tests/integration_spare
 INTEGRATION_HANDOFF ?= $(HANDOFF)
 INTEGRATION_SDC_DIR ?= $(INTEGRATION_HANDOFF)/dsc_top
 INTEGRATION_LIBERTY_DIR ?= $(INTEGRATION_HANDOFF)/dsc_top

@@ -73,6 +73,11 @@ def clock_gates(level):
     return len(re.findall(r"^\s*sg13g2_slgcp_\d+ ", read("%s/%s.v" % (level, level)), re.M))
 
 
+def spare_cells(level):
+    names = re.findall(r"^\s*(sg13g2_\w+) (spare_c(\d+)_\w+) ", read("%s/%s.v" % (level, level)), re.M)
+    return len(names), len({cluster for _, _, cluster in names})
+
+
 def wire_corrections(level, mode, corner):
     text = read("%s/%s_%s_%s.lib" % (level, level, mode, corner))
     found = {}
@@ -146,6 +151,27 @@ elif args.release == "1.5":
     say("test enable and is open in shift mode. The gates move the clock arrivals at the")
     say("registers, so the views' clock latency and the budgets' reference in the constraint copies")
     say("are the revision's own. The views, parasitics and constraints are written as for release 1.3.")
+    say("")
+elif args.release == "1.6":
+    periods = clock_periods()
+    core = periods["clk_core"]
+    spares = {level: spare_cells(level) for level in ("dsc_lane", "dsc_top")}
+    if not all(count for count, _ in spares.values()):
+        sys.exit("handoff_readme: no spare cell in the netlist of %s" % " or ".join(level for level in spares if not spares[level][0]))
+    say("Release %s, the spare-cell base of the low-power revision at %.1f MHz, built by 'make" % (args.release, 1000 / core))
+    say("handoff' from commit %s. MANIFEST holds the sha256 of every file;" % args.commit)
+    say("'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
+    say("")
+    say("clk_core runs at %.3f ns, hclk at %.1f ns and clk_scan at %.1f ns in shift mode." % (
+        core, periods["hclk"], periods["clk_scan"]))
+    say("The base has release 1.5's function and synthesized netlists, laid out again with clusters")
+    say("of spare cells, so that a later change of function can be made on the metal and via masks")
+    say("alone. It keeps release 1.0's die, pin shapes and pin order at both levels, and its ports,")
+    say("modes, constraints and port budgets are release 1.3's, so it is a drop-in for releases 1.3")
+    say("to 1.5. The netlists hold the spares as spare_cNN_* cells, %d in %d clusters in dsc_lane.v" % spares["dsc_lane"])
+    say("and %d in %d clusters in dsc_top.v. Their inputs are tied and their outputs left open. Each" % spares["dsc_top"])
+    say("cluster's spare flop sits under the cluster's spare clock gate on the free clock tree and is")
+    say("in a scan chain. The views, parasitics and constraints are written as for release 1.3.")
     say("")
 else:
     sys.exit("handoff_readme: no description of release %s" % args.release)

@@ -1,7 +1,7 @@
 # COUPLED PARASITICS
 # Release 1.3 hands off the lane's and the ECO'd top's parasitics with the couplings of the
-# kit's extraction rules, and the 125 MHz grade and the low-power revision those of their own
-# two levels. They are written under handoff/parasitics of each level, apart from the
+# kit's extraction rules, and the 125 MHz grade, the low-power revision and the spare-cell base
+# those of their own two levels. They are written under handoff/parasitics of each level, apart from the
 # grounded files that the views are timed with, so that the views and the top's layout stay
 # as they are.
 KIT_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -28,6 +28,9 @@ $(eval $(call coupled_spef,$(TOP_125_FLOW),$$(top_125_env)))
 
 $(eval $(call coupled_spef,$(LANE_LP_FLOW),$$(lane_lp_env)))
 $(eval $(call coupled_spef,$(TOP_LP_FLOW),$$(top_lp_env)))
+
+$(eval $(call coupled_spef,$(LANE_SPARE_FLOW),$$(lane_spare_env)))
+$(eval $(call coupled_spef,$(TOP_SPARE_FLOW),$$(top_spare_env)))
 
 handoff-spef: $(call coupled_spefs,$(LANE_FLOW)) $(call coupled_spefs,$(ECO_FLOW))
 
