@@ -227,18 +227,22 @@ check-top-125-ci: $(G125_DESIGN) $(ECO_DESIGN)
 	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) --only $$groups --out $(BUILD)/signoff/ci/dsc_top_125
 
 # The match must refuse a description whose RTL differs by one line, or whose bench runs
-# another test.
+# another test, and the base's lane a revision whose lane RTL differs by one line.
 SAME_BUILD := $(BUILD)/tests/same_design
 SAME_SPOILED := $(ECO_SRC)/rtl/top/dsc_pixel_output.v
+SAME_SPARE_SPOILED := $(LP_SRC)/rtl/lane/dsc_window.v
 
-test-same-design: $(G125_DESIGN) $(ECO_DESIGN)
+test-same-design: $(G125_DESIGN) $(ECO_DESIGN) $(SPARE_DESIGN) $(LP_DESIGN)
 	@rm -rf $(SAME_BUILD) && mkdir -p $(SAME_BUILD)
 	@sed '$$a // spoiled' $(SAME_SPOILED) > $(SAME_BUILD)/dsc_pixel_output.v
 	@sed 's|$(SAME_SPOILED)|$(SAME_BUILD)/dsc_pixel_output.v|' $(ECO_DESIGN) > $(SAME_BUILD)/rtl.json
 	@sed 's|+test=scatter|+test=workload|' $(ECO_DESIGN) > $(SAME_BUILD)/runs.json
-	@for case in rtl:differs runs:"bench runs"; do \
+	@sed '$$a // spoiled' $(SAME_SPARE_SPOILED) > $(SAME_BUILD)/dsc_window.v
+	@sed 's|$(SAME_SPARE_SPOILED)|$(SAME_BUILD)/dsc_window.v|' $(LP_LANE_DESIGN) > $(SAME_BUILD)/spare_rtl.json
+	@for case in rtl:differs runs:"bench runs" spare_rtl:differs; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
-	  if python3 designs/same_design.py $(G125_DESIGN) $(SAME_BUILD)/$$name.json > $(SAME_BUILD)/$$name.log 2>&1; then \
+	  reference=$(G125_DESIGN); [ $$name = spare_rtl ] && reference=$(SPARE_LANE_DESIGN); \
+	  if python3 designs/same_design.py $$reference $(SAME_BUILD)/$$name.json > $(SAME_BUILD)/$$name.log 2>&1; then \
 	    echo "FAIL $$name: the match passed it"; exit 1; \
 	  elif ! grep -q "$$expect" $(SAME_BUILD)/$$name.log; then \
 	    echo "FAIL $$name: refused, but without '$$expect'"; cat $(SAME_BUILD)/$$name.log; exit 1; \
@@ -253,46 +257,86 @@ check-lane-lp: $(LP_DESIGN)
 check-top-lp: $(LP_DESIGN)
 	signoff run signoff/lp/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_lp
 
+# The spare-cell base names the revision's RTL, bench, model and runs byte for byte, so its
+# mutants repeat the revision's on the same code. CI checks the match of both levels at every
+# landing and then leaves the base's mutants to make signoff; without the match they run here.
+check-spare: check-lane-spare check-top-spare
+check-lane-spare: $(SPARE_DESIGN)
+	signoff run signoff/spare/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_lane_spare
+check-top-spare: $(SPARE_DESIGN)
+	signoff run signoff/spare/dsc_top.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci/dsc_top_spare
+
+# spare_groups SPARE DESCRIPTION, REVISION DESCRIPTION: the groups to run, without mutants on a match.
+spare_groups = if python3 designs/same_design.py $(1) $(2); then groups=$(subst $(comma)mutants,,$(CI_GROUPS)); \
+	else groups=$(CI_GROUPS); fi
+
+check-lane-spare-ci: $(SPARE_DESIGN) $(LP_DESIGN)
+	@$(call spare_groups,$(SPARE_LANE_DESIGN),$(LP_LANE_DESIGN)); \
+	echo "check-lane-spare-ci: groups $$groups"; \
+	signoff run signoff/spare/dsc_lane.toml -j $(SIGNOFF_JOBS) --only $$groups --out $(BUILD)/signoff/ci/dsc_lane_spare
+
+check-top-spare-ci: $(SPARE_DESIGN) $(LP_DESIGN)
+	@$(call spare_groups,$(SPARE_DESIGN),$(LP_DESIGN)); \
+	echo "check-top-spare-ci: groups $$groups"; \
+	signoff run signoff/spare/dsc_top.toml -j $(SIGNOFF_JOBS) --only $$groups --out $(BUILD)/signoff/ci/dsc_top_spare
+
 early: early-lane early-top
 early-lane: $(LANE_EARLY_DATABASE)
 	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_EARLY_DATABASE)
 early-top: $(TOP_EARLY_DATABASE) $(TOP_EARLY_VIEWS)
 	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_DATABASE)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures, and
-# LP_SIGNOFF_FLAGS=--record renews the low-power revision's rows alone.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures,
+# LP_SIGNOFF_FLAGS=--record renews the low-power revision's rows alone and SPARE_SIGNOFF_FLAGS
+# the spare-cell base's.
 SIGNOFF_FLAGS ?=
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SPARE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-# Whole runs, each lane before its tops, since a top's check of its levels reads the lane's
-# verdict: the 115.2 MHz lane, release 1.0's top and the ECO of release 1.2 on it, the
-# 125 MHz grade's lane and top, then the low-power revision's. The project's own checks
-# follow for every top: the targets that sign-off does not measure, the scan shift through
-# every chain and the reset X check.
-signoff: synth layout views-lane layout-eco synth-125 layout-125 synth-lp layout-lp
+# Whole runs of every configuration: the 115.2 MHz lane, release 1.0's top and the ECO of
+# release 1.2 on it, the 125 MHz grade's lane and top, the low-power revision's and the
+# spare-cell base's. A top's check of its levels reads its lane's verdict, so each top waits
+# for its lane; the rest may run side by side under make -j. The project's own checks follow
+# for every top: the targets that sign-off does not measure, the scan shift through every
+# chain, the reset X check and, for the base, the spare report.
+SIGNOFF_RUNS := dsc_lane dsc_top dsc_top_eco dsc_lane_125 dsc_top_125 dsc_lane_lp dsc_top_lp dsc_lane_spare dsc_top_spare
+signoff_config_dsc_lane := signoff/dsc_lane.toml
+signoff_config_dsc_top := signoff/dsc_top.toml
+signoff_config_dsc_top_eco := signoff/eco/dsc_top.toml
+signoff_config_dsc_lane_125 := signoff/g125/dsc_lane.toml
+signoff_config_dsc_top_125 := signoff/g125/dsc_top.toml
+signoff_config_dsc_lane_lp := signoff/lp/dsc_lane.toml
+signoff_config_dsc_top_lp := signoff/lp/dsc_top.toml
+signoff_config_dsc_lane_spare := signoff/spare/dsc_lane.toml
+signoff_config_dsc_top_spare := signoff/spare/dsc_top.toml
+signoff_flags = $(if $(filter %_lp,$(1)),$(LP_SIGNOFF_FLAGS),$(if $(filter %_spare,$(1)),$(SPARE_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS)))
+
+.PHONY: signoff-layout $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+signoff-layout: synth layout views-lane layout-eco synth-125 layout-125 synth-lp layout-lp spare-src layout-spare
 	@echo "signoff: layout done $$(date +%T), $(THREADS) threads"
-	signoff run signoff/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: dsc_lane done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: dsc_top done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/eco/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: dsc_top_eco done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/g125/dsc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: dsc_lane_125 done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/g125/dsc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: dsc_top_125 done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/lp/dsc_lane.toml -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS)
-	@echo "signoff: dsc_lane_lp done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	signoff run signoff/lp/dsc_top.toml -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS)
-	@echo "signoff: dsc_top_lp done $$(date +%T), $(SIGNOFF_JOBS) jobs"
-	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top
-	@echo "signoff: project checks of release 1.0 done $$(date +%T)"
-	$(MAKE) --no-print-directory -k eco-checks
-	@echo "signoff: project checks of the ECO done $$(date +%T)"
-	$(MAKE) --no-print-directory -k g125-checks
-	@echo "signoff: project checks of the 125 MHz grade done $$(date +%T)"
-	$(MAKE) --no-print-directory -k lp-checks
-	@echo "signoff: project checks of the low-power revision done $$(date +%T)"
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%: signoff-layout
+	signoff run $(signoff_config_$*) -j $(SIGNOFF_JOBS) $(call signoff_flags,$*)
+	@echo "signoff: $* done $$(date +%T), $(SIGNOFF_JOBS) jobs"
+
+signoff-run-dsc_top signoff-run-dsc_top_eco: signoff-run-dsc_lane
+signoff-run-dsc_top_125: signoff-run-dsc_lane_125
+signoff-run-dsc_top_lp: signoff-run-dsc_lane_lp
+signoff-run-dsc_top_spare: signoff-run-dsc_lane_spare
+
+signoff: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top || status=1; \
+	echo "signoff: project checks of release 1.0 done $$(date +%T)"; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	echo "signoff: project checks of the ECO done $$(date +%T)"; \
+	$(MAKE) --no-print-directory -k g125-checks || status=1; \
+	echo "signoff: project checks of the 125 MHz grade done $$(date +%T)"; \
+	$(MAKE) --no-print-directory -k lp-checks || status=1; \
+	echo "signoff: project checks of the low-power revision done $$(date +%T)"; \
+	$(MAKE) --no-print-directory -k spare-checks || status=1; \
+	echo "signoff: project checks of the spare-cell base done $$(date +%T)"; \
+	exit $$status
 
 # The same checks on the ECO's top, with the 1.0 lanes. The chains keep the lengths that
 # release 1.0 stitched, but for those that the ECO stage lengthened, and the reset X check
@@ -318,15 +362,15 @@ eco-checks:
 # failed, keeps its log in build/ci, and the last line counts the verdicts.
 CI_SIGNOFF_JOBS ?= 2
 CI_TOP_SIGNOFF_JOBS ?= 4
-CI_TOP_CHECKS := check-top check-eco check-top-125-ci check-top-lp
-CI_CHECKS := $(CI_TOP_CHECKS) check-lane check-lane-125 check-lane-lp
+CI_TOP_CHECKS := check-top check-eco check-top-125-ci check-top-lp check-top-spare-ci
+CI_CHECKS := $(CI_TOP_CHECKS) check-lane check-lane-125 check-lane-lp check-lane-spare-ci
 CI_CHAIN := test-same-design synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift \
 	test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@$(MAKE) --no-print-directory g125-src lp-src > $(CI_RESULTS)/sources.log 2>&1 || { cat $(CI_RESULTS)/sources.log; exit 1; }
+	@$(MAKE) --no-print-directory g125-src lp-src spare-src > $(CI_RESULTS)/sources.log 2>&1 || { cat $(CI_RESULTS)/sources.log; exit 1; }
 	@$(MAKE) --no-print-directory -j 8 $(addprefix ci-step-,$(CI_CHECKS)) ci-chain
 	@passed=0; failed=0; \
 	for step in $(CI_CHECKS) $(CI_CHAIN); do \
