@@ -839,8 +839,8 @@ These stay open, and are listed as weaknesses rather than misses.
   first stage and ``u_pixel_path.factor_valid`` never reset). The locked bench
   takes no new test.
 * The revision's power goals hold on the bench's workload, with events on 63%
-  of the cycles. At an event on every cycle the estimate is over both goals
-  (section Power).
+  of the cycles. At an event on every cycle the lane is estimated 0.08 mW over
+  its goal, and the top with four lanes 1.19 mW under its own (section Power).
 * The revision's top register clock spread is 0.319 ns at slow, set by the three
   reset synchronisers' early branch, as in the 125 MHz grade. Without them it is
   0.098 ns, release 1.3's figure. The core reset's removal at its synchroniser

@@ -1517,3 +1517,131 @@ configurations are ``signoff/lp/dsc_lane.toml`` and ``signoff/lp/dsc_top.toml``
 (``dsc_lane_lp``, ``dsc_top_lp``), with ``power_mw`` goals of 15.97 and 68.75 mW
 and, on the top, release 1.2's four bench goals. Its builds are
 ``build/*/dsc_lane_lp`` and ``build/*/dsc_top_lp``.
+
+The spare-cell base
+-------------------
+
+The spare-cell base (release 1.6) is the low-power revision laid out again at
+both levels with clusters of spare cells, so that a later change of function can
+be made on the metal and via masks alone. It keeps release 1.5's RTL, function,
+synthesized netlists, constraints, targets, power goals and footprint, and is a
+drop-in for releases 1.0 to 1.5. Releases 1.0 to 1.5 stay as released.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds one fixed mix, chosen from the cells that the revision's
+synthesized netlists use most (21,528 cells in both levels):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - cell
+     - count
+     - use in the netlists
+   * - ``sg13g2_inv_2``
+     - 2
+     - inverters are the most used gate (2,380)
+   * - ``sg13g2_buf_4``
+     - 1
+     - buffers (1,366), at a drive that can take a long ECO net
+   * - ``sg13g2_nand2_1``
+     - 2
+     - NAND2 (1,334, and 568 with an inverted input)
+   * - ``sg13g2_nor2_1``
+     - 1
+     - NOR2 (794, and 567 with an inverted input)
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AOI21 (779)
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OAI21 (1,766)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - multiplexers, which synthesis maps to AOI22 and AOI221 (2,805 and 1,995)
+   * - ``sg13g2_xor2_1``
+     - 1
+     - XOR and XNOR (585 and 844)
+   * - ``sg13g2_antennanp``
+     - 2
+     - unconnected, for an ECO net that breaks the antenna rule
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - the design's scan flop (4,150 flops)
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the design's clock gate, over the spare flop
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - ties of the cluster's inputs
+
+Every spare input is tied inside its cluster, logic inputs and the flop's ``D``
+low, the flop's ``RESET_B`` and the gate's ``GATE`` high. A tie drives at most 8
+pins, the kit's fanout limit, which sign-off applies, so the 21 low pins take
+three ties. Ties are joined after legalisation, each to the pins nearest to it.
+The spare gate hangs on the root net of the cluster's clock before the clock
+tree is built, so it becomes a branch of the free tree, balanced with the
+others. Its test enable and the flop's are on ``scan_en``, taken from a nearby
+flop's enable net with room for two more loads. The flop sits under the gate and
+joins a chain of its clock after the nearest flop of that clock, so the chains
+are longer by the clusters that join them. A metal-only ECO can then use the
+flop, gated if it needs to be, by rewiring only the gate's enable and the flop's
+``D``, ``RESET_B`` and ``Q``, and leaves the clock tree and the chains alone.
+
+Logic spares, diodes and ties are ``dont_touch``. The flops and gates are not,
+since the clock tree builder stops on a ``dont_touch`` flop, and are fixed in
+place with their cluster.
+
+Clusters stand on a regular grid over each level's core, in the top over the
+core east of the partitions. A square's farthest point is half the sum of its
+sides from its centre, so squares of at most 200 um both ways keep every cell
+within about 200 um (Manhattan) of its own square's cluster. In the lane a square
+gets a cluster when it holds logic at placement, which covers the window's
+region north of the FIFO and the counter's band between the banks. In the top
+every square whose centre lies on rows gets one, from the north edge past the
+AHB slave, the tables and the pixel path to the south edge. The top's hold and
+repair cells, which come after the spares, fill the rows along the partitions'
+east pins, and a square that held no logic at placement would leave them out of
+reach. A cluster stands at its square's centre, or, in the lane, where that lies
+under a macro or its halo, at the square's logic cell nearest to the centre.
+Legalisation moves its cells by at most 18 um. The top's west column of port
+buffers and the channels between the partitions get no cluster and are out of
+reach of a metal-only ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 22 10 18 12
+
+   * - level
+     - grid
+     - region (um)
+     - clusters
+     - spare cells
+     - reach (um)
+   * - lane
+     - 8 x 5 squares of 180.2 x 180.7 um
+     - 10 to 1452 east, 11 to 915 north
+     - 26
+     - 468 (3.5% of the cells, 0.47% of the core)
+     - 180.1
+   * - top
+     - 3 x 19 squares of 183.4 x 198.7 um
+     - 1502 to 2052 east, 11 to 3788 north
+     - 51
+     - 918 (5.5% of the cells, 0.16% of the core)
+     - 194.0
+
+The top's share, 5.5% of its cells, lies half a point over the plan's 2 to 5%,
+because the rows along the partitions' pins take clusters of their own. Two top
+clusters, beside the AHB slave, take ``hclk``, the others ``clk_core``.
+The counts follow from the reach and the floorplan, are fixed in
+``flow/spare/plan.tcl`` and are not changed to move a figure. The spare stage
+stops when the grid gives another count.
+
+The spare stage, ``flow/spare/spares.tcl``, places the clusters after the
+placement of the level's logic and before the clock tree. ``make spares`` reports
+every cluster with its place, the spares by type, the ties and their loads, each
+spare flop's clock branch and chain, and the largest distance from a logic cell
+to its nearest cluster, and fails on a layout that breaks the plan.
