@@ -243,7 +243,8 @@ TOP_SPARE_SIGNOFF := $(BUILD)/signoff/dsc_top_spare
 spare-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory check-targets LANE_SIGNOFF=$(LANE_SPARE_SIGNOFF) TOP_SIGNOFF=$(TOP_SPARE_SIGNOFF) \
-	  CHECK_LANE_FLOW=$(LANE_SPARE_FLOW) CHECK_TOP_FLOW=$(TOP_SPARE_FLOW) CHECKS_BUILD=$(CHECKS_BUILD)/spare || status=1; \
+	  CHECK_LANE_FLOW=$(LANE_SPARE_FLOW) CHECK_TOP_FLOW=$(TOP_SPARE_FLOW) FLOORPLAN_DATABASE_lane=$(LANE_SPARE_LOGIC)/1_floorplan.odb \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/spare || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-spare || status=1; \
 	$(MAKE) --no-print-directory scan-shift-spare || status=1; \
 	$(MAKE) --no-print-directory xprop-spare || status=1; \
@@ -252,4 +253,4 @@ spare-checks:
 
 # SPARE REPORT AND METAL-ONLY STAGE
 include flow/spare/report.mk
--include flow/metal.mk
+include flow/metal.mk
