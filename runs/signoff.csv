@@ -49,6 +49,23 @@ dsc_lane_lp,setup_slack_ns,0.993797
 dsc_lane_lp,synth_cells,10204
 dsc_lane_lp,timed_endpoints,11590
 dsc_lane_lp,wire_length_um,728285
+dsc_lane_spare,bench_event_latency_margin_cycles,3
+dsc_lane_spare,bench_events_per_cycle,4
+dsc_lane_spare,bench_pixel_error_mcounts,145
+dsc_lane_spare,bench_pixel_latency_cycles,38
+dsc_lane_spare,cell_area_um2,264966
+dsc_lane_spare,core_area_um2,1.30266e+06
+dsc_lane_spare,die_area_um2,1.35403e+06
+dsc_lane_spare,excepted_endpoints,1558
+dsc_lane_spare,exceptions,6
+dsc_lane_spare,hold_slack_ns,0.096611
+dsc_lane_spare,max_delays_ns,8.68
+dsc_lane_spare,period_ns,8.68
+dsc_lane_spare,power_mw,12.8948
+dsc_lane_spare,setup_slack_ns,1.11196
+dsc_lane_spare,synth_cells,10204
+dsc_lane_spare,timed_endpoints,11642
+dsc_lane_spare,wire_length_um,737012
 dsc_top,bench_event_latency_margin_cycles,3
 dsc_top,bench_events_per_cycle,4
 dsc_top,bench_pixel_latency_cycles,38
@@ -116,3 +133,20 @@ dsc_top_lp,setup_slack_ns,0.919443
 dsc_top_lp,synth_cells,11324
 dsc_top_lp,timed_endpoints,8422
 dsc_top_lp,wire_length_um,1.16273e+06
+dsc_top_spare,bench_event_latency_margin_cycles,3
+dsc_top_spare,bench_events_per_cycle,4
+dsc_top_spare,bench_pixel_error_mcounts,145
+dsc_top_spare,bench_pixel_latency_cycles,38
+dsc_top_spare,cell_area_um2,251552
+dsc_top_spare,core_area_um2,7.71074e+06
+dsc_top_spare,die_area_um2,7.83364e+06
+dsc_top_spare,excepted_endpoints,188
+dsc_top_spare,exceptions,16
+dsc_top_spare,hold_slack_ns,0.08821
+dsc_top_spare,max_delays_ns,8.68
+dsc_top_spare,period_ns,8.68
+dsc_top_spare,power_mw,55.9897
+dsc_top_spare,setup_slack_ns,1.23639
+dsc_top_spare,synth_cells,11324
+dsc_top_spare,timed_endpoints,8524
+dsc_top_spare,wire_length_um,1.23408e+06
