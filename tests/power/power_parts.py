@@ -31,7 +31,7 @@ def main():
         for line in handle:
             name, cell, _, _, _, total = line.rstrip("\n").split("\t")
             total = float(total) * 1e3
-            unit = name.split(".")[0] if "." in name else "top level"
+            unit = name.split(".")[0] if "." in name else "spares" if name.startswith("spare_c") else "top level"
             if CLOCK_CELL.match(name):
                 unit, key = "clock tree", 4
             elif "slgcp" in cell:
