@@ -587,3 +587,84 @@ revision signed off, handed off and released*.
      - The integration notes give an estimate of each level's power at that
        rate, marked as an estimate with its derivation and what it leaves out.
      - ``make full-rate`` on sign-off's power reports of the routed levels
+
+The spare-cell base
+-------------------
+
+The plan of the spare-cell base (*Mistletoe-DSC specification*, section The
+spare-cell base) was reviewed before any layout, from the requirements, the
+plan, the released project and sign-off's notes on ECOs and ``[frozen]``. Its
+cases were worked from the flow scripts and run records, with no layout run. Each finding was fixed in the plan before the first layout. The runs named
+in the last column are described in run record *Release 1.6: the spare-cell
+base, its metal-only stage and its release*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The base mends antenna violations with new diodes, and fill then takes
+       every free site, so a metal-only ECO has none. A spare NAND2 input joined
+       to a net 150 to 250 um away and closed on Metal3 or Metal4 passes the
+       ratio on Metal2 alone, and rerouted ECO nets are known to break the rule
+       again. The trial's check list left out ``antenna``.
+     - serious
+     - Two unconnected ``sg13g2_antennanp`` in every cluster. The metal-only
+       stage mends a violation on a changed net by layer hopping or a spare
+       diode, never by a new cell. ``antenna`` is among the trials' checks.
+     - ``antenna`` of both trials (PASS); the diodes of every cluster in ``make
+       spares`` (all open)
+   * - S2
+     - A spare clock gate with its clock tied low cannot be used: its first use
+       adds a sink to a full leaf, changes the kept clock tree and hangs
+       registers a gate delay late, 0.20 to 0.32 ns at slow, which takes the
+       top's spread toward 0.6 ns and costs about 0.1 ns of hold at fast.
+     - moderate
+     - Each spare gate is a branch of the free tree of its cluster's clock,
+       built and balanced by the tree builder, with its enable tied high, its
+       test enable on ``scan_en`` and the cluster's spare flop under it. An ECO
+       rewires only the enable and the flop's pins.
+     - ``clocks`` and ``electrical`` of both base configurations; the project's
+       skew check with the spare flops counted
+   * - S3
+     - The plan made every spare ``dont_touch``, the flop included, and a
+       ``dont_touch`` flop stops the clock tree builder (ODB-0370).
+     - moderate
+     - Only logic spares, diodes and ties are ``dont_touch``. Flops and gates are
+       fixed in place.
+     - the clock tree stage of both base levels; ``make spares``, which checks
+       each cell's flag
+   * - S4
+     - The ECO's routing moves clock wiring, and with it the SRAM offsets, which
+       were trimmed with delay cells at routing and cannot be trimmed again
+       without a cell. The trial checked no offset.
+     - moderate
+     - The metal-only stage holds every clock net as it was while it routes, and
+       compares each clock net's wiring with the base's. The project's offset
+       check and offset table run on each trial.
+     - ``make offsets-trial``: both trials' offsets and tables equal the base's
+       line for line
+   * - S5
+     - The top's spare count of 2 to 3% contradicted its reach of 150 um: the
+       top's logic column of about 560 x 3,780 um needs about 45 clusters,
+       about 5% of its cells.
+     - moderate
+     - The reach is about 200 um at both levels and the count follows from it
+       and is reported. The top's west column and the channels are out of
+       reach.
+     - ``make spares``: 26 and 51 clusters, reach 180.1 and 194.0 um
+   * - S6
+     - Two more configurations with their mutants, 12.6 to 13.0 minutes each for
+       the revision's, would take CI past its 20-minute aim, although their RTL
+       and bench equal the revision's.
+     - moderate
+     - The byte-for-byte identity check covers the base's configurations, which
+       run bench and coverage without mutants in CI while they match. ``make
+       signoff`` runs them whole.
+     - CI's time in a clean clone; ``make test-same-design``, which refuses a
+       changed lane RTL line

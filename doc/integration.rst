@@ -768,6 +768,137 @@ for the ``clk_core`` register mean, as in that grade; in release 1.3 ``hclk``
 arrives 0.18 ns ahead of it at slow.
 
 
+The spare-cell base
+-------------------
+
+The spare-cell base (release 1.6) is the low-power revision laid out again at
+both levels with clusters of spare cells, so that a later change of function can
+be made on the metal and via masks alone. Its RTL, synthesized netlists, ports,
+clocks, modes, constraints and port budgets are release 1.5's, and its footprint
+is release 1.0's at both levels, so it is a drop-in for releases 1.0 to 1.5.
+Sign-off keeps its ports, pins, pin order and outline against release 1.0's final
+layout.
+
+What differs for the integrator:
+
+* The netlists hold the spares as ``spare_cNN_*`` cells, 468 in 26 clusters in
+  the lane and 918 in 51 clusters in the top. Their inputs are tied inside their
+  cluster and their outputs are left open. Each cluster's spare flop
+  (``spare_cNN_flop``) sits under its spare clock gate (``spare_cNN_gate``) on
+  the free clock tree and is in a scan chain, so the lane's chains are 610 to
+  614 flops long and the top's own chains 90 to 571.
+* Sign-off's power on the bench's workload is 12.89 mW for the lane and
+  55.99 mW for the top with four base lanes (goals 15.97 and 68.75, release
+  1.5: 12.56 and 53.61). The spare flops, gates and the buffers under them take
+  0.26 mW of the lane's figure.
+* Nothing changes at the boundary. The integrator's check finds the top's
+  abstract equal to release 1.0's in size, pins, shapes, obstructions and pin
+  order, and every slack of its 369 ports in the views within 0.015 ns of flat
+  timing in both modes at slow and fast, the largest difference -0.008 ns
+  (``scan_out[14]``, shift, slow), in the hand-off of commit c178e48.
+
+``make handoff`` builds the base's hand-off under ``build/handoff_spare/``, with
+the same folders and file names as release 1.5's, and ``make handoff-spare
+check-handoff-spare test-check-handoff-spare`` builds and checks it alone. Sign-off
+of the base's top in the clean run of release 1.6 gives these mean arrivals at its
+registers, with the difference from release 1.5's in brackets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``
+     - 2.882 ns (-0.362)
+     - 1.829 ns (-0.230)
+     - 1.229 ns (-0.160)
+   * - ``hclk``
+     - 2.826 ns (-0.400)
+     - 1.787 ns (-0.244)
+     - 1.212 ns (-0.163)
+   * - ``clk_scan`` (shift)
+     - 2.923 ns (-0.369)
+     - 1.847 ns (-0.234)
+     - 1.235 ns (-0.162)
+
+The base's top tree came out 0.31 ns faster at slow than release 1.5's at the
+clock tree stage (register mean 3.026 against 3.336 ns), and the lanes' views
+give a register mean of 1.690 ns against 1.745 ns. The top's port budgets and
+views count from the base's own arrivals, so nothing changes at the pins, but a
+chip that balanced its blocks against release 1.5's arrivals must take the
+base's from its views.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A change of function on the base is made by rewiring spare cells, with every
+base layer (wells, diffusion, implants, poly, contact) and every cell kept. The
+clusters are listed by ``make spares``, which reports each cluster's place, its
+cells by type, the ties and their loads, each spare flop's clock branch and scan
+chain, and the farthest logic cell from a cluster. A logic cell of the lane is
+at most 180.1 um from a cluster and one of the top at most 194.0 um. The top's
+west column of port buffers and the channels between the partitions have no
+cluster within reach.
+
+A change is a file in ``eco/metal/`` of ``rewire PIN NET`` lines, each moving one
+pin to a net, and a new net is made by naming it. The stage,
+``flow/metal/eco.tcl``, reads the routed base, applies the change, takes the
+wires off the touched nets and routes them again with every clock net held as
+it was. It may only rewire. It refuses a change that touches a clock net or a
+supply pin, and it adds, removes, moves, resizes or swaps no cell, fill
+included. An antenna violation on a touched net is mended by connecting the free
+spare diode nearest to it, and otherwise by the router's layer hopping. The
+stage then compares the result with the base's final DEF (every cell's master,
+place, orientation and status, the pins, the supplies and each clock net's
+connections and wiring) and stops on any difference, on a router marker or on an
+antenna violation. A spare flop can be used, gated if it needs to be, by
+rewiring its ``D``, ``RESET_B`` and ``Q`` and its gate's ``GATE``, since its
+clock branch and its scan chain are built already.
+
+The trial change at each level cuts a pair of spare inverters into one net of
+the level's own logic with slack to spare, which leaves the function as it was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 14 14 14
+
+   * - level
+     - net and cluster
+     - setup, slow (ns)
+     - setup, fast (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - lane
+     - ``_07954_`` into ``u_fifo``'s ``item_delayed_wrap`` logic, ``spare_c14``
+       about 20 um away
+     - 5.519 to 5.400
+     - 7.215 to 7.162
+     - 1.821 to 1.914
+     - 0.688 to 0.730
+   * - top
+     - ``_03298_`` into the pixel path's ``value_a`` logic, ``spare_c07`` about
+       10 um away
+     - 5.741 to 5.677
+     - 7.309 to 7.278
+     - 1.062 to 1.119
+     - 0.406 to 0.432
+
+``make layout-trial`` runs both stages, in 6 s for the lane and 10 s for the top
+(with the GDS merge, 10 s and 60 s). Each trial rerouted four nets and held 469
+clock nets in the lane and 451 in the top. Sign-off of each trial
+(``signoff/spare/trial_lane.toml`` and ``trial_top.toml``, ``make
+signoff-trial``) with ``[frozen]`` against the base's final DEF, keeping
+``base_layers``, ``clock_tree``, ``logic``, ``pins`` and ``outline``, passed
+``frozen``, ``equiv``, ``rtl``, every timing check, ``antenna``, ``routing``,
+``drc`` and ``lvs``, with no cell added, removed, resized or moved. ``make
+offsets-trial`` found both trials' SRAM clock offsets and offset tables equal to
+the base's line for line. No trial net broke the antenna rule, so the spare diode
+was tried only on a scratch copy with a forced violation.
+
+
 Known weaknesses
 ----------------
 
@@ -873,7 +1004,8 @@ What was not checked
   signoff`` and passes: its worst setup slack is 0.306 ns (the ECO'd top's weight
   stage at slow) and its worst hold slack 0.060 ns (release 1.0's top at fast).
   On the low-power revision they are 0.897 ns and 0.008 ns, the latter the core
-  reset's removal in shift mode at fast.
+  reset's removal in shift mode at fast, and on the spare-cell base 0.950 ns and
+  0.067 ns, the same removal.
 * The 115.2 MHz lane's timing views that the top's layout and sign-off read were
   written on the flow's grounded parasitics, with the flow's via resistances. The
   125 MHz lane's were written on grounded parasitics with the technology's via
@@ -886,3 +1018,20 @@ What was not checked
 * DRC ran without the density rules. A stricter copy of the kit's antenna deck
   ran by hand on the top's merged GDS of releases 1.0, 1.1 and 1.2, and not as
   part of the sign-off. Release 1.3's GDS equals release 1.2's.
+* The spare-cell base's top holds 918 spare cells, 5.5% of its cells, half a
+  point over the plan's 2 to 5%, since every square of its grid that lies on rows
+  takes a cluster. With clusters only where logic stood at placement, hold cells
+  of the lanes' inputs that came later lay 266 to 276 um from a cluster.
+* Eight of the top's spare flops join chain 16 or 18 by a link of 400 um to
+  1.19 mm, because the clusters at the column's north and south ends have no
+  register near them. The links are shift paths, with 40 ns of period.
+* No trial used a spare flop, a spare gate or a spare diode. The flop's and the
+  gate's clock branch and chain are checked by sign-off and the scan shift, and
+  the diode was joined to a net on a scratch copy only.
+* A tie net of an earlier layout of the base's lane was extracted in two pieces
+  by sign-off and whole by the flow. Ties joined to their nearest pins removed the
+  net, and both levels pass sign-off's parasitics check, but the cause in the
+  extraction was not found.
+* The base's top clocks its registers earlier than release 1.5's (section The
+  spare-cell base), so a chip that balanced its blocks against release 1.5's
+  arrivals must take the base's from its views.

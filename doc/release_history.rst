@@ -3,13 +3,170 @@ Mistletoe-DSC release history
 
 Releases 1.1 and 1.2 are ECOs on the routed top of release 1.0, and release 1.3
 hands off the layout of release 1.2 with new views. Release 1.4 adds a second
-speed grade, built again from the same RTL at 125 MHz, and release 1.5 a
-low-power revision of the first, with clock gates. The lane partition and the
+speed grade, built again from the same RTL at 125 MHz, release 1.5 a low-power
+revision of the first, with clock gates, and release 1.6 a new layout of that
+revision with spare cells for metal-only ECOs. The lane partition and the
 committed RTL, constraints and layout scripts of the 115.2 MHz grade are release
 1.0's in every release, and ``make`` still builds them. The RTL is frozen at commit b08b510.
 Changes after release 1.0 come as patches in ``eco/``, applied to a copy. The
 arithmetic of each release is given in *Mistletoe-DSC specification*, section
 Changes after release 1.0.
+
+
+Release 1.6
+-----------
+
+Release 1.6 is commit c178e48. Its layout and sign-off inputs are those of
+commit a56b4ec: d71d3c0 adds the base's recorded figures, 2ae2f40 a unit of the
+power-by-part script, and c178e48 the pictures and excerpts. It adds the
+spare-cell base of the low-power revision: release 1.5's
+RTL and synthesized netlists laid out again at both levels with clusters of spare
+cells, in release 1.0's outline and pins (*Mistletoe-DSC specification*, section
+The spare-cell base), so that a later change of function can be made on the
+metal and via masks alone. Releases 1.0 to 1.5 build from the same checkout with
+their own layout files and sign-off figures.
+
+What changed:
+
+* The spare plan (``flow/spare/plan.tcl``) and the spare stage
+  (``flow/spare/spares.tcl``), which places 26 clusters in the lane and 51 in the
+  top after the logic's placement, ties their inputs, hangs each spare gate on the
+  root net of its clock and stitches each spare flop into a chain of its clock.
+* The base's flow (``flow/spare.mk``), its sign-off configurations
+  (``dsc_lane_spare``, ``dsc_top_spare``) with release 1.5's goals, its hand-off in
+  ``build/handoff_spare/`` and its project checks (``spare-checks``), among them
+  the spare report, ``make spares``.
+* The metal-only stage (``flow/metal/``, ``flow/metal.mk``) with change files in
+  ``eco/metal/``, and a logic-neutral trial at each level with its own sign-off
+  configuration (``dsc_lane_trial``, ``dsc_top_trial``). The trials are records
+  and are not released.
+* ``make signoff`` runs every configuration as a target of its own, each top after
+  its lane, so that ``make -j3`` runs three side by side, and runs every top's
+  project checks however the others end.
+* CI runs the base's bench and coverage without mutants while its descriptions
+  name the revision's RTL, bench, model and runs byte for byte.
+* Run record *Release 1.6: the spare-cell base, its metal-only stage and its
+  release* covers the plan's figures, the layout, the trials, the clean run, the
+  release runs and the hand-off.
+
+Closed for release 1.6: the spare-cell base at both levels, signed off in both
+modes at both corners with nothing open, within release 1.5's power goals on the
+workload, handed off and checked port by port, its spare report passing at both
+levels, and its metal-only stage tried at both levels with the sign-off checks
+that a metal change can move passing and the SRAM offsets unchanged. Releases 1.3
+to 1.5 are unchanged beside it. Listed and open: the lane's utilisation of 49.97%
+against the plan's band of 52 +- 1%, on which ``make signoff`` ends with exit 2
+after every check has run, the top's spare share of 5.5%, half a point over the
+plan, and the weaknesses in *Mistletoe-DSC integration notes*, section Known
+weaknesses.
+
+The figures come from the clean run ``make -j3 signoff THREADS=4 SIGNOFF_JOBS=5
+SPARE_SIGNOFF_FLAGS=--record`` in a fresh clone of commit a56b4ec with an empty
+``build/`` (1 h 47 min), recorded in run record *Release 1.6: the spare-cell base,
+its metal-only stage and its release*. All nine configurations gave SIGNOFF PASS,
+the seven released ones with their recorded figures, and the base's figures were
+recorded and committed as d71d3c0. The clean run was repeated without
+``--record`` in a fresh clone of commit c178e48 (1 h 55 min): all nine gave
+SIGNOFF PASS with ``record`` passing, the base's figures equal to the first run's
+in every recorded digit. At c178e48 on that build, ``signoff run
+signoff/spare/dsc_lane.toml --release`` and ``signoff run
+signoff/spare/dsc_top.toml --release`` gave SIGNOFF PASS with nothing open, the
+lane with 32 checks and the top with 33, ``lock``, ``goals``, ``faults`` and
+``record`` (19 of 19) among them (``runs/excerpts/spare_1_6_release.txt``), and
+``make handoff check-handoff`` passed the base's integrator's check
+(``runs/excerpts/handoff_check_1_6.txt``). Release 1.6 is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - limit or goal
+     - ``dsc_lane_spare``
+     - ``dsc_top_spare``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 31 checks (32 with ``record`` in the second run and the release run)
+     - PASS, 32 checks (33 with ``record``)
+   * - power on the workload (goal)
+     - <= 15.97 / 68.75 mW
+     - 12.895 mW
+     - 55.990 mW with four base lanes
+   * - kept from release 1.0 (``frozen``)
+     - ports, pins, pin order, outline
+     - all kept
+     - all kept
+   * - setup slack, func, slow
+     - >= 0 ns at 8.68 ns
+     - +1.112 ns
+     - +1.236 ns (flat +1.119, kit 0.1.4 +0.950)
+   * - hold slack, func, fast
+     - >= 0 ns
+     - +0.097 ns
+     - +0.149 ns (flat +0.102)
+   * - setup / hold slack, shift
+     - >= 0 ns at 40 ns
+     - +4.685 / +0.097 ns
+     - +17.575 / +0.088 ns (flat +17.251 / +0.102, kit 0.1.4 hold +0.067)
+   * - insertion delay / skew
+     - <= 5.1 / 0.7 ns
+     - 1.690 / 0.078 ns inside the lane
+     - 2.979 / 0.410 ns flat, slow
+   * - SRAM clock offsets, flat, slow
+     - <= 1.2 ns
+     - 1.055 to 1.080 ns
+     - 1.005 to 1.008 ns
+   * - hold buffers
+     - < 10% of cell area
+     - 0.50%
+     - 3.01%
+   * - static IR drop
+     - 1.5% a level, 3% summed
+     - 0.026%
+     - 0.033% (sum 0.058%)
+   * - spare clusters, cells, reach
+     - reach about 200 um
+     - 26, 468, 180.1 um
+     - 51, 918, 194.0 um
+   * - bench: events a cycle, first pixel word, latency margin, error
+     - 4.0, <= 48 (38), >= 0 (3), +-500
+     - 4.000, 38, 3, +145
+     - 4.000, 38, 3, +145
+   * - equivalence
+     - netlist to RTL
+     - ``equiv`` and ``rtl`` proved
+     - ``equiv`` proved; ``rtl`` with 1,473 of 1,732 registers proved, the rest on
+       64 random runs
+   * - mutants caught (all / control)
+     - 85% / 70%
+     - 30 of 30 / 18 of 20
+     - 29 of 30 / 19 of 20
+   * - RTL lines / branches covered
+     - 90% / 90%
+     - 100% / 99.3%
+     - 99.5% / 99.4%
+   * - scan shift, reset X check
+     - every chain, no unknown control output
+     - 4 chains
+     - 20 chains, XPROP PASS
+   * - floorplan
+     - utilisation 52 +- 1%, channels <= 30 um
+     - **49.97%, a listed miss** (50.4% with spares)
+     - channels 11.3 to 29.8 um
+   * - hand-off views against flat timing
+     - within 0.015 ns a port
+     -
+     - all 369 ports within 0.015 ns of flat timing in both modes, the largest
+       difference -0.008 ns; abstract equal to release 1.0's
+
+To rebuild release 1.6, check out its commit into a fresh clone:
+
+.. code-block:: sh
+
+   git checkout c178e48  # release 1.6; 7cfcdfb for 1.5, b18d442 for 1.4, 3b552b3 for 1.3
+   ln -s /path/to/an/empty/folder build
+   make -j3 signoff      # nine sign-off runs and the project's checks; ends on the lane utilisation miss
+   make handoff          # the hand-off views of releases 1.3 to 1.6
 
 
 Release 1.5

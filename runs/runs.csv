@@ -52,3 +52,15 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 51,19_lp_release.rst,8c05270,dsc_top_lp,signoff,0.919,0,0.055,,0,232907,"clean make signoff with the revision's figures recorded: SIGNOFF PASS, 32 checks; power 53.61 mW; hold is the core reset's shift-mode removal at fast"
 52,19_lp_release.rst,7cfcdfb,dsc_lane_lp,release,0.994,0,0.124,,0,258895,"signoff run --release: SIGNOFF PASS, nothing open, 32 checks pass, record 19 of 19"
 53,19_lp_release.rst,7cfcdfb,dsc_top_lp,release,0.919,0,0.055,,0,232907,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; release 1.5 signed off"
+54,20_spare_base.rst,879eff9,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"working build, with the stage as it was before 879eff9 joined ties by proximity: SIGNOFF FAIL on parasitics, tie net spare_c10_low_0 extracted in two pieces; record had no row yet"
+55,20_spare_base.rst,a56b4ec,dsc_lane_spare,routed,0.924,0,0.062,,0,264966,"26 clusters, 468 spare cells, reach 180.1 um; utilisation 50.0% logic, 50.4% with spares"
+56,20_spare_base.rst,a56b4ec,dsc_top_spare,global_route,1.063,0,,0 (326 then 75 edges into the adjustment's reserve),,251552,"51 clusters, one in every square of the column on rows"
+57,20_spare_base.rst,a56b4ec,dsc_top_spare,routed,1.025,0,0.136,,0,251552,"918 spare cells, reach 194.0 um; table offsets 0.943 and 0.945 ns"
+58,20_spare_base.rst,a56b4ec,dsc_lane_trial,trial,0.924,0,0.082,,0,264966,"metal-only trial, inverter pair into _07954_: frozen, equiv, rtl, timing, antenna, routing, drc, lvs PASS; offsets equal the base's"
+59,20_spare_base.rst,a56b4ec,dsc_top_trial,trial,1.025,0,0.136,,0,251552,"metal-only trial, inverter pair into _03298_: frozen, equiv, rtl, timing, antenna, routing, drc, lvs PASS; offsets equal the base's"
+60,20_spare_base.rst,a56b4ec,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"clean make -j3 signoff with the base's figures recorded: SIGNOFF PASS, 31 checks; power 12.89 mW"
+61,20_spare_base.rst,a56b4ec,dsc_top_spare,signoff,1.236,0,0.088,,0,251552,"clean make -j3 signoff with the base's figures recorded: SIGNOFF PASS, 32 checks; power 55.99 mW; hold is the core reset's shift-mode removal at fast"
+62,20_spare_base.rst,c178e48,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"second clean make -j3 signoff, without --record: SIGNOFF PASS, 32 checks, record 19 of 19; figures equal the first clean run's"
+63,20_spare_base.rst,c178e48,dsc_top_spare,signoff,1.236,0,0.088,,0,251552,"second clean make -j3 signoff, without --record: SIGNOFF PASS, 33 checks, record 19 of 19; figures equal the first clean run's"
+64,20_spare_base.rst,c178e48,dsc_lane_spare,release,1.112,0,0.097,,0,264966,"signoff run --release: SIGNOFF PASS, nothing open, 32 checks pass, record 19 of 19"
+65,20_spare_base.rst,c178e48,dsc_top_spare,release,1.236,0,0.088,,0,251552,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; hand-off within 0.008 ns of flat timing; release 1.6 signed off"
