@@ -387,6 +387,18 @@ wires were routed again. The nine bad cases of ``test-check-handoff-spare`` each
 they should.
 
 
+CI time
+-------
+
+CI gained two steps, the base's bench and coverage at each level without mutants
+(``check-lane-spare-ci``, ``check-top-spare-ci``), which run while ``designs/same_design.py``
+finds the base's RTL, bench, model and runs equal to the revision's byte for byte, beside the
+test of that match. In a fresh clone of commit de67ebc with an empty ``build/`` and an empty
+``HOME``, on a machine with no other run, ``.ci/run`` gave 22 passed, 0 failed in 1,113 s
+(18 min 33 s), within the aim of 20 minutes (release 1.5: 20 passed in 13 min 6 s). The
+base's steps took 379 s (lane) and 317 s (top) beside the others; the longest step is the
+revision's top with its mutants, 948 s.
+
 What went unchecked
 -------------------
 
