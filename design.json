@@ -6,6 +6,7 @@
     "rtl/common/dsc_clock_mux.v",
     "rtl/common/dsc_sync.v",
     "rtl/common/dsc_reset_sync.v",
+    "rtl/common/dsc_reset_status_sync.v",
     "rtl/lane/dsc_lane_input.v",
     "rtl/lane/dsc_event_fifo.v",
     "rtl/lane/dsc_window.v",

@@ -3,7 +3,8 @@ module dsc_ahb_slave (
   input             clk,
   input             rst_n,
   input             reset_pin_n,       // hresetn before its synchroniser
-  input             core_reset_n,      // core reset seen in this domain
+  input             core_reset_pin_n,  // core_rst_n before its synchronisers
+  input             core_reset_n,      // core reset released on clk, clears the request flop
   input             test_mode,
 
   // AHB-LITE
@@ -49,18 +50,29 @@ module dsc_ahb_slave (
   reg  [31:0] data_q;                  // held, no reset
 
   // CROSS-DOMAIN TERMS
+  // The state machine sees the core reset pin through a synchroniser that takes up its
+  // assertion as well as its release, so every input of the next-state logic changes at clk
+  // edges alone. Only the request flop keeps an asynchronous clear, from the core reset as the
+  // core side sees it, so no request stands while the core registers are held.
+  wire core_up_sync;
   wire core_ready;
-  wire handshake_rst_n;
+  wire request_rst_n;
   wire acknowledge_sync;
 
-  assign core_ready = core_reset_n | test_mode;
-  assign handshake_rst_n = rst_n & core_ready;
+  dsc_reset_status_sync u_core_ready_sync (
+    .clk      (clk),
+    .rst_in_n (core_reset_pin_n),
+    .status_n (core_up_sync)
+  );
+
+  assign core_ready = core_up_sync | test_mode;
+  assign request_rst_n = rst_n & (core_reset_n | test_mode);
 
   dsc_sync #(
     .RESET_VALUE (0)
   ) u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -172,8 +184,8 @@ module dsc_ahb_slave (
   // REQUEST
   // The request flop is also cleared by the core reset, so a core reset alone
   // leaves no request standing when the core side comes back.
-  always @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always @(posedge clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
       request_q <= 1'b0;
     end else begin
       request_q <= (state_next == REQUEST);

@@ -74,8 +74,8 @@ module dsc_top #(
     .rst_out_n (bus_reset_n)
   );
 
-  // The bus side sees the core reset from the core synchroniser, so it never
-  // takes the core for ready while the core registers are still held.
+  // The core reset from the core synchroniser, released on hclk, clears the bus side's
+  // request flop, so no request stands while the core registers are held.
   dsc_reset_sync u_core_reset_bus_sync (
     .clk       (bus_clock),
     .rst_in_n  (core_reset_n),
@@ -222,6 +222,7 @@ module dsc_top #(
     .clk              (bus_clock),
     .rst_n            (bus_reset_n),
     .reset_pin_n      (hresetn),
+    .core_reset_pin_n (core_rst_n),
     .core_reset_n     (core_reset_bus_n),
     .test_mode        (test_mode),
     .ahb_sel          (ahb_sel),
