@@ -49,8 +49,9 @@ reason = "asynchronous reset pins, each released through its own two-flop reset 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2*"]
+to = ["u_core_reset_bus_sync.stage*"]
 modes = ["func"]
-reason = "the synchronised core reset clears the bus-side reset synchroniser, which releases it on hclk"
+reason = "the synchronised core reset clears the bus-side reset synchroniser alone, which releases it on hclk"
 
 [[crossing]]
 scheme = "synchroniser"

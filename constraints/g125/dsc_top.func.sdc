@@ -74,17 +74,18 @@ set_input_delay {*}$core_outside -max 3.9 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$bus_outside -max 3.9 [get_ports hresetn]
 set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
-# Both reset pins are asynchronous: they clear the reset synchronisers directly, and the bus
-# reset also enters the core handshake as data of a two-flop synchroniser.
+# Both reset pins are asynchronous: they clear the reset synchronisers directly, the core reset
+# also clears the flop that the bus slave's synchroniser of it samples, and the bus reset also
+# enters the core handshake as data of a two-flop synchroniser.
 set_max_delay 8.000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to [all_registers]
 # Assertion is asynchronous and release is taken up by the synchronisers, so no hold check applies.
 set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to [all_registers]
 
 # The synchronised core reset clears the bus-side reset synchroniser, whose second stage
-# takes up the release.
-set_max_delay 8.000 -ignore_clock_latency -from [get_cells {u_core_reset_sync.stage2*}] -to [get_clocks hclk]
+# takes up the release, and reaches no other hclk register.
+set_max_delay 8.000 -ignore_clock_latency -from [get_cells {u_core_reset_sync.stage2*}] -to [get_pins {u_core_reset_bus_sync.stage*/RESET_B}]
 # An asynchronous clear between the clocks has no hold relation.
-set_false_path -hold -from [get_cells {u_core_reset_sync.stage2*}] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells {u_core_reset_sync.stage2*}] -to [get_pins {u_core_reset_bus_sync.stage*/RESET_B}]
 
 # ACCESS HANDSHAKE
 # Request into the core: only the first synchroniser stage samples it.
