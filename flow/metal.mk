@@ -2,20 +2,17 @@
 # A change in eco/metal/ rewires spare cells of the base's routed layout, and the stage
 # (flow/metal/eco.tcl) routes the changed nets with every clock net held, then checks that
 # the cells, pins, supplies and clock wiring are the base's. Each trial is such a change.
+# The top's trial change, eco/metal/trial_top.tcl, names nets of an earlier layout of the
+# base's top and is not built.
 LANE_TRIAL_FLOW := $(FLOW_BUILD)/dsc_lane_trial
-TOP_TRIAL_FLOW := $(FLOW_BUILD)/dsc_top_trial
 METAL_STAGE := flow/metal/eco.tcl
 METAL_SCRIPTS := $(METAL_STAGE) flow/metal/edits.tcl flow/metal/compare.tcl flow/stages.tcl $(G125_COMMON)
 LANE_TRIAL_CHANGE := eco/metal/trial_lane.tcl
-TOP_TRIAL_CHANGE := eco/metal/trial_top.tcl
 
-.PHONY: layout-lane-trial layout-top-trial layout-trial signoff-lane-trial signoff-top-trial signoff-trial \
-	offsets-lane-trial offsets-top-trial offsets-trial test-metal
+.PHONY: layout-lane-trial layout-trial signoff-lane-trial signoff-trial offsets-lane-trial offsets-trial test-metal
 
 lane_trial_env = $(subst RESULTS_DIR=$(LANE_SPARE_FLOW),RESULTS_DIR=$(LANE_TRIAL_FLOW),$(lane_spare_env)) \
 	LEVEL=lane BASE_DIR=$(LANE_SPARE_FLOW)
-top_trial_env = $(subst RESULTS_DIR=$(TOP_SPARE_FLOW),RESULTS_DIR=$(TOP_TRIAL_FLOW),$(top_spare_env)) \
-	LEVEL=top BASE_DIR=$(TOP_SPARE_FLOW)
 
 # LANE
 $(LANE_TRIAL_FLOW)/final.odb: $(LANE_SPARE_FLOW)/final.odb $(LANE_SPARE_FLOW)/final.def \
@@ -31,24 +28,7 @@ $(LANE_TRIAL_FLOW)/final.gds: $(LANE_TRIAL_FLOW)/final.def $(call stamp,flow/gds
 	tail -1 $(LANE_TRIAL_FLOW)/logs/gds.log
 
 layout-lane-trial: $(LANE_TRIAL_FLOW)/final.def $(LANE_TRIAL_FLOW)/final.gds
-
-# TOP
-# Around the base's lanes: their abstract and timing views, and their GDS in the merge.
-$(TOP_TRIAL_FLOW)/final.odb: $(TOP_SPARE_FLOW)/final.odb $(TOP_SPARE_FLOW)/final.def $(LANE_SPARE_LEF) \
-		$(LANE_SPARE_SLOW_LIB) $(LANE_SPARE_FAST_LIB) \
-		$(call stamp,$(METAL_SCRIPTS) $(TOP_TRIAL_CHANGE) $(TOP_SDC) flow/top/settings.tcl $(G125_FLOW_DIR)/top/settings.tcl)
-	$(call run_stage,$(top_trial_env) CHANGE=$(TOP_TRIAL_CHANGE),$(METAL_STAGE),$(TOP_TRIAL_FLOW)/logs/eco.log)
-
-$(TOP_TRIAL_FLOW)/final.def $(TOP_TRIAL_FLOW)/final.v: $(TOP_TRIAL_FLOW)/final.odb ;
-
-$(TOP_TRIAL_FLOW)/final.gds: $(TOP_TRIAL_FLOW)/final.def $(LANE_SPARE_FLOW)/final.gds $(call stamp,flow/gds.py)
-	$(PYTHON_EXE) flow/gds.py --def $< --top dsc_top --map $(PLATFORM_DIR)/sg13g2.map --out $@ \
-	  $(foreach lef,$(LANE_LEFS) $(LANE_SPARE_LEF),--lef $(lef)) $(foreach gds,$(LANE_GDS_CELLS) $(LANE_SPARE_FLOW)/final.gds,--gds $(gds)) \
-	  > $(TOP_TRIAL_FLOW)/logs/gds.log 2>&1 || { tail -20 $(TOP_TRIAL_FLOW)/logs/gds.log; rm -f $@; exit 1; }
-	tail -1 $(TOP_TRIAL_FLOW)/logs/gds.log
-
-layout-top-trial: $(TOP_TRIAL_FLOW)/final.def $(TOP_TRIAL_FLOW)/final.gds
-layout-trial: layout-lane-trial layout-top-trial
+layout-trial: layout-lane-trial
 
 # SIGN-OFF
 # The checks that a metal-only change can move, each trial in its own folder.
@@ -58,26 +38,17 @@ TRIAL_CHECKS := frozen,equiv,rtl,timing,antenna,routing,drc,lvs
 signoff-lane-trial: layout-lane-trial $(SPARE_DESIGN)
 	signoff run signoff/spare/trial_lane.toml -j $(SIGNOFF_JOBS) --only $(TRIAL_CHECKS) --out $(TRIAL_SIGNOFF)/dsc_lane_trial
 
-signoff-top-trial: layout-top-trial $(SPARE_DESIGN) $(LANE_SPARE_LEF) $(LANE_SPARE_SLOW_LIB) $(LANE_SPARE_TYP_LIB) \
-		$(LANE_SPARE_FAST_LIB) $(LANE_SPARE_FLOW)/final.gds
-	signoff run signoff/spare/trial_top.toml -j $(SIGNOFF_JOBS) --only $(TRIAL_CHECKS) --out $(TRIAL_SIGNOFF)/dsc_top_trial
-
-signoff-trial: signoff-lane-trial signoff-top-trial
+signoff-trial: signoff-lane-trial
 
 # OFFSETS
 # The project's offset check on each trial and on its base, both on sign-off's extraction,
 # and the flow's offset tables: the trial's must equal the base's line for line, since the
 # stage holds every clock net. The base's extraction is run into the trial's folder.
 TRIAL_BASE_LANE_SIGNOFF := $(TRIAL_SIGNOFF)/dsc_lane_spare
-TRIAL_BASE_TOP_SIGNOFF := $(TRIAL_SIGNOFF)/dsc_top_spare
 TRIAL_CHECKS_BUILD := $(TRIAL_SIGNOFF)/checks
 
 $(TRIAL_BASE_LANE_SIGNOFF)/layout/final.v: $(LANE_SPARE_FLOW)/final.def $(LANE_SPARE_FLOW)/final.gds $(SPARE_DESIGN)
 	signoff run signoff/spare/dsc_lane.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(TRIAL_BASE_LANE_SIGNOFF) || { rm -f $@; exit 1; }
-
-$(TRIAL_BASE_TOP_SIGNOFF)/layout/final.v: $(TOP_SPARE_FLOW)/final.def $(TOP_SPARE_FLOW)/final.gds $(SPARE_DESIGN) \
-		$(LANE_SPARE_LEF) $(LANE_SPARE_SLOW_LIB) $(LANE_SPARE_TYP_LIB) $(LANE_SPARE_FAST_LIB)
-	signoff run signoff/spare/dsc_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(TRIAL_BASE_TOP_SIGNOFF) || { rm -f $@; exit 1; }
 
 # same_offsets NAME, BASE, TRIAL, SCOPE, BASE FLOW, TRIAL FLOW
 same_offsets = if diff $(TRIAL_CHECKS_BUILD)/$(2)/offsets_$(4).txt $(TRIAL_CHECKS_BUILD)/$(3)/offsets_$(4).txt \
@@ -94,20 +65,7 @@ offsets-lane-trial: $(TRIAL_BASE_LANE_SIGNOFF)/layout/final.v
 	$(call same_offsets,offsets-lane-trial,dsc_lane_spare,dsc_lane_trial,lane,$(LANE_SPARE_FLOW),$(LANE_TRIAL_FLOW)) || status=1; \
 	exit $$status
 
-# The top is checked flat through the base's lanes, with their extraction.
-offsets-top-trial: $(TRIAL_BASE_LANE_SIGNOFF)/layout/final.v $(TRIAL_BASE_TOP_SIGNOFF)/layout/final.v
-	@test -f $(TRIAL_SIGNOFF)/dsc_top_trial/layout/final.v || { echo "offsets-top-trial: run signoff-top-trial first"; exit 1; }
-	@status=0; \
-	echo "== base"; $(MAKE) --no-print-directory check-offsets TIMING_SCOPE=flat LANE_SIGNOFF=$(TRIAL_BASE_LANE_SIGNOFF) \
-	  TOP_SIGNOFF=$(TRIAL_BASE_TOP_SIGNOFF) CHECK_LANE_FLOW=$(LANE_SPARE_FLOW) CHECK_TOP_FLOW=$(TOP_SPARE_FLOW) \
-	  CHECKS_BUILD=$(TRIAL_CHECKS_BUILD)/dsc_top_spare || status=1; \
-	echo "== trial"; $(MAKE) --no-print-directory check-offsets TIMING_SCOPE=flat LANE_SIGNOFF=$(TRIAL_BASE_LANE_SIGNOFF) \
-	  TOP_SIGNOFF=$(TRIAL_SIGNOFF)/dsc_top_trial CHECK_LANE_FLOW=$(LANE_SPARE_FLOW) CHECK_TOP_FLOW=$(TOP_TRIAL_FLOW) \
-	  CHECKS_BUILD=$(TRIAL_CHECKS_BUILD)/dsc_top_trial || status=1; \
-	$(call same_offsets,offsets-top-trial,dsc_top_spare,dsc_top_trial,flat,$(TOP_SPARE_FLOW),$(TOP_TRIAL_FLOW)) || status=1; \
-	exit $$status
-
-offsets-trial: offsets-lane-trial offsets-top-trial
+offsets-trial: offsets-lane-trial
 
 # BAD INPUTS
 # The stage must refuse a change that touches a clock net, its comparison must refuse a
