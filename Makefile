@@ -364,8 +364,8 @@ CI_SIGNOFF_JOBS ?= 2
 CI_TOP_SIGNOFF_JOBS ?= 4
 CI_TOP_CHECKS := check-top check-eco check-top-125-ci check-top-lp check-top-spare-ci
 CI_CHECKS := $(CI_TOP_CHECKS) check-lane check-lane-125 check-lane-lp check-lane-spare-ci
-CI_CHAIN := test-same-design synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop $(CI_HANDOFF) scan-shift \
-	test-scan-shift
+CI_CHAIN := test-same-design ahb-reset test-ahb-reset synth-lane synth-top $(CI_LAYOUT) early-lane early-top $(CI_EQUIV) test-xprop \
+	$(CI_HANDOFF) scan-shift test-scan-shift
 CI_RESULTS := $(BUILD)/ci
 
 ci:

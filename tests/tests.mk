@@ -145,3 +145,44 @@ test-full-rate: tests/power/full_rate.py runs/excerpts/lp_duty.txt runs/excerpts
 	@$(call expect_failure,no_report,full_rate: no ,$(TEST_BUILD)/full_rate/no_report.log,\
 	  $(FULL_RATE) --duty runs/excerpts/lp_duty.txt --lane-report $(TEST_BUILD)/full_rate/none/report.json \
 	  --top-report $(TEST_BUILD)/full_rate/none/report.json > $(TEST_BUILD)/full_rate/no_report.log 2>&1)
+
+# AHB ACCESS AND CORE RESET
+# The committed RTL, and two copies of the slave that each put back an asynchronous term into
+# its next-state logic, which the bench must catch.
+AHB_RESET_BUILD := $(TEST_BUILD)/ahb_reset
+AHB_RESET_BENCH := tests/ahb_reset/ahb_reset_tb.sv
+AHB_RESET_RTL := $(call design_files,design.json)
+AHB_SLAVE_RTL := rtl/top/dsc_ahb_slave.v
+AHB_RESET_SUMMARY := core_rst_n fell\|^disturbed\|^refused\|^after release\|^ERROR responses\|changed .* times\|AHB RESET PASS
+
+# ahb_reset_run LOG, RTL FILES
+ahb_reset_run = $(call sim_run,ahb_reset_tb,$(CELL_MODELS),$(2) $(AHB_RESET_BENCH),,,$(1))
+
+# spoiled_rtl CASE: the file list with that case's copy of the slave
+spoiled_rtl = $(patsubst $(AHB_SLAVE_RTL),$(AHB_RESET_BUILD)/$(1).v,$(AHB_RESET_RTL))
+
+.PHONY: ahb-reset test-ahb-reset
+
+ahb-reset: $(AHB_RESET_RTL) $(AHB_RESET_BENCH) $(CELL_MODELS)
+	@mkdir -p $(AHB_RESET_BUILD)
+	@$(call run_or_show,$(AHB_RESET_BUILD)/rtl.log,$(call ahb_reset_run,$(AHB_RESET_BUILD)/rtl.log,$(AHB_RESET_RTL)))
+	@grep -h "$(AHB_RESET_SUMMARY)" $(AHB_RESET_BUILD)/rtl.log
+
+$(AHB_RESET_BUILD)/core_ready_async.v: $(AHB_SLAVE_RTL)
+	@mkdir -p $(@D)
+	sed 's/^  assign core_ready = core_up_sync | test_mode;$$/  assign core_ready = core_reset_n | test_mode;/' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "$@: the pattern no longer matches the slave"; rm $@.tmp; exit 1; fi
+	@mv $@.tmp $@
+
+$(AHB_RESET_BUILD)/acknowledge_core_reset.v: $(AHB_SLAVE_RTL)
+	@mkdir -p $(@D)
+	sed '/^  ) u_acknowledge_sync ($$/,/^  );$$/s/^    \.rst_n (rst_n),$$/    .rst_n (request_rst_n),/' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "$@: the pattern no longer matches the slave"; rm $@.tmp; exit 1; fi
+	@mv $@.tmp $@
+
+test-ahb-reset: $(AHB_RESET_BUILD)/core_ready_async.v $(AHB_RESET_BUILD)/acknowledge_core_reset.v \
+	$(AHB_RESET_RTL) $(AHB_RESET_BENCH) $(CELL_MODELS)
+	@$(call expect_failure,core_ready_async,AHB RESET FAIL core_ready changed,$(AHB_RESET_BUILD)/core_ready_async.log,\
+	  $(call ahb_reset_run,$(AHB_RESET_BUILD)/core_ready_async.log,$(call spoiled_rtl,core_ready_async)))
+	@$(call expect_failure,acknowledge_core_reset,AHB RESET FAIL acknowledge_sync changed,$(AHB_RESET_BUILD)/acknowledge_core_reset.log,\
+	  $(call ahb_reset_run,$(AHB_RESET_BUILD)/acknowledge_core_reset.log,$(call spoiled_rtl,acknowledge_core_reset)))
