@@ -117,9 +117,10 @@ are recorded in ``runs/``.
        frame about 2,570 cycles, not 2,100, and a stall breaks both latency
        bounds.
      - moderate
-     - The shortest frame is derived from the built design, 2,070 cycles plus
-       the spread of the lanes' closes (2,582 for 512), and both bounds are
-       specified for frames at least that long with ``east_ready`` high.
+     - The shortest frame is derived from the built design, the larger of
+       2,070 cycles plus the spread of the lanes' closes and 2,080 cycles
+       (2,582 for 512), and both bounds are specified for frames at least that
+       long with ``east_ready`` high.
      - min_frame
    * - R14
      - An SRAM clock 0.6 to 0.9 ns early left SRAM input hold short by up to

@@ -133,7 +133,9 @@ released just after an ``hclk`` edge, as AHB-Lite asks.
 * After ``hresetn`` rises, the slave inserts wait states (``ahb_readyout``
   low) until its synchronised reset is released two ``hclk`` edges later. A
   transfer started in the first cycle after the release is therefore held and
-  then served.
+  then served. In those two cycles ``ahb_readyout`` is low whatever the
+  transfer, IDLE included, which departs from AHB-Lite's zero-wait rule for
+  IDLE transfers. The zero-wait rule holds once the slave has left reset.
 * Either reset may be asserted alone at any time. What each does alone is
   specified in *Mistletoe-DSC specification*, section Resets.
 * Both resets must be asserted while ``test_mode`` changes, in either
@@ -154,10 +156,13 @@ Aggregator and packetizer
 The aggregator must deliver each lane's words in timestamp order and send the
 marker of each frame on all four lanes, with the same frame number in bits [7:0]
 and numbers counting up by one modulo 256. Both latency bounds, and a stall-free
-lane, need ``east_ready`` high and frames of at least 2,070 cycles plus the
-largest spread between the lanes' frame closes, 2,582 ``clk_core`` cycles for a
-spread of 512. The derivation is in *Mistletoe-DSC specification*, section
-Short frames and stalls.
+lane, need ``east_ready`` high and frames of at least the larger of 2,070 cycles
+plus the largest spread between the lanes' frame closes and 2,080 cycles, which
+is 2,582 ``clk_core`` cycles for a spread of 512. A frame shorter than 2,080
+cycles starts late, because the previous frame's last word must leave east
+first, and the delay grows from frame to frame until a lane stalls. The
+derivation is in *Mistletoe-DSC specification*, section Short frames and
+stalls.
 
 The packetizer sees 128 pixel words per frame with ``east_last`` on the last. A
 frame cut short by a core reset has no ``east_last``, and the next frame after

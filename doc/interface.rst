@@ -185,9 +185,11 @@ AHB-Lite slave
 ~~~~~~~~~~~~~~
 
 A transfer is seen in an address phase with ``ahb_sel``, ``ahb_trans[1]`` and
-``ahb_ready`` high at an ``hclk`` edge. IDLE and BUSY transfers and unselected
-cycles get a zero-wait OKAY. Every access is a 32-bit word (``ahb_size`` 3'b010,
-``ahb_addr[1:0]`` 0).
+``ahb_ready`` high at an ``hclk`` edge. Once the slave has left reset, IDLE and
+BUSY transfers and unselected cycles get a zero-wait OKAY. In the two ``hclk``
+cycles after ``hresetn`` rises, ``ahb_readyout`` is low whatever the transfer,
+which departs from AHB-Lite's rule for IDLE transfers (see Requests that meet).
+Every access is a 32-bit word (``ahb_size`` 3'b010, ``ahb_addr[1:0]`` 0).
 
 * A mapped access that is served holds ``ahb_readyout`` low while it crosses to
   the ``clk_core`` side and back, then ends with ``ahb_readyout`` high and OKAY.
@@ -203,36 +205,28 @@ cycles get a zero-wait OKAY. Every access is a 32-bit word (``ahb_size`` 3'b010,
   on ``hclk`` without a handshake. The WINDOW rules are checked on the
   ``clk_core`` side, so a refused WINDOW write waits for the handshake.
 
-The number of wait states depends on the phase of the two clocks and is not
-fixed. A master must accept any number. The RTL gave these figures over about
-1,100 accesses at drifting clock phases. Wait states count the cycles with
-``ahb_readyout`` low, the first ERROR cycle included.
+The number of wait states depends on the phase of the two clocks and on the
+accesses before it, and is not fixed. A master must accept any number. On the
+``clk_core`` side an access takes these cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 60
 
    * - access
      - ``clk_core`` cycles after the request is seen
-     - wait states in the data phase, ``hclk``
    * - table read
      - 3, plus 1 per hold against port A
-     - 6 to 7
    * - table write
      - 2, plus 1 per hold
-     - 5 to 7
    * - register read
      - 4
-     - 5 to 7
    * - register write
      - 2
-     - 5 to 7
    * - WINDOW write refused
      - 1
-     - 6, then the ERROR cycle
    * - refused on ``hclk``
-     - none
-     - 1, then the ERROR cycle
+     - none (the two-cycle ERROR response follows at once)
 
 
 Lane partition ports

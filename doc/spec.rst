@@ -365,8 +365,9 @@ frame numbers:
   takes numbers half the range apart, every waiting lane frame is discarded.
 
 A sent frame starts only when the previous sent frame's last word has left east,
-so each frame number stays with its words. With frames of the shortest
-stall-free length or longer and ``east_ready`` high, this never delays a frame.
+so each frame number stays with its words. With frames of at least the shortest
+length given in section Short frames and stalls and ``east_ready`` high, this
+never delays a frame.
 
 Lanes that have fallen a frame apart, for example after a core reset near a
 marker, realign within one frame, and a frame mixed from two frame numbers is
@@ -548,10 +549,17 @@ stall occurs when::
 
   frame length >= Δ + 3 + 3 + 4 x 516 = Δ + 2,070
 
-The shortest frame without stalls is therefore 2,582 cycles (22.4 us) for
-Δ = 512. Of the 22 cycles above the 2,560 of drain and skew, 3 are the bank
-close, 3 the sequencer and ``drain_start``, and 16 the start-up of the four
-drains. A full FIFO path holds up to 517 items (SRAM, prefetch slots and output
+Of the 22 cycles above the 2,560 of drain and skew, 3 are the bank close, 3 the
+sequencer and ``drain_start``, and 16 the start-up of the four drains.
+
+A sent frame also waits for the previous one to leave east. With ``east_ready``
+high the previous frame's last pixel word transfers at T+2,080, and lane 0
+samples the next frame's ``drain_start`` no earlier than 3 edges after that
+transfer. A frame shorter than 2,080 cycles therefore starts late, even with
+the lanes closing together, and the lateness adds up from frame to frame until
+a lane stalls. The shortest frame without stalls or delay is the larger of
+Δ + 2,070 and 2,080 cycles. It is 2,582 cycles (22.4 us) for Δ = 512, and the
+second term sets it only for spreads below 10 cycles. A full FIFO path holds up to 517 items (SRAM, prefetch slots and output
 stage), and Δ, with the bound, can be up to 5 cycles larger.
 
 A shorter frame can stall a lane for up to its shortfall. The stall stops the
@@ -585,8 +593,8 @@ Latency budgets
 
 Two latencies are bounded because the packetizer stamps gantry angle by cycle
 count.
-Both hold for frames of at least the shortest stall-free length and with
-``east_ready`` high. The as-built figures come from the RTL. The testbench's
+Both hold for frames of at least the shortest length without stalls or delay
+(section Short frames and stalls) and with ``east_ready`` high. The as-built figures come from the RTL. The testbench's
 workload run measures them at the chosen depth of 24.
 
 Event to counter write, with the FIFO empty, from the acceptance edge t to the
@@ -709,6 +717,9 @@ relations, which hold with the FIFO empty and no stall:
      - T+3
    * - last lane's ``frame_toggle`` flip at T, first ``east_valid``
      - T+35
+   * - previous sent frame's last word transfers east at X, lane 0 samples
+       the next frame's ``drain_start``
+     - X+3 at the earliest
    * - lane first samples its ``core_rst_n`` high at R, bank clear writes
      - R+2 to R+513
    * - ``west_ready`` rises after reset, first word accepted
