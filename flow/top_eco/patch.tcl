@@ -379,7 +379,9 @@ foreach gate $added {
 # FANOUT
 # Synthesis counts on a buffer at each input of the delta. Where the delta's
 # loads take a register's output or old next-state net over the fanout limit,
-# they move behind a buffer of their own.
+# they move behind a buffer of their own. Where the buffer would still leave the
+# net over the limit, the scan input on the net moves behind it too, since only
+# the shift mode times that path.
 set buffers 0
 foreach {port spec} $delta_ports {
   lassign $spec register first last offset side
@@ -398,8 +400,15 @@ foreach {port spec} $delta_ports {
     if {$loads <= $max_fanout} {
       continue
     }
-    if {[llength $moving] > $max_fanout || [llength $moving] == 0} {
-      error "patch: $port\[$bit\] has $loads loads, [llength $moving] of them new"
+    if {$loads - [llength $moving] + 1 > $max_fanout} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+          lappend moving $iterm
+        }
+      }
+    }
+    if {[llength $moving] > $max_fanout || [llength $moving] == 0 || $loads - [llength $moving] + 1 > $max_fanout} {
+      error "patch: $port\[$bit\] has $loads loads, [llength $moving] of them behind a new buffer"
     }
     set buffer [new_cell sg13g2_buf_2 "round_buffer_${port}_$bit"]
     set buffered [new_net "round_${port}_${bit}_buffered"]
