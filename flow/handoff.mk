@@ -8,20 +8,20 @@ HANDOFF_CORNERS := slow typ fast
 
 .PHONY: views-top views-eco views-top-125 views-top-lp views-top-spare handoff-views check-handoff test-check-handoff view-sessions
 
-# CI runs the integrator's check of release 1.3 and its bad cases.
+# CI runs the integrator's check of the 115.2 MHz grade and its bad cases.
 CI_HANDOFF := check-handoff-115 test-check-handoff-115
 
 # GRADES
-# Each grade has a hand-off folder of its own. Release 1.3 is the 115.2 MHz grade: release
-# 1.2's layout, the lane of release 1.0 and the top after the rounding ECO. Release 1.4 is
-# the 125 MHz grade, whose top holds the patched RTL and is no ECO. Release 1.5 is the
-# low-power revision of the 115.2 MHz grade, both levels built again with clock gates.
-# Release 1.6 is the spare-cell base, the revision laid out again with spare clusters.
+# Each form has a hand-off folder of its own, and release 1.7 holds all four. The 115.2 MHz
+# grade is the lane of release 1.0 and the top after the rounding ECO. The 125 MHz grade's
+# top holds the patched RTL and is no ECO. The low-power revision of the 115.2 MHz grade has
+# both levels built with clock gates, and the spare-cell base is the revision laid out with
+# spare clusters.
 HANDOFF_GRADES := 115 125 lp spare
 
 handoff_folder_115 := $(HANDOFF)
-handoff_release_115 := 1.3
-handoff_title_115 := hand-off file
+handoff_release_115 := 1.7
+handoff_title_115 := hand-off file of the 115.2 MHz grade (release 1.7)
 handoff_layout_115 := layout-eco views-lane
 handoff_sdc_115 := constraints
 handoff_flow_115_dsc_lane = $(LANE_FLOW)
@@ -30,8 +30,8 @@ handoff_env_115_dsc_lane = $(lane_env)
 handoff_env_115_dsc_top = $(eco_env) BLOCK_LIBS_TYP=$(LANE_TYP_LIB)
 
 handoff_folder_125 := $(HANDOFF_125)
-handoff_release_125 := 1.4
-handoff_title_125 := hand-off file of the 125 MHz grade (release 1.4, clk_core 8.000 ns)
+handoff_release_125 := 1.7
+handoff_title_125 := hand-off file of the 125 MHz grade (release 1.7, clk_core 8.000 ns)
 handoff_layout_125 := layout-125
 handoff_sdc_125 := constraints/g125
 handoff_flow_125_dsc_lane = $(LANE_125_FLOW)
@@ -40,8 +40,8 @@ handoff_env_125_dsc_lane = $(lane_125_env)
 handoff_env_125_dsc_top = $(top_125_env) BLOCK_LIBS_TYP=$(LANE_125_TYP_LIB)
 
 handoff_folder_lp := $(HANDOFF_LP)
-handoff_release_lp := 1.5
-handoff_title_lp := hand-off file of the low-power revision (release 1.5, clock gates)
+handoff_release_lp := 1.7
+handoff_title_lp := hand-off file of the low-power revision (release 1.7, clock gates)
 handoff_layout_lp := layout-lp
 handoff_sdc_lp := constraints
 handoff_flow_lp_dsc_lane := $(LANE_LP_FLOW)
@@ -50,8 +50,8 @@ handoff_env_lp_dsc_lane = $(lane_lp_env)
 handoff_env_lp_dsc_top = $(top_lp_env) BLOCK_LIBS_TYP=$(LANE_LP_TYP_LIB)
 
 handoff_folder_spare := $(HANDOFF_SPARE)
-handoff_release_spare := 1.6
-handoff_title_spare := hand-off file of the spare-cell base (release 1.6, spare cells for metal-only ECOs)
+handoff_release_spare := 1.7
+handoff_title_spare := hand-off file of the spare-cell base (release 1.7, spare cells for metal-only ECOs)
 handoff_layout_spare := layout-spare
 handoff_sdc_spare := constraints
 handoff_flow_spare_dsc_lane := $(LANE_SPARE_FLOW)
@@ -194,7 +194,7 @@ $(addprefix handoff-,$(HANDOFF_GRADES)): handoff-%: $(call stamp,flow/handoff_re
 	$(call handoff_copy,$*,dsc_lane)
 	$(call handoff_copy,$*,dsc_top)
 	$(PYTHON_EXE) flow/handoff_readme.py --handoff $(handoff_folder_$*) --commit $(HANDOFF_COMMIT) \
-	  --release $(handoff_release_$*) > $(handoff_folder_$*)/README.txt
+	  --release $(handoff_release_$*) --form $* > $(handoff_folder_$*)/README.txt
 	cd $(handoff_folder_$*) && { echo "# sha256 of every $(handoff_title_$*), built from commit $(HANDOFF_COMMIT)"; \
 	  find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > MANIFEST
 	@echo "handoff: $$(grep -vc '^#' $(handoff_folder_$*)/MANIFEST) files from commit $(HANDOFF_COMMIT) in $(handoff_folder_$*)"
@@ -245,7 +245,7 @@ view-sessions:
 check-handoff: $(addprefix check-handoff-,$(HANDOFF_GRADES))
 
 $(addprefix check-handoff-,$(HANDOFF_GRADES)): check-handoff-%: handoff-%
-	@echo "check-handoff: release $(handoff_release_$*) in $(handoff_folder_$*)"
+	@echo "check-handoff: release $(handoff_release_$*), form $*, in $(handoff_folder_$*)"
 	@rm -rf $(integration_build_$*) && mkdir -p $(integration_build_$*)
 	@$(MAKE) --no-print-directory view-sessions INTEGRATION_HANDOFF=$(handoff_folder_$*) INTEGRATION_VIEW_DIR=$(integration_build_$*)
 	@for mode in $(HANDOFF_MODES); do for corner in $(INTEGRATION_FLAT_CORNERS); do \
@@ -287,7 +287,7 @@ $(foreach grade,$(HANDOFF_GRADES),$(eval test-check-handoff-$(grade): \
 $(foreach grade,$(HANDOFF_GRADES),$(eval test-check-handoff-$(grade): $(filter check-handoff check-handoff-$(grade),$(MAKECMDGOALS))))
 
 $(addprefix test-check-handoff-,$(HANDOFF_GRADES)): test-check-handoff-%: handoff-%
-	@echo "test-check-handoff: release $(handoff_release_$*) in $(handoff_folder_$*)"
+	@echo "test-check-handoff: release $(handoff_release_$*), form $*, in $(handoff_folder_$*)"
 	@for log in $(call integration_flat_logs,$*); do \
 	  test -f $$log || { echo "test-check-handoff: no flat timing in $$log, so the view cases cannot be judged; run make check-handoff-$* first"; exit 1; }; \
 	done

@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--release", required=True)
+parser.add_argument("--form", required=True, choices=("115", "125", "lp", "spare"))
 args = parser.parse_args()
 
 
@@ -104,17 +105,19 @@ say = lines.append
 say("Mistletoe-DSC hand-off views")
 say("============================")
 say("")
-if args.release == "1.3":
-    say("Release %s, built by 'make handoff' from commit %s. MANIFEST holds the sha256 of every" % (args.release, args.commit))
-    say("file; 'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
+if args.form == "115":
+    say("Release %s, the 115.2 MHz grade, built by 'make handoff' from commit %s. MANIFEST holds the" % (args.release, args.commit))
+    say("sha256 of every file; 'grep -v \"^#\" MANIFEST | sha256sum -c' checks them.")
     say("")
-    say("The layout is release 1.2's. The lane is release 1.0's, and the top is release 1.0's routed")
-    say("top after the ECO of release 1.2, which rounds the pixel counts to the nearest, with the")
+    say("The lane is release 1.0's. The top is release 1.0's RTL with release 1.7's change to the AHB")
+    say("slave, which sees the core reset through a synchroniser of its pin on hclk, laid out again and")
+    say("then given the ECO of release 1.2, which rounds the pixel counts to the nearest, with the")
     say("scaled count kept in quarter counts (the specification's section Changes after release 1.0).")
-    say("Release 1.3 adds the shift-mode views, the reset bound in the func views, and the coupled")
-    say("parasitics.")
+    say("Both levels keep release 1.0's die, pin shapes and pin order, so the grade is a drop-in for")
+    say("release 1.3. The views hold the shift mode, the reset bound in the func views and the coupled")
+    say("parasitics, as release 1.3's did.")
     say("")
-elif args.release == "1.4":
+elif args.form == "125":
     periods = clock_periods()
     core = periods["clk_core"]
     say("Release %s, the %.0f MHz grade, built by 'make handoff' from commit %s. MANIFEST holds the" % (args.release, 1000 / core, args.commit))
@@ -122,14 +125,16 @@ elif args.release == "1.4":
     say("")
     say("clk_core runs at %.3f ns (%.0f MHz), hclk at %.1f ns and clk_scan at %.1f ns in shift mode." % (
         core, 1000 / core, periods["hclk"], periods["clk_scan"]))
-    say("Both levels were built again from release 1.2's RTL with the quarter-count rounding (the")
-    say("specification's sections Changes after release 1.0 and The 125 MHz grade), so the top is no")
-    say("ECO. The grade keeps release 1.0's die, pin shapes and pin order at both levels, and its")
-    say("ports, modes and port budgets in ns are release 1.3's, so it is a drop-in for release 1.3.")
-    say("Every bound of one clk_core period, the reset pins' and the crossings', is %.3f ns." % core)
-    say("The views, parasitics and constraints are written as for release 1.3.")
+    say("Both levels were built from release 1.2's RTL with the quarter-count rounding and with")
+    say("release 1.7's change to the AHB slave, which sees the core reset through a synchroniser of")
+    say("its pin on hclk (the specification's sections Changes after release 1.0 and The 125 MHz")
+    say("grade), so the top is no ECO. The grade keeps release 1.0's die, pin shapes and pin order at")
+    say("both levels, and its ports, modes and port budgets in ns are the 115.2 MHz grade's, so it is")
+    say("a drop-in for release 1.4. Every bound of one clk_core period, the reset pins' and the")
+    say("crossings', is %.3f ns. The views, parasitics and constraints are written as for the" % core)
+    say("115.2 MHz grade.")
     say("")
-elif args.release == "1.5":
+elif args.form == "lp":
     periods = clock_periods()
     core = periods["clk_core"]
     gates = {level: clock_gates(level) for level in ("dsc_lane", "dsc_top")}
@@ -142,17 +147,19 @@ elif args.release == "1.5":
     say("clk_core runs at %.3f ns, hclk at %.1f ns and clk_scan at %.1f ns in shift mode." % (
         core, periods["hclk"], periods["clk_scan"]))
     say("The revision is release 1.2's function with clock gates on the register groups that are")
-    say("idle on most cycles. Both levels were built again from that RTL, so the top is no ECO. The")
-    say("revision keeps release 1.0's die, pin shapes and pin order at both levels, and its ports,")
-    say("modes, constraints and port budgets are release 1.3's, so it is a drop-in for release 1.3.")
-    say("The netlists hold the clock gates as sg13g2_slgcp cells, %d in dsc_lane.v and %d in" % (
+    say("idle on most cycles and with release 1.7's change to the AHB slave, which sees the core")
+    say("reset through a synchroniser of its pin on hclk. Both levels were built from that RTL, so the top is no ECO. The revision")
+    say("keeps release 1.0's die, pin shapes and pin order at both levels, and its ports, modes,")
+    say("constraints and port budgets are the 115.2 MHz grade's, so it is a drop-in for releases 1.3")
+    say("and 1.5. The netlists hold the clock gates as sg13g2_slgcp cells, %d in dsc_lane.v and %d in" % (
         gates["dsc_lane"], gates["dsc_top"]))
     say("dsc_top.v, the gates that release 1.3 already had among them. Every gate has scan_en as its")
     say("test enable and is open in shift mode. The gates move the clock arrivals at the")
     say("registers, so the views' clock latency and the budgets' reference in the constraint copies")
-    say("are the revision's own. The views, parasitics and constraints are written as for release 1.3.")
+    say("are the revision's own. The views, parasitics and constraints are written as for the")
+    say("115.2 MHz grade.")
     say("")
-elif args.release == "1.6":
+elif args.form == "spare":
     periods = clock_periods()
     core = periods["clk_core"]
     spares = {level: spare_cells(level) for level in ("dsc_lane", "dsc_top")}
@@ -164,17 +171,18 @@ elif args.release == "1.6":
     say("")
     say("clk_core runs at %.3f ns, hclk at %.1f ns and clk_scan at %.1f ns in shift mode." % (
         core, periods["hclk"], periods["clk_scan"]))
-    say("The base has release 1.5's function and synthesized netlists, laid out again with clusters")
-    say("of spare cells, so that a later change of function can be made on the metal and via masks")
-    say("alone. It keeps release 1.0's die, pin shapes and pin order at both levels, and its ports,")
-    say("modes, constraints and port budgets are release 1.3's, so it is a drop-in for releases 1.3")
-    say("to 1.5. The netlists hold the spares as spare_cNN_* cells, %d in %d clusters in dsc_lane.v" % spares["dsc_lane"])
+    say("The base has the low-power revision's function and synthesized netlists, with release")
+    say("1.7's change to the AHB slave, which sees the core reset through a synchroniser of its pin")
+    say("on hclk, laid out with clusters of spare cells, so that a later change of")
+    say("function can be made on the metal and via masks alone. It keeps release 1.0's die, pin")
+    say("shapes and pin order at both levels, and its ports, modes, constraints and port budgets are")
+    say("the 115.2 MHz grade's, so it is a drop-in for releases 1.3 to 1.6. The netlists hold the")
+    say("spares as spare_cNN_* cells, %d in %d clusters in dsc_lane.v" % spares["dsc_lane"])
     say("and %d in %d clusters in dsc_top.v. Their inputs are tied and their outputs left open. Each" % spares["dsc_top"])
     say("cluster's spare flop sits under the cluster's spare clock gate on the free clock tree and is")
-    say("in a scan chain. The views, parasitics and constraints are written as for release 1.3.")
+    say("in a scan chain. The views, parasitics and constraints are written as for the 115.2 MHz")
+    say("grade.")
     say("")
-else:
-    sys.exit("handoff_readme: no description of release %s" % args.release)
 say("Each level has a folder of its own, dsc_lane and dsc_top. The top contains four dsc_lane")
 say("instances and two table SRAMs, each lane three more, 14 RM_IHPSG13_2P_512x32_c2_bm_bist in all.")
 say("")
