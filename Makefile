@@ -26,9 +26,9 @@ LANE_SYNTH := $(BUILD)/synth/dsc_lane/synth.v
 TOP_SYNTH := $(BUILD)/synth/dsc_top/synth.v
 
 # RELEASE 1.2
-# The change after release 1.0 is a patch: eco/*.patch, applied in order to a copy of rtl/
-# and tb/ under $(ECO_SRC), whose design.json names the patched files. The committed RTL
-# stays release 1.0's. The patched top is synthesized as the level dsc_top_eco.
+# The rounding change is a patch: eco/*.patch, applied in order to a copy of rtl/ and tb/
+# under $(ECO_SRC), whose design.json names the patched files. The committed RTL and bench
+# have no rounding change. The patched top is synthesized as the level dsc_top_eco.
 ECO_SRC := $(BUILD)/eco/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -293,8 +293,8 @@ SIGNOFF_FLAGS ?=
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SPARE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-# Whole runs of every configuration: the 115.2 MHz lane, release 1.0's top and the ECO of
-# release 1.2 on it, the 125 MHz grade's lane and top, the low-power revision's and the
+# Whole runs of every configuration: the 115.2 MHz lane, its top without the rounding change
+# and the ECO of release 1.2 on it, the 125 MHz grade's lane and top, the low-power revision's and the
 # spare-cell base's. A top's check of its levels reads its lane's verdict, so each top waits
 # for its lane; the rest may run side by side under make -j. The project's own checks follow
 # for every top: the targets that sign-off does not measure, the scan shift through every
@@ -327,7 +327,7 @@ signoff-run-dsc_top_spare: signoff-run-dsc_lane_spare
 signoff: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-targets scan-shift xprop-top || status=1; \
-	echo "signoff: project checks of release 1.0 done $$(date +%T)"; \
+	echo "signoff: project checks of the ECO's base done $$(date +%T)"; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	echo "signoff: project checks of the ECO done $$(date +%T)"; \
 	$(MAKE) --no-print-directory -k g125-checks || status=1; \

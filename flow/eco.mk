@@ -1,14 +1,14 @@
 # RELEASE 1.2 ECO
-# The rounding change on release 1.0's routed top, in a folder of its own. Its stages start
-# from the 1.0 database and never run a 1.0 stage again; the last one is release 1.0's own
-# finishing stage (fill, checks and reports).
+# The rounding change on the routed top of the committed RTL, in a folder of its own. Its
+# stages start from that top's database and never run one of its stages again; the last one
+# is the top's own finishing stage (fill, checks and reports).
 ECO_FLOW := $(FLOW_BUILD)/dsc_top_eco
 eco_env = $(top_env) RESULTS_DIR=$(ECO_FLOW) START_DB=$(TOP_FLOW)/final.odb
 
 .PHONY: layout-eco picture-eco
 
 # The added logic is synthesized as a level of its own, against the arrival and required
-# times that release 1.0's routed top gives its ports.
+# times that the routed top gives its ports.
 DELTA_SDC := $(ECO_FLOW)/delta.sdc
 DELTA_SYNTH := $(BUILD)/synth/dsc_rounding_delta/synth.v
 SYNTH_RTL_dsc_rounding_delta := flow/top_eco/rounding_delta.v
