@@ -129,7 +129,8 @@ released just after an ``hclk`` edge, as AHB-Lite asks.
 * After ``core_rst_n`` rises, the lanes clear their counter banks, and
   ``west_ready`` rises about 515 ``clk_core`` cycles (4.5 us) later. AHB
   accesses end in ERROR until the ``hclk`` side has seen the core reset end,
-  and are served from the fourth ``hclk`` edge after ``core_rst_n`` rises.
+  and are served from the fourth ``hclk`` edge after ``core_rst_n`` rises (the
+  fifth if it rises within a flop's recovery time of an ``hclk`` edge).
 * After ``hresetn`` rises, the slave inserts wait states (``ahb_readyout``
   low) until its synchronised reset is released two ``hclk`` edges later. A
   transfer started in the first cycle after the release is therefore held and

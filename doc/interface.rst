@@ -533,22 +533,27 @@ follows.
    * - ``drain_start`` while the lane has no closed bank waiting
      - Ignored.
    * - an AHB access and a core reset
-     - An access whose address phase comes while the ``hclk`` side sees the core
-       side in reset ends in ERROR and is not started. An access in progress
-       when the core reset asserts ends in ERROR. A write that the ``clk_core``
-       side has already started completes and may have taken effect. A read
-       returns no data.
+     - The ``hclk`` side sees the core reset through a synchroniser of
+       ``core_rst_n`` on ``hclk``, at the third ``hclk`` edge after
+       ``core_rst_n`` falls (the fourth if the fall comes within a flop's setup
+       time of an edge). No request reaches the ``clk_core`` side once
+       ``core_rst_n`` has fallen. An access whose address phase is sampled from
+       that edge until the core reset ends, as below, ends in ERROR and is not
+       started. An access still in progress at that edge ends in ERROR, unless
+       the ``clk_core`` side completed it before the reset, in which case it
+       ends OKAY, a read with the data that it read. A write that the
+       ``clk_core`` side has already started completes and may have taken
+       effect. A read that ends in ERROR returns no data.
    * - an AHB access and ``hresetn``
      - The ``clk_core`` side finishes any access it has started, and a started
        write may have taken effect. The master, reset by the same signal, sees
        nothing.
    * - an access in the first cycle after the core reset ends
-     - The ``hclk`` side sees the end of the core reset through the top's core
-       reset synchroniser and a second one on ``hclk``. An access sampled at
-       the first or second ``hclk`` edge
-       after ``core_rst_n`` rises ends in ERROR and is not started. From the
-       fourth edge on, accesses are served. At the third edge either outcome is
-       allowed.
+     - An access sampled at the first, second or third ``hclk`` edge after
+       ``core_rst_n`` rises ends in ERROR and is not started. From the fourth
+       edge on, accesses are served. If ``core_rst_n`` rises within a flop's
+       recovery time of an ``hclk`` edge, that edge may not count, and the
+       first access served is then sampled at the fifth.
    * - an access in the first cycle after ``hresetn`` ends
      - The slave leaves reset on the second ``hclk`` edge after ``hresetn``
        rises. Until then it drives ``ahb_readyout`` low, so an address phase

@@ -501,9 +501,13 @@ A core reset alone (``core_rst_n`` asserted, ``hresetn`` high) has these effects
 * ``east_valid`` falls with the reset. A frame being sent is cut short and
   has no ``east_last``.
 * On the ``hclk`` side, an AHB access that arrives while the core side is in
-  reset ends in ERROR and is not started. The ``hclk`` side sees the top's
-  synchronised core reset through its own ``dsc_reset_sync``, which asserts at
-  once and releases on the second ``hclk`` edge after it.
+  reset ends in ERROR and is not started. The slave's state machine sees the
+  ``core_rst_n`` pin through a ``dsc_reset_status_sync`` on ``hclk``, a flop
+  cleared by the pin and a two-flop synchroniser behind it, so it sees the
+  assertion and the release alike at ``hclk`` edges, two to three edges late.
+  Only the request flop is cleared at once, by the top's synchronised core
+  reset through its own ``dsc_reset_sync`` on ``hclk``, so no request stands
+  while the core side is in reset.
 * Event counting restarts after the reset. The first frame of each lane holds
   only the words accepted after the reset, and its number is the one carried by
   the first marker after the reset.
@@ -1074,9 +1078,11 @@ The block has 14 macros, three in each lane and two in the top.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit "RTL of the lane partition, the top and the
-wrappers at full size". A later RTL change needs a reason from a sign-off report,
-a review finding or a failing test.
+The RTL was frozen for release 1.0 at the commit "RTL of the lane partition, the
+top and the wrappers at full size". A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test. Release 1.7 changes the AHB
+slave and the top, and adds the wrapper ``dsc_reset_status_sync`` (section The
+slave's view of the core reset).
 
 
 Verification plan
@@ -1656,3 +1662,22 @@ placement of the level's logic and before the clock tree. ``make spares`` report
 every cluster with its place, the spares by type, the ties and their loads, each
 spare flop's clock branch and chain, and the largest distance from a logic cell
 to its nearest cluster, and fails on a layout that breaks the plan.
+
+The slave's view of the core reset
+----------------------------------
+
+Release 1.7 changes how the AHB slave sees the core reset, in all four forms. Its
+state machine reads ``core_rst_n`` through ``dsc_reset_status_sync`` on
+``hclk``, a flop cleared by the pin and a two-flop synchroniser behind it, so
+every input of its next-state logic changes at ``hclk`` edges alone. The request
+flop alone keeps an asynchronous clear, from the top's synchronised core reset
+through ``dsc_reset_sync`` on ``hclk``, and the acknowledge synchroniser is
+cleared by the bus reset alone. The outcomes are in *Mistletoe-DSC ports and
+registers*, section Requests that meet, and section Resets gives the effects of
+a core reset.
+
+The synchroniser takes the pin rather than the core synchroniser's output, so
+the first access served after a core reset is still sampled at the fourth
+``hclk`` edge after ``core_rst_n`` rises, and the third edge now always refuses.
+The change is in the committed RTL, since every form takes it, and every form's
+top is synthesized and laid out again. The lanes do not change.
