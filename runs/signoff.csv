@@ -69,84 +69,84 @@ dsc_lane_spare,wire_length_um,737012
 dsc_top,bench_event_latency_margin_cycles,3
 dsc_top,bench_events_per_cycle,4
 dsc_top,bench_pixel_latency_cycles,38
-dsc_top,cell_area_um2,228623
+dsc_top,cell_area_um2,228814
 dsc_top,core_area_um2,7.71074e+06
 dsc_top,die_area_um2,7.83364e+06
-dsc_top,excepted_endpoints,188
+dsc_top,excepted_endpoints,190
 dsc_top,exceptions,16
-dsc_top,hold_slack_ns,0.129502
+dsc_top,hold_slack_ns,0.136689
 dsc_top,max_delays_ns,8.68
 dsc_top,period_ns,8.68
-dsc_top,power_mw,80.8341
-dsc_top,setup_slack_ns,0.544665
-dsc_top,synth_cells,11261
-dsc_top,timed_endpoints,8390
-dsc_top,wire_length_um,1.17465e+06
+dsc_top,power_mw,80.7645
+dsc_top,setup_slack_ns,0.724721
+dsc_top,synth_cells,11257
+dsc_top,timed_endpoints,8402
+dsc_top,wire_length_um,1.15623e+06
 dsc_top_125,bench_event_latency_margin_cycles,3
 dsc_top_125,bench_events_per_cycle,4
 dsc_top_125,bench_pixel_error_mcounts,145
 dsc_top_125,bench_pixel_latency_cycles,38
-dsc_top_125,cell_area_um2,233809
+dsc_top_125,cell_area_um2,233867
 dsc_top_125,core_area_um2,7.71074e+06
 dsc_top_125,die_area_um2,7.83364e+06
-dsc_top_125,excepted_endpoints,188
+dsc_top_125,excepted_endpoints,190
 dsc_top_125,exceptions,16
-dsc_top_125,hold_slack_ns,0.078163
+dsc_top_125,hold_slack_ns,0.067966
 dsc_top_125,max_delays_ns,8
 dsc_top_125,period_ns,8
-dsc_top_125,power_mw,86.295
-dsc_top_125,setup_slack_ns,0.474771
-dsc_top_125,synth_cells,11641
-dsc_top_125,timed_endpoints,8406
-dsc_top_125,wire_length_um,1.17299e+06
+dsc_top_125,power_mw,86.1719
+dsc_top_125,setup_slack_ns,0.29487
+dsc_top_125,synth_cells,11621
+dsc_top_125,timed_endpoints,8418
+dsc_top_125,wire_length_um,1.20491e+06
 dsc_top_eco,bench_event_latency_margin_cycles,3
 dsc_top_eco,bench_events_per_cycle,4
 dsc_top_eco,bench_pixel_error_mcounts,145
 dsc_top_eco,bench_pixel_latency_cycles,38
-dsc_top_eco,cell_area_um2,234067
+dsc_top_eco,cell_area_um2,234353
 dsc_top_eco,core_area_um2,7.71074e+06
 dsc_top_eco,die_area_um2,7.83364e+06
-dsc_top_eco,excepted_endpoints,188
+dsc_top_eco,excepted_endpoints,190
 dsc_top_eco,exceptions,16
-dsc_top_eco,hold_slack_ns,0.129502
+dsc_top_eco,hold_slack_ns,0.136689
 dsc_top_eco,max_delays_ns,8.68
 dsc_top_eco,period_ns,8.68
-dsc_top_eco,power_mw,80.8885
-dsc_top_eco,setup_slack_ns,0.545812
-dsc_top_eco,synth_cells,11655
-dsc_top_eco,timed_endpoints,8406
-dsc_top_eco,wire_length_um,1.1963e+06
+dsc_top_eco,power_mw,80.8201
+dsc_top_eco,setup_slack_ns,0.724659
+dsc_top_eco,synth_cells,11704
+dsc_top_eco,timed_endpoints,8418
+dsc_top_eco,wire_length_um,1.17893e+06
 dsc_top_lp,bench_event_latency_margin_cycles,3
 dsc_top_lp,bench_events_per_cycle,4
 dsc_top_lp,bench_pixel_error_mcounts,145
 dsc_top_lp,bench_pixel_latency_cycles,38
-dsc_top_lp,cell_area_um2,232907
+dsc_top_lp,cell_area_um2,233546
 dsc_top_lp,core_area_um2,7.71074e+06
 dsc_top_lp,die_area_um2,7.83364e+06
-dsc_top_lp,excepted_endpoints,188
+dsc_top_lp,excepted_endpoints,190
 dsc_top_lp,exceptions,16
-dsc_top_lp,hold_slack_ns,0.055094
+dsc_top_lp,hold_slack_ns,0.101171
 dsc_top_lp,max_delays_ns,8.68
 dsc_top_lp,period_ns,8.68
-dsc_top_lp,power_mw,53.6124
-dsc_top_lp,setup_slack_ns,0.919443
-dsc_top_lp,synth_cells,11324
-dsc_top_lp,timed_endpoints,8422
-dsc_top_lp,wire_length_um,1.16273e+06
+dsc_top_lp,power_mw,53.6003
+dsc_top_lp,setup_slack_ns,1.02657
+dsc_top_lp,synth_cells,11314
+dsc_top_lp,timed_endpoints,8434
+dsc_top_lp,wire_length_um,1.19839e+06
 dsc_top_spare,bench_event_latency_margin_cycles,3
 dsc_top_spare,bench_events_per_cycle,4
 dsc_top_spare,bench_pixel_error_mcounts,145
 dsc_top_spare,bench_pixel_latency_cycles,38
-dsc_top_spare,cell_area_um2,251552
+dsc_top_spare,cell_area_um2,249767
 dsc_top_spare,core_area_um2,7.71074e+06
 dsc_top_spare,die_area_um2,7.83364e+06
-dsc_top_spare,excepted_endpoints,188
+dsc_top_spare,excepted_endpoints,190
 dsc_top_spare,exceptions,16
-dsc_top_spare,hold_slack_ns,0.08821
+dsc_top_spare,hold_slack_ns,0.095879
 dsc_top_spare,max_delays_ns,8.68
 dsc_top_spare,period_ns,8.68
-dsc_top_spare,power_mw,55.9897
-dsc_top_spare,setup_slack_ns,1.23639
-dsc_top_spare,synth_cells,11324
-dsc_top_spare,timed_endpoints,8524
-dsc_top_spare,wire_length_um,1.23408e+06
+dsc_top_spare,power_mw,55.9931
+dsc_top_spare,setup_slack_ns,1.09519
+dsc_top_spare,synth_cells,11314
+dsc_top_spare,timed_endpoints,8536
+dsc_top_spare,wire_length_um,1.25892e+06
