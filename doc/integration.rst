@@ -845,7 +845,7 @@ base layer (wells, diffusion, implants, poly, contact) and every cell kept. The
 clusters are listed by ``make spares``, which reports each cluster's place, its
 cells by type, the ties and their loads, each spare flop's clock branch and scan
 chain, and the farthest logic cell from a cluster. A logic cell of the lane is
-at most 180.1 um from a cluster and one of the top at most 194.0 um. The top's
+at most 180.1 um from a cluster and one of release 1.7's top at most 188.4 um. The top's
 west column of port buffers and the channels between the partitions have no
 cluster within reach.
 
@@ -905,6 +905,65 @@ the base's line for line. No trial net broke the antenna rule, so the spare diod
 was tried only on a scratch copy with a forced violation.
 
 
+Release 1.7
+-----------
+
+Release 1.7 changes how the AHB slave sees the core reset, in all four forms
+(*Mistletoe-DSC specification*, section The slave's view of the core reset).
+The ports, pins, budgets and constraints of every form stay, and the outcomes at
+the bus are in *Mistletoe-DSC ports and registers*, section Requests that meet.
+A master sees two differences. An access sampled at the third ``hclk`` edge
+after ``core_rst_n`` rises is always refused, and an access in progress when a
+core reset asserts ends OKAY if the core side had already completed it.
+
+Every form's top was laid out again, so its views, netlist, parasitics and clock
+arrivals are new, and a chip that was balanced against an earlier release must
+take release 1.7's views. The lanes are unchanged. The figures in the sections
+above that name an earlier release describe that release's layout. Release
+1.7's, from the views and the integrator's check of its clean run, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - top, slow corner
+     - 115.2 MHz
+     - 125 MHz
+     - low power
+     - spare base
+   * - ``clk_core`` arrival in the func view, min / max (ns)
+     - 1.724 / 3.092
+     - 1.977 / 3.280
+     - 1.980 / 3.219
+     - 1.914 / 3.189
+   * - ``hclk`` arrival in the func view, min / max (ns)
+     - 2.620 / 2.664
+     - 2.900 / 3.099
+     - 2.764 / 3.039
+     - 2.553 / 2.971
+   * - reset bound kept, flat, ``core_rst_n`` / ``hresetn`` (ns)
+     - 0.663 / 0.680
+     - 0.260 / 0.250
+     - 1.028 / 0.981
+     - 1.095 / 1.055
+   * - ``core_rst_n`` removal in shift mode, flat, fast (ns)
+     - 0.128
+     - 0.031
+     - 0.063
+     - 0.049
+   * - largest port difference, view against flat timing (ns)
+     - 0.006
+     - 0.011
+     - 0.009
+     - 0.010
+
+The spare-cell base's release 1.6 top clocked ``clk_core`` at most 2.882 ns
+late at slow, against 3.189 ns now. The low-power revision's table clocks land at
+0.944 and 0.953 ns on the flow's extraction, within 0.006 ns of the top's flow
+target of 0.95 ns, and its top's global route puts 13 gcell edges into the
+router's reserve (the base's 33), none short of tracks.
+
+
 Known weaknesses
 ----------------
 
@@ -923,11 +982,13 @@ These stay open, and are listed as weaknesses rather than misses.
 * Three top mutants survive. None is visible in the functional mode, and each
   shows only as a change that the interface leaves free (run record *Mutation
   check and the bench's answers*).
-* The core reset's path into its synchroniser keeps 0.546 ns under its 8.68 ns
-  bound in sign-off, and 0.489 ns in flat timing on the hand-off parasitics.
+* The reset pins' paths into their synchronisers keep 0.725 ns under the
+  8.68 ns bound in sign-off of the 115.2 MHz grade's top, and 0.663 ns in flat
+  timing on the hand-off parasitics.
 * In the 125 MHz grade the core reset's shift-mode removal at its synchroniser
-  keeps 0.078 ns in sign-off at fast, and 0.042 ns in flat timing on the hand-off
-  parasitics and the kit's revision 0.1.4. Its bound keeps 0.475 ns at slow.
+  keeps 0.068 ns in sign-off at fast, and 0.031 ns in flat timing on the hand-off
+  parasitics and the kit's revision 0.1.4. The reset bound keeps 0.295 ns at slow
+  in sign-off and 0.250 ns in flat timing.
 * In the 125 MHz grade's ``rtl`` check, 264 of 6,224 compare points of the top
   rest on random cycles, as in the ECO's; ``equiv`` proves the routed netlist
   against the synthesized patched RTL. The same three top mutants survive at
@@ -938,9 +999,8 @@ These stay open, and are listed as weaknesses rather than misses.
   which it expects each access from the bench's own hold computation, and does
   not record port A.
 * The integrator's check compares every port with flat timing, and the largest
-  remaining difference is 0.009 ns in the 125 MHz grade and 0.008 ns in release
-  1.3, the view pessimistic in setup, on outputs timed on ``hclk`` or
-  ``clk_scan``. Most of it is the model writer's late delay arcs, which lie up
+  remaining difference in release 1.7 is 0.011 ns, in the 125 MHz grade
+  (0.006 to 0.010 ns in the other forms), the view pessimistic. Most of it is the model writer's late delay arcs, which lie up
   to 0.009 ns above the late timing of the session that wrote them, and which
   the views do not correct. ``scan_en`` is held constant in both modes, so its
   switching between shift and capture is timed nowhere.
@@ -978,17 +1038,14 @@ These stay open, and are listed as weaknesses rather than misses.
 * The revision's power goals hold on the bench's workload, with events on 63%
   of the cycles. At an event on every cycle the lane is estimated 0.08 mW over
   its goal, and the top with four lanes 1.19 mW under its own (section Power).
-* The revision's top register clock spread is 0.319 ns at slow, set by the three
-  reset synchronisers' early branch, as in the 125 MHz grade. Without them it is
-  0.098 ns, release 1.3's figure. The core reset's removal at its synchroniser
-  in shift mode at fast keeps +0.055 ns in sign-off, and +0.008 ns in flat timing
-  on the kit's cell revision 0.1.4. The top's global route puts 40 gcell edges into the router's reserve of
-  its capacity adjustment, all with free tracks, and detailed routing ends with no
-  marker.
-* The revision's weight table clock lands 0.044 ns under the top's flow target of
-  0.95 ns on the flow's extraction after the table trim, which holds each table to
-  0.04 ns on the estimates. Sign-off's offsets of all 14 macros stay at most
-  1.088 ns, under the 1.2 ns bound.
+* The revision's top register clock skew is 0.399 ns at slow in flat timing, and
+  the base's 0.415 ns, set by the reset synchronisers' early branch, as in the
+  125 MHz grade (0.320 ns). The 115.2 MHz grade's top keeps 0.213 ns. The core
+  reset's removal at its synchroniser in shift mode at fast keeps +0.101 ns in
+  the revision's sign-off and +0.068 ns in flat timing on the kit's cell revision
+  0.1.4. The tops' global routes put 13 (revision) and 33 (base) gcell edges into
+  the router's reserve of its capacity adjustment, all with free tracks, and
+  detailed routing ends with no marker.
 
 What was not checked
 --------------------
@@ -1007,11 +1064,11 @@ What was not checked
 * Sign-off and the project's checks of the targets time on the flow platform's
   copy of the cell Liberty (revision 0.1.3). Flat timing of both levels on the
   kit's revision 0.1.4, which the chip is timed on, runs beside them in ``make
-  signoff`` and passes: its worst setup slack is 0.306 ns (the ECO'd top's weight
-  stage at slow) and its worst hold slack 0.060 ns (release 1.0's top at fast).
-  On the low-power revision they are 0.897 ns and 0.008 ns, the latter the core
-  reset's removal in shift mode at fast, and on the spare-cell base 0.950 ns and
-  0.067 ns, the same removal.
+  signoff`` and passes. In release 1.7 its worst setup slack is 0.274 ns (the
+  125 MHz top at slow) and its worst hold slack 0.025 ns (the same top's shift
+  mode at fast). The 115.2 MHz grade's ECO'd top keeps 0.425 and 0.041 ns, the
+  low-power revision 1.002 and 0.067 ns and the spare-cell base 0.950 and
+  0.031 ns.
 * The 115.2 MHz lane's timing views that the top's layout and sign-off read were
   written on the flow's grounded parasitics, with the flow's via resistances. The
   125 MHz lane's were written on grounded parasitics with the technology's via
@@ -1028,16 +1085,28 @@ What was not checked
   point over the plan's 2 to 5%, since every square of its grid that lies on rows
   takes a cluster. With clusters only where logic stood at placement, hold cells
   of the lanes' inputs that came later lay 266 to 276 um from a cluster.
-* Eight of the top's spare flops join chain 16 or 18 by a link of 400 um to
-  1.19 mm, because the clusters at the column's north and south ends have no
+* Five of the top's spare flops join their chain by a link of 400 um to
+  1.18 mm, because the clusters at the column's north and south ends have no
   register near them. The links are shift paths, with 40 ns of period.
 * No trial used a spare flop, a spare gate or a spare diode. The flop's and the
   gate's clock branch and chain are checked by sign-off and the scan shift, and
   the diode was joined to a net on a scratch copy only.
+* Release 1.7's base top has had no metal-only trial. The top's trial change,
+  ``eco/metal/trial_top.tcl``, names nets of release 1.6's layout and runs at
+  commit c178e48. The lane's trial runs on release 1.7's base, whose lane is
+  unchanged.
 * A tie net of an earlier layout of the base's lane was extracted in two pieces
   by sign-off and whole by the flow. Ties joined to their nearest pins removed the
   net, and both levels pass sign-off's parasitics check, but the cause in the
   extraction was not found.
-* The base's top clocks its registers earlier than release 1.5's (section The
-  spare-cell base), so a chip that balanced its blocks against release 1.5's
-  arrivals must take the base's from its views.
+* Every form's top clocks its registers differently from its earlier release
+  (section Release 1.7), so a chip that balanced its blocks against an earlier
+  release's arrivals must take release 1.7's from its views.
+* Sign-off's crossing check does not judge reset-domain crossings. It passes
+  release 1.6's slave, whose state machine took an asynchronously asserted reset
+  as data, as well as release 1.7's. The project's test ``make ahb-reset`` stands
+  in. It checks on the RTL that the slave's cross-domain terms change at
+  ``hclk`` edges alone and fails on copies of the slave with release 1.6's terms
+  put back, but a zero-delay simulation cannot show two flops capturing one
+  asynchronous change differently, nor the setup and recovery cases at the edges
+  after a core reset falls and rises.

@@ -5,12 +5,141 @@ Releases 1.1 and 1.2 are ECOs on the routed top of release 1.0, and release 1.3
 hands off the layout of release 1.2 with new views. Release 1.4 adds a second
 speed grade, built again from the same RTL at 125 MHz, release 1.5 a low-power
 revision of the first, with clock gates, and release 1.6 a new layout of that
-revision with spare cells for metal-only ECOs. The lane partition and the
-committed RTL, constraints and layout scripts of the 115.2 MHz grade are release
-1.0's in every release, and ``make`` still builds them. The RTL is frozen at commit b08b510.
-Changes after release 1.0 come as patches in ``eco/``, applied to a copy. The
-arithmetic of each release is given in *Mistletoe-DSC specification*, section
-Changes after release 1.0.
+revision with spare cells for metal-only ECOs. Release 1.7 changes how the AHB
+slave sees the core reset, in the committed RTL, and lays every form's top out
+again. The lane partition is release 1.0's in every release. Changes of function
+after release 1.0 come as patches in ``eco/``, applied to a copy. Each release
+before 1.7 is rebuilt from its own commit. The arithmetic of each release is
+given in *Mistletoe-DSC specification*, section Changes after release 1.0.
+
+
+Release 1.7
+-----------
+
+Release 1.7 is commit e85ed7a. Its layout and sign-off inputs are those of
+commit bd06ee6, and d3501f7 adds the recorded figures. It holds all four
+forms: the 115.2 MHz grade, the 125 MHz grade, the low-power revision and its
+spare-cell base, each in release 1.0's outline and pins and a drop-in for its
+earlier release.
+
+What changed:
+
+* The AHB slave's state machine reads ``core_rst_n`` through
+  ``dsc_reset_status_sync`` on ``hclk``, a flop cleared by the pin and a two-flop
+  synchroniser behind it, so every input of its next-state logic changes at
+  ``hclk`` edges alone. The request flop alone keeps an asynchronous clear, and
+  the acknowledge synchroniser is cleared by the bus reset alone
+  (*Mistletoe-DSC specification*, section The slave's view of the core reset).
+  In release 1.6 and before, a core reset close to an ``hclk`` edge could leave
+  the slave's state registers disagreeing, so that an access ended OKAY with the
+  previous read's data, or OKAY for a write that was never made.
+* After a core reset, accesses sampled at the first three ``hclk`` edges are
+  refused and those from the fourth on are served (*Mistletoe-DSC ports and
+  registers*, section Requests that meet). The third edge could serve before.
+* The synchronised core reset's bound, hold exception and crossing entry reach
+  the bus-side reset synchroniser's clear pins alone, in both grades.
+* The tops of all four forms are synthesized and laid out again, the 115.2 MHz
+  grade's with its rounding ECO on the new top. The ECO's fanout buffers now
+  take a net's scan input too where they would leave the net over the limit.
+  The lanes do not change.
+* ``make ahb-reset`` and its bad cases, in CI.
+* The top's metal-only trial leaves the build, since its change names nets of
+  release 1.6's layout. It runs at commit c178e48. The lane's trial stays.
+* The hand-off folders of all four forms name release 1.7.
+
+Closed for release 1.7: the slave's mend in all four forms, each top laid out
+again and signed off in both modes at both corners with nothing open, the
+project's checks on every top, and every form handed off and checked port by
+port. Listed and open: the lane utilisation of the revision and the base, 49.97%
+against the plan's band of 52 +- 1%, on which ``make signoff`` ends with exit 2
+after every check has run, the base top's spare share of 5.5%, no metal-only
+trial on the base's new top, sign-off's crossing check, which does not judge
+reset-domain crossings and passes release 1.6's slave too, and the weaknesses in
+*Mistletoe-DSC integration notes*, section Known weaknesses.
+
+The figures come from the clean run ``make -j3 signoff THREADS=4 SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit bd06ee6 with an empty
+``build/`` and an empty ``HOME`` (51 min 49 s), recorded in run record *Release
+1.7: the AHB slave's view of the core reset*. All nine configurations gave
+SIGNOFF PASS, and their figures were recorded and committed as d3501f7. On
+that build, ``signoff run --release`` gave SIGNOFF PASS with nothing open for the
+four tops, each with 33 checks, ``lock``, ``goals``, ``faults`` and ``record``
+(19 of 19) among them (``runs/excerpts/release_1_7.txt``), and ``make handoff check-handoff`` passed every form's
+integrator's check. Release 1.7 is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - target
+     - ``dsc_top_eco``
+     - ``dsc_top_125``
+     - ``dsc_top_lp``
+     - ``dsc_top_spare``
+   * - sign-off verdict
+     - PASS, 32 checks
+     - PASS, 32 checks
+     - PASS, 32 checks
+     - PASS, 32 checks
+   * - power on the workload
+     - 80.82 mW
+     - 86.17 mW
+     - 53.60 mW (goal 68.75)
+     - 55.99 mW (goal 68.75)
+   * - setup slack, func, slow
+     - +0.725 ns
+     - +0.295 ns
+     - +1.027 ns
+     - +1.095 ns
+   * - hold slack, fast, both modes
+     - +0.137 ns
+     - +0.068 ns
+     - +0.101 ns
+     - +0.096 ns
+   * - insertion delay / skew, flat, slow
+     - 3.099 / 0.213 ns
+     - 3.302 / 0.320 ns
+     - 3.224 / 0.399 ns
+     - 3.196 / 0.415 ns
+   * - table SRAM clock offsets, flat, slow
+     - 1.105 to 1.107 ns
+     - 1.070 to 1.073 ns
+     - 0.997 to 1.006 ns
+     - 1.038 to 1.044 ns
+   * - hold buffers, % of cell area
+     - 2.00
+     - 2.20
+     - 2.71
+     - 3.87
+   * - static IR drop, worst rail
+     - 0.035%
+     - 0.045%
+     - 0.041%
+     - 0.037%
+   * - mutants caught (all / control)
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+   * - hand-off against flat timing
+     - within 0.006 ns
+     - within 0.011 ns
+     - within 0.009 ns
+     - within 0.010 ns
+
+Release 1.6's tops gave +0.546, +0.475, +0.919 and +1.236 ns of setup slack and
++0.130, +0.078, +0.055 and +0.088 ns of hold slack, in the same order. The base's
+51 clusters reach every logic cell east of the partitions within 188.4 um
+(release 1.6: 194.0 um).
+
+To rebuild release 1.7, check out its commit into a fresh clone:
+
+.. code-block:: sh
+
+   git checkout e85ed7a  # release 1.7; c178e48 for 1.6, 7cfcdfb for 1.5, b18d442 for 1.4, 3b552b3 for 1.3
+   ln -s /path/to/an/empty/folder build
+   make -j3 signoff      # nine sign-off runs and the project's checks; ends on the lane utilisation miss
+   make handoff          # the hand-off views of release 1.7's four forms
 
 
 Release 1.6

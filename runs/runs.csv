@@ -64,3 +64,13 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 63,20_spare_base.rst,c178e48,dsc_top_spare,signoff,1.236,0,0.088,,0,251552,"second clean make -j3 signoff, without --record: SIGNOFF PASS, 33 checks, record 19 of 19; figures equal the first clean run's"
 64,20_spare_base.rst,c178e48,dsc_lane_spare,release,1.112,0,0.097,,0,264966,"signoff run --release: SIGNOFF PASS, nothing open, 32 checks pass, record 19 of 19"
 65,20_spare_base.rst,c178e48,dsc_top_spare,release,1.236,0,0.088,,0,251552,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass; hand-off within 0.008 ns of flat timing; release 1.6 signed off"
+66,21_slave_core_reset.rst,90b9b3e,dsc_top_eco,signoff,0.722,0,0.137,,0,234350,"working build, first make signoff of release 1.7: SIGNOFF FAIL on electrical alone, u_pixel_path.weight_word[17] drives 9 loads after the rounding ECO (at most 8); fixed in 6ff888d"
+67,21_slave_core_reset.rst,bd06ee6,dsc_top,signoff,0.725,0,0.137,,0,228814,"clean make -j3 signoff with figures recorded: SIGNOFF PASS, 29 checks; the top of the committed RTL without the rounding change"
+68,21_slave_core_reset.rst,bd06ee6,dsc_top_eco,signoff,0.725,0,0.137,,0,234353,"clean make -j3 signoff with figures recorded: SIGNOFF PASS, 31 checks; power 80.82 mW; worst setup is a reset pin into its synchroniser"
+69,21_slave_core_reset.rst,bd06ee6,dsc_top_125,signoff,0.295,0,0.068,,0,233867,"clean make -j3 signoff with figures recorded: SIGNOFF PASS, 31 checks; power 86.17 mW; hold is the core reset's shift-mode removal at fast"
+70,21_slave_core_reset.rst,bd06ee6,dsc_top_lp,signoff,1.027,0,0.101,,0,233546,"clean make -j3 signoff with figures recorded: SIGNOFF PASS, 31 checks; power 53.60 mW"
+71,21_slave_core_reset.rst,bd06ee6,dsc_top_spare,signoff,1.095,0,0.096,,0,249767,"clean make -j3 signoff with figures recorded: SIGNOFF PASS, 31 checks; power 55.99 mW; 51 clusters, reach 188.4 um"
+72,21_slave_core_reset.rst,e85ed7a,dsc_top_eco,release,0.725,0,0.137,,0,234353,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass, record 19 of 19; release 1.7 signed off"
+73,21_slave_core_reset.rst,e85ed7a,dsc_top_125,release,0.295,0,0.068,,0,233867,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass, record 19 of 19"
+74,21_slave_core_reset.rst,e85ed7a,dsc_top_lp,release,1.027,0,0.101,,0,233546,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass, record 19 of 19"
+75,21_slave_core_reset.rst,e85ed7a,dsc_top_spare,release,1.095,0,0.096,,0,249767,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass, record 19 of 19"
