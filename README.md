@@ -57,8 +57,8 @@ spare-cell base), and on that build `signoff run --release` gave SIGNOFF PASS
 with nothing open for the four released tops. Every form's hand-off passes the
 integrator's check port by port. The project's test `make ahb-reset` drives
 accesses against core resets at 800 phases and checks that the slave's
-cross-domain terms change at `hclk` edges alone, and it fails on release 1.6's
-slave. Sign-off's crossing check does not judge reset-domain crossings, so it
+cross-domain terms change at `hclk` edges alone, and it fails on copies of the
+slave with release 1.6's terms put back. Sign-off's crossing check does not judge reset-domain crossings, so it
 passes release 1.6's slave too, and this test stands in for it. The one listed
 miss of the revision and the base is the lane's utilisation of 49.97% against
 the plan's band of 52 +- 1%, on which `make signoff` ends after every check has
