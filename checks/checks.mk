@@ -2,7 +2,7 @@
 # The targets that sign-off does not measure, each a short session on the
 # built layouts and sign-off's own outputs.
 .PHONY: check-targets check-flat-timing check-flat-timing-kit check-clock-targets check-offsets check-hold-buffers \
-	check-floorplan-targets check-ir-sum test-check-targets
+	check-floorplan-targets check-ir-sum test-check-targets test-check-misses
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECK_TCL = $(PNR) -no_init -no_splash -exit
@@ -28,6 +28,8 @@ HOLD_LEVELS ?= lane top
 FLOORPLAN_LEVELS ?= lane top
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
+# A form's table of listed misses (checks/misses.tcl), which the floorplan targets read.
+LISTED_MISSES ?=
 
 # CELL LIBRARY
 # platform: the flow platform's copy of the cell Liberty, which sign-off reads.
@@ -53,7 +55,7 @@ timing_env = $(check_env) SDC_DIR=$(CHECK_SDC_DIR) CELL_LIBRARY=$(CELL_LIBRARY) 
 # run_check NAME, COMMAND
 # A check passes only on exit 0 with results and no FAIL among them.
 run_check = mkdir -p $(CHECKS_BUILD) && { $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; code=$$?; \
-	grep -E '^(cell library|TARGET|not measured|Error)' $(CHECKS_BUILD)/$(1).log; \
+	grep -E '^(cell library|TARGET|not measured|listed misses|Error)' $(CHECKS_BUILD)/$(1).log; \
 	[ $$code -eq 0 ] && grep -q '^TARGET' $(CHECKS_BUILD)/$(1).log && ! grep -q ' FAIL$$' $(CHECKS_BUILD)/$(1).log; }
 
 # CHECKS
@@ -85,7 +87,7 @@ check-hold-buffers:
 check-floorplan-targets:
 	@status=0; for level in $(FLOORPLAN_LEVELS); do \
 	  case $$level in lane) database=$(FLOORPLAN_DATABASE_lane);; top) database=$(FLOORPLAN_DATABASE_top);; esac; \
-	  $(call run_check,floorplan_targets_$$level,LEVEL=$$level DATABASE=$$database BLOCKS="$(LANE_INSTANCES)" \
+	  $(call run_check,floorplan_targets_$$level,LEVEL=$$level DATABASE=$$database BLOCKS="$(LANE_INSTANCES)" LISTED_MISSES=$(LISTED_MISSES) \
 	    $(check_env) $(CHECK_TCL) checks/floorplan_targets.tcl) || status=1; \
 	done; exit $$status
 
@@ -124,3 +126,8 @@ test-check-targets:
 	    echo "ok   $$name: $$(grep -m1 -E "$$EXPECT" $$log)"; \
 	  fi; \
 	done
+
+# The cases of the listed misses need only the lane's floorplan, so CI runs them.
+test-check-misses: $(LANE_FLOW)/4_place.odb
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory test-check-targets \
+	  TARGET_CASES="$(sort $(wildcard tests/cases/targets/misses_*))"

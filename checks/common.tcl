@@ -1,17 +1,31 @@
 # RESULTS
 
+source [file join [file dirname [info script]] misses.tcl]
+
 set failures 0
 set results 0
 
 # One line a measured item, with its limit written as the comparison that must hold.
+# A check that loaded its listed misses (misses_load) gives an item that fails at
+# its listed figure MISS, with the reason; a note on the table precedes a FAIL.
 proc result {name value limit ok} {
   global failures results
   incr results
-  if {$ok} {
-    puts "TARGET $name $value $limit PASS"
-  } else {
-    puts "TARGET $name $value $limit FAIL"
-    incr failures
+  lassign [misses_judge $name $value $ok] verdict note
+  switch $verdict {
+    pass {
+      puts "TARGET $name $value $limit PASS"
+    }
+    miss {
+      puts "TARGET $name $value $limit MISS ($note)"
+    }
+    default {
+      if {$note ne ""} {
+        puts "listed misses: $name $note"
+      }
+      puts "TARGET $name $value $limit FAIL"
+      incr failures
+    }
   }
 }
 
@@ -31,6 +45,11 @@ proc need_file {name limit file} {
 
 proc finish {} {
   global failures results
+  foreach message [misses_close] {
+    puts "listed misses: $message"
+    puts "TARGET listed_misses table - FAIL"
+    incr failures
+  }
   if {$results == 0} {
     puts "no result"
     exit 1

@@ -2,6 +2,7 @@ set checks [file dirname [info script]]
 source $checks/common.tcl
 
 set level $::env(LEVEL)
+misses_load floorplan_targets $level
 if {[catch {load_layout $::env(DATABASE)} message]} {
   unmeasured floorplan_$level - $message
   finish

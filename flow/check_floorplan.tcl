@@ -1,5 +1,8 @@
 set level $::env(LEVEL)
 source $::env(SETTINGS)
+# The form's listed misses, where LISTED_MISSES names a table (checks/misses.tcl).
+source [file join [file dirname [info script]] .. checks misses.tcl]
+misses_load floorplan $level
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -32,6 +35,24 @@ proc microns {value} {
 
 proc box_list {box} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# An item that a listed miss may name: ok, FAIL, or MISS at its listed figure.
+proc judge {item value ok message} {
+  global failures
+  lassign [misses_judge $item $value $ok] verdict note
+  switch $verdict {
+    pass {
+      puts "ok   $message"
+    }
+    miss {
+      puts "MISS $message, $note"
+    }
+    default {
+      puts "FAIL $message[expr {$note eq "" ? "" : ", $note"}]"
+      incr failures
+    }
+  }
 }
 
 proc near {a b tolerance} {
@@ -96,11 +117,12 @@ if {$level eq "lane"} {
   close $source
   set measured [expr {$cell_area / ($core_width * $core_height)}]
   set tolerance 0.02
-  if {[info exists ::env(UTILISATION_TOLERANCE)]} {
+  if {[info exists ::env(UTILISATION_TOLERANCE)] && $::env(UTILISATION_TOLERANCE) ne ""} {
     set tolerance $::env(UTILISATION_TOLERANCE)
   }
-  report [near $measured 0.52 $tolerance] [format "utilisation at floorplan %.1f%% (wanted 52 +- %g)" \
-    [expr {100 * $measured}] [expr {100 * $tolerance}]]
+  set figure [format %.2f [expr {100 * $measured}]]
+  judge utilisation_lane $figure [near $measured 0.52 $tolerance] \
+    [format "utilisation_lane: utilisation at floorplan %s%% (wanted 52 +- %g)" $figure [expr {100 * $tolerance}]]
   set shape [expr {$core_width / $core_height}]
   report [near $shape 1.6 0.05] [format "core %.1f x %.1f um, aspect %.3f east-west (wanted 1.6 +- 0.05)" \
     $core_width $core_height $shape]
@@ -122,7 +144,7 @@ if {$spare_count > 0} {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   if {$level eq "lane"} {
-    puts [format "info utilisation at floorplan with %d spare cells %.1f%% (logic %.1f%%, spares %.0f um2)" \
+    puts [format "info utilisation at floorplan with %d spare cells %.2f%% (logic %.2f%%, spares %.0f um2)" \
       $spare_count [expr {100 * ($cell_area + $spare_area) / ($core_width * $core_height)}] [expr {100 * $measured}] $spare_area]
   } else {
     puts [format "info %d spare cells, %.0f um2, %.2f%% of the core" $spare_count $spare_area [expr {100 * $spare_area / $core_area}]]
@@ -626,8 +648,17 @@ if {$level eq "top"} {
   report [expr {$unwired == 0}] "partition scan ports wired to the top's, straight or through one buffer: $unwired not"
 }
 
+foreach message [misses_close] {
+  puts "FAIL listed misses: $message"
+  incr failures
+}
 if {$failures > 0} {
   puts "floorplan check: FAIL ($failures)"
   exit 1
+}
+if {$misses_count > 0} {
+  set counted [expr {$misses_count == 1 ? "1 listed miss" : "$misses_count listed misses"}]
+  puts "floorplan check: $counted on the MISS lines above, nothing else failed"
+  exit 0
 }
 puts "floorplan check: PASS"
