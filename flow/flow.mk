@@ -194,20 +194,22 @@ check-floorplan-top: $(TOP_FLOW)/4_place.odb
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 
-# Each case under tests/cases/floorplan_* spoils the placed lane or the settings
-# in one way, and the check must refuse it with the case's message.
+# Each case under tests/cases/floorplan_* spoils the placed lane, the settings or a
+# table of listed misses (MISSES, with the utilisation's TOLERANCE) in one way, and
+# the check must refuse it with the case's message.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
 
 test-check-floorplan: $(LANE_FLOW)/4_place.odb
 	@mkdir -p $(FLOW_BUILD)/tests
 	@for CASE in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$CASE); log=$(FLOW_BUILD)/tests/$$name.log; \
-	  PLACED_EDIT=; . $$CASE/case.env; \
+	  PLACED_EDIT=; MISSES=; TOLERANCE=; . $$CASE/case.env; \
 	  placed=$(LANE_FLOW)/4_place.def; \
 	  if [ -n "$$PLACED_EDIT" ]; then \
 	    sed -f $$PLACED_EDIT $$placed > $(FLOW_BUILD)/tests/$$name.def; placed=$(FLOW_BUILD)/tests/$$name.def; \
 	  fi; \
-	  if $(call check_floorplan,$$LEVEL,$(LANE_FLOW)/1_floorplan.def,$$placed,$$SETTINGS,) > $$log 2>&1; then \
+	  if LISTED_MISSES=$$MISSES UTILISATION_TOLERANCE=$$TOLERANCE \
+	    $(call check_floorplan,$$LEVEL,$(LANE_FLOW)/1_floorplan.def,$$placed,$$SETTINGS,) > $$log 2>&1; then \
 	    echo "FAIL $$name: the check passed it"; exit 1; \
 	  elif ! grep -qF "$$EXPECT" $$log; then \
 	    echo "FAIL $$name: refused, but without '$$EXPECT'"; exit 1; \
@@ -252,7 +254,7 @@ picture-top: $(TOP_FLOW)/routed.png
 # HOOKS FOR THE CHECKS
 LANE_PLACED_NETLIST := $(LANE_FLOW)/4_place.v
 LANE_EARLY_DATABASE := $(LANE_FLOW)/4_place.def
-CI_LAYOUT := check-floorplan-lane test-check-floorplan
+CI_LAYOUT := check-floorplan-lane test-check-floorplan test-check-misses
 SIGNOFF_LAYOUT := layout-lane views-lane
 
 clean-layout:
