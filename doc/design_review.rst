@@ -568,7 +568,8 @@ revision signed off, handed off and released*.
      - minor
      - Kept and listed as a miss of the floorplan check. No logic is added to
        reach a size, and the upper edge, which bounds the area, still holds.
-     - ``make check-floorplan-lp`` (FAIL on the lane's utilisation alone)
+     - ``make check-floorplan-lp`` (MISS on the lane's utilisation alone, listed in
+       ``checks/misses/lp.txt``)
    * - L8
      - Part 1 put the top's clock spread of 0.376 ns at slow on the gated
        branches. It comes from the three ``clk_core`` reset synchronisers, which

@@ -1028,8 +1028,10 @@ These stay open, and are listed as weaknesses rather than misses.
   parasitics and its via resistances, a tenth of the technology's.
 * The low-power revision's lane holds 198,962 um2 of cells in release 1.0's
   outline, 50.0%, under the plan's utilisation band of 52 +- 1%, because the
-  gated registers lost their hold multiplexers. The floorplan check reports the
-  miss, and no logic is added to reach a size.
+  gated registers lost their hold multiplexers. The floorplan check and the
+  floorplan targets report it as MISS at 49.97%, listed with its reason in
+  ``checks/misses/lp.txt`` and, for the spare-cell base, ``spare.txt``, and no
+  logic is added to reach a size.
 * The revision keeps four surviving mutants (lane: ``u_fifo.ram_write`` stuck at
   1, and the drain's fourth slot loaded on every fetch, which is likely
   equivalent since that slot then holds no word; top: a request synchroniser's

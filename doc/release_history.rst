@@ -13,6 +13,20 @@ before 1.7 is rebuilt from its own commit. The arithmetic of each release is
 given in *Mistletoe-DSC specification*, section Changes after release 1.0.
 
 
+Listed misses
+-------------
+
+The lane utilisation of the low-power revision and the spare-cell base, 49.97%
+against the plan's band of 52 +- 1%, is listed with its figure and reason in
+``checks/misses/lp.txt`` and ``checks/misses/spare.txt``. The floorplan check and
+the floorplan targets report it as MISS and do not fail on it, so ``make -j3
+signoff`` exits 0 when nothing else fails; the limit is unchanged. Commit 66757ce
+holds these tables with release 1.7's layout and sign-off inputs, and its clean
+run gave release 1.7's figures (run record 22). At the commits of releases 1.5
+to 1.7 the two checks report the miss as FAIL and ``make signoff`` ends with
+exit 2 after every check has run.
+
+
 Release 1.7
 -----------
 

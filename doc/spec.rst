@@ -1440,7 +1440,8 @@ What the revision keeps
   125 MHz grade (section The 125 MHz grade, Footprint), with the utilisation
   band of 52 +- 1%. The revision is a drop-in for release 1.0's floorplan. Its
   lane is at 50.0%, under the band, because the gated registers need no hold
-  multiplexer (section What changes), and the floorplan check reports that miss.
+  multiplexer (section What changes), and the floorplan check reports that miss
+  as listed, with its figure, in ``checks/misses/lp.txt``.
 - The scheduled SRAM offsets with the flow's targets (lane 1.05 ns, top 0.95 ns)
   and the 1.2 ns cap on sign-off's figure; the reset synchronisers, the SRAM
   clock pins, which no gate drives, and the scan chains' order rules.

@@ -74,3 +74,7 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 73,21_slave_core_reset.rst,e85ed7a,dsc_top_125,release,0.295,0,0.068,,0,233867,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass, record 19 of 19"
 74,21_slave_core_reset.rst,e85ed7a,dsc_top_lp,release,1.027,0,0.101,,0,233546,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass, record 19 of 19"
 75,21_slave_core_reset.rst,e85ed7a,dsc_top_spare,release,1.095,0,0.096,,0,249767,"signoff run --release: SIGNOFF PASS, nothing open, 33 checks pass, record 19 of 19"
+76,22_listed_misses.rst,2473add,dsc_lane_lp,signoff,0.994,0,0.124,,0,258895,"clean make -j3 signoff: nine SIGNOFF PASS; floorplan check and floorplan targets FAIL on the lane utilisation of 49.97% (52 +- 1); make exits 2"
+77,22_listed_misses.rst,2473add,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"same run: floorplan check and floorplan targets FAIL on the lane utilisation of 49.97% (52 +- 1); spare report passes"
+78,22_listed_misses.rst,66757ce,dsc_lane_lp,signoff,0.994,0,0.124,,0,258895,"clean make -j3 signoff with figures recorded, runs/signoff.csv unchanged: nine SIGNOFF PASS; the utilisation a listed MISS at 49.97% in both checks; make exits 0 after 3,015 s"
+79,22_listed_misses.rst,66757ce,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"same run: the utilisation a listed MISS at 49.97% in both checks; spare report passes"

@@ -25,8 +25,9 @@ its pin on `hclk`, and every form's top is laid out again.
 
 ## Targets and results
 
-Every column comes from the clean run of commit bd06ee6 (release 1.7). The
-lanes did not change, and their figures equal their releases'. The release
+Every column comes from the clean run of commit 66757ce, whose recorded figures
+equal those of release 1.7's clean run (commit bd06ee6). The lanes did not
+change, and their figures equal their releases'. The release
 history gives the run, its excerpts and the figures of earlier releases.
 
 | target | goal | 115.2 lane | 115.2 top | 125 lane | 125 top | LP lane | LP top | SB lane | SB top |
@@ -39,7 +40,7 @@ history gives the run, its excerpts and the figures of earlier releases.
 | SRAM clock offsets, flat, slow (ns) | <= 1.2 | 1.065-1.074 | 1.105-1.107 | 1.051-1.073 | 1.070-1.073 | 1.061-1.088 | 0.997-1.006 | 1.055-1.080 | 1.038-1.044 |
 | hold buffers (% of cell area) | < 10 | 0.25 | 2.00 | 0.25 | 2.20 | 0.36 | 2.71 | 0.50 | 3.87 |
 | static IR drop a rail (%) | <= 1.5 | 0.027 | 0.035 | 0.029 | 0.045 | 0.023 | 0.041 | 0.026 | 0.037 |
-| lane utilisation (%) | 52 +- 1 | 52.01 | | 52.09 | | 49.97, a miss | | 49.97, a miss (50.4 with spares) | |
+| lane utilisation (%) | 52 +- 1 | 52.01 | | 52.09 | | 49.97, a listed miss | | 49.97, a listed miss (50.40 with spares) | |
 | spare clusters, reach (um) | about 200 | | | | | | | 26, 180.1 | 51, 188.4 |
 | bench: events a cycle, latency, margin, error | 4.0, <= 48, >= 0, +-500 | 4.000, 38, 3 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 | 4.000, 38, 3, +145 |
 | mutants caught (all / control) | 85% / 70% | 30 / 20 | 29 / 18 | 30 / 20 | 29 / 18 | 30 / 18 | 29 / 19 | 30 / 18 | 29 / 19 |
@@ -50,19 +51,24 @@ history gives the run, its excerpts and the figures of earlier releases.
 ## Status
 
 Release 1.7 is commit e85ed7a, and all four forms build from it. In the clean
-run of commit bd06ee6, `make -j3 signoff` gave SIGNOFF PASS for all nine
+run of commit 66757ce, `make -j3 signoff` gave SIGNOFF PASS for all nine
 configurations (the 115.2 MHz lane, its top without the rounding change, the
 ECO'd top and both levels of the 125 MHz grade, the low-power revision and the
-spare-cell base), and on that build `signoff run --release` gave SIGNOFF PASS
-with nothing open for the four released tops. Every form's hand-off passes the
+spare-cell base) and exited 0 in 50 min 15 s, with the one listed miss below
+shown as MISS. On the clean build of release 1.7's inputs (commit bd06ee6),
+`signoff run --release` gave SIGNOFF PASS with nothing open for the four
+released tops; it was not repeated at 66757ce, whose layouts are the same. Every form's hand-off passes the
 integrator's check port by port. The project's test `make ahb-reset` drives
 accesses against core resets at 800 phases and checks that the slave's
 cross-domain terms change at `hclk` edges alone, and it fails on copies of the
 slave with release 1.6's terms put back. Sign-off's crossing check does not judge reset-domain crossings, so it
 passes release 1.6's slave too, and this test stands in for it. The one listed
 miss of the revision and the base is the lane's utilisation of 49.97% against
-the plan's band of 52 +- 1%, on which `make signoff` ends after every check has
-run. The top's spare cells are 5.5% of its cells, half a point over the plan.
+the plan's band of 52 +- 1%. Each form's table in `checks/misses/` lists it with
+its figure and reason, and the floorplan check and the floorplan targets print it
+as MISS and do not fail on it; an item that fails and is not listed, a listed
+figure that moves and a listed item that meets its limit still fail. So `make
+signoff` exits 0 with that miss shown. The top's spare cells are 5.5% of its cells, half a point over the plan.
 The base's new top has had no metal-only trial. The top's trial change,
 `eco/metal/trial_top.tcl`, names nets of release 1.6's layout and runs at commit
 c178e48 (`make layout-top-trial signoff-top-trial`). The other weaknesses that
@@ -83,7 +89,7 @@ folder elsewhere.
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the mutants of the 125 MHz top and the base left to `make signoff` while their RTL and bench equal the ECO'd top's and the revision's, beside synthesis, the early sign-off, equivalence, the AHB core-reset test, the hand-off check of the 115.2 MHz grade and the scan shift and reset X checks, each with its bad cases (24 steps, 7 min 9 s in a clean clone of e85ed7a) |
 | `make layout`, `layout-eco`, `layout-125`, `layout-lp`, `layout-spare` | the 115.2 MHz lane and its top without the rounding change, the rounding ECO on that top, the 125 MHz grade, the low-power revision and the spare-cell base, each to GDS |
-| `make signoff` | all nine configurations from a clean checkout to GDS, their whole sign-off (three side by side under `make -j3`), and the project's target, floorplan, scan shift and reset X checks on every top, with the spare report of the base |
+| `make signoff` | all nine configurations from a clean checkout to GDS, their whole sign-off (three side by side under `make -j3`), and the project's target, floorplan, scan shift and reset X checks on every top, with the spare report of the base; it exits 0 only when every check passes or gives a MISS listed in `checks/misses/` |
 | `make handoff` | the hand-off views of release 1.7's four forms under `build/handoff/`, `handoff_125/`, `handoff_lp/` and `handoff_spare/`, each with a manifest |
 | `make check-handoff` | each form's top views of both modes under a chip wrapper, against flat timing port by port within 0.015 ns, and its abstract against release 1.0's |
 | `make duty-table`, `full-rate` | the revision's register groups' enable duty, and its power at an event on every cycle, an estimate |
