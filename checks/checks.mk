@@ -84,11 +84,13 @@ check-hold-buffers:
 	    $(CHECK_TCL) checks/hold_buffers.tcl) || status=1; \
 	done; exit $$status
 
+# A lane's DEF needs no abstract of the lane, so its floorplan runs before the lane is routed.
 check-floorplan-targets:
 	@status=0; for level in $(FLOORPLAN_LEVELS); do \
-	  case $$level in lane) database=$(FLOORPLAN_DATABASE_lane);; top) database=$(FLOORPLAN_DATABASE_top);; esac; \
+	  case $$level in lane) database=$(FLOORPLAN_DATABASE_lane); lefs=;; \
+	    top) database=$(FLOORPLAN_DATABASE_top); lefs=$(CHECK_LANE_FLOW)/views/dsc_lane.lef;; esac; \
 	  $(call run_check,floorplan_targets_$$level,LEVEL=$$level DATABASE=$$database BLOCKS="$(LANE_INSTANCES)" LISTED_MISSES=$(LISTED_MISSES) \
-	    $(check_env) $(CHECK_TCL) checks/floorplan_targets.tcl) || status=1; \
+	    $(check_env) BLOCK_LEFS="$$lefs" $(CHECK_TCL) checks/floorplan_targets.tcl) || status=1; \
 	done; exit $$status
 
 check-ir-sum:
