@@ -64,6 +64,20 @@ The run at commit 66757ce
   form, as before.
 * ``make`` exited 0.
 
+CI and the checks at commit 7e31788
+-----------------------------------
+
+``.ci/run`` in a fresh clone of a7aa56f with an empty ``HOME`` gave 24 passed, 1 failed
+(387 s): ``test-check-misses`` refused its case ``misses_lane_figure`` for the wrong
+reason, ``[ERROR ORD-0001] build/flow/dsc_lane/views/dsc_lane.lef does not exist``. The
+floorplan targets read a lane's DEF with the lane's abstract among the LEFs, and CI builds
+no lane views. In 7e31788 the lane level runs without that abstract and the top level keeps
+it. ``.ci/run`` in a fresh clone of 7e31788 then gave 25 passed, 0 failed in 405 s (6 min
+45 s). On the clean build of 66757ce, the project checks of all five top configurations
+(``check-targets scan-shift xprop-top eco-checks g125-checks lp-checks spare-checks``) ran
+again at 7e31788 in 148 s with exit 0, the same MISS lines and no FAIL. The nine sign-off
+runs were not repeated at 7e31788, which changes no flow or sign-off input.
+
 What stays open
 ---------------
 

@@ -78,3 +78,4 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 77,22_listed_misses.rst,2473add,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"same run: floorplan check and floorplan targets FAIL on the lane utilisation of 49.97% (52 +- 1); spare report passes"
 78,22_listed_misses.rst,66757ce,dsc_lane_lp,signoff,0.994,0,0.124,,0,258895,"clean make -j3 signoff with figures recorded, runs/signoff.csv unchanged: nine SIGNOFF PASS; the utilisation a listed MISS at 49.97% in both checks; make exits 0 after 3,015 s"
 79,22_listed_misses.rst,66757ce,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"same run: the utilisation a listed MISS at 49.97% in both checks; spare report passes"
+80,22_listed_misses.rst,7e31788,dsc_lane_lp,checks,0.994,0,0.124,,0,258895,"project checks again on the clean build of 66757ce with the lane's floorplan targets read without the lane's abstract: the utilisation a listed MISS at 49.97%, exit 0"

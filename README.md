@@ -87,7 +87,7 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the mutants of the 125 MHz top and the base left to `make signoff` while their RTL and bench equal the ECO'd top's and the revision's, beside synthesis, the early sign-off, equivalence, the AHB core-reset test, the hand-off check of the 115.2 MHz grade and the scan shift and reset X checks, each with its bad cases (24 steps, 7 min 9 s in a clean clone of e85ed7a) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the mutants of the 125 MHz top and the base left to `make signoff` while their RTL and bench equal the ECO'd top's and the revision's, beside synthesis, the early sign-off, equivalence, the AHB core-reset test, the hand-off check of the 115.2 MHz grade and the scan shift and reset X checks, each with its bad cases, and the bad tables of listed misses (25 steps, 6 min 45 s in a clean clone of 7e31788) |
 | `make layout`, `layout-eco`, `layout-125`, `layout-lp`, `layout-spare` | the 115.2 MHz lane and its top without the rounding change, the rounding ECO on that top, the 125 MHz grade, the low-power revision and the spare-cell base, each to GDS |
 | `make signoff` | all nine configurations from a clean checkout to GDS, their whole sign-off (three side by side under `make -j3`), and the project's target, floorplan, scan shift and reset X checks on every top, with the spare report of the base; it exits 0 only when every check passes or gives a MISS listed in `checks/misses/` |
 | `make handoff` | the hand-off views of release 1.7's four forms under `build/handoff/`, `handoff_125/`, `handoff_lp/` and `handoff_spare/`, each with a manifest |
