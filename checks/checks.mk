@@ -28,8 +28,10 @@ HOLD_LEVELS ?= lane top
 FLOORPLAN_LEVELS ?= lane top
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
-# A form's table of listed misses (checks/misses.tcl), which the floorplan targets read.
-LISTED_MISSES ?=
+# A form's key of listed misses in signoff/pending (checks/misses.tcl), which the floorplan
+# targets read; PENDING_FILE names another list, for the bad cases.
+PENDING_KEY ?=
+PENDING_FILE ?=
 
 # CELL LIBRARY
 # platform: the flow platform's copy of the cell Liberty, which sign-off reads.
@@ -89,7 +91,7 @@ check-floorplan-targets:
 	@status=0; for level in $(FLOORPLAN_LEVELS); do \
 	  case $$level in lane) database=$(FLOORPLAN_DATABASE_lane); lefs=;; \
 	    top) database=$(FLOORPLAN_DATABASE_top); lefs=$(CHECK_LANE_FLOW)/views/dsc_lane.lef;; esac; \
-	  $(call run_check,floorplan_targets_$$level,LEVEL=$$level DATABASE=$$database BLOCKS="$(LANE_INSTANCES)" LISTED_MISSES=$(LISTED_MISSES) \
+	  $(call run_check,floorplan_targets_$$level,LEVEL=$$level DATABASE=$$database BLOCKS="$(LANE_INSTANCES)" PENDING_KEY=$(PENDING_KEY) PENDING_FILE=$(PENDING_FILE) \
 	    $(check_env) BLOCK_LEFS="$$lefs" $(CHECK_TCL) checks/floorplan_targets.tcl) || status=1; \
 	done; exit $$status
 

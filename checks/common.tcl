@@ -7,11 +7,11 @@ set results 0
 
 # One line a measured item, with its limit written as the comparison that must hold.
 # A check that loaded its listed misses (misses_load) gives an item that fails at
-# its listed figure MISS, with the reason; a note on the table precedes a FAIL.
+# its listed figure MISS, with the cause; a note on the row precedes a FAIL.
 proc result {name value limit ok} {
   global failures results
   incr results
-  lassign [misses_judge $name $value $ok] verdict note
+  lassign [misses_judge $name $value $limit $ok] verdict note
   switch $verdict {
     pass {
       puts "TARGET $name $value $limit PASS"
@@ -47,7 +47,7 @@ proc finish {} {
   global failures results
   foreach message [misses_close] {
     puts "listed misses: $message"
-    puts "TARGET listed_misses table - FAIL"
+    puts "TARGET listed_misses pending - FAIL"
     incr failures
   }
   if {$results == 0} {

@@ -2,7 +2,7 @@ set checks [file dirname [info script]]
 source $checks/common.tcl
 
 set level $::env(LEVEL)
-misses_load floorplan_targets $level
+misses_load $level
 if {[catch {load_layout $::env(DATABASE)} message]} {
   unmeasured floorplan_$level - $message
   finish

@@ -1,8 +1,8 @@
 set level $::env(LEVEL)
 source $::env(SETTINGS)
-# The form's listed misses, where LISTED_MISSES names a table (checks/misses.tcl).
+# The form's listed misses, where PENDING_KEY names its rows in signoff/pending (checks/misses.tcl).
 source [file join [file dirname [info script]] .. checks misses.tcl]
-misses_load floorplan $level
+misses_load $level
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -38,9 +38,9 @@ proc box_list {box} {
 }
 
 # An item that a listed miss may name: ok, FAIL, or MISS at its listed figure.
-proc judge {item value ok message} {
+proc judge {item value limit ok message} {
   global failures
-  lassign [misses_judge $item $value $ok] verdict note
+  lassign [misses_judge $item $value $limit $ok] verdict note
   switch $verdict {
     pass {
       puts "ok   $message"
@@ -121,7 +121,7 @@ if {$level eq "lane"} {
     set tolerance $::env(UTILISATION_TOLERANCE)
   }
   set figure [format %.2f [expr {100 * $measured}]]
-  judge utilisation_lane $figure [near $measured 0.52 $tolerance] \
+  judge utilisation_lane $figure [format 52+-%g [expr {100 * $tolerance}]] [near $measured 0.52 $tolerance] \
     [format "utilisation_lane: utilisation at floorplan %s%% (wanted 52 +- %g)" $figure [expr {100 * $tolerance}]]
   set shape [expr {$core_width / $core_height}]
   report [near $shape 1.6 0.05] [format "core %.1f x %.1f um, aspect %.3f east-west (wanted 1.6 +- 0.05)" \

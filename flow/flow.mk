@@ -195,7 +195,7 @@ check-floorplan-top: $(TOP_FLOW)/4_place.odb
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 # Each case under tests/cases/floorplan_* spoils the placed lane, the settings or a
-# table of listed misses (MISSES, with the utilisation's TOLERANCE) in one way, and
+# list of listed misses (PENDING and its KEY, with the utilisation's TOLERANCE) in one way, and
 # the check must refuse it with the case's message.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
 
@@ -203,12 +203,12 @@ test-check-floorplan: $(LANE_FLOW)/4_place.odb
 	@mkdir -p $(FLOW_BUILD)/tests
 	@for CASE in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$CASE); log=$(FLOW_BUILD)/tests/$$name.log; \
-	  PLACED_EDIT=; MISSES=; TOLERANCE=; . $$CASE/case.env; \
+	  PLACED_EDIT=; PENDING=; KEY=floorplan_case; TOLERANCE=; . $$CASE/case.env; \
 	  placed=$(LANE_FLOW)/4_place.def; \
 	  if [ -n "$$PLACED_EDIT" ]; then \
 	    sed -f $$PLACED_EDIT $$placed > $(FLOW_BUILD)/tests/$$name.def; placed=$(FLOW_BUILD)/tests/$$name.def; \
 	  fi; \
-	  if LISTED_MISSES=$$MISSES UTILISATION_TOLERANCE=$$TOLERANCE \
+	  if PENDING_FILE=$$PENDING PENDING_KEY=$${PENDING:+$$KEY} UTILISATION_TOLERANCE=$$TOLERANCE \
 	    $(call check_floorplan,$$LEVEL,$(LANE_FLOW)/1_floorplan.def,$$placed,$$SETTINGS,) > $$log 2>&1; then \
 	    echo "FAIL $$name: the check passed it"; exit 1; \
 	  elif ! grep -qF "$$EXPECT" $$log; then \

@@ -181,11 +181,11 @@ clock-groups-lp: $(TOP_LP_FLOW)/final.odb $(call stamp,flow/lp/clock_groups.tcl)
 	@cat $(TOP_LP_FLOW)/reports/clock_groups.txt
 
 # FLOORPLAN CHECKS
-# The lane's utilisation is a listed miss of the revision (checks/misses/lp.txt).
-LP_MISSES := checks/misses/lp.txt
+# The lane's utilisation is a listed miss of the revision, its row floorplan_lp in signoff/pending.
+LP_PENDING_KEY := floorplan_lp
 
 check-floorplan-lane-lp: $(LANE_LP_FLOW)/4_place.odb
-	LISTED_MISSES=$(LP_MISSES) UTILISATION_TOLERANCE=0.01 $(call check_floorplan,lane,$(LANE_LP_FLOW)/1_floorplan.def,$(LANE_LP_FLOW)/4_place.def,flow/lane/settings.tcl,)
+	PENDING_KEY=$(LP_PENDING_KEY) UTILISATION_TOLERANCE=0.01 $(call check_floorplan,lane,$(LANE_LP_FLOW)/1_floorplan.def,$(LANE_LP_FLOW)/4_place.def,flow/lane/settings.tcl,)
 
 check-floorplan-top-lp: $(TOP_LP_FLOW)/4_place.odb
 	$(call check_floorplan,top,$(TOP_LP_FLOW)/1_floorplan.def,$(TOP_LP_FLOW)/4_place.def,flow/top/settings.tcl,$(LANE_LP_LEF))
@@ -254,7 +254,7 @@ lp-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory check-targets LANE_SIGNOFF=$(LANE_LP_SIGNOFF) TOP_SIGNOFF=$(TOP_LP_SIGNOFF) \
 	  CHECK_LANE_FLOW=$(LANE_LP_FLOW) CHECK_TOP_FLOW=$(TOP_LP_FLOW) CHECKS_BUILD=$(CHECKS_BUILD)/lp \
-	  LISTED_MISSES=$(LP_MISSES) || status=1; \
+	  PENDING_KEY=$(LP_PENDING_KEY) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-lp || status=1; \
 	$(MAKE) --no-print-directory scan-shift-lp || status=1; \
 	$(MAKE) --no-print-directory xprop-lp || status=1; \

@@ -183,11 +183,11 @@ clock-groups-spare: $(TOP_SPARE_FLOW)/final.odb $(call stamp,flow/lp/clock_group
 
 # FLOORPLAN CHECKS
 # The floorplan's utilisation counts the logic, and the check reports the spares on top of it.
-# The lane's utilisation is a listed miss of the base (checks/misses/spare.txt).
-SPARE_MISSES := checks/misses/spare.txt
+# The lane's utilisation is a listed miss of the base, its row floorplan_spare in signoff/pending.
+SPARE_PENDING_KEY := floorplan_spare
 
 check-floorplan-lane-spare: $(LANE_SPARE_FLOW)/4_place.odb
-	LISTED_MISSES=$(SPARE_MISSES) UTILISATION_TOLERANCE=0.01 $(call check_floorplan,lane,$(LANE_SPARE_LOGIC)/1_floorplan.def,$(LANE_SPARE_FLOW)/4_place.def,flow/lane/settings.tcl,)
+	PENDING_KEY=$(SPARE_PENDING_KEY) UTILISATION_TOLERANCE=0.01 $(call check_floorplan,lane,$(LANE_SPARE_LOGIC)/1_floorplan.def,$(LANE_SPARE_FLOW)/4_place.def,flow/lane/settings.tcl,)
 
 check-floorplan-top-spare: $(TOP_SPARE_FLOW)/4_place.odb
 	$(call check_floorplan,top,$(TOP_SPARE_LOGIC)/1_floorplan.def,$(TOP_SPARE_FLOW)/4_place.def,flow/top/settings.tcl,$(LANE_SPARE_LEF))
@@ -247,7 +247,7 @@ spare-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory check-targets LANE_SIGNOFF=$(LANE_SPARE_SIGNOFF) TOP_SIGNOFF=$(TOP_SPARE_SIGNOFF) \
 	  CHECK_LANE_FLOW=$(LANE_SPARE_FLOW) CHECK_TOP_FLOW=$(TOP_SPARE_FLOW) FLOORPLAN_DATABASE_lane=$(LANE_SPARE_LOGIC)/1_floorplan.odb \
-	  CHECKS_BUILD=$(CHECKS_BUILD)/spare LISTED_MISSES=$(SPARE_MISSES) || status=1; \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/spare PENDING_KEY=$(SPARE_PENDING_KEY) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-spare || status=1; \
 	$(MAKE) --no-print-directory scan-shift-spare || status=1; \
 	$(MAKE) --no-print-directory xprop-spare || status=1; \
