@@ -564,12 +564,13 @@ revision signed off, handed off and released*.
        two uncovered branches remain); ``equiv``, ``rtl`` and ``gatesim`` of both
    * - L7
      - Without the hold multiplexers the revision's lane holds 198,962 um2 of
-       cells, 50.0% of release 1.0's outline, under the plan's band of 52 +- 1%.
+       cells, 49.97% of release 1.0's outline, under the plan's band of 52 +- 1%.
      - minor
-     - Kept and listed as a miss of the floorplan check. No logic is added to
-       reach a size, and the upper edge, which bounds the area, still holds.
+     - Kept and listed as a miss in ``signoff/pending``, so the revision is not
+       signed off. No logic is added to reach a size, and the upper edge, which
+       bounds the area, still holds.
      - ``make check-floorplan-lp`` (MISS on the lane's utilisation alone, listed in
-       ``checks/misses/lp.txt``)
+       ``signoff/pending``, row ``floorplan_lp``)
    * - L8
      - Part 1 put the top's clock spread of 0.376 ns at slow on the gated
        branches. It comes from the three ``clk_core`` reset synchronisers, which

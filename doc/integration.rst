@@ -964,6 +964,17 @@ target of 0.95 ns, and its top's global route puts 13 gcell edges into the
 router's reserve (the base's 33), none short of tracks.
 
 
+Listed misses
+-------------
+
+* The lane of the low-power revision and of the spare-cell base is at 49.97%
+  utilisation in release 1.0's outline, under the plan's band of 52 +- 1%. Its
+  gated registers lost their hold multiplexers, which leaves 198,962 um2 of cells,
+  and no logic is added to reach a size. The miss stands in ``signoff/pending``,
+  a row for each form (``floorplan_lp``, ``floorplan_spare``) with its figure and
+  cause, and the floorplan check and the floorplan targets report it as MISS at
+  that figure. While it stands, these two forms are not signed off.
+
 Known weaknesses
 ----------------
 
@@ -1026,12 +1037,6 @@ These stay open, and are listed as weaknesses rather than misses.
   flow, the views and the flat check beside it on the kit's (0.1.4). The lane's
   views that the top's layout and sign-off read keep the flow's grounded
   parasitics and its via resistances, a tenth of the technology's.
-* The low-power revision's lane holds 198,962 um2 of cells in release 1.0's
-  outline, 50.0%, under the plan's utilisation band of 52 +- 1%, because the
-  gated registers lost their hold multiplexers. The floorplan check and the
-  floorplan targets report it as MISS at 49.97%, listed with its reason in
-  ``checks/misses/lp.txt`` and, for the spare-cell base, ``spare.txt``, and no
-  logic is added to reach a size.
 * The revision keeps four surviving mutants (lane: ``u_fifo.ram_write`` stuck at
   1, and the drain's fourth slot loaded on every fetch, which is likely
   equivalent since that slot then holds no word; top: a request synchroniser's

@@ -17,14 +17,15 @@ Listed misses
 -------------
 
 The lane utilisation of the low-power revision and the spare-cell base, 49.97%
-against the plan's band of 52 +- 1%, is listed with its figure and reason in
-``checks/misses/lp.txt`` and ``checks/misses/spare.txt``. The floorplan check and
-the floorplan targets report it as MISS and do not fail on it, so ``make -j3
-signoff`` exits 0 when nothing else fails; the limit is unchanged. Commit 66757ce
-holds these tables with release 1.7's layout and sign-off inputs, and its clean
-run gave release 1.7's figures (run record 22). At the commits of releases 1.5
-to 1.7 the two checks report the miss as FAIL and ``make signoff`` ends with
-exit 2 after every check has run.
+against the plan's band of 52 +- 1%, is a miss. It stands with its figure and
+cause in ``signoff/pending``, a row for each form (``floorplan_lp``,
+``floorplan_spare``), and these two forms are not signed off in any release while
+it stands. The floorplan check and the floorplan targets report it as MISS at
+that figure and do not fail on it, so ``make -j3 signoff`` exits 0 when nothing
+else fails; the limit is unchanged. The layout and sign-off inputs are release
+1.7's, and the clean run of commit 66757ce gave release 1.7's figures (run record
+22). At the commits of releases 1.5 to 1.7 the two checks report the miss as FAIL
+and ``make signoff`` ends with exit 2 after every check has run.
 
 
 Release 1.7
@@ -62,7 +63,7 @@ What changed:
 * The hand-off folders of all four forms name release 1.7.
 
 Closed for release 1.7: the slave's mend in all four forms, each top laid out
-again and signed off in both modes at both corners with nothing open, the
+again and given SIGNOFF PASS in both modes at both corners with nothing open, the
 project's checks on every top, and every form handed off and checked port by
 port. Listed and open: the lane utilisation of the revision and the base, 49.97%
 against the plan's band of 52 +- 1%, on which ``make signoff`` ends with exit 2
@@ -79,7 +80,9 @@ SIGNOFF PASS, and their figures were recorded and committed as d3501f7. On
 that build, ``signoff run --release`` gave SIGNOFF PASS with nothing open for the
 four tops, each with 33 checks, ``lock``, ``goals``, ``faults`` and ``record``
 (19 of 19) among them (``runs/excerpts/release_1_7.txt``), and ``make handoff check-handoff`` passed every form's
-integrator's check. Release 1.7 is signed off.
+integrator's check. Release 1.7's 115.2 MHz and 125 MHz grades are signed off.
+Its low-power revision and spare-cell base are not, because of their lane's
+utilisation miss (section Listed misses).
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +195,7 @@ What changed:
   release* covers the plan's figures, the layout, the trials, the clean run, the
   release runs and the hand-off.
 
-Closed for release 1.6: the spare-cell base at both levels, signed off in both
+Closed for release 1.6: the spare-cell base at both levels, SIGNOFF PASS in both
 modes at both corners with nothing open, within release 1.5's power goals on the
 workload, handed off and checked port by port, its spare report passing at both
 levels, and its metal-only stage tried at both levels with the sign-off checks
@@ -217,7 +220,9 @@ signoff/spare/dsc_top.toml --release`` gave SIGNOFF PASS with nothing open, the
 lane with 32 checks and the top with 33, ``lock``, ``goals``, ``faults`` and
 ``record`` (19 of 19) among them (``runs/excerpts/spare_1_6_release.txt``), and
 ``make handoff check-handoff`` passed the base's integrator's check
-(``runs/excerpts/handoff_check_1_6.txt``). Release 1.6 is signed off.
+(``runs/excerpts/handoff_check_1_6.txt``). Release 1.6's 115.2 MHz and 125 MHz
+grades are signed off. Its low-power revision and spare-cell base are not,
+because of their lane's utilisation miss (section Listed misses).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +350,7 @@ What changed:
 * CI runs the revision's bench, coverage and mutants, and leaves the 125 MHz
   top's mutants to ``make signoff`` while its RTL and bench equal the ECO'd top's.
 
-Closed for release 1.5: the low-power revision at both levels, signed off in
+Closed for release 1.5: the low-power revision at both levels, SIGNOFF PASS in
 both modes at both corners with nothing open, within its power goals on the
 workload, handed off and checked port by port, and releases 1.3 and 1.4 unchanged
 beside it. Listed and open: the lane's utilisation of 49.97% against the plan's
@@ -363,7 +368,8 @@ changes no input of the build. At 7cfcdfb on that build, ``signoff run
 signoff/lp/dsc_lane.toml --release`` and ``signoff run signoff/lp/dsc_top.toml
 --release`` gave SIGNOFF PASS with nothing open, 32 and 33 checks passing, among
 them ``lock``, ``goals``, ``faults`` and ``record`` (``runs/excerpts/lp_1_5_release.txt``).
-Release 1.5 is signed off.
+Release 1.5's 115.2 MHz and 125 MHz grades are signed off. Its low-power revision
+is not, because of its lane's utilisation miss (section Listed misses).
 
 .. list-table::
    :header-rows: 1

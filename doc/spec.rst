@@ -1439,9 +1439,10 @@ What the revision keeps
 - Release 1.0's die, core, pin shapes and pin order at both levels, as for the
   125 MHz grade (section The 125 MHz grade, Footprint), with the utilisation
   band of 52 +- 1%. The revision is a drop-in for release 1.0's floorplan. Its
-  lane is at 50.0%, under the band, because the gated registers need no hold
-  multiplexer (section What changes), and the floorplan check reports that miss
-  as listed, with its figure, in ``checks/misses/lp.txt``.
+  lane is at 49.97%, under the band, because the gated registers need no hold
+  multiplexer (section What changes). The miss stands with its figure in
+  ``signoff/pending`` (row ``floorplan_lp``), and the floorplan check reports it
+  as MISS.
 - The scheduled SRAM offsets with the flow's targets (lane 1.05 ns, top 0.95 ns)
   and the 1.2 ns cap on sign-off's figure; the reset synchronisers, the SRAM
   clock pins, which no gate drives, and the scan chains' order rules.

@@ -50,25 +50,26 @@ history gives the run, its excerpts and the figures of earlier releases.
 
 ## Status
 
-Release 1.7 is commit e85ed7a, and all four forms build from it. In the clean
-run of commit 66757ce, `make -j3 signoff` gave SIGNOFF PASS for all nine
-configurations (the 115.2 MHz lane, its top without the rounding change, the
-ECO'd top and both levels of the 125 MHz grade, the low-power revision and the
-spare-cell base) and exited 0 in 50 min 15 s, with the one listed miss below
-shown as MISS. On the clean build of release 1.7's inputs (commit bd06ee6),
+Release 1.7 is commit e85ed7a, and all four forms build from it. The 115.2 MHz
+and 125 MHz grades are signed off. The low-power revision and the spare-cell base
+are not signed off: their lane's utilisation is 49.97%, against the plan's band
+of 52 +- 1%, and this miss stands in `signoff/pending`, a row for each form
+(`floorplan_lp`, `floorplan_spare`) with its figure and cause. The floorplan
+check and the floorplan targets report it as MISS at that figure; an item that
+fails and is not listed, a listed figure that moves and a listed item that meets
+its limit still fail. Release 1.0's outline is kept and no logic is added to
+reach a size. In the clean run of commit 66757ce, `make -j3 signoff` gave SIGNOFF
+PASS for all nine configurations (the 115.2 MHz lane, its top without the
+rounding change, the ECO'd top and both levels of the 125 MHz grade, the
+low-power revision and the spare-cell base) and exited 0 in 50 min 15 s, with
+that miss shown as MISS. On the clean build of release 1.7's inputs (commit bd06ee6),
 `signoff run --release` gave SIGNOFF PASS with nothing open for the four
 released tops; it was not repeated at 66757ce, whose layouts are the same. Every form's hand-off passes the
 integrator's check port by port. The project's test `make ahb-reset` drives
 accesses against core resets at 800 phases and checks that the slave's
 cross-domain terms change at `hclk` edges alone, and it fails on copies of the
 slave with release 1.6's terms put back. Sign-off's crossing check does not judge reset-domain crossings, so it
-passes release 1.6's slave too, and this test stands in for it. The one listed
-miss of the revision and the base is the lane's utilisation of 49.97% against
-the plan's band of 52 +- 1%. Each form's table in `checks/misses/` lists it with
-its figure and reason, and the floorplan check and the floorplan targets print it
-as MISS and do not fail on it; an item that fails and is not listed, a listed
-figure that moves and a listed item that meets its limit still fail. So `make
-signoff` exits 0 with that miss shown. The top's spare cells are 5.5% of its cells, half a point over the plan.
+passes release 1.6's slave too, and this test stands in for it. In the base's top, spare cells are 5.5% of all cells, half a point over the plan.
 The base's new top has had no metal-only trial. The top's trial change,
 `eco/metal/trial_top.tcl`, names nets of release 1.6's layout and runs at commit
 c178e48 (`make layout-top-trial signoff-top-trial`). The other weaknesses that
@@ -87,9 +88,9 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the mutants of the 125 MHz top and the base left to `make signoff` while their RTL and bench equal the ECO'd top's and the revision's, beside synthesis, the early sign-off, equivalence, the AHB core-reset test, the hand-off check of the 115.2 MHz grade and the scan shift and reset X checks, each with its bad cases, and the bad tables of listed misses (25 steps, 6 min 45 s in a clean clone of 7e31788) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the mutants of the 125 MHz top and the base left to `make signoff` while their RTL and bench equal the ECO'd top's and the revision's, beside synthesis, the early sign-off, equivalence, the AHB core-reset test, the hand-off check of the 115.2 MHz grade and the scan shift and reset X checks, each with its bad cases, and the bad lists of listed misses (25 steps, 6 min 45 s in a clean clone of 7e31788) |
 | `make layout`, `layout-eco`, `layout-125`, `layout-lp`, `layout-spare` | the 115.2 MHz lane and its top without the rounding change, the rounding ECO on that top, the 125 MHz grade, the low-power revision and the spare-cell base, each to GDS |
-| `make signoff` | all nine configurations from a clean checkout to GDS, their whole sign-off (three side by side under `make -j3`), and the project's target, floorplan, scan shift and reset X checks on every top, with the spare report of the base; it exits 0 only when every check passes or gives a MISS listed in `checks/misses/` |
+| `make signoff` | all nine configurations from a clean checkout to GDS, their whole sign-off (three side by side under `make -j3`), and the project's target, floorplan, scan shift and reset X checks on every top, with the spare report of the base; it exits 0 only when every check passes or gives a MISS listed in `signoff/pending` |
 | `make handoff` | the hand-off views of release 1.7's four forms under `build/handoff/`, `handoff_125/`, `handoff_lp/` and `handoff_spare/`, each with a manifest |
 | `make check-handoff` | each form's top views of both modes under a chip wrapper, against flat timing port by port within 0.015 ns, and its abstract against release 1.0's |
 | `make duty-table`, `full-rate` | the revision's register groups' enable duty, and its power at an event on every cycle, an estimate |
