@@ -24,7 +24,9 @@ it stands. The floorplan check and the floorplan targets report it as MISS at
 that figure and do not fail on it, so ``make -j3 signoff`` exits 0 when nothing
 else fails; the limit is unchanged. The layout and sign-off inputs are release
 1.7's, and the clean run of commit 66757ce gave release 1.7's figures (run record
-22). At the commits of releases 1.5 to 1.7 the two checks report the miss as FAIL
+22). On that build, with the miss read from ``signoff/pending`` (commit 5a85d8b),
+the revision's and the base's project checks exit 0 with the same MISS (run record
+23). At the commits of releases 1.5 to 1.7 the two checks report the miss as FAIL
 and ``make signoff`` ends with exit 2 after every check has run.
 
 

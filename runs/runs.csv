@@ -79,3 +79,5 @@ run,record,commit,level,stage_reached,wns_slow_ns,tns_slow_ns,hold_fast_ns,overf
 78,22_listed_misses.rst,66757ce,dsc_lane_lp,signoff,0.994,0,0.124,,0,258895,"clean make -j3 signoff with figures recorded, runs/signoff.csv unchanged: nine SIGNOFF PASS; the utilisation a listed MISS at 49.97% in both checks; make exits 0 after 3,015 s"
 79,22_listed_misses.rst,66757ce,dsc_lane_spare,signoff,1.112,0,0.097,,0,264966,"same run: the utilisation a listed MISS at 49.97% in both checks; spare report passes"
 80,22_listed_misses.rst,7e31788,dsc_lane_lp,checks,0.994,0,0.124,,0,258895,"project checks again on the clean build of 66757ce with the lane's floorplan targets read without the lane's abstract: the utilisation a listed MISS at 49.97%, exit 0"
+81,23_pending_misses.rst,5a85d8b,dsc_lane_lp,checks,0.994,0,0.124,,0,258895,"make lp-checks on the clean build of 66757ce with the miss read from signoff/pending row floorplan_lp: the utilisation a listed MISS at 49.97% in both checks, no FAIL, exit 0"
+82,23_pending_misses.rst,5a85d8b,dsc_lane_spare,checks,1.112,0,0.097,,0,264966,"make spare-checks on the same build with row floorplan_spare: the utilisation a listed MISS at 49.97% in both checks, spare report passes, exit 0"

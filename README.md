@@ -62,7 +62,9 @@ reach a size. In the clean run of commit 66757ce, `make -j3 signoff` gave SIGNOF
 PASS for all nine configurations (the 115.2 MHz lane, its top without the
 rounding change, the ECO'd top and both levels of the 125 MHz grade, the
 low-power revision and the spare-cell base) and exited 0 in 50 min 15 s, with
-that miss shown as MISS. On the clean build of release 1.7's inputs (commit bd06ee6),
+that miss shown as MISS. With the miss read from `signoff/pending` (commit
+5a85d8b), the revision's and the base's project checks on that build exit 0 with
+the same MISS lines (run record 23). On the clean build of release 1.7's inputs (commit bd06ee6),
 `signoff run --release` gave SIGNOFF PASS with nothing open for the four
 released tops; it was not repeated at 66757ce, whose layouts are the same. Every form's hand-off passes the
 integrator's check port by port. The project's test `make ahb-reset` drives
@@ -88,7 +90,7 @@ folder elsewhere.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the mutants of the 125 MHz top and the base left to `make signoff` while their RTL and bench equal the ECO'd top's and the revision's, beside synthesis, the early sign-off, equivalence, the AHB core-reset test, the hand-off check of the 115.2 MHz grade and the scan shift and reset X checks, each with its bad cases, and the bad lists of listed misses (25 steps, 6 min 45 s in a clean clone of 7e31788) |
+| `make ci` | the test command: bench, coverage and mutants under sign-off for every configuration, the mutants of the 125 MHz top and the base left to `make signoff` while their RTL and bench equal the ECO'd top's and the revision's, beside synthesis, the early sign-off, equivalence, the AHB core-reset test, the hand-off check of the 115.2 MHz grade and the scan shift and reset X checks, each with its bad cases, and the bad lists of listed misses (25 steps, 7 min 38 s in a clean clone of 9cbe052) |
 | `make layout`, `layout-eco`, `layout-125`, `layout-lp`, `layout-spare` | the 115.2 MHz lane and its top without the rounding change, the rounding ECO on that top, the 125 MHz grade, the low-power revision and the spare-cell base, each to GDS |
 | `make signoff` | all nine configurations from a clean checkout to GDS, their whole sign-off (three side by side under `make -j3`), and the project's target, floorplan, scan shift and reset X checks on every top, with the spare report of the base; it exits 0 only when every check passes or gives a MISS listed in `signoff/pending` |
 | `make handoff` | the hand-off views of release 1.7's four forms under `build/handoff/`, `handoff_125/`, `handoff_lp/` and `handoff_spare/`, each with a manifest |
